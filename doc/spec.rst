@@ -1,0 +1,731 @@
+=========================================
+Error containment slice: specification
+=========================================
+
+1 Design
+========
+
+The error containment slice (ECS) sits between the link layers of eight
+switch ports and the crossbar of the scale-up link switch die. It records
+every read that its ports send, checks every returning response header
+against that record, and answers every read that fails with a poison-marked
+header to the read's own source port. A read fails when its response is
+corrupted or out of sequence, when it times out, or when its port is fenced.
+The die holds nine slices, one for every eight of its 72 ports. This slice is
+implemented flat in ASAP7 at 1.0 GHz at the SS corner (0.63 V, 100 C).
+
+Each port has a request tracker that snoops outgoing reads and writes an entry
+for each one, indexed by its link tag, and a response checker that looks up
+the entry of each response, checks it and retires it. An entry holds the
+sequence number that the response must carry, taken from a 32-bit transmit
+number kept for each of the port's 256 endpoints. A timer ages the entries,
+and an error responder answers those that time out or are fenced. A register
+ring node gives the die's ring master access to the epoch, the fence controls
+and the error counters.
+
+The main figures are given in the following table.
+
+=========================== ==================================================
+Item                        Value
+=========================== ==================================================
+Ports                       8, each with a request snoop, a response input and
+                            a checked-response output
+Throughput                  one request and one response per port per cycle,
+                            on all eight ports at once
+Outstanding reads per port  ``OUTSTANDING`` = 128 (64 to 128 accepted)
+Response latency            4 core cycles, of 6 allowed, without contention
+Memories                    16 ``fakeregfile_128x64`` (1R1W, 128 x 64 bits)
+Logic                       about 48,000 cells, 17,000 of them flip-flops
+                            (the plan's estimate)
+Core outline                about 135 x 203 um (first estimate, section 7.1)
+Clocks                      ``core_clk`` 1.0 GHz, ``ring_clk`` 200 MHz,
+                            asynchronous
+Level                       one, ``ecs_slice``, flat
+=========================== ==================================================
+
+2 Interfaces
+============
+
+Every interface except the snoop uses valid and ready, and a transfer happens
+at an edge where both are high. The slice only watches the snooped handshake
+between a link layer and its peer, so all the snoop's signals are inputs and
+the slice can never stall it. Field positions, the CRC, the error codes, the
+register map and the outcome of every collision are given in "Error
+containment slice: ports and registers" and are not repeated here.
+
+The interfaces are summarized in the following table. Their timing budgets
+are given in section 9.
+
+============== ================================ ===== ========
+Interface      Ports                            Edge  Clock
+============== ================================ ===== ========
+Request snoop  ``snpN_*``                       west  core_clk
+Response in    ``rspN_*``                       west  core_clk
+Checked out    ``chkN_*``                       east  core_clk
+Reroute mask   ``reroute_mask``                 east  core_clk
+Pointer return ``bprL_*``                       north core_clk
+Register ring  ``ring_in_*``, ``ring_out_*``    south ring_clk
+Clocks         ``core_clk``, ``ring_clk``       south
+Resets         ``core_rst_n``, ``ring_rst_n``   south
+Scan           ``scan_en``, ``scan_in/out``     south
+============== ================================ ===== ========
+
+The source of a read identifies it by its buffer pointer, since it allocates
+one response buffer for each read. A response whose tag has no live entry is
+sent east with source port 127, which the crossbar hands to the die's error
+handler. A free entry's fields are never used, because they belong to an
+earlier read or are unknown after power-up.
+
+3 Clocks, resets and modes
+==========================
+
+3.1 Clocks and modes
+--------------------
+
+The clocks are given in the following table. The constraints name each clock
+after its port.
+
+============ =========== ============ ==============================================
+Clock        ``func``    ``shift``    Domain
+============ =========== ============ ==============================================
+``core_clk`` 1.0 ns      10 ns        every unit but the ring side of the ring node
+``ring_clk`` 5.0 ns      10 ns        ring ports, ring side of the register handshake
+============ =========== ============ ==============================================
+
+The two clocks are asynchronous. Uncertainty is 30 ps for setup and 10 ps for
+hold in every mode, and OCV is 5% early and late. There are two timing modes.
+``func`` is functional operation and also covers capture. ``shift`` is scan
+shift at 100 MHz with ``scan_en`` held at 1. Crossings between the clocks are
+bounded to 1.0 ns by ``set_max_delay``.
+
+Each port runs on its own gated copy of ``core_clk``. The gate enable is the
+set of conditions in section 4.6 of the ports and registers document, and it
+also holds the gate open while the core domain is in reset, because the
+logic behind it is reset synchronously.
+
+3.2 Resets
+----------
+
+Each domain has one asynchronous active-low reset pin. The pin asserts the
+domain's reset at once through a two-flop reset synchronizer, which releases
+it on the domain's own clock. Everything else in the domain is reset
+synchronously, since the kit's scan flip-flops have no asynchronous reset.
+Each reset is also synchronized into the other domain, so the register
+handshake is held idle while either side is in reset. A reset pulse of any
+width that meets the synchronizer's minimum pulse width is enough, because
+the synchronizer holds the reset for two edges after the pin rises and the
+logic is cleared at those edges.
+
+Counting the first rising edge of a domain's clock after its reset pin rises
+as edge 1, the domain is active from the cycle that begins at edge 3.
+
+A core reset alone does the following:
+
+* It drives every ``rspN_ready``, ``chkN_valid``, ``bprL_valid`` and
+  ``reroute_mask`` low as soon as the pin falls, and holds them low until
+  the core domain is active.
+* It clears every live bit, age and mark, every pipeline stage, output
+  queue and pointer queue, the error counters, ``EPOCH`` (to its reset
+  value) and ``FENCE``. The contents of the tables are not cleared.
+* It clears the written flag of every sequence-table word, so every
+  transmit number reads as 0 afterwards.
+* It records no snooped read until the domain is active. A read transferred
+  at edge 4 or later is recorded.
+* It makes the ring node answer every access with an error response,
+  including an access that was in flight when the reset came. The ring
+  node's copy of the core reset is released at the second ``ring_clk`` edge
+  after the pin rises, which is always after the core domain is active.
+
+In the first active cycle every ``rspN_ready`` is high and the epoch timer
+starts a new epoch. Responses to reads snooped before the reset are answered
+as unexpected tags. The far end keeps its own sequence counts, so software
+must load the transmit numbers over the ring before reads resume (section
+4.8). The ring domain keeps running throughout.
+
+A ring reset alone clears the ring node. While the ring domain is not
+active, ``ring_out_valid`` is low and no flit is taken or forwarded. An
+access in flight is dropped without a response, and a write whose request had
+already reached the core domain may or may not take effect. The core
+registers and all traffic are not affected, and the core side of the
+handshake returns to idle.
+
+3.3 Scan
+--------
+
+The design has full scan in 16 chains, and every flip-flop but those of the
+reset synchronizers is on a chain. The reset synchronizers use
+asynchronous-clear flip-flops, which have no scan input in the kit, so both
+reset pins are held high during test. With about 17,000 flip-flops, each chain
+is about 1,060 long, and one load takes about 10.6 us at 100 MHz.
+
+The chains follow these rules:
+
+* Chains 0 to 14 hold core-domain flip-flops only. Chain 15 begins with
+  every ring-domain flip-flop and continues with core-domain flip-flops
+  behind one lockup latch, so no chain mixes domains without a lockup latch.
+* A synchronizer's first stage is followed on its chain by its own second
+  stage. No chain ends on a first stage, because its output must drive
+  nothing but the second stage.
+* Chains are ordered by placement and balanced to within a few flip-flops.
+
+Each port has one clock gate (the kit's ``ICGx1`` behind the
+``ecs_clock_gate`` wrapper) with its test enable on ``scan_en``, so every
+gated branch shifts while ``scan_en`` is 1. The macros are not scanned.
+
+4 Units and pipelines
+=====================
+
+4.1 Units
+---------
+
+The RTL is one module per file. The units are listed in the following table.
+The first five are instantiated once in each port.
+
+===================== ===============================================================
+Unit                  Function
+===================== ===============================================================
+``ecs_port``          one port with its clock gate and two table wrappers
+``ecs_rsp_checker``   response capture, CRC check, lookup, compare, retire, output queue
+``ecs_entry_state``   live bit, age and mark of each entry, ageing and fence marking
+``ecs_err_responder`` picks marked entries and injects their answers
+``ecs_req_tracker``   snoop capture, sequence update with forwarding, entry write
+``ecs_ptr_return``    pointer queues of the 8 ports onto the two north lanes
+``ecs_reg_bank``      core-side registers, counters and handshake, ``reroute_mask``
+``ecs_ring_node``     ring hop, hop-count addressing, ring side of the handshake
+``ecs_epoch_timer``   epoch counter and tick
+wrappers              ``ecs_sram_1r1w``, ``ecs_clock_gate``, ``ecs_sync``,
+                      ``ecs_reset_sync``
+===================== ===============================================================
+
+4.2 Request pipeline
+--------------------
+
+The request pipeline takes one read per cycle and never stalls. Edges are
+counted from the snoop, as in the ports and registers document.
+
+* R0 captures a tracked read at edge 0.
+* R1 presents the destination endpoint's word address (endpoint divided by
+  2) to the sequence table, which captures it at edge 1. The word's written
+  flag is read at the same edge.
+* R2 receives the word. When the read ahead of it wrote the same word at
+  edge 1, the word is replaced by the value written. The whole 64-bit word is
+  forwarded, because the macro returns an undefined word when it is read and
+  written at one edge. A word whose written flag is 0 is taken as zero. R2
+  selects the endpoint's half, stamps that number into the entry and writes
+  the number plus one back at edge 2 with a half-word mask. The first write
+  to an unwritten word writes both halves and sets the flag.
+
+The entry is written to the outstanding-read table at the read's tag at edge
+2, and the entry goes live at the same edge. Back-to-back reads to one
+endpoint therefore get consecutive numbers, and reads to the two endpoints of
+one word in consecutive cycles leave each other's half unchanged.
+
+4.3 Response pipeline and output queue
+--------------------------------------
+
+The response pipeline takes one response per cycle. Edges are counted from
+the response transfer.
+
+* S0 is the input register, loaded at edge 0.
+* S1 presents the tag to the outstanding-read table, which captures it at
+  edge 1, and computes the header CRC.
+* S2 receives the entry, reads the entry's state, checks parity, endpoint
+  and sequence, chooses the code and retires the entry at edge 2. This edge
+  is the decision.
+* The checked header is then assembled with its poison bit, code and new CRC
+  and written into the output queue at edge 3.
+
+The table read, the compare and the poison select get no stage of their own,
+since the latency bound includes them. The head of the output queue is the
+output register at the east edge, so ``chkN_valid`` rises after edge 3 and
+the earliest transfer on ``chkN`` is at edge 4. Answers leave in the order of
+their decisions.
+
+A response with a bad CRC answers and retires an entry only when the entry is
+live and its endpoint and sequence number match the header. Otherwise the
+response is counted and discarded, and its read is left to its timeout. A
+corrupted tag therefore cannot retire another read or send poison to another
+source.
+
+``rspN_ready`` comes from a register fed by the queue's next free count. It
+is high when the queue can hold every header already in S0, S1 and S2 plus
+one more, so no header is ever dropped and the rate stays at one per cycle
+while the crossbar is ready. The depth is derived in section 10.1.
+
+4.4 Entry state
+---------------
+
+Each entry has a live bit, a 2-bit age and a pending mark, kept in flip-flops
+beside the table. S2 is the only place where an entry is retired. Timeouts
+and fences only mark entries, and a marked entry is answered by the error
+responder through the same pipeline. Whichever of a response and an injected
+answer reaches its decision first answers the read, and the other finds the
+entry retired.
+
+The updates of one entry at one edge are given in the following table,
+highest priority first.
+
+=== ========================= =============================================
+#   Event                     Update
+=== ========================= =============================================
+1   core reset                live, age and mark cleared
+2   allocation (edge 2 of a   live set, age cleared, mark set to the port's
+    snoop)                    fence bit
+3   retirement at a decision  live and mark cleared. The age is left at 3
+                              after a TIMEOUT answer and cleared otherwise.
+4   fence bit set             mark set if live
+5   epoch tick                age plus one if live and below 3, mark set if
+                              live and at 3
+=== ========================= =============================================
+
+An allocation wins over a retirement of the same tag at the same edge. A
+response whose decision falls on the edge at which its tag's new read is
+allocated therefore answers the old read from the entry that S1 read, and the
+new read stays live. A tick or a fence that marks an entry at its response's
+decision is dropped. The age left at 3 after a timeout answer lets a late
+response be told apart from one to a free tag until the tag is reused.
+
+4.5 Error responder
+-------------------
+
+The error responder picks marked entries round robin, skipping tags whose
+answer is already in the pipeline, and injects an answer into S1 in a cycle
+in which S0 holds no response. Injected answers are counted against the same
+queue credits as responses. While it has work, the responder holds
+``rspN_ready`` low for one cycle in four, so it gets at least one slot in
+every four under full traffic.
+
+At its decision an injected answer retires its entry only if the entry is
+live and marked and its tag was not allocated at the answer's table read or
+at the decision. Otherwise it is cancelled and nothing is sent. The code is
+FENCE when the port's fence bit is set at the decision and TIMEOUT otherwise.
+
+4.6 Fence and pointer return
+----------------------------
+
+Each port's fence bit reaches the port through one register. While it is
+set, every live entry of the port is marked, and each new entry is marked as
+it is allocated, so reads that the link layer sends after the fence are
+answered too. ``reroute_mask`` is driven from a register at the east edge.
+``DRAIN`` bit N is 1 when port N has no live entry.
+
+A FENCE answer at the head of the output queue is offered on ``chkN`` only
+while the port's pointer queue has room. Its buffer pointer is pushed into
+that queue at the edge where the header is transferred on ``chkN``, so a
+pointer is offered on a north lane only after its poison header has left the
+slice. Each port's pointer queue holds four pointers. Lane 0 serves ports 0
+to 3 and lane 1 ports 4 to 7, round robin between ports with each port's order
+kept.
+
+4.7 Epoch timer
+---------------
+
+The epoch timer gives a one-cycle tick every ``EPOCH`` core cycles, as the
+ports and registers document states in section 4.2. The tick and the fence
+bits fan out to all ports through one register stage in each port. A read is
+marked between 3 and 4 epochs after its snoop, which is 3.1 to 4.1 us at the
+reset value of 1,024 cycles.
+
+4.8 Transmit-number load
+------------------------
+
+The far end fills each response's sequence field from its own count of the
+endpoint, which a core reset of the slice does not reach. The slice cannot
+send its own number, because the descriptor has no room for it. After a core
+reset alone, software loads each endpoint's transmit number from the far
+end's count through ``SEQ_SEL``, ``SEQ_LO`` and ``SEQ_HI`` before reads
+resume on that port, and waits for ``SEQ_BUSY`` to clear after each load.
+
+The register bank holds a load as a request to the port until the port
+reports it done. The port writes the number in a cycle in which neither R0
+nor R1 holds a read, so the load cannot meet a read at the sequence table.
+The write sets the word's written flag and writes the other half as 0 if the
+word was unwritten. Under a read in every cycle a load does not complete, so
+loads are made on a port without traffic.
+
+5 Memories
+==========
+
+Each port owns two ``fakeregfile_128x64`` macros behind the
+``ecs_sram_1r1w`` wrapper, with one clock for read and write. The
+outstanding-read table is indexed by tag, and the sequence table holds two
+32-bit transmit numbers per word. The macro's figures are given in the
+following table.
+
+========================= =====================================================
+Item                      Value
+========================= =====================================================
+Size                      8.36 x 33.6 um (280.9 um2), 16 macros 4,494 um2
+Pins                      every signal pin on the left edge, on M4
+Power pins                M4 stripes across the macro
+Blockage                  M1 to M4 over the whole macro
+Clock to output           218 ps
+Setup, hold               50 ps, 50 ps
+Power for IR              1.2 mW per macro
+========================= =====================================================
+
+The timing figures come from a typical-only view with a 10% derate, and every
+figure resting on this model is an estimate. The project supplies the
+simulation model, in which a read of a word that is written at the same edge
+returns X across the whole word.
+
+The kit's view carries placeholder power tables of 1.345 pJ per clock edge,
+which amount to over 5 mW per macro at 1 GHz, and the power check would add
+them to the 1.2 mW figure. The power check is therefore given a run-time copy
+of the view without its power tables, made by a committed script, so that
+1.2 mW is each macro's whole figure. The result is marked as an estimate.
+
+6 Registers and ring
+====================
+
+The register ring carries flits with a hop count. The slice takes a request
+flit whose count is 0 and forwards every other request flit with the count
+reduced by one, so no strap is needed to number the nine slices. Response
+flits are forwarded unchanged. Both ring ports are registered.
+
+An access passes to the core domain by a four-phase request and acknowledge
+through two-flop synchronizers. The address and data are held stable until the
+acknowledge, and the core captures the access on the request. Both sides
+reset to idle, so a reset of either domain alone can neither start nor repeat
+an access.
+
+The core side holds ``EPOCH``, ``FENCE``, ``DRAIN``, the transmit-number load
+registers and six 16-bit saturating error counters per port. Each port sends
+one-cycle count pulses to the counters, and a counter write at the same edge
+as an increment wins.
+
+7 Floorplan
+===========
+
+7.1 Outline
+-----------
+
+The outline is a rectangle 1.5 tall to 1 wide, sized for 52% utilization.
+
+::
+
+   area   = (cell area + 4,494 um2 of macros) / 0.52
+   width  = sqrt(area / 1.5)
+   height = 1.5 x width
+
+The plan's first estimate takes 9,800 um2 of cells, which gives 27,490 um2
+and a core of about 135 x 203 um. The outline is recomputed from the
+synthesized cell area and fixed at RTL freeze. The positions below are for
+the first estimate, and the floorplan script places the macros and pins from
+the outline that it finds by query.
+
+7.2 Pins
+--------
+
+Pins follow the data flow. Horizontal pins are on M4 and M6 and vertical ones
+on M5 and M7. The pin edges are given in the following table.
+
+====== ============================================================
+Edge   Pins
+====== ============================================================
+West   ``snpN`` and ``rspN`` in port order, port 0 at the south end,
+       each port in its own eighth of the edge
+East   ``chkN`` in the same order, level with the port's west pins,
+       and ``reroute_mask`` in the middle
+North  ``bpr0`` and ``bpr1``
+South  ring, clocks, resets and scan
+====== ============================================================
+
+Each port has 196 pins on the west edge and 130 on the east edge, about one
+every 130 nm of its 25.4 um eighth.
+
+7.3 Keep-out
+------------
+
+The process and thermal monitor keep-out is 24 x 24 um, with its lower-left
+corner at (12.0, 36.0) um from the die's lower-left corner, snapped to the row
+and track grid. It has a 2 um halo and blocks placement and every signal
+layer. It lies across the paths of ports 1 and 2, whose nets route around
+it.
+
+7.4 Macros
+----------
+
+The 16 macros form two columns of back-to-back pairs, one pair per port. The
+even column's left edge is at x = 44 um, with the outstanding-read table
+facing west (R0) and the sequence table facing east (MY). The odd column's
+left edge is at x = 84 um, with the sequence table facing west and the
+outstanding-read table facing east. Even ports look up in the west band and
+odd ports in the east band, and the request logic of every port lies in the
+middle channel, so logic density is about even across the three bands.
+
+The first placement of the pairs is given in the following table, as the
+lower edge of each pair.
+
+========== ========== ========== ========== ==========
+Column     Port, y    Port, y    Port, y    Port, y
+========== ========== ========== ========== ==========
+Even       0, 0       2, 64      4, 110     6, 169.4
+Odd        1, 21      3, 72      5, 122     7, 169.4
+========== ========== ========== ========== ==========
+
+Each pair sits near its port's eighth of the height, except that no pin face
+may look at the keep-out. Port 2's pair is moved above the halo for that
+reason, and port 0's pair ends below it. The top pairs sit flush with the
+core's upper edge and the even bottom pair with its lower edge. The channels
+between pairs are at least 12.4 um against a minimum of 9 um. Room for delay
+cells is left in front of each pin face (section 8.1). The output queues of
+the even ports sit in the middle channel, with only their heads at the east
+edge.
+
+7.5 Spare cells
+---------------
+
+The late change to stale-tag handling (section 12) adds a drop condition to
+S2 and an 8-bit counter per port. A group of spare cells (flip-flops, NAND,
+NOR, XOR, inverters and buffers, about 40 cells) is placed beside each
+outstanding-read table from the first layout, and free sites are left beside
+the register bank for the counters.
+
+8 Clock tree and power
+======================
+
+8.1 Clock tree
+--------------
+
+``core_clk`` enters at the middle of the south edge and is built as one
+tree. Each port's gated branch is balanced against the free-running logic.
+The macros' clock pins hang on a branch about 100 ps earlier at SS than the
+flip-flops that drive their inputs. The macro hold of 50 ps stays 50 ps at the
+fast corner, where that advance shrinks by about half, so delay cells at the
+macro inputs cover the rest. ``ring_clk`` has its own small tree in the ring
+node's region by the south edge. The targets are a skew under 40 ps at the
+port registers and an insertion delay under 300 ps.
+
+LVT is the primary threshold, so flip-flops and clock buffers are LVT.
+Flip-flops are about a third of the cells, and the 28% cap on SLVT would be
+exceeded before any repair if they were mapped to SLVT. SLVT is used only in
+timing repair.
+
+8.2 Power grid
+--------------
+
+The power grid is given in the following table. M6 and M7 carry no power and
+are left to signals.
+
+====== =========== =============================================================
+Layer  Direction   Use
+====== =========== =============================================================
+M1, M2 horizontal  rails along the rows
+M5     vertical    straps over the logic and over the macros, joined to the
+                   macros' M4 stripes
+M8     horizontal  straps, with vias stacked from M5
+M9     vertical    straps, fed from the bumps
+====== =========== =============================================================
+
+The die feeds the slice from 16 um bump pads over it, with each rail's bumps
+40 um apart on a checkerboard. The IR analysis takes each bump as several
+source points on the M9 straps under its pad. Static drop must stay within 3%
+per rail, which is 18.9 mV at 0.63 V, as the slice's own share of the die's
+drop. The strap widths and pitches are set from the first IR run.
+
+9 Timing budgets
+================
+
+The budgets are measured against the mean clock arrival at the registers. The
+time left inside is the clock period less 30 ps of setup uncertainty less the
+budget outside. The interface budgets are given in the following table.
+
+============================= ================ ======================================
+Interface                     Budget outside   Left inside
+============================= ================ ======================================
+West in (``snp``, ``rsp``)    400 ps input     570 ps, pin to first register
+West out (``rspN_ready``)     400 ps output    570 ps, register to pin
+East (``chk``, mask)          550 ps           420 ps
+North (``bpr``)               450 ps           520 ps
+Ring                          2.0 ns of 5.0 ns 2.97 ns
+============================= ================ ======================================
+
+The minimum input and output delays are 0 ps. At the fast corner a west
+input reaches its register about 18 ps too early for hold, so hold buffers are
+planned at the west inputs.
+
+The paths through the macros carry the macro clock advance of section 8.1.
+Their budgets at SS are given in the following table, as estimates.
+
+============================== ======================================= =========
+Path                           Derivation                              Budget
+============================== ======================================= =========
+register to macro input        1000 - 30 - 100 advance - 50 setup      820 ps
+macro output to register (S2)  1000 - 30 + 100 advance - 218           852 ps
+sequence read to table writes  1000 - 30 - 218 - 50                    702 ps
+============================== ======================================= =========
+
+The last path is the R2 update, from the sequence table's output through the
+forward, the half select and the increment to both tables' write inputs. Both
+ends are on the advanced branch, so the advance cancels. The budgets are
+before OCV and before the register's own setup or clock-to-output.
+
+10 Sizes and margins
+====================
+
+10.1 Output queue
+-----------------
+
+The depth of the output queue follows from the ready loop. When
+``chkN_ready`` falls at edge t, the head stays in the output register, three
+headers are in S0, S1 and S2, and one more response is transferred at edge t
+because ``rspN_ready`` for that edge was registered before the fall was
+seen. The queue must therefore hold 1 + 3 + 1 = 5 headers. At full rate with
+the crossbar ready, one header is in the queue, three are in flight and one
+is due, which is again 5, so ``rspN_ready`` stays high. Each entry holds the
+128-bit header and its control bits, about 130 bits.
+
+10.2 Latency
+------------
+
+A response transferred at edge 0 is decided at edge 2, enters the output
+register at edge 3 and is transferred at edge 4. The latency is 4 cycles of
+the 6 allowed. No stage may be added between the table read and the
+decision, so the margin of 2 cycles stays unused.
+
+10.3 Tables
+-----------
+
+Both tables have 128 words of 64 bits. The outstanding-read table has one
+word per tag, laid out as in the following table.
+
+========= =================================================
+Bits      Field
+========= =================================================
+31:0      expected sequence number
+47:32     buffer pointer
+54:48     source port
+62:55     destination endpoint
+63        even parity, so the word holds an even number of ones
+========= =================================================
+
+The sequence table holds 256 endpoints of 32 bits, which is 8,192 bits or
+128 words. Endpoint 2w is in bits 31:0 of word w and endpoint 2w+1 in bits
+63:32. Each port also keeps 128 written flags, one per word, and 512 bits of
+entry state.
+
+11 Outstanding reads and cell count
+===================================
+
+The slice is planned for 128 outstanding reads per port, and 64 to 128 are
+accepted after trial synthesis. The plan's estimates of the cells of each
+unit are given in the following table. They are estimates, not results.
+
+===================== ================== ==================
+Unit                  Cells per instance Instances
+                      (plan's estimate)
+===================== ================== ==================
+``ecs_rsp_checker``   2,800              8
+``ecs_entry_state``   1,600              8
+``ecs_req_tracker``   1,000              8
+``ecs_err_responder`` 500                8
+``ecs_port``          100                8
+``ecs_reg_bank``      2,500              1
+``ecs_ring_node``     600                1
+``ecs_ptr_return``    300                1
+``ecs_epoch_timer``   100                1
+===================== ================== ==================
+
+The unit estimates add up to about 51,500 cells, above the 48,000 on which
+the first outline estimate rests. The entry state and the error responder
+scale with ``OUTSTANDING``, and the tables stay at 128 words in either
+case. The measured counts and the chosen value of ``OUTSTANDING`` follow from
+the first synthesis.
+
+12 ECO provision
+================
+
+After the first SIGNOFF PASS, a response to an entry retired by a timeout
+answer (not live, age 3) is to be dropped and counted in a new per-port 8-bit
+ring counter, instead of being sent east as an unexpected tag. The frozen
+design keeps the age at 3 for this reason (section 4.4). The outline, every
+pin position and at least 98% of the frozen instances stay in place, and the
+same limits apply.
+
+13 Verification and sign-off
+============================
+
+13.1 Models
+-----------
+
+The ordering rules of the slice (tag ownership, sequence and exactly one
+answer) are model-checked in Murphi with ``make model``, outside CI. The
+models are given in the following table.
+
+============================ ===================================================
+Model                        Contents
+============================ ===================================================
+Message-level Murphi model   snoops, responses, epoch ticks, fence, tag reuse and
+                             pointer return as messages, in which a message that
+                             a state does not expect is an error
+Cycle-level Murphi model     both pipelines, the entry state, the output queue and
+                             the sequence table, cycle by cycle, at one port, two
+                             tags and two endpoints sharing one word, with only
+                             the stalls and forwards of section 4
+============================ ===================================================
+
+Both check ownership of tags and buffer pointers, the data of each answer,
+order and freedom from deadlock. Every counterexample becomes a bench test.
+Each model must finish within five minutes, and a model that is cut down to
+do so lists what it leaves out.
+
+13.2 Testbench
+--------------
+
+The self-checking top-level testbench is written from this specification
+and the ports and registers document by someone other than the RTL's author.
+A transaction-level reference model predicts every checked header, returned
+pointer and register value. Its far-end model keeps its own endpoint counts
+and is not reset with the core domain. The bench runs are given in the
+following table.
+
+====================== ============================================================
+Run                    Contents
+====================== ============================================================
+``test=workload``      sustained traffic on all ports, prints
+                       ``FIGURE requests_per_cycle``, ``FIGURE responses_per_cycle``
+                       and ``FIGURE response_latency_cycles``, and gives the
+                       activity for power
+``test=errors``        bad CRC (tag bits included), sequence, endpoint, parity,
+                       never-issued and already-answered tags
+``test=timeout``       entries aged to their timeout answer over several epochs
+``test=fence``         fence under traffic, reads snooped while fenced, pointer
+                       return with ``chkN_ready`` held low, clear before drain
+``test=backpressure``  ``chkN_ready`` and ``bprL_ready`` held low and toggled at
+                       random, no header lost
+``test=collide``       a response, an epoch tick, a fence and a tag reuse on one
+                       entry in every order, and the collisions of the ports and
+                       registers document
+``test=reset_core``    core reset alone in mid-traffic, then transmit numbers
+                       loaded from the far end before reads resume
+``test=reset_ring``    ring reset alone in mid-traffic and mid-access
+``test=after_reset``   an access in the first cycle after each reset ends, reads
+                       to every endpoint right after a core reset
+``test=ring_regs``     every register, counter saturation and clear, error
+                       responses, hop forwarding, transmit-number loads
+====================== ============================================================
+
+The throughput goal is 8 requests and 8 responses per cycle summed over the
+ports in steady state, and the latency goal is at most 6 cycles.
+
+13.3 Other simulations
+----------------------
+
+A short four-state simulation (Icarus) applies each reset and checks that no
+control output (valids, readies, ``reroute_mask`` and the ring outputs) is
+unknown after it. A scan shift simulation passes a pattern through every
+chain.
+
+13.4 Sign-off
+-------------
+
+The slice has one level, ``ecs_slice``, whose sign-off configuration includes
+the locked limits, in the modes ``func`` and ``shift``. CI runs
+``signoff run --only lock,design,bench``, the flow through global placement,
+``signoff run --early`` and the floorplan check on every landing.
+``make signoff`` rebuilds the slice from a clean checkout to GDS, ECO
+included, and runs the command and the project's own checks. The project's
+own checks cover the four-state simulation, the scan shift simulation, the
+SLVT share and the floorplan (utilization, keep-out, pin sides, macro
+orientation, chains and routing layers).

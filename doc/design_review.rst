@@ -1,0 +1,147 @@
+=========================================
+Error containment slice: design review
+=========================================
+
+1 Findings
+==========
+
+The architecture plan was reviewed before design work by working concrete
+cases through it and recomputing its budgets. Findings R1 to R10 come from
+that review and S1 to S5 from a second review of the plan. Every case held
+for the plan as written, and each fix is now part of "Error containment
+slice: specification" or "Error containment slice: ports and registers".
+
+The findings are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - Tag 17 is freed by its response and reused by a new read a cycle later.
+       An epoch tick that times out the entry while the response is in S1
+       leaves the old read unanswered, and the queued timeout answer then
+       reads the new read's entry, which is answered twice.
+     - high
+     - Only S2 retires an entry. Ticks and fences only mark it, the first of a
+       response and an injected answer to reach its decision answers, and the
+       other is cancelled.
+     - cycle-level Murphi model, ``test=collide``
+   * - R2
+     - When ``chkN_ready`` falls at full rate, the registered ``rspN_ready``
+       still admits four to seven headers against two skid entries. The
+       excess is lost after S2 has retired its entries.
+     - high
+     - An output queue of five headers, sized from the ready loop, with
+       ``rspN_ready`` fed by its free count and injected answers counted
+       against the same credits.
+     - ``test=backpressure``, ``test=workload``
+   * - R3
+     - With a toggle handshake, a ring reset alone makes the core see a change
+       and execute an access nobody issued, and a core reset alone replays the
+       last access onto the reset registers.
+     - high
+     - A four-phase handshake that both sides reset to idle, with each reset
+       synchronized into the other domain to hold it idle.
+     - ``test=reset_core``, ``test=reset_ring``, ``test=after_reset``
+   * - R4
+     - A read right after reset reads a sequence-table word that was never
+       written, so its entry holds an unknown number and a good response is
+       poisoned.
+     - high
+     - A written flag per word, cleared by core reset. An unwritten word reads
+       as zero and its first write writes both halves.
+     - four-state reset simulation, ``test=after_reset``
+   * - R5
+     - The power check adds the 1.2 mW of each macro to the placeholder clock
+       power of its view, about 5.4 mW, and the IR drop of the grid then reads
+       about 6%.
+     - high
+     - The power check reads a copy of the view without power tables. Each
+       bump is fed as several source points, and M8 and M9 are sized from the
+       first IR run.
+     - first full signoff run (power, ir)
+   * - R6
+     - Port 2's pair, centred on its eighth of the height, put the
+       outstanding-read table's pin face 1.64 um from the keep-out's halo,
+       with no room for the lookup logic.
+     - high
+     - The even column is stacked so that no pin face looks at the keep-out.
+     - floorplan check in CI, placement congestion map
+   * - R7
+     - A response to a free tag took its source and pointer from the stale
+       word of an earlier read, or from X after power-up, and poisoned a live
+       buffer of another source.
+     - medium
+     - A free entry's fields are never used. The answer goes to source 127
+       with pointer 0 and the code UNEXPECTED.
+     - ``test=errors``, four-state reset simulation
+   * - R8
+     - A macro clock advance of 50 ps at SS shrinks to under 30 ps at FF,
+       while the macro's 50 ps hold does not, so registers that drive the
+       macro inputs directly miss hold by up to 8 ps.
+     - medium
+     - The advance is about 100 ps at SS, and delay cells at the macro inputs
+       cover the rest, with room left in front of each pin face.
+     - first routed signoff run (hold at FF)
+   * - R9
+     - With 0 ps minimum input delay, a west input reaches its first register
+       about 18 ps too early for hold at FF.
+     - medium
+     - The 0 ps minimum stands, since it is the specification's limit. Hold
+       buffers are planned at the west inputs.
+     - first routed signoff run (hold at FF)
+   * - R10
+     - Flip-flops are about a third of the cells, so mapping them or the
+       clock buffers to SLVT would break the 28% cap before any repair.
+     - medium
+     - LVT is the primary threshold, and SLVT is used only in repair.
+     - threshold-share check
+   * - S1
+     - A response and a new read on its tag are transferred at one edge. S2
+       read the live bit after the new entry went live and retired the tag a
+       cycle later, so the new read lost its entry. An old read that had timed
+       out could also be answered twice.
+     - high
+     - The response's decision is at edge 2, the edge at which the new read is
+       allocated, and the allocation wins, so the new read survives. An
+       injected answer whose tag is allocated at its table read is cancelled.
+     - cycle-level Murphi model, ``test=collide``
+   * - S2
+     - A flipped tag bit makes a response read another live tag. The bad CRC
+       then poisoned and retired that other read at its own source, and the
+       other read's good response came back as an unexpected tag.
+     - high
+     - A response with a bad CRC answers only a live entry whose endpoint and
+       sequence match the header. Otherwise it is counted and discarded.
+     - ``test=errors``
+   * - S3
+     - The far end keeps its own count for each endpoint. After a core reset
+       alone every transmit number restarts at 0, so every later read to a
+       used endpoint fails its sequence check.
+     - high
+     - Transmit numbers are loaded over the ring (``SEQ_SEL``, ``SEQ_LO``,
+       ``SEQ_HI``, ``SEQ_BUSY``) from the far end's counts before reads
+       resume.
+     - ``test=reset_core``, ``test=ring_regs``
+   * - S4
+     - A fenced read's pointer went north while its poison header waited for
+       ``chkN_ready``. The source reused the buffer, and the late header then
+       failed the new read.
+     - high
+     - A FENCE answer's pointer is queued only when its header is transferred
+       on ``chkN``, and the header waits for room in the pointer queue.
+     - ``test=fence``, message-level Murphi model
+   * - S5
+     - A read snooped as the fence is set goes live after the fence has
+       marked the port's entries. It is answered by a timeout epochs later,
+       and the fence does not return its pointer.
+     - medium
+     - An allocation while the fence bit is set sets the mark, ahead of the
+       rule that an allocation clears it.
+     - ``test=fence``, cycle-level Murphi model

@@ -165,7 +165,9 @@ sent east, and the read it may belong to is left to its timeout. This keeps a
 corrupted tag from retiring another read.
 
 A PARITY answer is sent to source port 127 with pointer 0 and retires the
-entry, because the entry's own source field cannot be trusted.
+entry, because the entry's own source field cannot be trusted. This holds for
+an injected answer too, whose table word fails its parity check, and no
+pointer is then returned.
 
 4 Operation
 ===========
@@ -280,7 +282,8 @@ in its own domain. Counting the first rising edge after the reset pin rises as
 edge 1, the domain is active from the cycle that begins at edge 3.
 
 A core reset clears every entry, mark, pipeline stage, output queue, pointer
-queue, counter, ``EPOCH`` and ``FENCE``, and every written flag of the
+queue, counter and ``FENCE``, returns ``EPOCH`` to its reset value, and clears
+every written flag of the
 sequence tables, so every transmit number reads as 0 afterwards. While the
 core domain is not active, ``rspN_ready``, ``chkN_valid``, ``bprL_valid``
 and ``reroute_mask`` are low and no snooped read is recorded. Each
@@ -294,7 +297,8 @@ endpoint's transmit number from the far end's count through the
 ``SEQ_*`` registers (section 5.2).
 
 A ring reset clears the ring node. ``ring_out_valid`` is low while the ring
-domain is not active, and no flit is taken. The core registers and all
+domain is not active, and no flit is taken or forwarded, so the ring is open
+at this slice until the reset ends. The core registers and all
 traffic are not affected.
 
 4.6 Clock gating

@@ -1,0 +1,58 @@
+# ----------------------------------------------------------------------
+# Makefile  Build, simulation, flow and sign-off targets
+# ----------------------------------------------------------------------
+
+SHELL      := /bin/bash
+BUILD      := build
+THREADS    ?= 8
+CONFIG     := signoff/ecs_slice.toml
+
+export TMPDIR := /tmp
+
+.PHONY: all sim xcheck model mutants signoff signoff-early ci clean
+
+all: place
+
+# ----------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------
+
+-include tb/tb.mk
+
+xcheck:
+	bash scripts/check_reset_x.sh
+
+# ----------------------------------------------------------------------
+# Protocol models (outside CI)
+# ----------------------------------------------------------------------
+
+model:
+	$(MAKE) -C model
+
+# ----------------------------------------------------------------------
+# Physical flow
+# ----------------------------------------------------------------------
+
+-include flow/flow.mk
+
+# ----------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------
+
+signoff-function:
+	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/function
+
+mutants:
+	signoff run $(CONFIG) --only mutants --out $(BUILD)/signoff/mutants
+
+signoff-early: place-gpl
+	signoff run $(CONFIG) --early $(BUILD)/flow/3_1_gpl.odb
+
+signoff: xcheck
+	signoff run $(CONFIG)
+
+ci:
+	bash .ci/run
+
+clean:
+	rm -rf $(BUILD)/*

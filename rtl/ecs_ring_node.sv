@@ -70,6 +70,10 @@ module ecs_ring_node (
   // ----------------------------------------------------------------------
   // Access state machine
   // ----------------------------------------------------------------------
+  // The core reset is judged one cycle after the request is taken, because
+  // its synchronizer releases up to two ring cycles after the core domain
+  // is active. An access that follows the core reset closely then runs.
+  // WAIT also lets the acknowledge of the previous access fall first.
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
       state   <= IDLE;
@@ -77,16 +81,8 @@ module ecs_ring_node (
     end else begin
       case (state)
         IDLE: begin
-          if (for_node) begin
-            if (core_in_reset) begin
-              state <= RESPOND;
-            end else if (acknowledge_sync) begin
-              state <= WAIT;
-            end else begin
-              state   <= REQUEST;
-              request <= 1'b1;
-            end
-          end
+          if (for_node)
+            state <= WAIT;
         end
         WAIT: begin
           if (core_in_reset) begin
@@ -119,9 +115,9 @@ module ecs_ring_node (
     end
   end
 
-  // Response, refused at once while the core domain is in reset
+  // Response
   always_ff @(posedge ring_clk) begin
-    if ((state == IDLE && for_node) || state == WAIT || state == REQUEST) begin
+    if (state == WAIT || state == REQUEST) begin
       if (core_in_reset || (state == REQUEST && acknowledge_sync && error)) begin
         response_cmd  <= CMD_ERROR;
         response_data <= '0;

@@ -25,35 +25,35 @@ module ecs_reg_bank (
   input  logic [47:0] count_event
 );
 
-  localparam logic [9:0] EPOCH_ADDRESS    = 10'h000;
-  localparam logic [9:0] FENCE_ADDRESS    = 10'h001;
-  localparam logic [9:0] DRAIN_ADDRESS    = 10'h002;
-  localparam logic [9:0] SEQ_SEL_ADDRESS  = 10'h003;
-  localparam logic [9:0] SEQ_LO_ADDRESS   = 10'h004;
-  localparam logic [9:0] SEQ_HI_ADDRESS   = 10'h005;
-  localparam logic [9:0] SEQ_BUSY_ADDRESS = 10'h006;
-  localparam logic [15:0] EPOCH_RESET     = 16'h0400;
-  localparam int COUNTERS                 = 6;
+  localparam logic [9:0]  EPOCH_ADDRESS    = 10'h000;
+  localparam logic [9:0]  FENCE_ADDRESS    = 10'h001;
+  localparam logic [9:0]  DRAIN_ADDRESS    = 10'h002;
+  localparam logic [9:0]  SEQ_SEL_ADDRESS  = 10'h003;
+  localparam logic [9:0]  SEQ_LO_ADDRESS   = 10'h004;
+  localparam logic [9:0]  SEQ_HI_ADDRESS   = 10'h005;
+  localparam logic [9:0]  SEQ_BUSY_ADDRESS = 10'h006;
+  localparam logic [15:0] EPOCH_RESET      = 16'h0400;
+  localparam int          COUNTERS         = 6;
 
-  logic                   request_sync;
-  logic                   armed;
-  logic                   capture;
-  logic                   counter_space;
-  logic                   valid_address;
-  logic                   seq_busy;
-  logic                   seq_start;
-  logic                   refused;
-  logic [7:0]             reroute;
-  logic [10:0]            seq_select;
-  logic [15:0]            seq_low;
-  logic [15:0]            seq_high;
-  logic [15:0]            seq_low_held;
-  logic [15:0]            register_value;
-  logic [16*48-1:0]       counter;
-  logic [16*COUNTERS-1:0] port_counters;
-  logic [15:0]            counter_value;
-  logic [47:0]            event_seen;
-  logic [47:0]            counter_clear;
+  logic                     request_sync;
+  logic                     armed;
+  logic                     capture;
+  logic                     counter_space;
+  logic                     valid_address;
+  logic                     seq_busy;
+  logic                     seq_start;
+  logic                     refused;
+  logic [7:0]               reroute;
+  logic [10:0]              seq_select;
+  logic [15:0]              seq_low;
+  logic [15:0]              seq_high;
+  logic [15:0]              seq_low_held;
+  logic [15:0]              register_value;
+  logic [16*8*COUNTERS-1:0] counter;
+  logic [16*COUNTERS-1:0]   port_counters;
+  logic [15:0]              counter_value;
+  logic [8*COUNTERS-1:0]    event_seen;
+  logic [8*COUNTERS-1:0]    counter_clear;
 
   // ----------------------------------------------------------------------
   // Handshake, core side

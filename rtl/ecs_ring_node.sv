@@ -53,7 +53,7 @@ module ecs_ring_node (
     .sync_out (acknowledge_sync)
   );
 
-  // Flits are taken only from the second cycle after the reset ends
+  // No flit is taken or forwarded before the first active cycle
   always_ff @(posedge ring_clk) begin
     if (ring_reset)
       active <= 1'b0;

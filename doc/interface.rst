@@ -317,7 +317,8 @@ visible at the ports.
 ---------
 
 A flit is one ring cycle with ``ring_in_valid`` high. There is no
-backpressure on the ring, and both ring ports are registered. The commands
+backpressure on the ring. ``ring_out`` is driven from registers, and a flit on
+``ring_in`` reaches them through the hop logic alone. The commands
 are given in the following table.
 
 ===== ==================== =================================================
@@ -326,7 +327,7 @@ cmd   Name                 Meaning
 0     read request         read the register at ``addr``
 1     write request        write ``data`` to the register at ``addr``
 2     response             access done; ``data`` is the read value, or the
-                           written value for a write
+                           request's data for a write
 3     error response       access refused; ``data`` is 0
 ===== ==================== =================================================
 
@@ -346,7 +347,8 @@ the edge at which the core domain captures the request.
 
 The registers are 16 bits wide and are given in the following table.
 Unlisted bits read as 0 and ignore writes. An access to an unlisted address
-is answered with an error response.
+is answered with an error response. A write to a read-only register is
+answered normally and changes nothing.
 
 =============== ====== ======== =========================================================
 Address         Access Reset    Function

@@ -1,0 +1,1709 @@
+// ----------------------------------------------------------------------
+// ecs_slice_tb.sv  Self-checking testbench of the error containment slice
+// ----------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+package ecs_link_pkg;
+  import ecs_ref_model_pkg::*;
+
+  localparam int KIND_NORMAL  = 0;
+  localparam int KIND_DROP    = 1;
+  localparam int KIND_LATE    = 2;
+  localparam int KIND_CORRUPT = 3;
+  localparam int KIND_RESEND  = 4;
+  localparam int KIND_STRAY   = 5;
+
+  function automatic int pick(int lo, int hi);
+    return (hi <= lo) ? lo : int'($urandom_range(hi, lo));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return int'($urandom_range(99, 0)) < percent;
+  endfunction
+
+  // Traffic settings of one port
+  class ecs_knobs;
+    int snoop_pct     = 100;
+    int nonread_pct   = 0;
+    int snp_ready_pct = 100;
+    int delay_min     = 4;
+    int delay_max     = 24;
+    int far_pct       = 0;     // share of responses with the long delay below
+    int far_min       = 0;
+    int far_max       = 0;
+    bit in_order      = 0;
+    int ep_lo         = 0;
+    int ep_hi         = 255;
+    int ep_set [$];
+    bit sweep         = 0;
+    int same_ep_pct   = 0;
+    int pair_ep_pct   = 0;
+    int reuse_pct     = 0;
+    int bad_crc_pct   = 0;
+    int corrupt_pct   = 0;
+    int seq_pct       = 0;
+    int ep_err_pct    = 0;
+    int stray_pct     = 0;
+    int stray_bad_pct = 0;
+    int dup_pct       = 0;
+    int drop_pct      = 0;
+    int late_pct      = 0;
+    int resend_pct    = 50;
+    int chk_mode      = 0;     // 0 ready, 1 random, 2 long stretches
+    int chk_ready_pct = 100;
+    bit snoop_on      = 1;
+    bit rsp_on        = 1;
+  endclass
+
+  // One response the far end owes, or a read left without one
+  class ecs_pending;
+    ecs_read      rd;
+    int           kind;
+    int           tag;
+    int           alt_tag;
+    int           dest;
+    logic [31:0]  seq;
+    logic [3:0]   status;
+    logic [32:0]  attr;
+    logic [27:0]  reserved;
+    longint       due;
+    logic [127:0] hdr;
+
+    function logic [127:0] good_header();
+      return rsp_header(tag, dest, seq, status, attr, reserved);
+    endfunction
+  endclass
+
+  // ----------------------------------------------------------------------
+  // Link layer and far end of one port
+  // ----------------------------------------------------------------------
+
+  class ecs_link_port;
+    int           id;
+    ecs_knobs     knobs;
+    logic [31:0]  count [ENDPOINTS];
+    bit           busy [TAGS];
+    bit           blocked [TAGS];
+    longint       last_snoop [TAGS];
+    int           freed_now;
+    ecs_pending   pend [$];
+    ecs_pending   waiting [$];
+    bit           rsp_valid;
+    logic [127:0] rsp_hdr;
+    ecs_pending   rsp_cur;
+    bit           snp_valid;
+    logic [63:0]  snp_desc;
+    int           ptr_counter;
+    int           last_dest;
+    int           sweep_next;
+    int           snoops;
+    int           responses;
+
+    function new(int id);
+      this.id = id;
+      knobs = new();
+      foreach (count[e]) count[e] = '0;
+      foreach (busy[t]) begin
+        busy[t] = 0;
+        blocked[t] = 0;
+        last_snoop[t] = -100;
+      end
+      freed_now = -1;
+      ptr_counter = pick(0, 8191);
+    endfunction
+
+    function int busy_tags();
+      int n = 0;
+      foreach (busy[t]) n += busy[t];
+      return n;
+    endfunction
+
+    function bit idle();
+      return busy_tags() == 0 && pend.size() == 0 && waiting.size() == 0 && !rsp_valid && !snp_valid;
+    endfunction
+
+    function int free_tag();
+      int t;
+      int start;
+      if (freed_now >= 0 && !busy[freed_now] && !blocked[freed_now] && chance(knobs.reuse_pct))
+        return freed_now;
+      repeat (6) begin
+        t = pick(0, TAGS - 1);
+        if (!busy[t] && !blocked[t]) return t;
+      end
+      start = pick(0, TAGS - 1);
+      for (int i = 0; i < TAGS; i++) begin
+        t = (start + i) % TAGS;
+        if (!busy[t] && !blocked[t]) return t;
+      end
+      return -1;
+    endfunction
+
+    function int pick_dest();
+      int d;
+      if (knobs.sweep) begin
+        d = sweep_next;
+        sweep_next = (sweep_next + 1) % ENDPOINTS;
+        return d;
+      end
+      if (knobs.ep_set.size() != 0) d = knobs.ep_set[pick(0, knobs.ep_set.size() - 1)];
+      else d = pick(knobs.ep_lo, knobs.ep_hi);
+      if (knobs.ep_set.size() == 0) begin
+        if (chance(knobs.same_ep_pct)) d = last_dest;
+        else if (chance(knobs.pair_ep_pct)) d = last_dest ^ 1;
+      end
+      last_dest = d;
+      return d;
+    endfunction
+
+    // Offer a descriptor on snpN for the coming edge
+    function void offer_snoop();
+      int t;
+      int ptr;
+      if (snp_valid || !knobs.snoop_on || !chance(knobs.snoop_pct)) return;
+      if (chance(knobs.nonread_pct)) begin
+        snp_desc = {$urandom, $urandom};
+        snp_desc[38] = 1'b0;
+        snp_valid = 1;
+        return;
+      end
+      t = free_tag();
+      if (t < 0) return;
+      busy[t] = 1;
+      ptr = (id << 13) | (ptr_counter & 16'h1FFF);
+      ptr_counter++;
+      snp_desc = read_desc(t, pick_dest(), pick(0, 71), ptr, 25'($urandom));
+      snp_valid = 1;
+    endfunction
+
+    // The far end receives a read
+    function void snooped(ecs_read r, longint edge_n);
+      ecs_pending p = new();
+      p.rd       = r;
+      p.tag      = r.tag;
+      p.alt_tag  = -1;
+      p.dest     = r.dest;
+      p.seq      = count[r.dest];
+      p.status   = 4'($urandom);
+      p.attr     = {1'($urandom), $urandom};
+      p.reserved = 28'($urandom);
+      count[r.dest] = count[r.dest] + 1;
+      last_snoop[r.tag] = edge_n;
+      if (chance(knobs.drop_pct)) begin
+        p.kind = KIND_DROP;
+        waiting.push_back(p);
+      end else if (chance(knobs.late_pct)) begin
+        p.kind = KIND_LATE;
+        waiting.push_back(p);
+      end else begin
+        p.kind = KIND_NORMAL;
+        if (chance(knobs.far_pct)) p.due = edge_n + pick(knobs.far_min, knobs.far_max);
+        else p.due = edge_n + pick(knobs.delay_min, knobs.delay_max);
+        pend.push_back(p);
+      end
+    endfunction
+
+    // Reads left without a response are released once answered
+    function void service_waiting(longint edge_n);
+      for (int i = waiting.size() - 1; i >= 0; i--) begin
+        ecs_pending w = waiting[i];
+        if (w.rd.live()) continue;
+        waiting.delete(i);
+        if (w.kind == KIND_DROP) begin
+          busy[w.tag] = 0;
+        end else begin
+          w.due = edge_n + pick(1, 20);
+          pend.push_back(w);
+        end
+      end
+    endfunction
+
+    function bit tag_quiet(int t, longint edge_n);
+      return !busy[t] && !blocked[t] && last_snoop[t] <= edge_n - 2;
+    endfunction
+
+    function ecs_pending make_stray(longint edge_n, bit bad);
+      ecs_pending s;
+      int t = pick(0, TAGS - 1);
+      if (!tag_quiet(t, edge_n)) return null;
+      s = new();
+      s.kind = KIND_STRAY;
+      s.tag  = t;
+      s.hdr  = rsp_header(t, pick(0, 255), $urandom, 4'($urandom), {1'($urandom), $urandom}, 28'($urandom));
+      if (bad) s.hdr[112 + pick(0, 15)] ^= 1'b1;
+      return s;
+    endfunction
+
+    // Present a response on rspN for the coming edge
+    function void pick_response(longint edge_n);
+      ecs_pending c;
+      int idx;
+      int roll;
+      if (rsp_valid || !knobs.rsp_on) return;
+      c = null;
+      if (chance(knobs.stray_pct)) c = make_stray(edge_n, 0);
+      else if (chance(knobs.stray_bad_pct)) c = make_stray(edge_n, 1);
+      if (c == null) begin
+        idx = -1;
+        if (knobs.in_order) begin
+          if (pend.size() != 0 && pend[0].due <= edge_n) idx = 0;
+        end else if (pend.size() != 0) begin
+          int start = pick(0, pend.size() - 1);
+          for (int i = 0; i < pend.size(); i++) begin
+            int k = (start + i) % pend.size();
+            if (pend[k].due <= edge_n) begin
+              idx = k;
+              break;
+            end
+          end
+        end
+        if (idx < 0) return;
+        c = pend[idx];
+        pend.delete(idx);
+      end
+
+      if (c.kind == KIND_STRAY) begin
+        if (!tag_quiet(c.tag, edge_n)) return;
+        blocked[c.tag] = 1;
+      end else begin
+        c.hdr = c.good_header();
+        if (c.kind == KIND_NORMAL && !c.rd.ambiguous) begin
+          roll = pick(0, 99);
+          if (roll < knobs.bad_crc_pct) begin
+            c.hdr[pick(0, 1) ? 112 + pick(0, 15) : pick(47, 111)] ^= 1'b1;
+          end else if ((roll -= knobs.bad_crc_pct) < knobs.corrupt_pct) begin
+            int t = pick(0, TAGS - 1);
+            if (t != c.tag && !blocked[t] && last_snoop[t] <= edge_n - 2) begin
+              blocked[t] = 1;
+              c.alt_tag = t;
+              c.kind = KIND_CORRUPT;
+              c.hdr[6:0] = 7'(t);
+            end
+          end else if ((roll -= knobs.corrupt_pct) < knobs.seq_pct) begin
+            c.hdr = rsp_header(c.tag, c.dest, c.seq + 32'(pick(1, 1000)), c.status, c.attr, c.reserved);
+          end else if ((roll -= knobs.seq_pct) < knobs.ep_err_pct) begin
+            c.hdr = rsp_header(c.tag, c.dest ^ pick(1, 255), c.seq, c.status, c.attr, c.reserved);
+          end
+        end
+      end
+      rsp_valid = 1;
+      rsp_hdr   = c.hdr;
+      rsp_cur   = c;
+    endfunction
+
+    // The response on rspN was transferred
+    function void rsp_done(longint edge_n);
+      ecs_pending c = rsp_cur;
+      rsp_valid = 0;
+      rsp_cur   = null;
+      responses++;
+      case (c.kind)
+        KIND_STRAY: blocked[c.tag] = 0;
+        KIND_CORRUPT: begin
+          blocked[c.alt_tag] = 0;
+          if (chance(knobs.resend_pct)) begin
+            c.kind = KIND_RESEND;
+            c.due  = edge_n + pick(4, 30);
+            pend.push_back(c);
+          end else begin
+            c.kind = KIND_DROP;
+            waiting.push_back(c);
+          end
+        end
+        default: begin
+          busy[c.tag] = 0;
+          freed_now = c.tag;
+          if (c.kind == KIND_NORMAL && chance(knobs.dup_pct)) begin
+            ecs_pending d = new();
+            d.kind = KIND_STRAY;
+            d.tag  = c.tag;
+            d.hdr  = c.hdr;
+            d.due  = edge_n + pick(1, 10);
+            pend.push_back(d);
+          end
+        end
+      endcase
+    endfunction
+  endclass
+
+endpackage
+
+// ----------------------------------------------------------------------
+// Testbench
+// ----------------------------------------------------------------------
+
+module ecs_slice_tb;
+  import ecs_ref_model_pkg::*;
+  import ecs_link_pkg::*;
+
+  // Clocks
+  real    period_ns = 1.0;
+  real    ring_period_ns;
+  logic   core_clk = 0;
+  logic   ring_clk = 0;
+  longint cyc  = 0;
+  longint rcyc = 0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    ring_period_ns = 5.02 * period_ns;
+    fork
+      forever #(period_ns / 2.0) core_clk = ~core_clk;
+      begin
+        #(ring_period_ns * 0.37);
+        forever #(ring_period_ns / 2.0) ring_clk = ~ring_clk;
+      end
+    join_none
+  end
+
+  // ----------------------------------------------------------------------
+  // Design under test
+  // ----------------------------------------------------------------------
+
+  logic         snp_valid [PORTS];
+  logic         snp_ready [PORTS];
+  logic [63:0]  snp_desc  [PORTS];
+  logic         rsp_valid [PORTS];
+  logic [127:0] rsp_hdr   [PORTS];
+  wire          rsp_ready [PORTS];
+  wire          chk_valid [PORTS];
+  wire  [127:0] chk_hdr   [PORTS];
+  logic         chk_ready [PORTS];
+  wire  [7:0]   reroute_mask;
+  wire          bpr_valid [2];
+  wire  [15:0]  bpr_ptr   [2];
+  logic         bpr_ready [2];
+  logic         ring_in_valid = 0;
+  logic [3:0]   ring_in_hop   = 0;
+  logic [1:0]   ring_in_cmd   = 0;
+  logic [9:0]   ring_in_addr  = 0;
+  logic [15:0]  ring_in_data  = 0;
+  wire          ring_out_valid;
+  wire  [3:0]   ring_out_hop;
+  wire  [1:0]   ring_out_cmd;
+  wire  [9:0]   ring_out_addr;
+  wire  [15:0]  ring_out_data;
+  logic         core_rst_n = 0;
+  logic         ring_rst_n = 0;
+  wire  [15:0]  scan_out;
+
+  ecs_slice dut (
+    .snp0_valid(snp_valid[0]), .snp0_ready(snp_ready[0]), .snp0_desc(snp_desc[0]),
+    .rsp0_valid(rsp_valid[0]), .rsp0_hdr(rsp_hdr[0]), .rsp0_ready(rsp_ready[0]),
+    .chk0_valid(chk_valid[0]), .chk0_hdr(chk_hdr[0]), .chk0_ready(chk_ready[0]),
+    .snp1_valid(snp_valid[1]), .snp1_ready(snp_ready[1]), .snp1_desc(snp_desc[1]),
+    .rsp1_valid(rsp_valid[1]), .rsp1_hdr(rsp_hdr[1]), .rsp1_ready(rsp_ready[1]),
+    .chk1_valid(chk_valid[1]), .chk1_hdr(chk_hdr[1]), .chk1_ready(chk_ready[1]),
+    .snp2_valid(snp_valid[2]), .snp2_ready(snp_ready[2]), .snp2_desc(snp_desc[2]),
+    .rsp2_valid(rsp_valid[2]), .rsp2_hdr(rsp_hdr[2]), .rsp2_ready(rsp_ready[2]),
+    .chk2_valid(chk_valid[2]), .chk2_hdr(chk_hdr[2]), .chk2_ready(chk_ready[2]),
+    .snp3_valid(snp_valid[3]), .snp3_ready(snp_ready[3]), .snp3_desc(snp_desc[3]),
+    .rsp3_valid(rsp_valid[3]), .rsp3_hdr(rsp_hdr[3]), .rsp3_ready(rsp_ready[3]),
+    .chk3_valid(chk_valid[3]), .chk3_hdr(chk_hdr[3]), .chk3_ready(chk_ready[3]),
+    .snp4_valid(snp_valid[4]), .snp4_ready(snp_ready[4]), .snp4_desc(snp_desc[4]),
+    .rsp4_valid(rsp_valid[4]), .rsp4_hdr(rsp_hdr[4]), .rsp4_ready(rsp_ready[4]),
+    .chk4_valid(chk_valid[4]), .chk4_hdr(chk_hdr[4]), .chk4_ready(chk_ready[4]),
+    .snp5_valid(snp_valid[5]), .snp5_ready(snp_ready[5]), .snp5_desc(snp_desc[5]),
+    .rsp5_valid(rsp_valid[5]), .rsp5_hdr(rsp_hdr[5]), .rsp5_ready(rsp_ready[5]),
+    .chk5_valid(chk_valid[5]), .chk5_hdr(chk_hdr[5]), .chk5_ready(chk_ready[5]),
+    .snp6_valid(snp_valid[6]), .snp6_ready(snp_ready[6]), .snp6_desc(snp_desc[6]),
+    .rsp6_valid(rsp_valid[6]), .rsp6_hdr(rsp_hdr[6]), .rsp6_ready(rsp_ready[6]),
+    .chk6_valid(chk_valid[6]), .chk6_hdr(chk_hdr[6]), .chk6_ready(chk_ready[6]),
+    .snp7_valid(snp_valid[7]), .snp7_ready(snp_ready[7]), .snp7_desc(snp_desc[7]),
+    .rsp7_valid(rsp_valid[7]), .rsp7_hdr(rsp_hdr[7]), .rsp7_ready(rsp_ready[7]),
+    .chk7_valid(chk_valid[7]), .chk7_hdr(chk_hdr[7]), .chk7_ready(chk_ready[7]),
+    .reroute_mask(reroute_mask),
+    .bpr0_valid(bpr_valid[0]), .bpr0_ptr(bpr_ptr[0]), .bpr0_ready(bpr_ready[0]),
+    .bpr1_valid(bpr_valid[1]), .bpr1_ptr(bpr_ptr[1]), .bpr1_ready(bpr_ready[1]),
+    .ring_in_valid(ring_in_valid), .ring_in_hop(ring_in_hop), .ring_in_cmd(ring_in_cmd),
+    .ring_in_addr(ring_in_addr), .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid), .ring_out_hop(ring_out_hop), .ring_out_cmd(ring_out_cmd),
+    .ring_out_addr(ring_out_addr), .ring_out_data(ring_out_data),
+    .core_clk(core_clk), .ring_clk(ring_clk), .core_rst_n(core_rst_n), .ring_rst_n(ring_rst_n),
+    .scan_en(1'b0), .scan_in(16'h0000), .scan_out(scan_out)
+  );
+
+  // ----------------------------------------------------------------------
+  // Bench state
+  // ----------------------------------------------------------------------
+
+  string        test;
+  int unsigned  seed;
+  ecs_ref_model model;
+  ecs_link_port link [PORTS];
+  int           errors;
+
+  // Core reset bookkeeping, in core edges
+  longint core_assert_edge = 0;
+  longint core_rel1 = -1;
+  bit     core_rel_pending = 0;
+  bit     core_reset_req = 0;
+  bit     core_release_req = 0;
+
+  // Ring reset bookkeeping, in ring edges
+  longint ring_assert_edge = 0;
+  longint ring_rel1 = -1;
+  bit     ring_rel_pending = 0;
+  bit     ring_reset_req = 0;
+  bit     ring_release_req = 0;
+
+  // East and north
+  bit           chk_hold [PORTS];
+  logic [127:0] chk_last [PORTS];
+  int           chk_run  [PORTS];
+  bit           chk_level [PORTS];
+  int           chk_mode_now [PORTS];
+  int           blocked_accepts [PORTS];
+  int           blocked_cycles [PORTS];
+  int           bpr_mode = 0;
+  int           bpr_ready_pct = 100;
+  bit           bpr_hold [2];
+  logic [15:0]  bpr_last [2];
+  int           bpr_run [2];
+  bit           bpr_level [2];
+  bit           bpr_force_low [2];
+  bit           drain_mode = 0;
+
+  // Figures
+  bit     strict_latency = 0;
+  bit     snoop_active_only = 0;
+  int     max_latency = 0;
+  longint window_start = -1;
+  longint window_end = -1;
+  longint window_snoops = 0;
+  longint window_responses = 0;
+  int     max_blocked_accepts = 0;
+
+  // Register shadows
+  logic [15:0] epoch_shadow = EPOCH_RESET;
+  logic [7:0]  fence_shadow = 8'h00;
+  bit          fence_inflight = 0;
+  longint      fence_settle = 0;
+
+  // Ambiguous reads of a transmit-number load
+  bit      amb_on = 0;
+  int      amb_port = -1;
+  int      amb_ep = -1;
+  ecs_read amb_reads [$];
+
+  function automatic void fail(string msg);
+    errors++;
+    if (errors <= 20) $display("BENCH FAIL run %s cycle %0d: %s", test, cyc, msg);
+  endfunction
+
+  function automatic bit core_active(longint edge_n);
+    return core_rst_n && core_rel1 >= 0 && edge_n >= core_rel1 + 3;
+  endfunction
+
+  // Outputs must be low from the first edge after the reset pin falls up to edge 2 after it rises
+  function automatic bit core_quiet_cycle(longint c);
+    return c >= core_assert_edge && (core_rel1 < 0 || c <= core_rel1 + 1);
+  endfunction
+
+  always @(posedge core_clk) begin
+    cyc <= cyc + 1;
+    if (core_rel_pending && core_rst_n) begin
+      core_rel1 <= cyc + 1;
+      core_rel_pending <= 0;
+    end
+  end
+
+  always @(posedge ring_clk) begin
+    rcyc <= rcyc + 1;
+    if (ring_rel_pending && ring_rst_n) begin
+      ring_rel1 <= rcyc + 1;
+      ring_rel_pending <= 0;
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Core side, once per cycle at the falling edge
+  // ----------------------------------------------------------------------
+
+  // Ready level of one east port (which < 8) or north lane (which >= 8)
+  function automatic bit next_level(input int which, input int mode, input int pct);
+    int run;
+    bit level;
+    bit result;
+    run   = (which < 8) ? chk_run[which] : bpr_run[which - 8];
+    level = (which < 8) ? chk_level[which] : bpr_level[which - 8];
+    case (mode)
+      0: result = 1;
+      1: result = chance(pct);
+      default: begin
+        if (run == 0) begin
+          case (pick(0, 3))
+            0: begin level = 0; run = pick(20, 300); end
+            1: begin level = 1; run = pick(10, 100); end
+            default: run = -pick(20, 200);
+          endcase
+        end
+        if (run < 0) begin
+          run++;
+          result = chance(pct);
+        end else begin
+          run--;
+          result = level;
+        end
+      end
+    endcase
+    if (which < 8) begin
+      chk_run[which] = run;
+      chk_level[which] = level;
+    end else begin
+      bpr_run[which - 8] = run;
+      bpr_level[which - 8] = level;
+    end
+    return result;
+  endfunction
+
+  always @(negedge core_clk) core_step();
+
+  task automatic core_step();
+    longint e;
+    bit     quiet_now;
+    bit     first_active;
+    bit     active;
+    e = cyc + 1;
+
+    if (core_reset_req) begin
+      core_reset_req = 0;
+      core_rst_n = 0;
+      core_assert_edge = e;
+      core_rel1 = -1;
+      model.core_reset();
+      epoch_shadow = EPOCH_RESET;
+      fence_shadow = 8'h00;
+      for (int p = 0; p < PORTS; p++) chk_hold[p] = 0;
+      for (int l = 0; l < 2; l++) bpr_hold[l] = 0;
+    end else if (core_release_req) begin
+      core_release_req = 0;
+      core_rst_n = 1;
+      core_rel_pending = 1;
+    end
+
+    quiet_now = core_quiet_cycle(cyc);
+    first_active = (core_rel1 >= 0 && cyc == core_rel1 + 2);
+    active = core_active(e);
+
+    if (quiet_now && reroute_mask !== 8'h00)
+      fail($sformatf("reroute_mask %02h while the core domain is not active", reroute_mask));
+    if (!quiet_now && core_rst_n && !fence_inflight && cyc > fence_settle && reroute_mask !== fence_shadow)
+      fail($sformatf("reroute_mask %02h, FENCE is %02h", reroute_mask, fence_shadow));
+
+    for (int p = 0; p < PORTS; p++) begin
+      ecs_link_port lk = link[p];
+      bit ready;
+      bit rsp_go;
+      bit snp_go;
+      lk.freed_now = -1;
+
+      if (quiet_now) begin
+        if (rsp_ready[p] !== 1'b0) fail($sformatf("rsp%0d_ready high while the core domain is not active", p));
+        if (chk_valid[p] !== 1'b0) fail($sformatf("chk%0d_valid high while the core domain is not active", p));
+      end
+      if (first_active && rsp_ready[p] !== 1'b1)
+        fail($sformatf("rsp%0d_ready low in the first active cycle after reset", p));
+
+      // East
+      if (!active) ready = 0;
+      else if (drain_mode) ready = 1;
+      else ready = next_level(p, lk.knobs.chk_mode, lk.knobs.chk_ready_pct);
+      if (chk_hold[p]) begin
+        if (chk_valid[p] !== 1'b1)
+          fail($sformatf("chk%0d_valid fell without a transfer", p));
+        else if (chk_hdr[p] !== chk_last[p])
+          fail($sformatf("chk%0d_hdr changed while waiting: %s -> %s", p, chk_text(chk_last[p]),
+                         chk_text(chk_hdr[p])));
+      end
+      if (chk_valid[p] === 1'b1 && ready) begin
+        int lat;
+        void'(model.chk(p, chk_hdr[p], e, lat));
+        if (lat >= 0) begin
+          if (lat < 4) fail($sformatf("chk%0d answer %0d edges after its response, earliest is 4", p, lat));
+          if (strict_latency && lat != 4)
+            fail($sformatf("chk%0d answer %0d edges after its response without backpressure, expected 4", p, lat));
+          if (window_start >= 0 && lat > max_latency) max_latency = lat;
+        end
+        chk_hold[p] = 0;
+      end else begin
+        chk_hold[p] = (chk_valid[p] === 1'b1) && !quiet_now && core_rst_n;
+        chk_last[p] = chk_hdr[p];
+      end
+      chk_ready[p] = ready;
+
+      if (active && !ready && !drain_mode) blocked_cycles[p]++;
+      else begin
+        blocked_cycles[p] = 0;
+        blocked_accepts[p] = 0;
+      end
+
+      // West: responses
+      lk.service_waiting(e);
+      if (active) lk.pick_response(e);
+      rsp_go = lk.rsp_valid && (e != core_assert_edge) && rsp_ready[p] === 1'b1 && core_rst_n;
+      rsp_valid[p] = lk.rsp_valid && (e != core_assert_edge);
+      rsp_hdr[p]   = lk.rsp_hdr;
+      if (rsp_go) begin
+        if (!active) fail($sformatf("rsp%0d transfer at edge %0d while the core domain is not active", p, e));
+        model.response(p, lk.rsp_hdr, e);
+        lk.rsp_done(e);
+        if (e > window_start && window_start >= 0 && window_end < 0) window_responses++;
+        if (blocked_cycles[p] > 0) begin
+          blocked_accepts[p]++;
+          if (blocked_accepts[p] > max_blocked_accepts) max_blocked_accepts = blocked_accepts[p];
+          if (blocked_accepts[p] > 16)
+            fail($sformatf("rsp%0d accepted %0d responses while chk%0d_ready was low", p,
+                           blocked_accepts[p], p));
+        end
+      end
+
+      // West: snoops, one on every port in the first active cycle after a reset
+      if (core_rel1 >= 0 && e == core_rel1 + 3 && lk.knobs.snoop_on) begin
+        int keep = lk.knobs.snoop_pct;
+        lk.knobs.snoop_pct = 100;
+        lk.offer_snoop();
+        lk.knobs.snoop_pct = keep;
+        ready = 1;
+      end else begin
+        if (active || !snoop_active_only) lk.offer_snoop();
+        ready = chance(lk.knobs.snp_ready_pct);
+      end
+      if (core_rel1 >= 0 && e == core_rel1 + 2) ready = 0;
+      snp_go = lk.snp_valid && ready;
+      snp_valid[p] = lk.snp_valid;
+      snp_desc[p]  = lk.snp_desc;
+      snp_ready[p] = ready;
+      if (snp_go) begin
+        lk.snp_valid = 0;
+        if (lk.snp_desc[38]) begin
+          ecs_read r = model.snoop(p, lk.snp_desc, e, active);
+          if (amb_on && p == amb_port && r.dest == amb_ep && active) begin
+            r.ambiguous = 1;
+            amb_reads.push_back(r);
+          end
+          lk.snooped(r, e);
+          lk.snoops++;
+          if (e > window_start && window_start >= 0 && window_end < 0) window_snoops++;
+        end
+      end
+    end
+
+    // North
+    for (int l = 0; l < 2; l++) begin
+      bit ready;
+      if (quiet_now && bpr_valid[l] !== 1'b0)
+        fail($sformatf("bpr%0d_valid high while the core domain is not active", l));
+      if (!active || bpr_force_low[l]) ready = 0;
+      else if (drain_mode) ready = 1;
+      else ready = next_level(8 + l, bpr_mode, bpr_ready_pct);
+      if (bpr_hold[l]) begin
+        if (bpr_valid[l] !== 1'b1) fail($sformatf("bpr%0d_valid fell without a transfer", l));
+        else if (bpr_ptr[l] !== bpr_last[l])
+          fail($sformatf("bpr%0d_ptr changed while waiting: %04h -> %04h", l, bpr_last[l], bpr_ptr[l]));
+      end
+      if (bpr_valid[l] === 1'b1 && ready) begin
+        model.pointer(l, bpr_ptr[l], e);
+        bpr_hold[l] = 0;
+      end else begin
+        bpr_hold[l] = (bpr_valid[l] === 1'b1) && !quiet_now && core_rst_n;
+        bpr_last[l] = bpr_ptr[l];
+      end
+      bpr_ready[l] = ready;
+    end
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Register ring
+  // ----------------------------------------------------------------------
+
+  typedef struct {
+    logic [3:0]  hop;
+    logic [1:0]  cmd;
+    logic [9:0]  addr;
+    logic [15:0] data;
+    longint      edge_n;
+  } flit_t;
+
+  flit_t       fwd_q [$];
+  int          foreign_pct = 0;
+  bit          req_go = 0;
+  bit          req_pending = 0;
+  bit          req_got = 0;
+  bit          req_busy = 0;
+  bit          req_cancelled = 0;
+  logic [1:0]  req_cmd;
+  logic [9:0]  req_addr;
+  logic [15:0] req_data;
+  longint      req_core_cyc;
+  logic [1:0]  rsp_cmd_seen;
+  logic [15:0] rsp_data_seen;
+  bit          extra_go = 0;
+  flit_t       extra_flit;
+
+  function automatic bit ring_active(longint edge_n);
+    return ring_rst_n && ring_rel1 >= 0 && edge_n >= ring_rel1 + 3;
+  endfunction
+
+  function automatic bit ring_quiet_cycle(longint c);
+    return c >= ring_assert_edge && (ring_rel1 < 0 || c <= ring_rel1 + 1);
+  endfunction
+
+  always @(negedge ring_clk) ring_step();
+
+  task automatic ring_step();
+    longint e;
+    bit     sent;
+    flit_t  f;
+    e = rcyc + 1;
+
+    if (ring_reset_req) begin
+      ring_reset_req = 0;
+      ring_rst_n = 0;
+      ring_assert_edge = e;
+      ring_rel1 = -1;
+      fwd_q.delete();
+      if (req_pending || req_go) begin
+        req_pending = 0;
+        req_go = 0;
+        req_cancelled = 1;
+      end
+    end else if (ring_release_req) begin
+      ring_release_req = 0;
+      ring_rst_n = 1;
+      ring_rel_pending = 1;
+    end
+
+    // Outgoing flit of the current cycle
+    if (ring_quiet_cycle(rcyc) && ring_out_valid !== 1'b0)
+      fail("ring_out_valid high while the ring domain is not active");
+    else if (ring_out_valid === 1'b1) begin
+      bit matched = 0;
+      if (fwd_q.size() != 0) begin
+        f = fwd_q[0];
+        if (ring_out_hop === f.hop && ring_out_cmd === f.cmd && ring_out_addr === f.addr &&
+            ring_out_data === f.data) begin
+          int lat = int'(rcyc - f.edge_n);
+          if (lat != 0)
+            fail($sformatf("ring flit forwarded %0d ring cycles late", lat));
+          void'(fwd_q.pop_front());
+          matched = 1;
+        end
+      end
+      if (!matched) begin
+        if (req_pending && ring_out_hop === 4'd0 && ring_out_cmd[1] === 1'b1 && ring_out_addr === req_addr) begin
+          req_pending   = 0;
+          req_got       = 1;
+          rsp_cmd_seen  = ring_out_cmd;
+          rsp_data_seen = ring_out_data;
+        end else begin
+          fail($sformatf("unexpected ring flit hop=%0d cmd=%0d addr=%03h data=%04h", ring_out_hop,
+                         ring_out_cmd, ring_out_addr, ring_out_data));
+        end
+      end
+    end
+    if (fwd_q.size() != 0 && rcyc - fwd_q[0].edge_n > 0) begin
+      fail($sformatf("ring flit hop=%0d cmd=%0d addr=%03h not forwarded", fwd_q[0].hop, fwd_q[0].cmd,
+                     fwd_q[0].addr));
+      void'(fwd_q.pop_front());
+    end
+
+    // Incoming flit for the coming edge
+    sent = 0;
+    ring_in_valid = 0;
+    if (ring_rel1 >= 0 && e == ring_rel1 + 2) begin
+      // Edge 3 after the ring reset is left idle
+    end else if (extra_go) begin
+      extra_go = 0;
+      f = extra_flit;
+      sent = 1;
+    end else if (req_go && ring_active(e)) begin
+      req_go      = 0;
+      req_pending = 1;
+      req_core_cyc = cyc;
+      f.hop  = 0;
+      f.cmd  = req_cmd;
+      f.addr = req_addr;
+      f.data = req_data;
+      sent = 1;
+    end else if (chance(foreign_pct)) begin
+      f.cmd  = 2'(pick(0, 3));
+      f.hop  = (f.cmd[1]) ? 4'(pick(0, 15)) : 4'(pick(1, 15));
+      f.addr = 10'($urandom);
+      if (f.addr == req_addr) f.addr = f.addr ^ 10'h200;
+      f.data = 16'($urandom);
+      sent = 1;
+    end
+    if (sent) begin
+      ring_in_valid = 1;
+      ring_in_hop   = f.hop;
+      ring_in_cmd   = f.cmd;
+      ring_in_addr  = f.addr;
+      ring_in_data  = f.data;
+      if (ring_active(e) && (f.cmd[1] || f.hop != 0)) begin
+        f.edge_n = e;
+        if (!f.cmd[1]) f.hop = f.hop - 1;
+        fwd_q.push_back(f);
+      end
+    end else begin
+      ring_in_hop  = 4'($urandom);
+      ring_in_cmd  = 2'($urandom);
+      ring_in_addr = 10'($urandom);
+      ring_in_data = 16'($urandom);
+    end
+  endtask
+
+  // One access of the ring master; returns the response command, or 0 when none came
+  task automatic ring_access(input logic [1:0] cmd, input logic [9:0] addr, input logic [15:0] data,
+                             output logic [1:0] rcmd, output logic [15:0] rdata);
+    int n;
+    while (req_busy) @(negedge ring_clk);
+    req_busy = 1;
+    req_cmd  = cmd;
+    req_addr = addr;
+    req_data = data;
+    req_got  = 0;
+    req_cancelled = 0;
+    req_go   = 1;
+    n = 0;
+    while (!req_got && !req_cancelled) begin
+      @(negedge ring_clk);
+      n++;
+      if (n > 400) begin
+        fail($sformatf("no ring response to cmd %0d at %03h", cmd, addr));
+        req_pending = 0;
+        req_go = 0;
+        break;
+      end
+    end
+    rcmd  = req_got ? rsp_cmd_seen : 2'd0;
+    rdata = rsp_data_seen;
+    req_busy = 0;
+  endtask
+
+  task automatic reg_read(input logic [9:0] addr, output logic [15:0] value, output bit ok);
+    logic [1:0] rcmd;
+    ring_access(CMD_READ, addr, 16'h0, rcmd, value);
+    ok = (rcmd == CMD_RESPONSE);
+    if (rcmd == CMD_ERROR && value !== 16'h0)
+      fail($sformatf("error response to a read of %03h carries data %04h", addr, value));
+  endtask
+
+  task automatic expect_read(input logic [9:0] addr, input logic [15:0] want, input string what);
+    logic [15:0] value;
+    bit          ok;
+    reg_read(addr, value, ok);
+    if (!ok) fail($sformatf("read of %s (%03h) refused", what, addr));
+    else if (value !== want) fail($sformatf("%s (%03h) reads %04h, expected %04h", what, addr, value, want));
+  endtask
+
+  task automatic expect_error(input logic [1:0] cmd, input logic [9:0] addr, input logic [15:0] data);
+    logic [1:0]  rcmd;
+    logic [15:0] rdata;
+    ring_access(cmd, addr, data, rcmd, rdata);
+    if (rcmd != CMD_ERROR || rdata !== 16'h0)
+      fail($sformatf("access cmd %0d to %03h answered with cmd %0d data %04h, expected an error response",
+                     cmd, addr, rcmd, rdata));
+  endtask
+
+  // Write a register; mask gives its implemented bits
+  task automatic reg_write(input logic [9:0] addr, input logic [15:0] data, input logic [15:0] mask,
+                           output bit ok);
+    logic [1:0]  rcmd;
+    logic [15:0] rdata;
+    if (addr == ADDR_FENCE) begin
+      fence_inflight = 1;
+      model.fence_write_sent(data[7:0]);
+    end
+    if (addr == ADDR_EPOCH) model.epoch_write_sent(data);
+    ring_access(CMD_WRITE, addr, data, rcmd, rdata);
+    ok = (rcmd == CMD_RESPONSE);
+    if (ok && rdata !== data && rdata !== (data & mask))
+      fail($sformatf("write of %04h to %03h answered with data %04h", data, addr, rdata));
+    if (addr == ADDR_FENCE) begin
+      if (ok) fence_shadow = data[7:0];
+      model.fence_write_done(fence_shadow);
+      fence_inflight = 0;
+      fence_settle = cyc + 2;
+    end
+    if (addr == ADDR_EPOCH) begin
+      if (ok) epoch_shadow = data;
+      model.epoch_write_done(epoch_shadow);
+    end
+  endtask
+
+  task automatic write_ok(input logic [9:0] addr, input logic [15:0] data);
+    bit ok;
+    logic [15:0] mask;
+    mask = (addr == ADDR_FENCE) ? 16'h00FF : (addr == ADDR_SEQ_SEL) ? 16'h07FF : 16'hFFFF;
+    reg_write(addr, data, mask, ok);
+    if (!ok) fail($sformatf("write of %04h to %03h refused", data, addr));
+  endtask
+
+  function automatic logic [9:0] counter_addr(int p, int k);
+    return ADDR_COUNTERS + 10'(16 * p + k);
+  endfunction
+
+  task automatic check_counters();
+    for (int p = 0; p < PORTS; p++)
+      for (int k = 0; k < COUNTERS; k++)
+        expect_read(counter_addr(p, k), 16'(model.port[p].counters[k]),
+                    $sformatf("counter %0d of port %0d", k, p));
+  endtask
+
+  // Load one transmit number through SEQ_SEL, SEQ_LO and SEQ_HI
+  task automatic load_seq(int p, int endpoint, logic [31:0] value);
+    logic [15:0] busy;
+    bit ok;
+    int n;
+    write_ok(ADDR_SEQ_SEL, 16'((p << 8) | endpoint));
+    write_ok(ADDR_SEQ_LO, value[15:0]);
+    write_ok(ADDR_SEQ_HI, value[31:16]);
+    n = 0;
+    do begin
+      reg_read(ADDR_SEQ_BUSY, busy, ok);
+      n++;
+    end while (ok && busy[0] && n < 50);
+    if (!ok || busy !== 16'h0) fail($sformatf("SEQ_BUSY reads %04h after a load", busy));
+    model.load_seq(p, endpoint, value);
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Sequencing helpers
+  // ----------------------------------------------------------------------
+
+  task automatic cycles(int n);
+    repeat (n) @(posedge core_clk);
+  endtask
+
+  task automatic core_reset_pulse(int low_cycles);
+    @(posedge core_clk);
+    core_reset_req = 1;
+    cycles(low_cycles);
+    core_release_req = 1;
+    @(posedge core_clk);
+    while (core_rel1 < 0) @(posedge core_clk);
+  endtask
+
+  task automatic wait_core_active();
+    while (!(core_rel1 >= 0 && cyc >= core_rel1 + 3)) @(posedge core_clk);
+  endtask
+
+  function automatic void all_knobs(input int what, input int value);
+    for (int p = 0; p < PORTS; p++)
+      case (what)
+        0: link[p].knobs.snoop_on = value;
+        1: link[p].knobs.snoop_pct = value;
+        2: link[p].knobs.chk_mode = value;
+        3: link[p].knobs.chk_ready_pct = value;
+        4: link[p].knobs.rsp_on = value;
+        default: ;
+      endcase
+  endfunction
+
+  function automatic bit links_idle();
+    for (int p = 0; p < PORTS; p++) if (!link[p].idle()) return 0;
+    return 1;
+  endfunction
+
+  // Stop new reads and wait until every read is answered and every pointer returned
+  task automatic drain(int limit);
+    int n = 0;
+    all_knobs(0, 0);
+    for (int p = 0; p < PORTS; p++) begin
+      link[p].knobs.stray_pct = 0;
+      link[p].knobs.stray_bad_pct = 0;
+      link[p].knobs.dup_pct = 0;
+      link[p].knobs.far_pct = 0;
+      link[p].knobs.rsp_on = 1;
+    end
+    drain_mode = 1;
+    while (!(links_idle() && model.quiet())) begin
+      @(posedge core_clk);
+      n++;
+      if (n > limit) begin
+        for (int p = 0; p < PORTS; p++)
+          if (model.port[p].live_count() != 0 || model.port[p].ptr_return.size() != 0 || !link[p].idle())
+            fail($sformatf("port %0d not drained: %0d live reads, %0d pointers, %0d busy tags, %0d responses owed, %0d waiting",
+                           p, model.port[p].live_count(), model.port[p].ptr_return.size(), link[p].busy_tags(),
+                           link[p].pend.size(), link[p].waiting.size()));
+        for (int p = 0; p < PORTS; p++)
+          foreach (model.port[p].by_ptr[k]) begin
+            fail($sformatf("read never answered: %s", model.port[p].by_ptr[k].text()));
+            break;
+          end
+        break;
+      end
+    end
+    cycles(20);
+    model.settle(cyc);
+    drain_mode = 0;
+  endtask
+
+  task automatic final_checks();
+    drain(30000);
+    expect_read(ADDR_DRAIN, 16'h00FF, "DRAIN");
+    expect_read(ADDR_SEQ_BUSY, 16'h0000, "SEQ_BUSY");
+    expect_read(ADDR_EPOCH, epoch_shadow, "EPOCH");
+    expect_read(ADDR_FENCE, {8'h00, fence_shadow}, "FENCE");
+    check_counters();
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Runs
+  // ----------------------------------------------------------------------
+
+  task automatic run_workload();
+    for (int p = 0; p < PORTS; p++) begin
+      link[p].knobs.in_order = 1;
+      link[p].knobs.delay_min = 4;
+      link[p].knobs.delay_max = 24;
+    end
+    strict_latency = 1;
+    cycles(300);
+    window_start = cyc;
+    cycles(3000);
+    window_end = cyc;
+    final_checks();
+    $display("FIGURE requests_per_cycle %0.3f", real'(window_snoops) / real'(window_end - window_start));
+    $display("FIGURE responses_per_cycle %0.3f", real'(window_responses) / real'(window_end - window_start));
+    $display("FIGURE response_latency_cycles %0d", max_latency);
+  endtask
+
+  task automatic run_errors();
+    write_ok(ADDR_EPOCH, 16'd96);
+    for (int p = 0; p < PORTS; p++) begin
+      ecs_knobs k = link[p].knobs;
+      k.snoop_pct = 70;
+      k.nonread_pct = 5;
+      k.snp_ready_pct = 80;
+      k.delay_min = 3;
+      k.delay_max = 40;
+      k.bad_crc_pct = 6;
+      k.corrupt_pct = 5;
+      k.seq_pct = 5;
+      k.ep_err_pct = 5;
+      k.stray_pct = 3;
+      k.stray_bad_pct = 2;
+      k.dup_pct = 3;
+      k.chk_mode = 1;
+      k.chk_ready_pct = 90;
+      k.same_ep_pct = 20;
+    end
+    foreign_pct = 10;
+    cycles(2500);
+    check_counters_live();
+    cycles(2500);
+    foreign_pct = 0;
+    final_checks();
+
+    // Counter clear
+    for (int p = 0; p < PORTS; p++)
+      for (int k = 0; k < COUNTERS; k++) begin
+        write_ok(counter_addr(p, k), 16'($urandom));
+        model.clear_counter(p, k);
+      end
+    check_counters();
+  endtask
+
+  // Counters read under traffic must not exceed the totals the model holds
+  task automatic check_counters_live();
+    logic [15:0] value;
+    bit ok;
+    for (int p = 0; p < PORTS; p += 3) begin
+      reg_read(counter_addr(p, 0), value, ok);
+      if (!ok) fail("counter read refused under traffic");
+      else if (int'(value) > model.port[p].counters[0])
+        fail($sformatf("CRC counter of port %0d reads %0d under traffic, only %0d bad responses were sent",
+                       p, value, model.port[p].counters[0]));
+    end
+  endtask
+
+  task automatic run_timeout();
+    longint w0;
+    longint w1;
+    longint first;
+    longint last;
+    int     seen;
+    ecs_read r0 [$];
+
+    // All entries of port 0 time out on one tick
+    write_ok(ADDR_EPOCH, 16'd0);
+    for (int p = 0; p < PORTS; p++) begin
+      link[p].knobs.delay_min = 4;
+      link[p].knobs.delay_max = 30;
+      link[p].knobs.drop_pct = 10;
+      link[p].knobs.late_pct = 10;
+      link[p].knobs.snoop_pct = 50;
+    end
+    link[0].knobs.snoop_pct = 100;
+    link[0].knobs.drop_pct = 50;
+    link[0].knobs.late_pct = 100;
+    while (link[0].busy_tags() < TAGS) @(posedge core_clk);
+    link[0].knobs.snoop_on = 0;
+    cycles(5);
+    foreach (model.port[0].by_ptr[k]) r0.push_back(model.port[0].by_ptr[k]);
+    if (r0.size() != TAGS) fail($sformatf("port 0 holds %0d live reads, expected %0d", r0.size(), TAGS));
+    w0 = cyc;
+    write_ok(ADDR_EPOCH, 16'd40);
+    w1 = cyc;
+    while (1) begin
+      seen = 0;
+      first = -1;
+      last = -1;
+      foreach (r0[i])
+        if (r0[i].answered) begin
+          seen++;
+          if (first < 0 || r0[i].answer_edge < first) first = r0[i].answer_edge;
+          if (r0[i].answer_edge > last) last = r0[i].answer_edge;
+        end
+      if (seen == r0.size() || cyc > w1 + 4 * 40 + 4 * TAGS + 100) break;
+      @(posedge core_clk);
+    end
+    if (seen != r0.size()) fail($sformatf("only %0d of %0d reads of port 0 timed out", seen, r0.size()));
+    foreach (r0[i])
+      if (r0[i].answered && r0[i].answer_code != CODE_TIMEOUT)
+        fail($sformatf("read %s answered %s, expected TIMEOUT", r0[i].text(), code_name(r0[i].answer_code)));
+    if (first >= 0 && first < w0 + 4 * 40 - 2)
+      fail($sformatf("first timeout answer %0d cycles after the EPOCH write, expected at least %0d",
+                     first - w0, 4 * 40));
+    $display("timeout burst: %0d answers from cycle %0d to %0d, EPOCH written at %0d..%0d", seen, first, last, w0, w1);
+    link[0].knobs.snoop_on = 1;
+    link[0].knobs.snoop_pct = 50;
+    link[0].knobs.drop_pct = 10;
+    link[0].knobs.late_pct = 10;
+
+    // Timeouts racing responses
+    write_ok(ADDR_EPOCH, 16'd24);
+    for (int p = 0; p < PORTS; p++) begin
+      link[p].knobs.snoop_pct = 60;
+      link[p].knobs.delay_min = 3;
+      link[p].knobs.delay_max = 20;
+      link[p].knobs.far_pct = 40;
+      link[p].knobs.far_min = 60;
+      link[p].knobs.far_max = 110;
+      link[p].knobs.chk_mode = 1;
+      link[p].knobs.chk_ready_pct = 85;
+    end
+    cycles(4000);
+    final_checks();
+  endtask
+
+  task automatic wait_drain_bits(logic [7:0] bits);
+    logic [15:0] value;
+    bit ok;
+    int n = 0;
+    do begin
+      reg_read(ADDR_DRAIN, value, ok);
+      n++;
+    end while (ok && (value[7:0] & bits) != bits && n < 200);
+    if ((value[7:0] & bits) != bits) fail($sformatf("DRAIN reads %04h, ports %02h never drained", value, bits));
+  endtask
+
+  task automatic run_fence();
+    for (int p = 0; p < PORTS; p++) begin
+      link[p].knobs.snoop_pct = 80;
+      link[p].knobs.delay_min = 5;
+      link[p].knobs.delay_max = 60;
+      link[p].knobs.chk_mode = 1;
+      link[p].knobs.chk_ready_pct = 90;
+    end
+    bpr_mode = 2;
+    bpr_ready_pct = 50;
+    cycles(800);
+
+    // Ports 2 and 5, one on each lane
+    write_ok(ADDR_FENCE, 16'h0024);
+    cycles(300);
+    link[2].knobs.snoop_on = 0;
+    link[5].knobs.snoop_on = 0;
+    wait_drain_bits(8'h24);
+    expect_read(ADDR_FENCE, 16'h0024, "FENCE");
+    while (model.port[2].ptr_return.size() != 0 || model.port[5].ptr_return.size() != 0) @(posedge core_clk);
+    write_ok(ADDR_FENCE, 16'h0000);
+    link[2].knobs.snoop_on = 1;
+    link[5].knobs.snoop_on = 1;
+    cycles(400);
+
+    // Fence cleared while marks wait behind a full pointer queue
+    link[1].knobs.delay_min = 150;
+    link[1].knobs.delay_max = 300;
+    link[1].knobs.snoop_pct = 100;
+    cycles(100);
+    bpr_force_low[0] = 1;
+    write_ok(ADDR_FENCE, 16'h0002);
+    cycles(150);
+    write_ok(ADDR_FENCE, 16'h0000);
+    cycles(100);
+    bpr_force_low[0] = 0;
+    link[1].knobs.delay_min = 5;
+    link[1].knobs.delay_max = 60;
+    link[1].knobs.snoop_pct = 80;
+    cycles(400);
+
+    // Ports 0 and 7 with the north lanes held low at random
+    write_ok(ADDR_FENCE, 16'h0081);
+    cycles(400);
+    write_ok(ADDR_FENCE, 16'h0000);
+    cycles(400);
+    final_checks();
+  endtask
+
+  task automatic run_backpressure();
+    for (int p = 0; p < PORTS; p++) begin
+      link[p].knobs.snoop_pct = 100;
+      link[p].knobs.delay_min = 4;
+      link[p].knobs.delay_max = 40;
+      link[p].knobs.chk_mode = 2;
+      link[p].knobs.chk_ready_pct = 50;
+    end
+    cycles(8000);
+    $display("most responses accepted while chk_ready was low: %0d", max_blocked_accepts);
+    final_checks();
+  endtask
+
+  task automatic run_collide();
+    logic [31:0] base;
+    logic [31:0] loaded;
+    int          moved;
+    bit          seen_new;
+
+    write_ok(ADDR_EPOCH, 16'd16);
+    for (int p = 0; p < PORTS; p++) begin
+      ecs_knobs k = link[p].knobs;
+      k.snoop_pct = 60;
+      k.delay_min = 2;
+      k.delay_max = 10;
+      k.far_pct = 50;
+      k.far_min = 40;
+      k.far_max = 80;
+      k.reuse_pct = 80;
+      k.same_ep_pct = 30;
+      k.pair_ep_pct = 30;
+      k.stray_pct = 2;
+      k.dup_pct = 3;
+      k.late_pct = 5;
+      k.drop_pct = 3;
+      k.chk_mode = 1;
+      k.chk_ready_pct = 95;
+    end
+    bpr_mode = 1;
+    bpr_ready_pct = 70;
+    for (int round = 0; round < 6; round++) begin
+      write_ok(ADDR_FENCE, 16'h0012);
+      cycles(pick(50, 250));
+      write_ok(ADDR_FENCE, 16'h0000);
+      cycles(pick(100, 400));
+    end
+    drain(20000);
+
+    // Transmit-number load meeting reads on the same port
+    write_ok(ADDR_EPOCH, EPOCH_RESET);
+    for (int p = 0; p < PORTS; p++) begin
+      ecs_knobs k = link[p].knobs;
+      k.far_pct = 0;
+      k.delay_min = 3;
+      k.delay_max = 20;
+      k.late_pct = 0;
+      k.drop_pct = 0;
+      k.stray_pct = 0;
+      k.dup_pct = 0;
+      k.snoop_on = (p == 3);
+    end
+    link[3].knobs.snoop_pct = 50;
+    link[3].knobs.ep_set = '{20, 21, 22, 23};
+    cycles(100);
+    base = model.port[3].tn[20];
+    loaded = base + 32'h0001_0000 + 32'(pick(0, 1000));
+    amb_port = 3;
+    amb_ep = 20;
+    amb_on = 1;
+    load_seq(3, 20, loaded);
+    amb_on = 0;
+    link[3].knobs.ep_set = '{21, 22, 23};
+    while (1) begin
+      bit open = 0;
+      foreach (amb_reads[i]) if (!amb_reads[i].answered) open = 1;
+      if (!open) break;
+      @(posedge core_clk);
+    end
+    moved = 0;
+    seen_new = 0;
+    foreach (amb_reads[i]) begin
+      if (amb_reads[i].answer_code == CODE_SEQUENCE) begin
+        moved++;
+        seen_new = 1;
+      end else if (seen_new || amb_reads[i].answer_code != CODE_OK)
+        fail($sformatf("read %s around the load answered %s after a read that took the loaded number",
+                       amb_reads[i].text(), code_name(amb_reads[i].answer_code)));
+    end
+    $display("transmit-number load: %0d reads around it, %0d took the loaded number", amb_reads.size(), moved);
+    model.port[3].tn[20] = loaded + 32'(moved);
+    link[3].count[20] = loaded + 32'(moved);
+    link[3].knobs.ep_set = '{20, 21};
+    link[3].knobs.snoop_pct = 80;
+    cycles(300);
+    all_knobs(0, 1);
+    link[3].knobs.ep_set.delete();
+    cycles(300);
+    final_checks();
+  endtask
+
+  task automatic run_reset_core();
+    logic [1:0]  rcmd;
+    logic [15:0] rdata;
+    logic [15:0] seq_lo_before;
+    bit          ok;
+    for (int p = 0; p < PORTS; p++) begin
+      link[p].knobs.ep_set = '{8 * p, 8 * p + 1, 100 + 2 * p, 101 + 2 * p};
+      link[p].knobs.snoop_pct = 70;
+      link[p].knobs.delay_min = 4;
+      link[p].knobs.delay_max = 40;
+      link[p].knobs.stray_pct = 1;
+    end
+    foreign_pct = 10;
+    write_ok(ADDR_SEQ_LO, 16'h5A5A);
+    seq_lo_before = 16'h5A5A;
+    cycles(1000);
+
+    // Core reset with a ring write in flight, then accesses during the reset
+    fork
+      ring_access(CMD_WRITE, ADDR_EPOCH, 16'h0055, rcmd, rdata);
+      begin
+        while (!req_pending) @(negedge core_clk);
+        core_reset_req = 1;
+      end
+    join
+    if (rcmd != CMD_ERROR)
+      fail($sformatf("ring write in flight at a core reset answered with cmd %0d, expected an error response", rcmd));
+    expect_error(CMD_WRITE, ADDR_FENCE, 16'h00FF);
+    expect_error(CMD_READ, ADDR_EPOCH, 16'h0);
+
+    // Release, with a ring access sent as the domain becomes active
+    fork
+      begin
+        core_release_req = 1;
+        @(posedge core_clk);
+        while (core_rel1 < 0) @(posedge core_clk);
+      end
+      ring_access(CMD_WRITE, ADDR_SEQ_LO, 16'h1234, rcmd, rdata);
+    join
+    wait_core_active();
+    reg_read(ADDR_SEQ_LO, rdata, ok);
+    if (rcmd == CMD_RESPONSE && rdata !== 16'h1234)
+      fail($sformatf("SEQ_LO reads %04h after an accepted write of 1234 at the end of a core reset", rdata));
+    if (rcmd == CMD_ERROR && rdata !== seq_lo_before && rdata !== 16'h0000)
+      fail($sformatf("SEQ_LO reads %04h after a refused write at the end of a core reset", rdata));
+    expect_read(ADDR_EPOCH, EPOCH_RESET, "EPOCH after core reset");
+    expect_read(ADDR_FENCE, 16'h0000, "FENCE after core reset");
+    cycles(600);
+
+    // Reload the transmit numbers from the far end, which kept counting
+    drain(20000);
+    foreign_pct = 10;
+    for (int p = 0; p < PORTS; p++)
+      foreach (link[p].knobs.ep_set[i]) begin
+        int ep = link[p].knobs.ep_set[i];
+        load_seq(p, ep, link[p].count[ep]);
+      end
+    all_knobs(0, 1);
+    cycles(1000);
+    foreign_pct = 0;
+    final_checks();
+  endtask
+
+  task automatic run_reset_ring();
+    logic [1:0]  rcmd;
+    logic [15:0] rdata;
+    bit          ok;
+    for (int p = 0; p < PORTS; p++) begin
+      link[p].knobs.snoop_pct = 70;
+      link[p].knobs.seq_pct = 3;
+      link[p].knobs.stray_pct = 2;
+    end
+    foreign_pct = 15;
+    write_ok(ADDR_SEQ_LO, 16'h0F0F);
+    cycles(800);
+    foreign_pct = 0;
+    cycles(20);
+
+    // Ring reset with a write in flight: no response flit
+    fork
+      ring_access(CMD_WRITE, ADDR_SEQ_LO, 16'hBEEF, rcmd, rdata);
+      begin
+        while (!req_pending) @(negedge ring_clk);
+        @(negedge ring_clk);
+        ring_reset_req = 1;
+      end
+    join
+    if (!req_cancelled || rcmd != 2'd0) fail("ring reset did not cancel the access in flight");
+    foreign_pct = 30;
+    repeat (8) @(negedge ring_clk);
+    foreign_pct = 0;
+    ring_release_req = 1;
+
+    // Access in the first ring cycle after the reset ends
+    write_ok(ADDR_EPOCH, 16'h0300);
+    expect_read(ADDR_EPOCH, 16'h0300, "EPOCH");
+    reg_read(ADDR_SEQ_LO, rdata, ok);
+    if (!ok || (rdata !== 16'h0F0F && rdata !== 16'hBEEF))
+      fail($sformatf("SEQ_LO reads %04h after a ring reset cut its write", rdata));
+    foreign_pct = 15;
+    cycles(1000);
+    foreign_pct = 0;
+    final_checks();
+  endtask
+
+  task automatic run_after_reset();
+    snoop_active_only = 1;
+    for (int p = 0; p < PORTS; p++) begin
+      link[p].knobs.sweep = 1;
+      link[p].sweep_next = 32 * p;
+      link[p].knobs.delay_min = 3;
+      link[p].knobs.delay_max = 30;
+    end
+    cycles(600);
+    drain(5000);
+
+    // Second core reset, with the far end reset too
+    all_knobs(0, 0);
+    core_reset_pulse(10);
+    for (int p = 0; p < PORTS; p++) begin
+      foreach (link[p].count[ep]) link[p].count[ep] = '0;
+      link[p].sweep_next = 255 - 32 * p;
+    end
+    all_knobs(0, 1);
+    cycles(600);
+    final_checks();
+  endtask
+
+  task automatic run_ring_regs();
+    logic [15:0] value;
+    logic [1:0]  rcmd;
+    logic [15:0] rdata;
+    bit          ok;
+    logic [9:0]  unlisted [$];
+    logic [31:0] first_load;
+
+    // Reset values
+    drain(2000);
+    expect_read(ADDR_EPOCH, EPOCH_RESET, "EPOCH");
+    expect_read(ADDR_FENCE, 16'h0000, "FENCE");
+    expect_read(ADDR_DRAIN, 16'h00FF, "DRAIN");
+    expect_read(ADDR_SEQ_SEL, 16'h0000, "SEQ_SEL");
+    expect_read(ADDR_SEQ_LO, 16'h0000, "SEQ_LO");
+    expect_read(ADDR_SEQ_HI, 16'h0000, "SEQ_HI");
+    expect_read(ADDR_SEQ_BUSY, 16'h0000, "SEQ_BUSY");
+    check_counters();
+
+    // Read and write
+    write_ok(ADDR_EPOCH, 16'hA5C3);
+    expect_read(ADDR_EPOCH, 16'hA5C3, "EPOCH");
+    write_ok(ADDR_EPOCH, 16'h5A3C);
+    expect_read(ADDR_EPOCH, 16'h5A3C, "EPOCH");
+    write_ok(ADDR_FENCE, 16'hFF5A);
+    expect_read(ADDR_FENCE, 16'h005A, "FENCE");
+    cycles(4);
+    write_ok(ADDR_FENCE, 16'h00A5);
+    expect_read(ADDR_FENCE, 16'h00A5, "FENCE");
+    write_ok(ADDR_FENCE, 16'h0000);
+    write_ok(ADDR_SEQ_SEL, 16'hFFFF);
+    expect_read(ADDR_SEQ_SEL, 16'h07FF, "SEQ_SEL");
+    write_ok(ADDR_SEQ_LO, 16'h1357);
+    expect_read(ADDR_SEQ_LO, 16'h1357, "SEQ_LO");
+    write_ok(ADDR_SEQ_HI, 16'h2468);
+    expect_read(ADDR_SEQ_HI, 16'h2468, "SEQ_HI");
+    cycles(20);
+    expect_read(ADDR_SEQ_BUSY, 16'h0000, "SEQ_BUSY");
+    model.load_seq(7, 255, 32'h2468_1357);
+    link[7].count[255] = 32'h2468_1357;
+    write_ok(ADDR_EPOCH, 16'd200);
+
+    // Read-only registers keep their value
+    reg_write(ADDR_DRAIN, 16'h0000, 16'h0000, ok);
+    expect_read(ADDR_DRAIN, 16'h00FF, "DRAIN after a write");
+    reg_write(ADDR_SEQ_BUSY, 16'hFFFF, 16'h0000, ok);
+    expect_read(ADDR_SEQ_BUSY, 16'h0000, "SEQ_BUSY after a write");
+
+    // Unlisted addresses
+    unlisted = '{10'h007, 10'h008, 10'h0FF, 10'h106, 10'h10F, 10'h17F, 10'h176, 10'h180, 10'h200, 10'h3FF};
+    repeat (6) begin
+      logic [9:0] a = 10'($urandom);
+      if ((a > 10'h006 && a < 10'h100) || a >= 10'h180 || (a >= 10'h100 && a[3:0] > 4'd5)) unlisted.push_back(a);
+    end
+    foreach (unlisted[i]) begin
+      expect_error(CMD_READ, unlisted[i], 16'h0);
+      expect_error(CMD_WRITE, unlisted[i], 16'(pick(1, 65535)));
+    end
+    expect_read(ADDR_EPOCH, 16'd200, "EPOCH after unlisted writes");
+    expect_read(ADDR_SEQ_LO, 16'h1357, "SEQ_LO after unlisted writes");
+
+    // Hop-count forwarding around accesses, and a request dropped while one is in progress
+    foreign_pct = 40;
+    for (int i = 0; i < 20; i++) begin
+      write_ok(ADDR_SEQ_LO, 16'(i * 977));
+      expect_read(ADDR_SEQ_LO, 16'(i * 977), "SEQ_LO under forwarding");
+    end
+    foreign_pct = 0;
+    repeat (4) @(negedge ring_clk);
+    fork
+      ring_access(CMD_WRITE, ADDR_SEQ_LO, 16'h7777, rcmd, rdata);
+      begin
+        while (!req_pending) @(negedge ring_clk);
+        extra_flit.hop = 0;
+        extra_flit.cmd = CMD_WRITE;
+        extra_flit.addr = ADDR_SEQ_SEL;
+        extra_flit.data = 16'h0222;
+        extra_go = 1;
+      end
+    join
+    if (rcmd != CMD_RESPONSE) fail("write refused while a second request arrived");
+    expect_read(ADDR_SEQ_SEL, 16'h07FF, "SEQ_SEL after a dropped request");
+
+    // Traffic with errors, then the counters and their clear
+    all_knobs(0, 1);
+    for (int p = 0; p < PORTS; p++) begin
+      link[p].knobs.snoop_pct = 40;
+      link[p].knobs.seq_pct = 8;
+      link[p].knobs.ep_err_pct = 8;
+      link[p].knobs.bad_crc_pct = 8;
+      link[p].knobs.stray_pct = 4;
+      link[p].knobs.drop_pct = 4;
+    end
+    link[7].knobs.ep_set = '{255, 254};
+    cycles(1500);
+    drain(5000);
+    check_counters();
+    for (int p = 0; p < PORTS; p++)
+      for (int k = 0; k < COUNTERS; k++) begin
+        write_ok(counter_addr(p, k), 16'(k == 0 ? 16'hFFFF : 16'h0000));
+        model.clear_counter(p, k);
+      end
+    check_counters();
+    link[7].knobs.ep_set.delete();
+
+    // A second load refused while the first waits behind reads in every cycle
+    all_knobs(0, 0);
+    link[2].knobs.snoop_on = 1;
+    link[2].knobs.snoop_pct = 100;
+    link[2].knobs.snp_ready_pct = 100;
+    link[2].knobs.delay_min = 4;
+    link[2].knobs.delay_max = 20;
+    link[2].knobs.ep_set = '{1, 2, 3, 6, 8};
+    for (int p = 0; p < PORTS; p++) begin
+      link[p].knobs.seq_pct = 0;
+      link[p].knobs.ep_err_pct = 0;
+      link[p].knobs.bad_crc_pct = 0;
+      link[p].knobs.stray_pct = 0;
+      link[p].knobs.drop_pct = 0;
+    end
+    cycles(50);
+    first_load = 32'h00C0_FFEE;
+    write_ok(ADDR_SEQ_SEL, 16'h0207);
+    write_ok(ADDR_SEQ_LO, first_load[15:0]);
+    write_ok(ADDR_SEQ_HI, first_load[31:16]);
+    expect_read(ADDR_SEQ_BUSY, 16'h0001, "SEQ_BUSY under a read in every cycle");
+    expect_error(CMD_WRITE, ADDR_SEQ_HI, 16'hBEEF);
+    link[2].knobs.snoop_on = 0;
+    cycles(40);
+    expect_read(ADDR_SEQ_BUSY, 16'h0000, "SEQ_BUSY once reads stop");
+    model.load_seq(2, 7, first_load);
+    link[2].count[7] = first_load;
+    link[2].knobs.ep_set = '{7, 6};
+    link[2].knobs.snoop_on = 1;
+    link[2].knobs.snoop_pct = 30;
+    cycles(200);
+    link[2].knobs.ep_set.delete();
+    final_checks();
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Main
+  // ----------------------------------------------------------------------
+
+  initial begin
+    logic [15:0] c0;
+    logic [15:0] c1;
+    logic [15:0] c2;
+    longint      watchdog_cycles;
+
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+    model = new(test);
+    for (int p = 0; p < PORTS; p++) begin
+      link[p] = new(p);
+      snp_valid[p] = 0;
+      snp_ready[p] = 0;
+      snp_desc[p]  = '0;
+      rsp_valid[p] = 0;
+      rsp_hdr[p]   = '0;
+      chk_ready[p] = 0;
+      chk_hold[p]  = 0;
+    end
+    for (int l = 0; l < 2; l++) begin
+      bpr_ready[l] = 0;
+      bpr_hold[l] = 0;
+      bpr_force_low[l] = 0;
+    end
+
+    // Check values of the header CRC
+    c0 = crc16('0);
+    c1 = crc16('1);
+    c2 = crc16(112'h123456789ABCDEF0123456789ABC);
+    if (c0 !== 16'hA96A || c1 !== 16'hC321 || c2 !== 16'h64E3)
+      fail($sformatf("CRC check values %04h %04h %04h", c0, c1, c2));
+
+    watchdog_cycles = 400000;
+    fork
+      begin
+        cycles(int'(watchdog_cycles));
+        fail($sformatf("watchdog: run %s still going after %0d cycles", test, watchdog_cycles));
+        $display("BENCH FAIL watchdog");
+        $finish;
+      end
+    join_none
+
+    // Power-on reset
+    all_knobs(0, 0);
+    repeat (3) @(negedge ring_clk);
+    ring_release_req = 1;
+    cycles(10);
+    core_release_req = 1;
+    while (core_rel1 < 0 || ring_rel1 < 0) @(posedge core_clk);
+    if (test != "after_reset") wait_core_active();
+    all_knobs(0, 1);
+
+    case (test)
+      "workload":     run_workload();
+      "errors":       run_errors();
+      "timeout":      run_timeout();
+      "fence":        run_fence();
+      "backpressure": run_backpressure();
+      "collide":      run_collide();
+      "reset_core":   run_reset_core();
+      "reset_ring":   run_reset_ring();
+      "after_reset":  run_after_reset();
+      "ring_regs":    run_ring_regs();
+      default:        fail($sformatf("unknown test %s", test));
+    endcase
+
+    errors += model.errors;
+    $display("FIGURE cycles %0d", cyc);
+    if (errors != 0) begin
+      $display("answers by code: %s", model.histogram());
+      $display("BENCH FAIL run %s: %0d errors", test, errors);
+    end else begin
+      $display("run %s: %0d cycles, %0d reads, %0d answers", test, cyc,
+               link[0].snoops + link[1].snoops + link[2].snoops + link[3].snoops +
+               link[4].snoops + link[5].snoops + link[6].snoops + link[7].snoops,
+               model.port[0].answers + model.port[1].answers + model.port[2].answers + model.port[3].answers +
+               model.port[4].answers + model.port[5].answers + model.port[6].answers + model.port[7].answers);
+      $display("answers by code: %s", model.histogram());
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule

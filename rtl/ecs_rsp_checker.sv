@@ -334,13 +334,15 @@ module ecs_rsp_checker (
   // ----------------------------------------------------------------------
   // grant covers the slot of the next cycle, for a response or an
   // injected answer, and slot_open is that grant one cycle later.
+  // chk_ready arrives late from the east edge, so the pop only selects
+  // between two compares of a sum taken from registers.
   logic       grant;
   logic [3:0] committed;
   logic       grant_next;
 
-  assign committed = 4'(head_valid) + 4'(store_count) + 4'(push) - 4'(pop)
-                   + 4'(grant) + 4'(s0_valid | inject) + 4'(s1_valid);
-  assign grant_next = committed < 4'(QUEUE_DEPTH);
+  assign committed  = 4'(head_valid) + 4'(store_count) + 4'(push)
+                    + 4'(grant) + 4'(s0_valid | inject) + 4'(s1_valid);
+  assign grant_next = pop ? (committed <= 4'(QUEUE_DEPTH)) : (committed < 4'(QUEUE_DEPTH));
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -467,6 +467,8 @@ module ecs_slice_tb;
 
   // Figures
   bit     strict_latency = 0;
+  longint late_bound = 0;       // cycles within which a read without a response must be answered
+  longint late_bound_from = 0;  // applies to reads snooped from this cycle on
   bit     snoop_active_only = 0;
   int     max_latency = 0;
   longint window_start = -1;
@@ -641,6 +643,12 @@ module ecs_slice_tb;
 
       // West: responses
       lk.service_waiting(e);
+      if (late_bound > 0)
+        foreach (lk.waiting[i]) begin
+          ecs_read r = lk.waiting[i].rd;
+          if (r.live() && r.snoop_edge >= late_bound_from && e - r.snoop_edge == late_bound)
+            fail($sformatf("read %s without a response still unanswered after %0d cycles", r.text(), late_bound));
+        end
       if (active) lk.pick_response(e);
       rsp_go = lk.rsp_valid && (e != core_assert_edge) && rsp_ready[p] === 1'b1 && core_rst_n;
       rsp_valid[p] = lk.rsp_valid && (e != core_assert_edge);
@@ -1073,6 +1081,8 @@ module ecs_slice_tb;
 
   task automatic run_errors();
     write_ok(ADDR_EPOCH, 16'd96);
+    late_bound = 4 * 96 + 200;
+    late_bound_from = cyc;
     for (int p = 0; p < PORTS; p++) begin
       ecs_knobs k = link[p].knobs;
       k.snoop_pct = 70;
@@ -1097,6 +1107,7 @@ module ecs_slice_tb;
     cycles(2500);
     foreign_pct = 0;
     final_checks();
+    late_bound = 0;
 
     // Counter clear
     for (int p = 0; p < PORTS; p++)
@@ -1126,6 +1137,12 @@ module ecs_slice_tb;
     longint first;
     longint last;
     int     seen;
+    int     high_run = 0;
+    int     high_max = 0;
+    longint high_start;
+    longint high_max_start;
+    int     high_taken;
+    int     high_max_taken;
     ecs_read r0 [$];
 
     // All entries of port 0 time out on one tick
@@ -1145,6 +1162,12 @@ module ecs_slice_tb;
     cycles(5);
     foreach (model.port[0].by_ptr[k]) r0.push_back(model.port[0].by_ptr[k]);
     if (r0.size() != TAGS) fail($sformatf("port 0 holds %0d live reads, expected %0d", r0.size(), TAGS));
+    begin
+      logic [15:0] value;
+      bit ok;
+      reg_read(ADDR_DRAIN, value, ok);
+      if (!ok || value[0] !== 1'b0) fail($sformatf("DRAIN reads %04h while port 0 holds 128 live reads", value));
+    end
     w0 = cyc;
     write_ok(ADDR_EPOCH, 16'd40);
     w1 = cyc;
@@ -1159,8 +1182,25 @@ module ecs_slice_tb;
           if (r0[i].answer_edge > last) last = r0[i].answer_edge;
         end
       if (seen == r0.size() || cyc > w1 + 4 * 40 + 4 * TAGS + 100) break;
-      @(posedge core_clk);
+      @(negedge core_clk);
+      if (first >= 0 && seen < r0.size() - 8) begin
+        if (rsp_ready[0] === 1'b1) begin
+          if (high_run == 0) begin
+            high_start = cyc;
+            high_taken = link[0].responses;
+          end
+          high_run++;
+        end else high_run = 0;
+        if (high_run > high_max) begin
+          high_max = high_run;
+          high_max_start = high_start;
+          high_max_taken = link[0].responses - high_taken;
+        end
+      end
     end
+    if (high_max > 4)
+      fail($sformatf("rsp0_ready stayed high %0d cycles from cycle %0d while timeout answers were waiting, %0d responses accepted in them",
+                     high_max, high_max_start, high_max_taken));
     if (seen != r0.size()) fail($sformatf("only %0d of %0d reads of port 0 timed out", seen, r0.size()));
     foreach (r0[i])
       if (r0[i].answered && r0[i].answer_code != CODE_TIMEOUT)
@@ -1168,7 +1208,8 @@ module ecs_slice_tb;
     if (first >= 0 && first < w0 + 4 * 40 - 2)
       fail($sformatf("first timeout answer %0d cycles after the EPOCH write, expected at least %0d",
                      first - w0, 4 * 40));
-    $display("timeout burst: %0d answers from cycle %0d to %0d, EPOCH written at %0d..%0d", seen, first, last, w0, w1);
+    $display("timeout burst: %0d answers from cycle %0d to %0d, EPOCH written at %0d..%0d, rsp0_ready high for at most %0d cycles",
+             seen, first, last, w0, w1, high_max);
     link[0].knobs.snoop_on = 1;
     link[0].knobs.snoop_pct = 50;
     link[0].knobs.drop_pct = 10;
@@ -1176,6 +1217,8 @@ module ecs_slice_tb;
 
     // Timeouts racing responses
     write_ok(ADDR_EPOCH, 16'd24);
+    late_bound = 4 * 24 + 200;
+    late_bound_from = cyc;
     for (int p = 0; p < PORTS; p++) begin
       link[p].knobs.snoop_pct = 60;
       link[p].knobs.delay_min = 3;
@@ -1188,6 +1231,7 @@ module ecs_slice_tb;
     end
     cycles(4000);
     final_checks();
+    late_bound = 0;
   endtask
 
   task automatic wait_drain_bits(logic [7:0] bits);
@@ -1270,6 +1314,8 @@ module ecs_slice_tb;
     bit          seen_new;
 
     write_ok(ADDR_EPOCH, 16'd16);
+    late_bound = 4 * 16 + 400;
+    late_bound_from = cyc;
     for (int p = 0; p < PORTS; p++) begin
       ecs_knobs k = link[p].knobs;
       k.snoop_pct = 60;
@@ -1299,6 +1345,7 @@ module ecs_slice_tb;
     drain(20000);
 
     // Transmit-number load meeting reads on the same port
+    late_bound = 0;
     write_ok(ADDR_EPOCH, EPOCH_RESET);
     for (int p = 0; p < PORTS; p++) begin
       ecs_knobs k = link[p].knobs;

@@ -226,6 +226,7 @@ package ecs_ref_model_pkg;
     int            pointer_peak;
     int            code_seen [8];
     int            discarded;
+    longint        slowest_timeout;
 
     function new(string run_name);
       this.run_name = run_name;
@@ -481,6 +482,7 @@ package ecs_ref_model_pkg;
       r.answered    = 1;
       r.answer_code = code;
       r.answer_edge = edge_n;
+      if (code == CODE_TIMEOUT && edge_n - r.snoop_edge > slowest_timeout) slowest_timeout = edge_n - r.snoop_edge;
       port[p].by_ptr.delete(r.ptr);
       count(p, code);
     endfunction
@@ -507,7 +509,8 @@ package ecs_ref_model_pkg;
     function string histogram();
       string text = "";
       for (int c = 0; c < 7; c++) text = {text, $sformatf("%s=%0d ", code_name(c), code_seen[c])};
-      return {text, $sformatf("discarded=%0d pointer_peak=%0d", discarded, pointer_peak)};
+      return {text, $sformatf("discarded=%0d pointer_peak=%0d slowest_timeout=%0d", discarded, pointer_peak,
+                              slowest_timeout)};
     endfunction
 
     // Responses still waiting for an answer must all be discardable at the end

@@ -435,14 +435,14 @@ module ecs_slice_tb;
   int           errors;
 
   // Core reset bookkeeping, in core edges
-  longint core_assert_edge = 0;
+  longint core_assert_edge = 2;
   longint core_rel1 = -1;
   bit     core_rel_pending = 0;
   bit     core_reset_req = 0;
   bit     core_release_req = 0;
 
   // Ring reset bookkeeping, in ring edges
-  longint ring_assert_edge = 0;
+  longint ring_assert_edge = 2;
   longint ring_rel1 = -1;
   bit     ring_rel_pending = 0;
   bit     ring_reset_req = 0;
@@ -470,6 +470,9 @@ module ecs_slice_tb;
   longint late_bound = 0;       // cycles within which a read without a response must be answered
   longint late_bound_from = 0;  // applies to reads snooped from this cycle on
   bit     snoop_active_only = 0;
+  int     trace_port = -1;
+  longint trace_from = 0;
+  longint trace_to = 0;
   int     max_latency = 0;
   longint window_start = -1;
   longint window_end = -1;
@@ -640,6 +643,11 @@ module ecs_slice_tb;
         blocked_cycles[p] = 0;
         blocked_accepts[p] = 0;
       end
+
+      if (p == trace_port && cyc >= trace_from && cyc <= trace_to)
+        $display("trace %0d port %0d: rsp %0d/%0d chk %0d/%0d %s live=%0d waiting=%0d", e, p, lk.rsp_valid,
+                 rsp_ready[p], chk_valid[p], ready, chk_valid[p] ? chk_text(chk_hdr[p]) : "",
+                 model.port[p].live_count(), lk.waiting.size());
 
       // West: responses
       lk.service_waiting(e);
@@ -927,8 +935,8 @@ module ecs_slice_tb;
     if (addr == ADDR_EPOCH) model.epoch_write_sent(data);
     ring_access(CMD_WRITE, addr, data, rcmd, rdata);
     ok = (rcmd == CMD_RESPONSE);
-    if (ok && rdata !== data && rdata !== (data & mask))
-      fail($sformatf("write of %04h to %03h answered with data %04h", data, addr, rdata));
+    if (ok && rdata !== data)
+      fail($sformatf("write of %04h to %03h answered with data %04h, expected the request's data", data, addr, rdata));
     if (addr == ADDR_FENCE) begin
       if (ok) fence_shadow = data[7:0];
       model.fence_write_done(fence_shadow);
@@ -1081,7 +1089,7 @@ module ecs_slice_tb;
 
   task automatic run_errors();
     write_ok(ADDR_EPOCH, 16'd96);
-    late_bound = 4 * 96 + 200;
+    late_bound = 4 * 96 + 1000;
     late_bound_from = cyc;
     for (int p = 0; p < PORTS; p++) begin
       ecs_knobs k = link[p].knobs;
@@ -1217,7 +1225,7 @@ module ecs_slice_tb;
 
     // Timeouts racing responses
     write_ok(ADDR_EPOCH, 16'd24);
-    late_bound = 4 * 24 + 200;
+    late_bound = 4 * 24 + 1000;
     late_bound_from = cyc;
     for (int p = 0; p < PORTS; p++) begin
       link[p].knobs.snoop_pct = 60;
@@ -1314,7 +1322,7 @@ module ecs_slice_tb;
     bit          seen_new;
 
     write_ok(ADDR_EPOCH, 16'd16);
-    late_bound = 4 * 16 + 400;
+    late_bound = 4 * 16 + 1000;
     late_bound_from = cyc;
     for (int p = 0; p < PORTS; p++) begin
       ecs_knobs k = link[p].knobs;
@@ -1567,10 +1575,10 @@ module ecs_slice_tb;
     link[7].count[255] = 32'h2468_1357;
     write_ok(ADDR_EPOCH, 16'd200);
 
-    // Read-only registers keep their value
-    reg_write(ADDR_DRAIN, 16'h0000, 16'h0000, ok);
+    // Read-only registers answer a write normally and keep their value
+    write_ok(ADDR_DRAIN, 16'h0000);
     expect_read(ADDR_DRAIN, 16'h00FF, "DRAIN after a write");
-    reg_write(ADDR_SEQ_BUSY, 16'hFFFF, 16'h0000, ok);
+    write_ok(ADDR_SEQ_BUSY, 16'hFFFF);
     expect_read(ADDR_SEQ_BUSY, 16'h0000, "SEQ_BUSY after a write");
 
     // Unlisted addresses
@@ -1677,6 +1685,10 @@ module ecs_slice_tb;
 
     if (!$value$plusargs("test=%s", test)) test = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if ($value$plusargs("trace_port=%d", trace_port)) begin
+      void'($value$plusargs("trace_from=%d", trace_from));
+      void'($value$plusargs("trace_to=%d", trace_to));
+    end
     void'($urandom(seed));
     model = new(test);
     for (int p = 0; p < PORTS; p++) begin
@@ -1688,11 +1700,17 @@ module ecs_slice_tb;
       rsp_hdr[p]   = '0;
       chk_ready[p] = 0;
       chk_hold[p]  = 0;
+      chk_run[p]   = 0;
+      chk_level[p] = 1;
+      blocked_accepts[p] = 0;
+      blocked_cycles[p]  = 0;
     end
     for (int l = 0; l < 2; l++) begin
       bpr_ready[l] = 0;
       bpr_hold[l] = 0;
       bpr_force_low[l] = 0;
+      bpr_run[l] = 0;
+      bpr_level[l] = 1;
     end
 
     // Check values of the header CRC

@@ -22,9 +22,11 @@ module ecs_err_responder #(
 
   logic         pick_valid;
   logic [6:0]   pick_tag;
-  logic         waiting;
+  logic [1:0]   phase;
   logic         hold;
   logic [127:0] candidates;
+  logic [127:0] above;
+  logic [6:0]   last_tag;
 
   assign inject     = pick_valid & slot_free;
   assign inject_tag = pick_tag;
@@ -42,50 +44,64 @@ module ecs_err_responder #(
       candidates[lookup_tag] = 1'b0;
   end
 
-  // Lowest marked tag, as a tree
-  for (genvar level = 0; level < 8; level++) begin : g_level
-    logic [(128 >> level)-1:0]      valid;
-    logic [(128 >> level)-1:0][6:0] index;
-    for (genvar node = 0; node < (128 >> level); node++) begin : g_node
-      if (level == 0) begin : g_leaf
-        assign valid[node] = candidates[node];
-        assign index[node] = 7'(node);
-      end else begin : g_pair
-        assign valid[node] = g_level[level-1].valid[2*node] | g_level[level-1].valid[2*node+1];
-        assign index[node] = g_level[level-1].valid[2*node] ? g_level[level-1].index[2*node]
-                                                            : g_level[level-1].index[2*node+1];
+  // Round robin: the first marked tag above the last injected one, else
+  // the lowest. A fixed priority would starve high tags under a backlog.
+  assign above[0] = 1'b0;
+
+  for (genvar tag = 1; tag < 128; tag++) begin : g_above
+    assign above[tag] = candidates[tag] & (7'(tag) > last_tag);
+  end
+
+  for (genvar search = 0; search < 2; search++) begin : g_search
+    for (genvar level = 0; level < 8; level++) begin : g_level
+      logic [(128 >> level)-1:0]      valid;
+      logic [(128 >> level)-1:0][6:0] index;
+      for (genvar node = 0; node < (128 >> level); node++) begin : g_node
+        if (level == 0) begin : g_leaf
+          assign valid[node] = (search == 0) ? above[node] : candidates[node];
+          assign index[node] = 7'(node);
+        end else begin : g_pair
+          assign valid[node] = g_level[level-1].valid[2*node] | g_level[level-1].valid[2*node+1];
+          assign index[node] = g_level[level-1].valid[2*node] ? g_level[level-1].index[2*node]
+                                                              : g_level[level-1].index[2*node+1];
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (reset)
+    if (reset) begin
       pick_valid <= 1'b0;
-    else
-      pick_valid <= g_level[7].valid[0];
+      last_tag   <= 7'd0;
+    end else begin
+      pick_valid <= g_search[1].g_level[7].valid[0];
+      if (inject)
+        last_tag <= pick_tag;
+    end
   end
 
   always_ff @(posedge clk) begin
-    pick_tag <= g_level[7].index[0];
+    pick_tag <= g_search[0].g_level[7].valid[0] ? g_search[0].g_level[7].index[0]
+                                                : g_search[1].g_level[7].index[0];
   end
 
   // ----------------------------------------------------------------------
   // Slot reservation
   // ----------------------------------------------------------------------
-  // After two cycles of waiting, rsp_ready is held low for one cycle, so
-  // the answer gets a slot at least once in every four cycles.
-  assign hold_next = pick_valid & ~inject & waiting & ~hold;
+  // While marked entries wait, rsp_ready is held low one cycle in four,
+  // so the answers get a slot at least that often under full traffic.
+  assign hold_next = any_mark & (phase == 2'd1);
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      waiting <= 1'b0;
-      hold    <= 1'b0;
+      phase <= 2'd0;
+      hold  <= 1'b0;
     end else begin
-      waiting <= pick_valid & ~inject;
-      hold    <= hold_next;
+      phase <= any_mark ? phase + 2'd1 : 2'd0;
+      hold  <= hold_next;
     end
   end
 
-  assign busy = any_mark | pick_valid | waiting | hold;
+  assign busy = any_mark | pick_valid | hold | (phase != 2'd0);
 
 endmodule

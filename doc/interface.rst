@@ -393,5 +393,5 @@ once for the design and never overridden.
 =============== ======= ================================================
 Parameter       Value   Meaning
 =============== ======= ================================================
-``OUTSTANDING`` 128     outstanding reads per port (64 to 128)
+``OUTSTANDING`` 64      outstanding reads per port (64 to 128 accepted)
 =============== ======= ================================================

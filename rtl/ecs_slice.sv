@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------
 
 module ecs_slice #(
-  parameter int OUTSTANDING = 128
+  parameter int OUTSTANDING = 64
 ) (
   input  logic         snp0_valid,
   input  logic         snp0_ready,

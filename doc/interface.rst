@@ -159,6 +159,11 @@ Code  Name         Cause
 7     PARITY       CRC good, entry live, table word fails its parity check
 ===== ============ ================================================
 
+The code of a response is decided in the order CRC, UNEXPECTED, PARITY,
+ENDPOINT, SEQUENCE, OK, and the first that applies is sent. A bad CRC is
+judged against the entry's endpoint and sequence fields as read, before their
+parity.
+
 A response whose CRC is bad and that does not match a live entry in both
 endpoint and sequence is discarded. It is counted as a CRC error, nothing is
 sent east, and the read it may belong to is left to its timeout. This keeps a
@@ -191,8 +196,9 @@ tracked read is answered exactly once, to its own source: by its response,
 by a timeout answer, or by a fence answer.
 
 ``rspN_ready`` is registered. It falls when the output queue has too little
-room left for the headers already in the pipeline, and for one cycle in four
-while the port has injected answers waiting. No header is ever dropped.
+room left for the headers already in the pipeline, and it is low in at least
+one cycle of every four while the port has a marked entry, to give the error
+responder a slot. No header is ever dropped.
 
 A response must not be transferred earlier than edge 2 after the snoop of the
 read it answers. The link round trip is far longer, and the outcome of an

@@ -5,7 +5,8 @@
 package ecs_ref_model_pkg;
 
   localparam int PORTS     = 8;
-  localparam int TAGS      = 128;
+  localparam int TAGS      = 128;   // tag field values
+  localparam int OUTSTANDING = 64;  // tags the link layer uses and the slice tracks
   localparam int ENDPOINTS = 256;
   localparam int NO_SOURCE = 127;
 

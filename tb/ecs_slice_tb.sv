@@ -40,6 +40,7 @@ package ecs_link_pkg;
     int same_ep_pct   = 0;
     int pair_ep_pct   = 0;
     int reuse_pct     = 0;
+    int wide_tag_pct  = 0;     // reads with a tag the slice does not track
     int bad_crc_pct   = 0;
     int corrupt_pct   = 0;
     int seq_pct       = 0;
@@ -129,12 +130,12 @@ package ecs_link_pkg;
       if (freed_now >= 0 && !busy[freed_now] && !blocked[freed_now] && chance(knobs.reuse_pct))
         return freed_now;
       repeat (6) begin
-        t = pick(0, TAGS - 1);
+        t = pick(0, OUTSTANDING - 1);
         if (!busy[t] && !blocked[t]) return t;
       end
-      start = pick(0, TAGS - 1);
-      for (int i = 0; i < TAGS; i++) begin
-        t = (start + i) % TAGS;
+      start = pick(0, OUTSTANDING - 1);
+      for (int i = 0; i < OUTSTANDING; i++) begin
+        t = (start + i) % OUTSTANDING;
         if (!busy[t] && !blocked[t]) return t;
       end
       return -1;
@@ -165,6 +166,11 @@ package ecs_link_pkg;
       if (chance(knobs.nonread_pct)) begin
         snp_desc = {$urandom, $urandom};
         snp_desc[38] = 1'b0;
+        snp_valid = 1;
+        return;
+      end
+      if (chance(knobs.wide_tag_pct)) begin
+        snp_desc = read_desc(pick(OUTSTANDING, TAGS - 1), pick(0, 255), pick(0, 71), pick(0, 65535), 25'($urandom));
         snp_valid = 1;
         return;
       end
@@ -693,7 +699,7 @@ module ecs_slice_tb;
       snp_ready[p] = ready;
       if (snp_go) begin
         lk.snp_valid = 0;
-        if (lk.snp_desc[38]) begin
+        if (lk.snp_desc[38] && lk.snp_desc[6:0] < OUTSTANDING) begin
           ecs_read r = model.snoop(p, lk.snp_desc, e, active);
           if (amb_on && p == amb_port && r.dest == amb_ep && active) begin
             r.ambiguous = 1;
@@ -1105,6 +1111,7 @@ module ecs_slice_tb;
       k.stray_pct = 3;
       k.stray_bad_pct = 2;
       k.dup_pct = 3;
+      k.wide_tag_pct = 2;
       k.chk_mode = 1;
       k.chk_ready_pct = 90;
       k.same_ep_pct = 20;
@@ -1165,16 +1172,17 @@ module ecs_slice_tb;
     link[0].knobs.snoop_pct = 100;
     link[0].knobs.drop_pct = 50;
     link[0].knobs.late_pct = 100;
-    while (link[0].busy_tags() < TAGS) @(posedge core_clk);
+    while (link[0].busy_tags() < OUTSTANDING) @(posedge core_clk);
     link[0].knobs.snoop_on = 0;
     cycles(5);
     foreach (model.port[0].by_ptr[k]) r0.push_back(model.port[0].by_ptr[k]);
-    if (r0.size() != TAGS) fail($sformatf("port 0 holds %0d live reads, expected %0d", r0.size(), TAGS));
+    if (r0.size() != OUTSTANDING)
+      fail($sformatf("port 0 holds %0d live reads, expected %0d", r0.size(), OUTSTANDING));
     begin
       logic [15:0] value;
       bit ok;
       reg_read(ADDR_DRAIN, value, ok);
-      if (!ok || value[0] !== 1'b0) fail($sformatf("DRAIN reads %04h while port 0 holds 128 live reads", value));
+      if (!ok || value[0] !== 1'b0) fail($sformatf("DRAIN reads %04h while port 0 holds live reads", value));
     end
     w0 = cyc;
     write_ok(ADDR_EPOCH, 16'd40);
@@ -1189,9 +1197,9 @@ module ecs_slice_tb;
           if (first < 0 || r0[i].answer_edge < first) first = r0[i].answer_edge;
           if (r0[i].answer_edge > last) last = r0[i].answer_edge;
         end
-      if (seen == r0.size() || cyc > w1 + 4 * 40 + 4 * TAGS + 100) break;
+      if (seen == r0.size() || cyc > w1 + 4 * 40 + 4 * OUTSTANDING + 100) break;
       @(negedge core_clk);
-      if (first >= 0 && seen < r0.size() - 8) begin
+      if (first >= 0 && seen < r0.size() - 4) begin
         if (rsp_ready[0] === 1'b1) begin
           if (high_run == 0) begin
             high_start = cyc;
@@ -1206,7 +1214,7 @@ module ecs_slice_tb;
         end
       end
     end
-    if (high_max > 4)
+    if (high_max > 3)
       fail($sformatf("rsp0_ready stayed high %0d cycles from cycle %0d while timeout answers were waiting, %0d responses accepted in them",
                      high_max, high_max_start, high_max_taken));
     if (seen != r0.size()) fail($sformatf("only %0d of %0d reads of port 0 timed out", seen, r0.size()));

@@ -1,0 +1,129 @@
+# ----------------------------------------------------------------------
+# flow.mk  Synthesis and layout stages through placement
+# ----------------------------------------------------------------------
+
+FLOW_BUILD   := build/flow
+FLOW_HASHES  := $(FLOW_BUILD)/hash
+FLOW_LOGS    := $(FLOW_BUILD)/logs
+FLOW_THREADS := 8
+FLOW_HOME    ?= /opt/orfs/flow
+
+# Every run uses 8 threads, so placement and repair repeat exactly
+FLOW_ENV := FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(CURDIR)/$(FLOW_BUILD) ECS_ROOT=$(CURDIR)
+OPENROAD := $(FLOW_ENV) openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
+
+.PHONY: synth synth-units floorplan scan pdn place-gpl place flow-ci check-floorplan FORCE
+.DELETE_ON_ERROR:
+
+# ----------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------
+
+# A stamp holds the hashes of a stage's inputs from the checkout and is rewritten only
+# when they change, so a fresh checkout with new dates redoes nothing.
+define stamp
+$(FLOW_HASHES)/$(1).sha: FORCE
+	@mkdir -p $(FLOW_HASHES)
+	@{ sha256sum $(2); echo '$(3)' | sha256sum; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+# Runs a stage script and appends its run time to the stage log
+define run_stage
+	@mkdir -p $(FLOW_LOGS) $(FLOW_BUILD)/reports
+	@start=$$(date +%s); \
+	$(OPENROAD) -log $(FLOW_LOGS)/$(1).log flow/scripts/$(1).tcl > /dev/null || { tail -30 $(FLOW_LOGS)/$(1).log; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_LOGS)/times.txt
+endef
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+
+# The platform overwrites DONT_USE_CELLS, so the list is given on make's command line.
+# DFFHQx4 has no scan twin, and SLVT is kept for repair.
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_L DFFLQx4_ASAP7_75t_L *_ASAP7_75t_SL
+
+ORFS_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk ECS_ROOT=$(CURDIR) NUM_CORES=$(FLOW_THREADS) \
+	DONT_USE_CELLS='$(SYNTH_DONT_USE)'
+
+SYNTH_INPUTS := $(sort $(wildcard rtl/*.sv)) flow/config.mk flow/sdc/func.sdc
+ORFS_RESULTS  = $(1)/results/asap7/ecs_slice/base
+
+$(eval $(call stamp,synth,$(SYNTH_INPUTS),$(SYNTH_DONT_USE)))
+
+$(FLOW_BUILD)/1_synth.v: $(FLOW_HASHES)/synth.sha
+	rm -rf $(FLOW_BUILD)/orfs
+	@mkdir -p $(FLOW_LOGS)
+	@start=$$(date +%s); \
+	$(ORFS_MAKE) WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/orfs do-yosys-canonicalize do-yosys > $(FLOW_LOGS)/1_synth.log 2>&1 \
+		|| { tail -30 $(FLOW_LOGS)/1_synth.log; exit 1; }; \
+	echo "synth $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_LOGS)/times.txt
+	cp $(call ORFS_RESULTS,$(FLOW_BUILD)/orfs)/1_2_yosys.v $@
+	cp $(FLOW_BUILD)/orfs/reports/asap7/ecs_slice/base/synth_stat.txt $(FLOW_BUILD)/reports/1_synth_stat.txt
+
+synth: $(FLOW_BUILD)/1_synth.v
+
+# Cell count by unit: every module kept, separate from the flat netlist
+$(FLOW_BUILD)/reports/synth_units.txt: $(FLOW_HASHES)/synth.sha
+	rm -rf $(FLOW_BUILD)/units
+	@mkdir -p $(FLOW_LOGS) $(FLOW_BUILD)/reports
+	$(ORFS_MAKE) WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/units SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 \
+		do-yosys-canonicalize do-yosys > $(FLOW_LOGS)/1_synth_units.log 2>&1 \
+		|| { tail -30 $(FLOW_LOGS)/1_synth_units.log; exit 1; }
+	cp $(FLOW_BUILD)/units/reports/asap7/ecs_slice/base/synth_stat.txt $@
+
+synth-units: $(FLOW_BUILD)/reports/synth_units.txt
+
+# ----------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------
+
+$(eval $(call stamp,floorplan,flow/scripts/setup.tcl flow/scripts/floorplan.tcl))
+$(eval $(call stamp,scan,flow/scripts/setup.tcl flow/scripts/scan.tcl))
+$(eval $(call stamp,pdn,flow/scripts/setup.tcl flow/scripts/pdn.tcl))
+$(eval $(call stamp,gpl,flow/scripts/setup.tcl flow/scripts/global_place.tcl flow/sdc/func.sdc))
+$(eval $(call stamp,place,flow/scripts/setup.tcl flow/scripts/place.tcl flow/sdc/func.sdc))
+
+$(FLOW_BUILD)/2_1_floorplan.odb: $(FLOW_BUILD)/1_synth.v $(FLOW_HASHES)/floorplan.sha
+	$(call run_stage,floorplan)
+
+$(FLOW_BUILD)/2_2_scan.odb: $(FLOW_BUILD)/2_1_floorplan.odb $(FLOW_HASHES)/scan.sha
+	$(call run_stage,scan)
+
+$(FLOW_BUILD)/2_3_pdn.odb: $(FLOW_BUILD)/2_2_scan.odb $(FLOW_HASHES)/pdn.sha
+	$(call run_stage,pdn)
+
+$(FLOW_BUILD)/3_1_gpl.odb: $(FLOW_BUILD)/2_3_pdn.odb $(FLOW_HASHES)/gpl.sha
+	$(call run_stage,global_place)
+
+$(FLOW_BUILD)/3_2_place.odb: $(FLOW_BUILD)/3_1_gpl.odb $(FLOW_HASHES)/place.sha
+	$(call run_stage,place)
+
+floorplan: $(FLOW_BUILD)/2_1_floorplan.odb
+scan:      $(FLOW_BUILD)/2_2_scan.odb
+pdn:       $(FLOW_BUILD)/2_3_pdn.odb
+place-gpl: $(FLOW_BUILD)/3_1_gpl.odb
+place:     $(FLOW_BUILD)/3_2_place.odb
+
+# ----------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------
+
+# Constraints of every mode, and the macros and supplies of the globally placed design
+flow-ci: $(FLOW_BUILD)/3_1_gpl.odb
+	@for mode in flow func shift; do \
+		CI_MODE=$$mode $(OPENROAD) -log $(FLOW_LOGS)/ci_$$mode.log flow/scripts/ci_checks.tcl > /dev/null \
+			|| { grep -E "FAIL|Error" $(FLOW_LOGS)/ci_$$mode.log | head -40; exit 1; }; \
+		tail -1 $(FLOW_LOGS)/ci_$$mode.log; \
+	done
+	$(MAKE) --no-print-directory check-floorplan
+
+# Floorplan and scan targets of the placed design and the flow's settings
+CHECK_ODB ?= $(FLOW_BUILD)/3_1_gpl.odb
+check-floorplan:
+	$(FLOW_ENV) CHECK_ODB=$(CHECK_ODB) openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) \
+		-log $(FLOW_LOGS)/check_floorplan.log scripts/check_floorplan.tcl > /dev/null \
+		|| { tail -40 $(FLOW_LOGS)/check_floorplan.log; exit 1; }
+	@tail -3 $(FLOW_LOGS)/check_floorplan.log

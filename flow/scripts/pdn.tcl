@@ -1,0 +1,46 @@
+# ----------------------------------------------------------------------
+# pdn.tcl  Power grid from the rails to M9
+# ----------------------------------------------------------------------
+
+source [file dirname [info script]]/setup.tcl
+load_stage $build/2_2_scan.odb
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------
+
+# M6 and M7 carry no power and stay with the signals. Vias stack from M5 to M8.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4  -offset 0.3
+add_pdn_stripe -grid core -layer M8 -width 1.6  -spacing 1.6   -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6  -spacing 1.6   -pitch 21.6 -offset 4.0
+
+# pdngen's default via arrays on V6 and above break the deck's cut spacing, so the
+# stacked vias and the M8 to M9 vias get a wider cut pitch.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# ----------------------------------------------------------------------
+# Macro grid
+# ----------------------------------------------------------------------
+
+# Denser M5 straps over each macro, joined to its M4 supply stripes below and to M8 above
+define_pdn_grid -name macros -macro -cells $macro_master -voltage_domains CORE \
+    -halo {1.0 1.0 1.0 1.0} -grid_over_boundary
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.078 0.078}
+
+pdngen
+
+save_stage $build/2_3_pdn.odb

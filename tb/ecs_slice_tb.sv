@@ -100,6 +100,12 @@ package ecs_link_pkg;
     int           sweep_next;
     int           snoops;
     int           responses;
+    int           corrupt_live;
+    int           reuse_same_edge;
+    int           same_endpoint;
+    int           pair_endpoint;
+    int           prev_dest = -1;
+    longint       prev_edge = -10;
 
     function new(int id);
       this.id = id;
@@ -196,6 +202,11 @@ package ecs_link_pkg;
       p.reserved = 28'($urandom);
       count[r.dest] = count[r.dest] + 1;
       last_snoop[r.tag] = edge_n;
+      if (r.tag == freed_now) reuse_same_edge++;
+      if (prev_edge == edge_n - 1 && prev_dest == r.dest) same_endpoint++;
+      if (prev_edge == edge_n - 1 && prev_dest == (r.dest ^ 1)) pair_endpoint++;
+      prev_dest = r.dest;
+      prev_edge = edge_n;
       if (chance(knobs.drop_pct)) begin
         p.kind = KIND_DROP;
         waiting.push_back(p);
@@ -279,12 +290,18 @@ package ecs_link_pkg;
           if (roll < knobs.bad_crc_pct) begin
             c.hdr[pick(0, 1) ? 112 + pick(0, 15) : pick(47, 111)] ^= 1'b1;
           end else if ((roll -= knobs.bad_crc_pct) < knobs.corrupt_pct) begin
-            int t = pick(0, TAGS - 1);
-            if (t != c.tag && !blocked[t] && last_snoop[t] <= edge_n - 2) begin
+            int t = -1;
+            // Mostly a tag with a live read, so a wrong retire would show
+            for (int i = 0; i < 8 && t < 0; i++) begin
+              int c2 = (i < 6) ? pick(0, OUTSTANDING - 1) : pick(0, TAGS - 1);
+              if (c2 != c.tag && !blocked[c2] && last_snoop[c2] <= edge_n - 2 && (busy[c2] || i >= 6)) t = c2;
+            end
+            if (t >= 0) begin
               blocked[t] = 1;
               c.alt_tag = t;
               c.kind = KIND_CORRUPT;
               c.hdr[6:0] = 7'(t);
+              corrupt_live += busy[t];
             end
           end else if ((roll -= knobs.corrupt_pct) < knobs.seq_pct) begin
             c.hdr = rsp_header(c.tag, c.dest, c.seq + 32'(pick(1, 1000)), c.status, c.attr, c.reserved);
@@ -1774,6 +1791,17 @@ module ecs_slice_tb;
                model.port[0].answers + model.port[1].answers + model.port[2].answers + model.port[3].answers +
                model.port[4].answers + model.port[5].answers + model.port[6].answers + model.port[7].answers);
       $display("answers by code: %s", model.histogram());
+      begin
+        int reuse = 0, same = 0, pair = 0, corrupt = 0;
+        for (int p = 0; p < PORTS; p++) begin
+          reuse += link[p].reuse_same_edge;
+          same += link[p].same_endpoint;
+          pair += link[p].pair_endpoint;
+          corrupt += link[p].corrupt_live;
+        end
+        $display("events: tag reused at its response edge %0d, back-to-back reads to one endpoint %0d, to both endpoints of a word %0d, corrupted tags naming a live read %0d",
+                 reuse, same, pair, corrupt);
+      end
       $display("BENCH PASS");
     end
     $finish;

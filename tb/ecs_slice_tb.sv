@@ -493,6 +493,7 @@ module ecs_slice_tb;
   longint late_bound = 0;       // cycles within which a read without a response must be answered
   longint late_bound_from = 0;  // applies to reads snooped from this cycle on
   bit     snoop_active_only = 0;
+  int     first_active_responses = 0;
   int     trace_port = -1;
   longint trace_from = 0;
   longint trace_to = 0;
@@ -686,6 +687,7 @@ module ecs_slice_tb;
       rsp_hdr[p]   = lk.rsp_hdr;
       if (rsp_go) begin
         if (!active) fail($sformatf("rsp%0d transfer at edge %0d while the core domain is not active", p, e));
+        if (core_rel1 >= 0 && e == core_rel1 + 3) first_active_responses++;
         model.response(p, lk.rsp_hdr, e);
         lk.rsp_done(e);
         if (e > window_start && window_start >= 0 && window_end < 0) window_responses++;
@@ -776,6 +778,7 @@ module ecs_slice_tb;
   logic [9:0]  req_addr;
   logic [15:0] req_data;
   longint      req_core_cyc;
+  longint      req_edge;
   logic [1:0]  rsp_cmd_seen;
   logic [15:0] rsp_data_seen;
   bit          extra_go = 0;
@@ -859,6 +862,7 @@ module ecs_slice_tb;
       sent = 1;
     end else if (req_go && ring_active(e)) begin
       req_go      = 0;
+      req_edge    = e;
       req_pending = 1;
       req_core_cyc = cyc;
       f.hop  = 0;
@@ -1461,15 +1465,12 @@ module ecs_slice_tb;
     expect_error(CMD_READ, ADDR_EPOCH, 16'h0);
 
     // Release, with a ring access sent as the domain becomes active
-    fork
-      begin
-        core_release_req = 1;
-        @(posedge core_clk);
-        while (core_rel1 < 0) @(posedge core_clk);
-      end
-      ring_access(CMD_WRITE, ADDR_SEQ_LO, 16'h1234, rcmd, rdata);
-    join
+    core_release_req = 1;
+    while (!(core_rel1 >= 0 && cyc >= core_rel1 + 1)) @(posedge core_clk);
+    ring_access(CMD_WRITE, ADDR_SEQ_LO, 16'h1234, rcmd, rdata);
     wait_core_active();
+    $display("core reset released: edge 1 at cycle %0d, ring access answered with cmd %0d, %0d responses taken in the first active cycle",
+             core_rel1, rcmd, first_active_responses);
     reg_read(ADDR_SEQ_LO, rdata, ok);
     if (rcmd == CMD_RESPONSE && rdata !== 16'h1234)
       fail($sformatf("SEQ_LO reads %04h after an accepted write of 1234 at the end of a core reset", rdata));
@@ -1525,6 +1526,8 @@ module ecs_slice_tb;
 
     // Access in the first ring cycle after the reset ends
     write_ok(ADDR_EPOCH, 16'h0300);
+    if (req_edge != ring_rel1 + 3)
+      fail($sformatf("first access after the ring reset sampled at ring edge %0d, edge 1 was %0d", req_edge, ring_rel1));
     expect_read(ADDR_EPOCH, 16'h0300, "EPOCH");
     reg_read(ADDR_SEQ_LO, rdata, ok);
     if (!ok || (rdata !== 16'h0F0F && rdata !== 16'hBEEF))

@@ -287,9 +287,9 @@ Each reset is asserted asynchronously and released through two flip-flops
 in its own domain. Counting the first rising edge after the reset pin rises as
 edge 1, the domain is active from the cycle that begins at edge 3.
 
-A core reset clears every entry, mark, pipeline stage, output queue, pointer
-queue, counter and ``FENCE``, returns ``EPOCH`` to its reset value, and clears
-every written flag of the
+A core reset clears every entry, mark, pipeline stage, output queue and
+pointer queue, returns every register of section 5.2 to its reset value, and
+clears every written flag of the
 sequence tables, so every transmit number reads as 0 afterwards. While the
 core domain is not active, ``rspN_ready``, ``chkN_valid``, ``bprL_valid``
 and ``reroute_mask`` are low and no snooped read is recorded. Each
@@ -370,7 +370,9 @@ Address         Access Reset    Function
 =============== ====== ======== =========================================================
 
 A write to ``SEQ_HI`` while ``SEQ_BUSY`` is 1 is answered with an error
-response and starts nothing. A load waits for a cycle in which it cannot meet
+response and starts nothing. The load uses the values of ``SEQ_SEL`` and
+``SEQ_LO`` held when ``SEQ_HI`` was written, so both may be written again
+during a load. A load waits for a cycle in which it cannot meet
 a read in the port's request pipeline, so under a read in every cycle it does
 not complete. It is meant for a port without traffic.
 

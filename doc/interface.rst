@@ -196,13 +196,25 @@ tracked read is answered exactly once, to its own source: by its response,
 by a timeout answer, or by a fence answer.
 
 ``rspN_ready`` is registered. It falls when the output queue has too little
-room left for the headers already in the pipeline, and it is low in at least
-one cycle of every four while the port has a marked entry, to give the error
-responder a slot. No header is ever dropped.
+room left for the headers already in the pipeline. While the port has a marked
+entry it is also low in exactly one cycle of every four, to give the error
+responder a slot, so two such cycles are never closer than four cycles apart.
+No header is ever dropped.
+
+Marked entries are answered in rising tag order, starting above the tag
+injected last and wrapping round to the lowest marked tag.
 
 A response must not be transferred earlier than edge 2 after the snoop of the
 read it answers. The link round trip is far longer, and the outcome of an
 earlier response is undefined.
+
+The link layer frees a tag when it passes on a response whose CRC is good. It
+must not free the tag of a response with a bad CRC, whose tag, endpoint or
+sequence field may be corrupt, before the read has been answered by its
+timeout. Otherwise a new read on that tag could overwrite an entry that is
+still live, and the old read would get no answer. The link layer's own tag
+timeout must therefore exceed four epochs plus the time the answer waits in
+the output queue.
 
 4.2 Timeout
 -----------

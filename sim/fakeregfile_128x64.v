@@ -15,6 +15,14 @@ module fakeregfile_128x64 (
 );
 
   reg [63:0] mem [0:127];
+  integer    parity_fault_word;
+
+  // Fault injection for the parity test: +sram_parity_fault=W inverts bit 63
+  // of every read of word W, in every instance.
+  initial begin
+    if (!$value$plusargs("sram_parity_fault=%d", parity_fault_word))
+      parity_fault_word = -1;
+  end
 
   // Masked write
   always @(posedge wclk) begin
@@ -28,6 +36,8 @@ module fakeregfile_128x64 (
     if (ren_in) begin
       if (wen_in && waddr_in == raddr_in)
         rdata_out <= {64{1'bx}};
+      else if (raddr_in == parity_fault_word)
+        rdata_out <= mem[raddr_in] ^ {1'b1, 63'd0};
       else
         rdata_out <= mem[raddr_in];
     end

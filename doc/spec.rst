@@ -32,7 +32,7 @@ Ports                       8, each with a request snoop, a response input and
                             a checked-response output
 Throughput                  one request and one response per port per cycle,
                             on all eight ports at once
-Outstanding reads per port  ``OUTSTANDING`` = 128 (64 to 128 accepted)
+Outstanding reads per port  ``OUTSTANDING`` = 64 (64 to 128 accepted, section 11)
 Response latency            4 core cycles, of 6 allowed, without contention
 Memories                    16 ``fakeregfile_128x64`` (1R1W, 128 x 64 bits)
 Logic                       about 48,000 cells, 17,000 of them flip-flops
@@ -629,9 +629,40 @@ Unit                  Cells per instance Instances
 
 The unit estimates add up to about 51,500 cells, above the 48,000 on which
 the first outline estimate rests. The entry state and the error responder
-scale with ``OUTSTANDING``, and the tables stay at 128 words in either
-case. The measured counts and the chosen value of ``OUTSTANDING`` follow from
-the first synthesis.
+scale with ``OUTSTANDING``, and the tables stay at 128 words in either case.
+
+The first synthesis (ORFS, corner WC, LVT, hierarchical, run S01 in the run
+records) was made at ``OUTSTANDING`` = 128 and repeated at 64 (run S02). The
+logic cells of each unit, buffers and macros aside and summed over the
+instances, are given in the following table.
+
+===================== ========= ================ ================
+Unit                  Instances Cells at 128     Cells at 64
+===================== ========= ================ ================
+``ecs_rsp_checker``   8         36,950           36,937
+``ecs_entry_state``   8         27,452           13,316
+``ecs_req_tracker``   8         13,853           13,902
+``ecs_reg_bank``      1         5,525            5,525
+``ecs_err_responder`` 8         5,000            5,457
+``ecs_ptr_return``    1         3,068            3,068
+``ecs_ring_node``     1         381              381
+``ecs_epoch_timer``   1         163              163
+``ecs_port``          8         112              112
+wrappers              38        45               45
+Total                           92,549           78,906
+===================== ========= ================ ================
+
+At 128 the flat netlist held 100,068 cells, of them 15,941 flip-flops and
+10,225 inverters, most of which turn the kit's QN-only flip-flops back to
+true outputs. At 64 it held 85,044 cells with 13,965 flip-flops. The response
+checker is larger than planned because each port holds three header-wide
+pipeline registers and a five-entry output queue of 112-bit headers, and
+computes two 112-bit CRCs. ``OUTSTANDING`` is set to 64, the value in the
+accepted range that comes nearest the planned 48,000 cells. The response
+checker, the request tracker and the shared units do not depend on it, so
+no value in the range reaches the plan's figure, and no function is cut or
+added to approach it. The error responder grows by 457 cells at 64
+because its round-robin pick was added between the two runs.
 
 12 ECO provision
 ================

@@ -39,7 +39,8 @@
       "+test=reset_core",
       "+test=reset_ring",
       "+test=after_reset",
-      "+test=ring_regs"
+      "+test=ring_regs",
+      "+test=parity +sram_parity_fault=9"
     ]
   },
   "spec": "doc/spec.rst",

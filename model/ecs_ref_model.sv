@@ -148,6 +148,7 @@ package ecs_ref_model_pkg;
     bit          recorded;     // snooped while the core domain was active
     bit          dropped;      // cleared by a core reset before its answer
     bit          answered;
+    bit          answer_injected;
     int          answer_code;
     longint      answer_edge;
     longint      min_epoch;    // shortest epoch in force during its life
@@ -189,6 +190,8 @@ package ecs_ref_model_pkg;
     bit          fence_clearing;
     int          max_latency;
     int          answers;
+    int          injected_tags [$];
+    int          last_injected = -1;
 
     function new(int id);
       this.id = id;
@@ -223,11 +226,12 @@ package ecs_ref_model_pkg;
     longint        epoch_min;        // shortest epoch that may be in force now, 0 for none
     longint        epoch_now;
     bit            epoch_pending;
-    int            ptr_slack = 6;    // pointers between a FENCE header and its north transfer
+    int            ptr_slack = 5;    // pointer queue of 4 and the lane output register
     int            pointer_peak;
     int            code_seen [8];
     int            discarded;
     longint        slowest_timeout;
+    int            parity_word = -1;  // table word whose reads fail parity, -1 for none
 
     function new(string run_name);
       this.run_name = run_name;
@@ -310,10 +314,21 @@ package ecs_ref_model_pkg;
     endfunction
 
     function bit quiet();
-      for (int p = 0; p < PORTS; p++)
-        if (port[p].live_count() != 0 || port[p].rsp_fifo.size() != 0 || port[p].ptr_return.size() != 0)
-          return 0;
+      for (int p = 0; p < PORTS; p++) begin
+        if (port[p].live_count() != 0 || port[p].ptr_return.size() != 0) return 0;
+        foreach (port[p].rsp_fifo[i]) if (!discardable(port[p].rsp_fifo[i])) return 0;
+      end
       return 1;
+    endfunction
+
+    // Pointer live or waiting for a north lane on any port
+    function bit ptr_busy(int ptr);
+      bit busy = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        busy |= port[p].by_ptr.exists(ptr);
+        foreach (port[p].ptr_return[i]) busy |= (port[p].ptr_return[i] == ptr);
+      end
+      return busy;
     endfunction
 
     // ------------------------------------------------------------------
@@ -360,89 +375,26 @@ package ecs_ref_model_pkg;
     // East: one transfer on chkN; returns the read it answers, if any
     // ------------------------------------------------------------------
 
-    function ecs_read chk(int p, logic [127:0] hdr, longint edge_n, output int latency);
-      int           code;
-      ecs_read      r;
-      ecs_rsp       s;
-      logic [127:0] want;
-      int           want_code;
-      bit           live;
-      int           source;
-      int           ptr;
-      latency = -1;
-      code = int'(hdr[111:108]);
-      code_seen[code & 7]++;
-      port[p].answers++;
+    function bit discardable(ecs_rsp s);
+      ecs_read r = s.target;
+      bit match = 0;
+      if (r != null) if (r.live()) match = s.hdr[14:7] == 8'(r.dest) && (s.hdr[46:15] == r.exp_seq || r.ambiguous);
+      return s.bad_crc && !match;
+    endfunction
 
-      if (hdr[127:112] != crc16(hdr[111:0]))
-        fail(edge_n, $sformatf("port %0d chk CRC %04h, expected %04h: %s", p, hdr[127:112],
-                               crc16(hdr[111:0]), chk_text(hdr)));
-      if (code == CODE_PARITY || code > CODE_PARITY) begin
-        fail(edge_n, $sformatf("port %0d chk code %s, which no stimulus can cause: %s", p,
-                               code_name(code), chk_text(hdr)));
-        return null;
-      end
-
-      // Injected answers: timeout and fence
-      if (code == CODE_TIMEOUT || code == CODE_FENCE) begin
-        ptr = int'(hdr[106:91]);
-        if (!port[p].by_ptr.exists(ptr)) begin
-          fail(edge_n, $sformatf("port %0d injected %s answer for no live read: %s", p,
-                                 code_name(code), chk_text(hdr)));
-          return null;
-        end
-        r = port[p].by_ptr[ptr];
-        want = chk_header(r.tag, r.dest, r.exp_seq, 4'h0, 33'h0, r.source, r.ptr, code);
-        if (r.ambiguous) want[46:15] = hdr[46:15];
-        want[127:112] = crc16(want[111:0]);
-        if (hdr != want)
-          fail(edge_n, $sformatf("port %0d injected answer for read %s\n    seen     %s\n    expected %s",
-                                 p, r.text(), chk_text(hdr), chk_text(want)));
-        if (code == CODE_TIMEOUT &&
-            !((edge_n - r.snoop_edge) >= 3 * r.min_epoch || (r.fence_seen && r.fence_cleared)))
-          fail(edge_n, $sformatf("port %0d TIMEOUT answer %0d cycles after snoop, epoch %0d: read %s",
-                                 p, edge_n - r.snoop_edge, r.min_epoch, r.text()));
-        if (code == CODE_FENCE && !r.fence_seen)
-          fail(edge_n, $sformatf("port %0d FENCE answer on a port that was never fenced: read %s",
-                                 p, r.text()));
-        retire(p, r, code, edge_n);
-        if (code == CODE_FENCE) begin
-          port[p].ptr_return.push_back(r.ptr);
-          if (port[p].ptr_return.size() > pointer_peak) pointer_peak = port[p].ptr_return.size();
-          if (port[p].ptr_return.size() > ptr_slack)
-            fail(edge_n, $sformatf("port %0d has %0d pointers waiting for the north lane",
-                                   p, port[p].ptr_return.size()));
-        end
-        return r;
-      end
-
-      // Answers to responses, in the order of the responses
-      forever begin
-        bit match;
-        if (port[p].rsp_fifo.size() == 0) begin
-          fail(edge_n, $sformatf("port %0d answer with no response outstanding: %s", p, chk_text(hdr)));
-          return null;
-        end
-        s = port[p].rsp_fifo[0];
-        r = s.target;
-        match = 0;
-        if (r != null) if (r.live()) match = s.hdr[14:7] == 8'(r.dest) && (s.hdr[46:15] == r.exp_seq || r.ambiguous);
-        if (s.bad_crc && !match) begin
-          discarded++;
-          void'(port[p].rsp_fifo.pop_front());
-          continue;
-        end
-        break;
-      end
-      void'(port[p].rsp_fifo.pop_front());
-      latency = int'(edge_n - s.edge_n);
-
-      live = 0;
+    // Expected answer to one response, given the code seen for ambiguous reads
+    function void expect_answer(ecs_rsp s, int code, output int want_code, output logic [127:0] want);
+      ecs_read r = s.target;
+      bit      live = 0;
+      int      source = NO_SOURCE;
+      int      ptr = 0;
       if (r != null) live = r.live();
       if (!live)
         want_code = CODE_UNEXPECTED;
       else if (s.bad_crc)
         want_code = CODE_CRC;
+      else if (r.tag == parity_word)
+        want_code = CODE_PARITY;
       else if (s.hdr[14:7] != 8'(r.dest))
         want_code = CODE_ENDPOINT;
       else if (s.hdr[46:15] != r.exp_seq)
@@ -451,15 +403,67 @@ package ecs_ref_model_pkg;
         want_code = CODE_SEQUENCE;
       else
         want_code = CODE_OK;
-
-      source = NO_SOURCE;
-      ptr = 0;
-      if (live) begin
+      if (live && want_code != CODE_PARITY) begin
         source = r.source;
         ptr = r.ptr;
       end
       want = chk_header(int'(s.hdr[6:0]), int'(s.hdr[14:7]), s.hdr[46:15], s.hdr[50:47], s.hdr[83:51],
                         source, ptr, want_code);
+    endfunction
+
+    // A PARITY answer may answer the next response or be injected
+    function bit parity_from_response(int p, logic [127:0] hdr);
+      int           head = -1;
+      int           want_code;
+      logic [127:0] want;
+      foreach (port[p].rsp_fifo[i]) if (head < 0 && !discardable(port[p].rsp_fifo[i])) head = i;
+      if (head < 0) return 0;
+      expect_answer(port[p].rsp_fifo[head], CODE_PARITY, want_code, want);
+      return want_code == CODE_PARITY && want == hdr;
+    endfunction
+
+    function ecs_read chk(int p, logic [127:0] hdr, longint edge_n, output int latency);
+      int           code;
+      ecs_read      r;
+      ecs_rsp       s;
+      logic [127:0] want;
+      int           want_code;
+      latency = -1;
+      code = int'(hdr[111:108]);
+      code_seen[code & 7]++;
+      port[p].answers++;
+
+      if (hdr[127:112] != crc16(hdr[111:0]))
+        fail(edge_n, $sformatf("port %0d chk CRC %04h, expected %04h: %s", p, hdr[127:112],
+                               crc16(hdr[111:0]), chk_text(hdr)));
+      if (code > CODE_PARITY || (code == CODE_PARITY && (parity_word < 0 || int'(hdr[6:0]) != parity_word))) begin
+        fail(edge_n, $sformatf("port %0d chk code %s, which no stimulus can cause: %s", p,
+                               code_name(code), chk_text(hdr)));
+        return null;
+      end
+
+      if (code == CODE_TIMEOUT || code == CODE_FENCE ||
+          (code == CODE_PARITY && !parity_from_response(p, hdr)))
+        return injected(p, hdr, code, edge_n);
+
+      // Answers to responses, in the order of the responses
+      forever begin
+        if (port[p].rsp_fifo.size() == 0) begin
+          fail(edge_n, $sformatf("port %0d answer with no response outstanding: %s", p, chk_text(hdr)));
+          return null;
+        end
+        s = port[p].rsp_fifo[0];
+        if (discardable(s)) begin
+          discarded++;
+          void'(port[p].rsp_fifo.pop_front());
+          continue;
+        end
+        break;
+      end
+      void'(port[p].rsp_fifo.pop_front());
+      latency = int'(edge_n - s.edge_n);
+      r = s.target;
+      expect_answer(s, code, want_code, want);
       if (hdr != want) begin
         string what = "no read";
         if (r != null) what = r.text();
@@ -472,6 +476,55 @@ package ecs_ref_model_pkg;
       end
       count(p, want_code);
       return null;
+    endfunction
+
+    // Injected answers: timeout, fence, and parity on the faulty word
+    function ecs_read injected(int p, logic [127:0] hdr, int code, longint edge_n);
+      ecs_read      r;
+      logic [127:0] want;
+      int           ptr = int'(hdr[106:91]);
+      int           tag = int'(hdr[6:0]);
+      if (code == CODE_PARITY) begin
+        r = port[p].last_by_tag[tag];
+        if (r != null) if (!r.live()) r = null;
+      end else if (port[p].by_ptr.exists(ptr))
+        r = port[p].by_ptr[ptr];
+      if (r == null) begin
+        fail(edge_n, $sformatf("port %0d injected %s answer for no live read: %s", p,
+                               code_name(code), chk_text(hdr)));
+        return null;
+      end
+      if (code == CODE_PARITY)
+        want = chk_header(r.tag, r.dest, r.exp_seq, 4'h0, 33'h0, NO_SOURCE, 0, code);
+      else
+        want = chk_header(r.tag, r.dest, r.exp_seq, 4'h0, 33'h0, r.source, r.ptr, code);
+      if (r.ambiguous) want[46:15] = hdr[46:15];
+      want[127:112] = crc16(want[111:0]);
+      if (hdr != want)
+        fail(edge_n, $sformatf("port %0d injected answer for read %s\n    seen     %s\n    expected %s",
+                               p, r.text(), chk_text(hdr), chk_text(want)));
+      if (code != CODE_PARITY && r.tag == parity_word)
+        fail(edge_n, $sformatf("port %0d injected %s answer on tag %0d, whose table word fails parity: read %s",
+                               p, code_name(code), r.tag, r.text()));
+      if (code != CODE_FENCE && !(r.fence_seen && (r.fence_cleared || code == CODE_PARITY)) &&
+          (edge_n - r.snoop_edge) < 3 * r.min_epoch)
+        fail(edge_n, $sformatf("port %0d %s answer %0d cycles after snoop, epoch %0d: read %s",
+                               p, code_name(code), edge_n - r.snoop_edge, r.min_epoch, r.text()));
+      if (code == CODE_FENCE && !r.fence_seen)
+        fail(edge_n, $sformatf("port %0d FENCE answer on a port that was never fenced: read %s",
+                               p, r.text()));
+      retire(p, r, code, edge_n);
+      r.answer_injected = 1;
+      port[p].injected_tags.push_back(r.tag);
+      port[p].last_injected = r.tag;
+      if (code == CODE_FENCE) begin
+        port[p].ptr_return.push_back(r.ptr);
+        if (port[p].ptr_return.size() > pointer_peak) pointer_peak = port[p].ptr_return.size();
+        if (port[p].ptr_return.size() > ptr_slack)
+          fail(edge_n, $sformatf("port %0d has %0d pointers waiting for the north lane",
+                                 p, port[p].ptr_return.size()));
+      end
+      return r;
     endfunction
 
     function void count(int p, int code);
@@ -493,23 +546,21 @@ package ecs_ref_model_pkg;
     // ------------------------------------------------------------------
 
     function void pointer(int lane, logic [15:0] ptr, longint edge_n);
-      int p = int'(ptr[15:13]);
-      if (p / 4 != lane) begin
-        fail(edge_n, $sformatf("lane %0d returned pointer %04h, which belongs to port %0d", lane, ptr, p));
-        return;
+      string heads = "";
+      for (int p = 4 * lane; p < 4 * lane + 4; p++) begin
+        if (port[p].ptr_return.size() != 0 && port[p].ptr_return[0] == int'(ptr)) begin
+          void'(port[p].ptr_return.pop_front());
+          return;
+        end
+        if (port[p].ptr_return.size() != 0) heads = {heads, $sformatf(" %04h (port %0d)", port[p].ptr_return[0], p)};
       end
-      if (port[p].ptr_return.size() == 0 || port[p].ptr_return[0] != int'(ptr)) begin
-        fail(edge_n, $sformatf("lane %0d returned pointer %04h, expected %s", lane, ptr,
-                               port[p].ptr_return.size() == 0 ? "none from that port" :
-                               $sformatf("%04h", port[p].ptr_return[0])));
-        return;
-      end
-      void'(port[p].ptr_return.pop_front());
+      fail(edge_n, $sformatf("lane %0d returned pointer %04h, expected one of:%s", lane, ptr,
+                             heads == "" ? " none" : heads));
     endfunction
 
     function string histogram();
       string text = "";
-      for (int c = 0; c < 7; c++) text = {text, $sformatf("%s=%0d ", code_name(c), code_seen[c])};
+      for (int c = 0; c < 8; c++) text = {text, $sformatf("%s=%0d ", code_name(c), code_seen[c])};
       return {text, $sformatf("discarded=%0d pointer_peak=%0d slowest_timeout=%0d", discarded, pointer_peak,
                               slowest_timeout)};
     endfunction
@@ -518,11 +569,9 @@ package ecs_ref_model_pkg;
     function void settle(longint edge_n);
       for (int p = 0; p < PORTS; p++) begin
         while (port[p].rsp_fifo.size() != 0) begin
-          ecs_rsp  s = port[p].rsp_fifo.pop_front();
-          ecs_read r = s.target;
-          bit match = 0;
-          if (r != null) if (r.live()) match = s.hdr[14:7] == 8'(r.dest) && s.hdr[46:15] == r.exp_seq;
-          if (!s.bad_crc || match)
+          ecs_rsp s = port[p].rsp_fifo.pop_front();
+          if (discardable(s)) discarded++;
+          else
             fail(edge_n, $sformatf("port %0d response at edge %0d was never answered: %s",
                                    p, s.edge_n, chk_text(s.hdr)));
         end

@@ -14,12 +14,40 @@ package ecs_link_pkg;
   localparam int KIND_RESEND  = 4;
   localparam int KIND_STRAY   = 5;
 
+  // Response of a directed read
+  localparam int RM_RANDOM     = 0;   // as the knobs say
+  localparam int RM_GOOD       = 1;
+  localparam int RM_SEQ        = 2;   // sequence number off
+  localparam int RM_EP         = 3;   // endpoint off
+  localparam int RM_BAD_CRC    = 4;   // bad CRC, tag, endpoint and sequence intact
+  localparam int RM_GARBLE_SEQ = 5;   // bad CRC and a corrupted sequence field
+  localparam int RM_GARBLE_EP  = 6;   // bad CRC and a corrupted endpoint field
+  localparam int RM_DROP       = 7;   // no response
+  localparam int RM_LATE       = 8;   // response only after the read is answered
+  localparam int RM_DUP        = 9;   // good response, sent twice
+
+  // Pointers come from one scrambled sequence shared by every port, so a pointer
+  // is unique on its north lane and its bits vary in every position.
+  int unsigned ptr_sequence = 0;
+
+  function automatic int scrambled_ptr(int unsigned n);
+    return int'(((n * 32'd40503) ^ 32'h0000_A5C3) & 32'h0000_FFFF);
+  endfunction
+
   function automatic int pick(int lo, int hi);
     return (hi <= lo) ? lo : int'($urandom_range(hi, lo));
   endfunction
 
   function automatic bit chance(int percent);
     return int'($urandom_range(99, 0)) < percent;
+  endfunction
+
+  // Invert one bit of a header in bits hi:lo. The index is drawn first, since an
+  // index with a side effect in a compound assignment may be drawn twice.
+  function automatic logic [127:0] flip(logic [127:0] hdr, int lo, int hi);
+    int b = pick(lo, hi);
+    hdr[b] = ~hdr[b];
+    return hdr;
   endfunction
 
   // Traffic settings of one port
@@ -53,8 +81,19 @@ package ecs_link_pkg;
     int resend_pct    = 50;
     int chk_mode      = 0;     // 0 ready, 1 random, 2 long stretches
     int chk_ready_pct = 100;
+    int garble_pct    = 0;     // bad CRC with a corrupted endpoint or sequence field
+    int avoid_ep [$];
     bit snoop_on      = 1;
     bit rsp_on        = 1;
+  endclass
+
+  // A read the test asks for: its tag, and optionally endpoint, pointer and response
+  class ecs_directed;
+    int      tag;
+    int      dest = -1;
+    int      ptr  = -1;
+    int      mode = RM_RANDOM;
+    ecs_read rd;
   endclass
 
   // One response the far end owes, or a read left without one
@@ -70,6 +109,7 @@ package ecs_link_pkg;
     logic [27:0]  reserved;
     longint       due;
     logic [127:0] hdr;
+    int           mode = RM_RANDOM;
 
     function logic [127:0] good_header();
       return rsp_header(tag, dest, seq, status, attr, reserved);
@@ -86,6 +126,7 @@ package ecs_link_pkg;
     logic [31:0]  count [ENDPOINTS];
     bit           busy [TAGS];
     bit           blocked [TAGS];
+    bit           reserved [TAGS];   // kept for directed reads
     longint       last_snoop [TAGS];
     int           freed_now;
     ecs_pending   pend [$];
@@ -95,7 +136,9 @@ package ecs_link_pkg;
     ecs_pending   rsp_cur;
     bit           snp_valid;
     logic [63:0]  snp_desc;
-    int           ptr_counter;
+    ecs_ref_model model;
+    ecs_directed  directed [$];
+    ecs_directed  snp_directed;
     int           last_dest;
     int           sweep_next;
     int           snoops;
@@ -114,10 +157,10 @@ package ecs_link_pkg;
       foreach (busy[t]) begin
         busy[t] = 0;
         blocked[t] = 0;
+        reserved[t] = 0;
         last_snoop[t] = -100;
       end
       freed_now = -1;
-      ptr_counter = pick(0, 8191);
     endfunction
 
     function int busy_tags();
@@ -127,22 +170,24 @@ package ecs_link_pkg;
     endfunction
 
     function bit idle();
-      return busy_tags() == 0 && pend.size() == 0 && waiting.size() == 0 && !rsp_valid && !snp_valid;
+      return busy_tags() == 0 && pend.size() == 0 && waiting.size() == 0 && !rsp_valid && !snp_valid &&
+             directed.size() == 0;
     endfunction
 
     function int free_tag();
       int t;
       int start;
-      if (freed_now >= 0 && !busy[freed_now] && !blocked[freed_now] && chance(knobs.reuse_pct))
+      if (freed_now >= 0 && !busy[freed_now] && !blocked[freed_now] && !reserved[freed_now] &&
+          chance(knobs.reuse_pct))
         return freed_now;
       repeat (6) begin
         t = pick(0, OUTSTANDING - 1);
-        if (!busy[t] && !blocked[t]) return t;
+        if (!busy[t] && !blocked[t] && !reserved[t]) return t;
       end
       start = pick(0, OUTSTANDING - 1);
       for (int i = 0; i < OUTSTANDING; i++) begin
         t = (start + i) % OUTSTANDING;
-        if (!busy[t] && !blocked[t]) return t;
+        if (!busy[t] && !blocked[t] && !reserved[t]) return t;
       end
       return -1;
     endfunction
@@ -160,15 +205,45 @@ package ecs_link_pkg;
         if (chance(knobs.same_ep_pct)) d = last_dest;
         else if (chance(knobs.pair_ep_pct)) d = last_dest ^ 1;
       end
+      for (int i = 0; i < ENDPOINTS && avoided(d); i++) d = (d + 1) % ENDPOINTS;
       last_dest = d;
       return d;
+    endfunction
+
+    function bit avoided(int d);
+      foreach (knobs.avoid_ep[i]) if (knobs.avoid_ep[i] == d) return 1;
+      return 0;
+    endfunction
+
+    // Written as a plain while loop: Verilator 5.046 loses the value of a do-while
+    // or for-break form of this loop.
+    function int next_ptr();
+      int v;
+      v = scrambled_ptr(ptr_sequence);
+      ptr_sequence = ptr_sequence + 1;
+      while (model.ptr_busy(v)) begin
+        v = scrambled_ptr(ptr_sequence);
+        ptr_sequence = ptr_sequence + 1;
+      end
+      return v;
     endfunction
 
     // Offer a descriptor on snpN for the coming edge
     function void offer_snoop();
       int t;
-      int ptr;
-      if (snp_valid || !knobs.snoop_on || !chance(knobs.snoop_pct)) return;
+      if (snp_valid) return;
+      if (directed.size() != 0) begin
+        ecs_directed d = directed[0];
+        if (busy[d.tag] || blocked[d.tag]) return;
+        void'(directed.pop_front());
+        busy[d.tag] = 1;
+        snp_desc = read_desc(d.tag, d.dest >= 0 ? d.dest : pick_dest(), pick(0, 71),
+                             d.ptr >= 0 ? d.ptr : next_ptr(), 25'($urandom));
+        snp_valid = 1;
+        snp_directed = d;
+        return;
+      end
+      if (!knobs.snoop_on || !chance(knobs.snoop_pct)) return;
       if (chance(knobs.nonread_pct)) begin
         snp_desc = {$urandom, $urandom};
         snp_desc[38] = 1'b0;
@@ -183,9 +258,7 @@ package ecs_link_pkg;
       t = free_tag();
       if (t < 0) return;
       busy[t] = 1;
-      ptr = (id << 13) | (ptr_counter & 16'h1FFF);
-      ptr_counter++;
-      snp_desc = read_desc(t, pick_dest(), pick(0, 71), ptr, 25'($urandom));
+      snp_desc = read_desc(t, pick_dest(), pick(0, 71), next_ptr(), 25'($urandom));
       snp_valid = 1;
     endfunction
 
@@ -207,15 +280,20 @@ package ecs_link_pkg;
       if (prev_edge == edge_n - 1 && prev_dest == (r.dest ^ 1)) pair_endpoint++;
       prev_dest = r.dest;
       prev_edge = edge_n;
-      if (chance(knobs.drop_pct)) begin
+      if (snp_directed != null) begin
+        snp_directed.rd = r;
+        p.mode = snp_directed.mode;
+        snp_directed = null;
+      end
+      if (p.mode == RM_DROP || (p.mode == RM_RANDOM && chance(knobs.drop_pct))) begin
         p.kind = KIND_DROP;
         waiting.push_back(p);
-      end else if (chance(knobs.late_pct)) begin
+      end else if (p.mode == RM_LATE || (p.mode == RM_RANDOM && chance(knobs.late_pct))) begin
         p.kind = KIND_LATE;
         waiting.push_back(p);
       end else begin
         p.kind = KIND_NORMAL;
-        if (chance(knobs.far_pct)) p.due = edge_n + pick(knobs.far_min, knobs.far_max);
+        if (p.mode == RM_RANDOM && chance(knobs.far_pct)) p.due = edge_n + pick(knobs.far_min, knobs.far_max);
         else p.due = edge_n + pick(knobs.delay_min, knobs.delay_max);
         pend.push_back(p);
       end
@@ -248,7 +326,7 @@ package ecs_link_pkg;
       s.kind = KIND_STRAY;
       s.tag  = t;
       s.hdr  = rsp_header(t, pick(0, 255), $urandom, 4'($urandom), {1'($urandom), $urandom}, 28'($urandom));
-      if (bad) s.hdr[112 + pick(0, 15)] ^= 1'b1;
+      if (bad) s.hdr = flip(s.hdr, 112, 127);
       return s;
     endfunction
 
@@ -285,10 +363,19 @@ package ecs_link_pkg;
         blocked[c.tag] = 1;
       end else begin
         c.hdr = c.good_header();
-        if (c.kind == KIND_NORMAL && !c.rd.ambiguous) begin
+        if (c.kind == KIND_NORMAL && c.mode != RM_RANDOM) begin
+          case (c.mode)
+            RM_SEQ:        c.hdr = rsp_header(c.tag, c.dest, c.seq + 32'(pick(1, 1000)), c.status, c.attr, c.reserved);
+            RM_EP:         c.hdr = rsp_header(c.tag, c.dest ^ pick(1, 255), c.seq, c.status, c.attr, c.reserved);
+            RM_BAD_CRC:    if (pick(0, 1)) c.hdr = flip(c.hdr, 112, 127); else c.hdr = flip(c.hdr, 47, 111);
+            RM_GARBLE_SEQ: c.hdr = flip(c.hdr, 15, 46);
+            RM_GARBLE_EP:  c.hdr = flip(c.hdr, 7, 14);
+            default: ;
+          endcase
+        end else if (c.kind == KIND_NORMAL && !c.rd.ambiguous) begin
           roll = pick(0, 99);
           if (roll < knobs.bad_crc_pct) begin
-            c.hdr[pick(0, 1) ? 112 + pick(0, 15) : pick(47, 111)] ^= 1'b1;
+            if (pick(0, 1)) c.hdr = flip(c.hdr, 112, 127); else c.hdr = flip(c.hdr, 47, 111);
           end else if ((roll -= knobs.bad_crc_pct) < knobs.corrupt_pct) begin
             int t = -1;
             // Mostly a tag with a live read, so a wrong retire would show
@@ -307,6 +394,8 @@ package ecs_link_pkg;
             c.hdr = rsp_header(c.tag, c.dest, c.seq + 32'(pick(1, 1000)), c.status, c.attr, c.reserved);
           end else if ((roll -= knobs.seq_pct) < knobs.ep_err_pct) begin
             c.hdr = rsp_header(c.tag, c.dest ^ pick(1, 255), c.seq, c.status, c.attr, c.reserved);
+          end else if ((roll -= knobs.ep_err_pct) < knobs.garble_pct) begin
+            c.hdr = flip(c.hdr, 7, 46);
           end
         end
       end
@@ -335,9 +424,17 @@ package ecs_link_pkg;
           end
         end
         default: begin
+          // A response with a bad CRC frees no tag, since its read may still be live
+          // and left to its timeout (Error containment slice: ports and registers,
+          // section 4.1).
+          if (crc16(c.hdr[111:0]) != c.hdr[127:112]) begin
+            c.kind = KIND_DROP;
+            waiting.push_back(c);
+            return;
+          end
           busy[c.tag] = 0;
           freed_now = c.tag;
-          if (c.kind == KIND_NORMAL && chance(knobs.dup_pct)) begin
+          if (c.kind == KIND_NORMAL && (c.mode == RM_DUP || (c.mode == RM_RANDOM && chance(knobs.dup_pct)))) begin
             ecs_pending d = new();
             d.kind = KIND_STRAY;
             d.tag  = c.tag;
@@ -510,6 +607,18 @@ module ecs_slice_tb;
   bit          fence_inflight = 0;
   longint      fence_settle = 0;
 
+  // Responder slot on rspN_ready
+  int     chk_high_for [PORTS];   // edges with chkN_ready high in a row
+  longint slot_last [PORTS];      // last low edge while the output queue was empty, -1 for none
+  bit     marks_wait [PORTS];     // the test knows that marked entries wait
+  int     slot_high_run [PORTS];
+  int     slot_lows = 0;
+  int     slot_gap_checks = 0;
+
+  // Injected-answer order
+  int     known_last [PORTS];     // tag injected last, -1 when unknown
+  int     burst_tags [PORTS][$];
+
   // Ambiguous reads of a transmit-number load
   bit      amb_on = 0;
   int      amb_port = -1;
@@ -661,6 +770,27 @@ module ecs_slice_tb;
         chk_last[p] = chk_hdr[p];
       end
       chk_ready[p] = ready;
+
+      // With chkN_ready high for a while and room in the pointer queue, the output
+      // queue is empty, so every low cycle of rspN_ready is a responder slot. A FENCE
+      // answer waiting for pointer room holds the output queue.
+      if (active && chk_high_for[p] >= 16) begin
+        if (rsp_ready[p] === 1'b0) begin
+          slot_lows++;
+          if (slot_last[p] >= 0 && e - slot_last[p] < 4)
+            fail($sformatf("rsp%0d_ready low at edges %0d and %0d, closer than four cycles", p, slot_last[p], e));
+          slot_last[p] = e;
+        end
+      end else
+        slot_last[p] = -1;
+      chk_high_for[p] = (active && ready && model.port[p].ptr_return.size() <= 2) ? chk_high_for[p] + 1 : 0;
+      if (active && marks_wait[p]) begin
+        slot_gap_checks++;
+        slot_high_run[p] = (rsp_ready[p] === 1'b1) ? slot_high_run[p] + 1 : 0;
+        if (slot_high_run[p] == 4)
+          fail($sformatf("rsp%0d_ready high for four cycles up to edge %0d while marked entries wait", p, e));
+      end else
+        slot_high_run[p] = 0;
 
       if (active && !ready && !drain_mode) blocked_cycles[p]++;
       else begin
@@ -1094,6 +1224,189 @@ module ecs_slice_tb;
   endtask
 
   // ----------------------------------------------------------------------
+  // Directed reads and bursts of marked entries
+  // ----------------------------------------------------------------------
+
+  function automatic ecs_directed direct(int p, int tag, int mode, int dest = -1, int ptr = -1);
+    ecs_directed d = new();
+    d.tag  = tag;
+    d.mode = mode;
+    d.dest = dest;
+    d.ptr  = ptr;
+    link[p].directed.push_back(d);
+    return d;
+  endfunction
+
+  task automatic wait_live(ecs_directed d, int limit);
+    int n = 0;
+    while (d.rd == null || cyc < d.rd.snoop_edge + 2) begin
+      @(posedge core_clk);
+      n++;
+      if (n > limit) begin
+        fail($sformatf("directed read on tag %0d never snooped", d.tag));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_answered(ecs_directed d, int limit);
+    int n = 0;
+    while (d.rd == null || !d.rd.answered) begin
+      @(posedge core_clk);
+      n++;
+      if (n > limit) begin
+        fail($sformatf("directed read %s not answered within %0d cycles",
+                       d.rd == null ? $sformatf("on tag %0d", d.tag) : d.rd.text(), limit));
+        return;
+      end
+    end
+  endtask
+
+  function automatic void expect_code(ecs_directed d, int code, bit by_injection, string what);
+    if (d.rd == null || !d.rd.answered) return;
+    if (d.rd.answer_code != code || d.rd.answer_injected != by_injection)
+      fail($sformatf("%s: read %s answered %s%s, expected %s%s", what, d.rd.text(),
+                     d.rd.answer_injected ? "injected " : "", code_name(d.rd.answer_code),
+                     by_injection ? "injected " : "", code_name(code)));
+  endfunction
+
+  // Stop random reads and wait until every read is answered and every pointer returned
+  task automatic quiesce(int limit);
+    int n = 0;
+    all_knobs(0, 0);
+    while (!(links_idle() && model.quiet())) begin
+      @(posedge core_clk);
+      n++;
+      if (n > limit) begin
+        fail($sformatf("ports not quiet after %0d cycles", limit));
+        return;
+      end
+    end
+  endtask
+
+  function automatic string tag_list(int tags[$]);
+    string text = "";
+    foreach (tags[i]) begin
+      if (i == 24) return {text, " ..."};
+      text = {text, $sformatf(" %0d", tags[i])};
+    end
+    return text;
+  endfunction
+
+  // Rising tag order from above the tag injected last, or any rotation of it
+  // when that tag is unknown
+  // (Error containment slice: ports and registers, section 4.1)
+  function automatic void check_order(int p, int tags[$], string what);
+    int sorted [$];
+    int seen [$];
+    int want [$];
+    int start = -1;
+    int n;
+    sorted = tags;
+    sorted.sort();
+    seen = model.port[p].injected_tags;
+    n = sorted.size();
+    if (seen.size() != n) begin
+      fail($sformatf("%s: port %0d injected %0d answers, expected %0d", what, p, seen.size(), n));
+      return;
+    end
+    if (n == 0) return;
+    if (known_last[p] >= 0) begin
+      foreach (sorted[i]) if (start < 0 && sorted[i] > known_last[p]) start = i;
+    end else
+      foreach (sorted[i]) if (sorted[i] == seen[0]) start = i;
+    if (start < 0) start = 0;
+    for (int j = 0; j < n; j++) want.push_back(sorted[(start + j) % n]);
+    if (seen != want)
+      fail($sformatf("%s: port %0d, tag injected last %0d, answered tags%s, expected%s", what, p, known_last[p],
+                     tag_list(seen), tag_list(want)));
+    known_last[p] = seen[n - 1];
+  endfunction
+
+  // Hold reads without a response on the tags of burst_tags, mark them all at
+  // once by one EPOCH or FENCE write, and check the injected answers
+  task automatic mark_burst(input bit by_fence, input int epoch_len, input int late_pct, input string what);
+    ecs_directed ds [PORTS][$];
+    logic [7:0]  ports;
+    logic [15:0] value;
+    bit          ok;
+    longint      w0;
+    longint      first;
+    int          n;
+    bit          open;
+
+    quiesce(20000);
+    for (int p = 0; p < PORTS; p++) link[p].knobs.chk_mode = 0;
+    bpr_mode = 0;
+    if (!by_fence) write_ok(ADDR_EPOCH, 16'd0);
+    ports = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      foreach (burst_tags[p][i])
+        ds[p].push_back(direct(p, burst_tags[p][i], chance(late_pct) ? RM_LATE : RM_DROP));
+      ports[p] = (burst_tags[p].size() != 0);
+    end
+    for (int p = 0; p < PORTS; p++) foreach (ds[p][i]) wait_live(ds[p][i], 2000);
+    reg_read(ADDR_DRAIN, value, ok);
+    if (!ok || (value[7:0] & ports) != 8'h00)
+      fail($sformatf("%s: DRAIN reads %04h while ports %02h hold live reads", what, value, ports));
+    for (int p = 0; p < PORTS; p++) model.port[p].injected_tags.delete();
+
+    w0 = cyc;
+    if (by_fence) write_ok(ADDR_FENCE, {8'h00, ports});
+    else write_ok(ADDR_EPOCH, 16'(epoch_len));
+    n = 0;
+    do begin
+      open = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        int answered = 0;
+        foreach (ds[p][i]) answered += ds[p][i].rd.answered;
+        if (answered < ds[p].size()) open = 1;
+        marks_wait[p] = (answered >= 1 && answered < ds[p].size() - 5);
+      end
+      @(posedge core_clk);
+      n++;
+    end while (open && n < 20000);
+    for (int p = 0; p < PORTS; p++) marks_wait[p] = 0;
+
+    first = -1;
+    for (int p = 0; p < PORTS; p++)
+      foreach (ds[p][i]) begin
+        ecs_read r = ds[p][i].rd;
+        if (!r.answered) begin
+          fail($sformatf("%s: read %s never answered", what, r.text()));
+          continue;
+        end
+        if (first < 0 || r.answer_edge < first) first = r.answer_edge;
+        if (r.tag != model.parity_word)
+          expect_code(ds[p][i], by_fence ? CODE_FENCE : CODE_TIMEOUT, 1, what);
+      end
+    if (!by_fence && first >= 0 && first < w0 + 4 * epoch_len - 2)
+      fail($sformatf("%s: first TIMEOUT answer %0d cycles after the EPOCH write, expected at least %0d",
+                     what, first - w0, 4 * epoch_len));
+    if (by_fence) begin
+      write_ok(ADDR_FENCE, 16'h0000);
+      quiesce(5000);
+    end
+    for (int p = 0; p < PORTS; p++) check_order(p, burst_tags[p], what);
+  endtask
+
+  function automatic void random_subsets();
+    for (int p = 0; p < PORTS; p++) begin
+      int pct = pick(5, 95);
+      burst_tags[p].delete();
+      for (int t = 0; t < OUTSTANDING; t++) if (chance(pct)) burst_tags[p].push_back(t);
+      if (burst_tags[p].size() == 0) burst_tags[p].push_back(pick(0, OUTSTANDING - 1));
+    end
+  endfunction
+
+  function automatic void all_tags();
+    for (int p = 0; p < PORTS; p++) begin
+      burst_tags[p].delete();
+      for (int t = 0; t < OUTSTANDING; t++) burst_tags[p].push_back(t);
+    end
+  endfunction
+
+  // ----------------------------------------------------------------------
   // Runs
   // ----------------------------------------------------------------------
 
@@ -1136,11 +1449,14 @@ module ecs_slice_tb;
       k.chk_mode = 1;
       k.chk_ready_pct = 90;
       k.same_ep_pct = 20;
+      k.garble_pct = 3;
+      for (int t = OUTSTANDING - 4; t < OUTSTANDING; t++) link[p].reserved[t] = 1;
     end
     foreign_pct = 10;
     cycles(2500);
     check_counters_live();
-    cycles(2500);
+    cycles(1500);
+    garbled_responses();
     foreign_pct = 0;
     final_checks();
     late_bound = 0;
@@ -1152,6 +1468,20 @@ module ecs_slice_tb;
         model.clear_counter(p, k);
       end
     check_counters();
+  endtask
+
+  // A bad CRC with a corrupted endpoint or sequence field matches no entry and is
+  // discarded. The link layer keeps the tag, and the read is answered by TIMEOUT.
+  task automatic garbled_responses();
+    ecs_directed ds [$];
+    int          ports [4] = '{0, 3, 5, 6};
+    foreach (ports[i])
+      for (int j = 0; j < 4; j++)
+        ds.push_back(direct(ports[i], OUTSTANDING - 4 + j, j[0] ? RM_GARBLE_EP : RM_GARBLE_SEQ));
+    foreach (ds[i]) begin
+      wait_answered(ds[i], 4 * 96 + 1000);
+      expect_code(ds[i], CODE_TIMEOUT, 1, "garbled response");
+    end
   endtask
 
   // Counters read under traffic must not exceed the totals the model holds
@@ -1168,89 +1498,13 @@ module ecs_slice_tb;
   endtask
 
   task automatic run_timeout();
-    longint w0;
-    longint w1;
-    longint first;
-    longint last;
-    int     seen;
-    int     high_run = 0;
-    int     high_max = 0;
-    longint high_start;
-    longint high_max_start;
-    int     high_taken;
-    int     high_max_taken;
-    ecs_read r0 [$];
-
-    // All entries of port 0 time out on one tick
-    write_ok(ADDR_EPOCH, 16'd0);
-    for (int p = 0; p < PORTS; p++) begin
-      link[p].knobs.delay_min = 4;
-      link[p].knobs.delay_max = 30;
-      link[p].knobs.drop_pct = 10;
-      link[p].knobs.late_pct = 10;
-      link[p].knobs.snoop_pct = 50;
+    // Every entry of every port marked on one tick, then random subsets
+    all_tags();
+    mark_burst(0, 40, 50, "timeout burst");
+    repeat (2) begin
+      random_subsets();
+      mark_burst(0, 40, 20, "timeout subset");
     end
-    link[0].knobs.snoop_pct = 100;
-    link[0].knobs.drop_pct = 50;
-    link[0].knobs.late_pct = 100;
-    while (link[0].busy_tags() < OUTSTANDING) @(posedge core_clk);
-    link[0].knobs.snoop_on = 0;
-    cycles(5);
-    foreach (model.port[0].by_ptr[k]) r0.push_back(model.port[0].by_ptr[k]);
-    if (r0.size() != OUTSTANDING)
-      fail($sformatf("port 0 holds %0d live reads, expected %0d", r0.size(), OUTSTANDING));
-    begin
-      logic [15:0] value;
-      bit ok;
-      reg_read(ADDR_DRAIN, value, ok);
-      if (!ok || value[0] !== 1'b0) fail($sformatf("DRAIN reads %04h while port 0 holds live reads", value));
-    end
-    w0 = cyc;
-    write_ok(ADDR_EPOCH, 16'd40);
-    w1 = cyc;
-    while (1) begin
-      seen = 0;
-      first = -1;
-      last = -1;
-      foreach (r0[i])
-        if (r0[i].answered) begin
-          seen++;
-          if (first < 0 || r0[i].answer_edge < first) first = r0[i].answer_edge;
-          if (r0[i].answer_edge > last) last = r0[i].answer_edge;
-        end
-      if (seen == r0.size() || cyc > w1 + 4 * 40 + 4 * OUTSTANDING + 100) break;
-      @(negedge core_clk);
-      if (first >= 0 && seen < r0.size() - 4) begin
-        if (rsp_ready[0] === 1'b1) begin
-          if (high_run == 0) begin
-            high_start = cyc;
-            high_taken = link[0].responses;
-          end
-          high_run++;
-        end else high_run = 0;
-        if (high_run > high_max) begin
-          high_max = high_run;
-          high_max_start = high_start;
-          high_max_taken = link[0].responses - high_taken;
-        end
-      end
-    end
-    if (high_max > 3)
-      fail($sformatf("rsp0_ready stayed high %0d cycles from cycle %0d while timeout answers were waiting, %0d responses accepted in them",
-                     high_max, high_max_start, high_max_taken));
-    if (seen != r0.size()) fail($sformatf("only %0d of %0d reads of port 0 timed out", seen, r0.size()));
-    foreach (r0[i])
-      if (r0[i].answered && r0[i].answer_code != CODE_TIMEOUT)
-        fail($sformatf("read %s answered %s, expected TIMEOUT", r0[i].text(), code_name(r0[i].answer_code)));
-    if (first >= 0 && first < w0 + 4 * 40 - 2)
-      fail($sformatf("first timeout answer %0d cycles after the EPOCH write, expected at least %0d",
-                     first - w0, 4 * 40));
-    $display("timeout burst: %0d answers from cycle %0d to %0d, EPOCH written at %0d..%0d, rsp0_ready high for at most %0d cycles",
-             seen, first, last, w0, w1, high_max);
-    link[0].knobs.snoop_on = 1;
-    link[0].knobs.snoop_pct = 50;
-    link[0].knobs.drop_pct = 10;
-    link[0].knobs.late_pct = 10;
 
     // Timeouts racing responses
     write_ok(ADDR_EPOCH, 16'd24);
@@ -1258,6 +1512,8 @@ module ecs_slice_tb;
     late_bound_from = cyc;
     for (int p = 0; p < PORTS; p++) begin
       link[p].knobs.snoop_pct = 60;
+      link[p].knobs.drop_pct = 10;
+      link[p].knobs.late_pct = 10;
       link[p].knobs.delay_min = 3;
       link[p].knobs.delay_max = 20;
       link[p].knobs.far_pct = 40;
@@ -1266,9 +1522,55 @@ module ecs_slice_tb;
       link[p].knobs.chk_mode = 1;
       link[p].knobs.chk_ready_pct = 85;
     end
+    all_knobs(0, 1);
     cycles(4000);
-    final_checks();
+    drain(20000);
     late_bound = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      known_last[p] = -1;
+      link[p].knobs.drop_pct = 0;
+      link[p].knobs.late_pct = 0;
+    end
+
+    // One mark at a time, each below the tag injected last, so every one is
+    // found by the wrap-round search
+    write_ok(ADDR_EPOCH, 16'd4);
+    for (int t = OUTSTANDING - 1; t >= 0; t--) begin
+      ecs_directed ds [PORTS];
+      for (int p = 0; p < PORTS; p++) ds[p] = direct(p, t, RM_DROP);
+      for (int p = 0; p < PORTS; p++) begin
+        wait_answered(ds[p], 400);
+        expect_code(ds[p], CODE_TIMEOUT, 1, "single mark");
+      end
+    end
+
+    // Epoch above 4096 cycles
+    long_epoch(4100);
+    if (slot_gap_checks < 500)
+      fail($sformatf("rspN_ready checked in only %0d cycles under waiting marks", slot_gap_checks));
+    final_checks();
+  endtask
+
+  // Reads without a response at several points of the epoch, each answered
+  // between three and four epochs after its snoop
+  // (Error containment slice: ports and registers, section 4.2)
+  task automatic long_epoch(int epoch_len);
+    ecs_directed ds [PORTS];
+    quiesce(5000);
+    write_ok(ADDR_EPOCH, 16'(epoch_len));
+    for (int p = 0; p < PORTS; p++) begin
+      ds[p] = direct(p, pick(0, OUTSTANDING - 1), RM_DROP);
+      cycles(epoch_len / PORTS + pick(0, 40));
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      longint took;
+      wait_answered(ds[p], 5 * epoch_len);
+      if (ds[p].rd == null || !ds[p].rd.answered) continue;
+      expect_code(ds[p], CODE_TIMEOUT, 1, "long epoch");
+      took = ds[p].rd.answer_edge - ds[p].rd.snoop_edge;
+      if (took < 3 * epoch_len || took > 4 * epoch_len + 40)
+        fail($sformatf("read %s answered %0d cycles after its snoop, EPOCH %0d", ds[p].rd.text(), took, epoch_len));
+    end
   endtask
 
   task automatic wait_drain_bits(logic [7:0] bits);
@@ -1328,8 +1630,70 @@ module ecs_slice_tb;
     cycles(400);
     write_ok(ADDR_FENCE, 16'h0000);
     cycles(400);
+
+    // Every entry of every port fenced at once, then random subsets
+    for (int p = 0; p < PORTS; p++) known_last[p] = -1;
+    all_tags();
+    mark_burst(1, 0, 30, "fence burst");
+    repeat (2) begin
+      random_subsets();
+      mark_burst(1, 0, 0, "fence subset");
+    end
+
+    // Tag 0 and one more, so the first answer must come from the search above the
+    // tag injected last
+    for (int t = 1; t < OUTSTANDING; t++) begin
+      for (int p = 0; p < PORTS; p++) burst_tags[p] = '{0, t};
+      mark_burst(1, 0, 0, "fence pair");
+    end
+
+    fill_pointer_queues();
     final_checks();
   endtask
+
+  // Each port fills its pointer queue with the north lanes held low. The first
+  // two fills clear one bit of each pointer, the third sets one, so every bit of
+  // every slot is seen both ways.
+  task automatic fill_pointer_queues();
+    int held_max = 0;
+    quiesce(20000);
+    bpr_mode = 0;
+    for (int q = 0; q < 4; q++) begin
+      int fenced [2] = '{q, q + 4};
+      write_ok(ADDR_FENCE, 16'((1 << q) | (1 << (q + 4))));
+      for (int fill = 0; fill < 3; fill++) begin
+        ecs_directed ds [2][$];
+        int held [2];
+        bpr_force_low[0] = 1;
+        bpr_force_low[1] = 1;
+        foreach (fenced[i])
+          for (int j = 0; j < 6; j++) begin
+            int ptr = (fill == 0) ? 16'hFFFF ^ (1 << j) : (fill == 1) ? 16'hFFFF ^ (1 << (6 + j)) : (1 << (10 + j));
+            ds[i].push_back(direct(fenced[i], 8 * fill + j, RM_DROP, -1, ptr));
+          end
+        foreach (fenced[i]) foreach (ds[i][j]) wait_live(ds[i][j], 200);
+        cycles(30);
+        foreach (fenced[i]) begin
+          held[i] = model.port[fenced[i]].ptr_return.size();
+          if (held[i] > held_max) held_max = held[i];
+          if (held[i] < 4 || held[i] > 5)
+            fail($sformatf("port %0d sent %0d FENCE answers with its north lane held low", fenced[i], held[i]));
+        end
+        cycles(24);
+        foreach (fenced[i]) begin
+          if (model.port[fenced[i]].ptr_return.size() != held[i])
+            fail($sformatf("port %0d sent FENCE answers with its pointer queue full", fenced[i]));
+        end
+        bpr_force_low[0] = 0;
+        bpr_force_low[1] = 0;
+        foreach (fenced[i]) foreach (ds[i][j]) wait_answered(ds[i][j], 400);
+        quiesce(400);
+      end
+      write_ok(ADDR_FENCE, 16'h0000);
+    end
+    $display("pointer queues: at most %0d FENCE answers sent with the north lane held low", held_max);
+  endtask
+
 
   task automatic run_backpressure();
     for (int p = 0; p < PORTS; p++) begin
@@ -1432,6 +1796,101 @@ module ecs_slice_tb;
     link[3].knobs.ep_set.delete();
     cycles(300);
     final_checks();
+  endtask
+
+  // Marks that come and go, from sparse reads on fenced ports and from short
+  // timeouts, with chkN_ready high, so every low cycle of rspN_ready is a
+  // responder slot
+  task automatic run_slots();
+    int lows = slot_lows;
+    bpr_mode = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      link[p].knobs.chk_mode = 0;
+      link[p].knobs.snoop_pct = pick(6, 30);
+      link[p].knobs.delay_min = 4;
+      link[p].knobs.delay_max = 40;
+      link[p].knobs.drop_pct = 40;
+      link[p].knobs.late_pct = 50;
+    end
+    write_ok(ADDR_FENCE, 16'h00FF);
+    cycles(1500);
+    quiesce(5000);
+    write_ok(ADDR_FENCE, 16'h0000);
+
+    write_ok(ADDR_EPOCH, 16'd8);
+    for (int p = 0; p < PORTS; p++) link[p].knobs.late_pct = 20;
+    all_knobs(0, 1);
+    cycles(1500);
+    if (slot_lows - lows < 200)
+      fail($sformatf("only %0d responder slots seen", slot_lows - lows));
+    final_checks();
+  endtask
+
+  // Reads of one table word fail parity (+sram_parity_fault=W on the macro model)
+  task automatic run_parity();
+    int          word;
+    int          modes [9] = '{RM_GOOD, RM_SEQ, RM_EP, RM_BAD_CRC, RM_GARBLE_SEQ, RM_GARBLE_EP, RM_DROP, RM_LATE,
+                               RM_DUP};
+    ecs_directed ds [PORTS][$];
+    ecs_directed fenced [PORTS];
+
+    if (!$value$plusargs("sram_parity_fault=%d", word) || word < 0 || word >= OUTSTANDING) begin
+      fail("the parity run needs +sram_parity_fault=W with W below OUTSTANDING");
+      return;
+    end
+    model.parity_word = word;
+    for (int p = 0; p < PORTS; p++) begin
+      ecs_knobs k = link[p].knobs;
+      // The faulty bit is also bit 31 of the odd endpoint of sequence word W
+      k.avoid_ep = '{2 * word + 1};
+      link[p].reserved[word] = 1;
+      k.snoop_pct = 50;
+      k.delay_min = 4;
+      k.delay_max = 30;
+      k.seq_pct = 3;
+      k.ep_err_pct = 3;
+      k.bad_crc_pct = 3;
+      k.garble_pct = 2;
+      k.stray_pct = 3;
+      k.dup_pct = 3;
+      k.drop_pct = 3;
+      k.late_pct = 3;
+      k.chk_mode = 1;
+      k.chk_ready_pct = 90;
+    end
+    write_ok(ADDR_EPOCH, 16'd64);
+    late_bound = 4 * 64 + 1000;
+    late_bound_from = cyc;
+    bpr_mode = 1;
+    bpr_ready_pct = 60;
+    cycles(300);
+
+    // Every kind of response on the faulty word, one read after another
+    for (int p = 0; p < PORTS; p++)
+      foreach (modes[m]) ds[p].push_back(direct(p, word, modes[m]));
+    for (int p = 0; p < PORTS; p++) foreach (ds[p][m]) wait_answered(ds[p][m], 4000);
+
+    // Fence with a read on the faulty word live
+    for (int p = 0; p < PORTS; p++) fenced[p] = direct(p, word, RM_DROP);
+    for (int p = 0; p < PORTS; p++) wait_live(fenced[p], 200);
+    write_ok(ADDR_FENCE, 16'h00FF);
+    for (int p = 0; p < PORTS; p++) wait_answered(fenced[p], 1000);
+    cycles(100);
+    write_ok(ADDR_FENCE, 16'h0000);
+
+    for (int p = 0; p < PORTS; p++) begin
+      foreach (ds[p][m])
+        case (modes[m])
+          RM_BAD_CRC:                     expect_code(ds[p][m], CODE_CRC, 0, "parity word");
+          RM_GARBLE_SEQ, RM_GARBLE_EP,
+          RM_DROP, RM_LATE:               expect_code(ds[p][m], CODE_PARITY, 1, "parity word");
+          default:                        expect_code(ds[p][m], CODE_PARITY, 0, "parity word");
+        endcase
+      expect_code(fenced[p], CODE_PARITY, 1, "parity word under fence");
+    end
+    cycles(300);
+    final_checks();
+    late_bound = 0;
   endtask
 
   task automatic run_reset_core();
@@ -1561,6 +2020,25 @@ module ecs_slice_tb;
     final_checks();
   endtask
 
+  // Clear the counters one at a time, those at addresses of even parity first.
+  // A neighbouring address differs in one bit, so a wrong clear decode shows as
+  // a cleared counter whose neighbour kept its value or the reverse.
+  task automatic clear_counters_singly();
+    for (int p = 0; p < PORTS; p++)
+      for (int k = 0; k < COUNTERS; k++)
+        if (model.port[p].counters[k] == 0)
+          fail($sformatf("counter %0d of port %0d is 0 before the clear test", k, p));
+    for (int half = 0; half < 2; half++) begin
+      for (int p = 0; p < PORTS; p++)
+        for (int k = 0; k < COUNTERS; k++)
+          if (($countones(p) + $countones(k)) % 2 == half) begin
+            write_ok(counter_addr(p, k), 16'($urandom));
+            model.clear_counter(p, k);
+          end
+      check_counters();
+    end
+  endtask
+
   task automatic run_ring_regs();
     logic [15:0] value;
     logic [1:0]  rcmd;
@@ -1655,15 +2133,14 @@ module ecs_slice_tb;
       link[p].knobs.drop_pct = 4;
     end
     link[7].knobs.ep_set = '{255, 254};
-    cycles(1500);
+    cycles(1200);
+    write_ok(ADDR_FENCE, 16'h00FF);
+    cycles(60);
+    write_ok(ADDR_FENCE, 16'h0000);
+    cycles(300);
     drain(5000);
     check_counters();
-    for (int p = 0; p < PORTS; p++)
-      for (int k = 0; k < COUNTERS; k++) begin
-        write_ok(counter_addr(p, k), 16'(k == 0 ? 16'hFFFF : 16'h0000));
-        model.clear_counter(p, k);
-      end
-    check_counters();
+    clear_counters_singly();
     link[7].knobs.ep_set.delete();
 
     // A second load refused while the first waits behind reads in every cycle
@@ -1719,8 +2196,15 @@ module ecs_slice_tb;
     end
     void'($urandom(seed));
     model = new(test);
+    ptr_sequence = $urandom;
     for (int p = 0; p < PORTS; p++) begin
       link[p] = new(p);
+      link[p].model = model;
+      chk_high_for[p] = 0;
+      slot_last[p] = -1;
+      marks_wait[p] = 0;
+      slot_high_run[p] = 0;
+      known_last[p] = -1;
       snp_valid[p] = 0;
       snp_ready[p] = 0;
       snp_desc[p]  = '0;
@@ -1779,6 +2263,8 @@ module ecs_slice_tb;
       "reset_ring":   run_reset_ring();
       "after_reset":  run_after_reset();
       "ring_regs":    run_ring_regs();
+      "parity":       run_parity();
+      "slots":        run_slots();
       default:        fail($sformatf("unknown test %s", test));
     endcase
 
@@ -1794,6 +2280,8 @@ module ecs_slice_tb;
                model.port[0].answers + model.port[1].answers + model.port[2].answers + model.port[3].answers +
                model.port[4].answers + model.port[5].answers + model.port[6].answers + model.port[7].answers);
       $display("answers by code: %s", model.histogram());
+      $display("responder slots: %0d low cycles of rspN_ready with the output queue empty, %0d cycles checked under waiting marks",
+               slot_lows, slot_gap_checks);
       begin
         int reuse = 0, same = 0, pair = 0, corrupt = 0;
         for (int p = 0; p < PORTS; p++) begin

@@ -4,7 +4,8 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 TB_DIR    := $(BUILD)/tb
-TB_RUNS   := workload errors timeout fence backpressure collide reset_core reset_ring after_reset ring_regs
+TB_RUNS   := workload errors timeout fence backpressure collide reset_core reset_ring after_reset ring_regs parity slots
+TB_FAULT  := +sram_parity_fault=9
 TB_SEED   ?= 1
 KIT_SEQ   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 TB_FILES  := $(wildcard rtl/*.sv) sim/fakeregfile_128x64.v model/ecs_ref_model.sv tb/ecs_slice_tb.sv
@@ -27,7 +28,8 @@ sim: $(TB_DIR)/obj/simv
 	@failed=0; \
 	for run in $(TB_RUNS); do \
 	  start=$$(date +%s.%N); \
-	  $< +test=$$run +seed=$(TB_SEED) +period_ns=1.0 > $(TB_DIR)/$$run.log 2>&1; \
+	  extra=; [ $$run = parity ] && extra="$(TB_FAULT)"; \
+	  $< +test=$$run $$extra +seed=$(TB_SEED) +period_ns=1.0 > $(TB_DIR)/$$run.log 2>&1; \
 	  took=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  if grep -q "^BENCH PASS$$" $(TB_DIR)/$$run.log && ! grep -q "BENCH FAIL" $(TB_DIR)/$$run.log; then \
 	    printf "%-14s pass  %5.2f s\n" $$run $$took; \

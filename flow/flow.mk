@@ -100,6 +100,8 @@ $(FLOW_BUILD)/3_1_gpl.odb: $(FLOW_BUILD)/2_3_pdn.odb $(FLOW_HASHES)/gpl.sha
 
 $(FLOW_BUILD)/3_2_place.odb: $(FLOW_BUILD)/3_1_gpl.odb $(FLOW_HASHES)/place.sha
 	$(call run_stage,place)
+	$(FLOW_ENV) klayout -zz -r flow/scripts/layout_image.py \
+		-rd def=$(FLOW_BUILD)/3_2_place.def -rd png=$(FLOW_BUILD)/reports/3_2_place.png
 
 floorplan: $(FLOW_BUILD)/2_1_floorplan.odb
 scan:      $(FLOW_BUILD)/2_2_scan.odb
@@ -123,7 +125,8 @@ flow-ci: $(FLOW_BUILD)/3_1_gpl.odb
 # Floorplan and scan targets of the placed design and the flow's settings
 CHECK_ODB ?= $(FLOW_BUILD)/3_1_gpl.odb
 check-floorplan:
-	$(FLOW_ENV) CHECK_ODB=$(CHECK_ODB) openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) \
-		-log $(FLOW_LOGS)/check_floorplan.log scripts/check_floorplan.tcl > /dev/null \
-		|| { tail -40 $(FLOW_LOGS)/check_floorplan.log; exit 1; }
-	@tail -3 $(FLOW_LOGS)/check_floorplan.log
+	@mkdir -p $(FLOW_LOGS)
+	@$(FLOW_ENV) CHECK_ODB=$(CHECK_ODB) openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) \
+		scripts/check_floorplan.tcl > $(FLOW_LOGS)/check_floorplan.log 2>&1 \
+		|| { grep -E "^FAIL|Error" $(FLOW_LOGS)/check_floorplan.log | head -40; exit 1; }
+	@tail -1 $(FLOW_LOGS)/check_floorplan.log

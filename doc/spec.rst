@@ -123,7 +123,11 @@ A core reset alone does the following:
 
 * It drives every ``rspN_ready``, ``chkN_valid``, ``bprL_valid`` and
   ``reroute_mask`` low as soon as the pin falls, and holds them low until
-  the core domain is active.
+  the core domain is active. These outputs are gated by a second core reset
+  synchronizer of their own, so that the gates do not wait on the large
+  tree of the synchronous reset. The two synchronizers may release a cycle
+  apart in silicon, which is harmless because each gated output comes from
+  a register that the main reset holds at 0.
 * It clears every live bit, age and mark, every pipeline stage, output
   queue and pointer queue, the error counters, ``EPOCH`` (to its reset
   value) and ``FENCE``. The contents of the tables are not cleared.

@@ -7,6 +7,7 @@ module ecs_port #(
 ) (
   input  logic         core_clk,
   input  logic         core_reset,
+  input  logic         output_reset,
   input  logic         scan_en,
   input  logic         snp_valid,
   input  logic         snp_ready,
@@ -201,6 +202,7 @@ module ecs_port #(
   ecs_rsp_checker u_rsp_checker (
     .clk                 (clk),
     .reset               (core_reset),
+    .output_reset        (output_reset),
     .fence               (fence_set),
     .rsp_valid           (rsp_valid),
     .rsp_hdr             (rsp_hdr),

@@ -5,6 +5,7 @@
 module ecs_ptr_return (
   input  logic         core_clk,
   input  logic         core_reset,
+  input  logic         output_reset,
   input  logic [7:0]   ptr_push,
   input  logic [127:0] ptr_value,
   output logic [7:0]   ptr_room,
@@ -100,7 +101,7 @@ module ecs_ptr_return (
         out_ptr <= queue_head[16*(4*lane + int'(grant)) +: 16];
     end
 
-    assign lane_valid[lane]        = out_valid && !core_reset;
+    assign lane_valid[lane]        = out_valid && !output_reset;
     assign lane_ptr[16*lane +: 16] = out_ptr;
   end
 

@@ -5,6 +5,7 @@
 module ecs_reg_bank (
   input  logic        core_clk,
   input  logic        core_reset,
+  input  logic        output_reset,
   input  logic        ring_reset,
   input  logic        request,
   input  logic [9:0]  address,
@@ -143,7 +144,7 @@ module ecs_reg_bank (
     end
   end
 
-  assign reroute_mask = core_reset ? 8'd0 : reroute;
+  assign reroute_mask = output_reset ? 8'd0 : reroute;
 
   // ----------------------------------------------------------------------
   // Transmit-number load

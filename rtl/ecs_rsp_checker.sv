@@ -5,6 +5,7 @@
 module ecs_rsp_checker (
   input  logic         clk,
   input  logic         reset,
+  input  logic         output_reset,
   input  logic         fence,
 
   input  logic         rsp_valid,
@@ -87,7 +88,7 @@ module ecs_rsp_checker (
   logic [127:0] s0_hdr;
   logic         slot_open;
 
-  assign rsp_ready = rsp_ready_reg & ~reset;
+  assign rsp_ready = rsp_ready_reg & ~output_reset;
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -291,7 +292,7 @@ module ecs_rsp_checker (
 
   // A FENCE header waits at the head until its pointer has room.
   assign head_fence = head[111:108] == CODE_FENCE;
-  assign chk_valid  = head_valid & (ptr_room | ~head_fence) & ~reset;
+  assign chk_valid  = head_valid & (ptr_room | ~head_fence) & ~output_reset;
   assign chk_hdr    = head;
   assign pop        = chk_valid & chk_ready;
   assign ptr_push   = pop & head_fence;

@@ -104,6 +104,7 @@ module ecs_slice #(
 );
 
   logic         core_reset;
+  logic         output_reset;
   logic         ring_reset;
   logic         ring_reset_core;
   logic         core_reset_ring;
@@ -142,6 +143,17 @@ module ecs_slice #(
     .reset (core_reset)
   );
 
+  // The output gates have their own synchronizer, so they sit on a net of a
+  // few loads rather than on the tree of the synchronous resets. Both release
+  // at one edge in simulation and may release a cycle apart in silicon, which
+  // is harmless because every gated output comes from a register that the
+  // main reset holds at 0.
+  ecs_reset_sync u_core_output_reset_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .reset (output_reset)
+  );
+
   ecs_reset_sync u_ring_reset_sync (
     .clk   (ring_clk),
     .rst_n (ring_rst_n),
@@ -168,6 +180,7 @@ module ecs_slice #(
   ) u_port0 (
     .core_clk          (core_clk),
     .core_reset        (core_reset),
+    .output_reset      (output_reset),
     .scan_en           (scan_en),
     .snp_valid         (snp0_valid),
     .snp_ready         (snp0_ready),
@@ -196,6 +209,7 @@ module ecs_slice #(
   ) u_port1 (
     .core_clk          (core_clk),
     .core_reset        (core_reset),
+    .output_reset      (output_reset),
     .scan_en           (scan_en),
     .snp_valid         (snp1_valid),
     .snp_ready         (snp1_ready),
@@ -224,6 +238,7 @@ module ecs_slice #(
   ) u_port2 (
     .core_clk          (core_clk),
     .core_reset        (core_reset),
+    .output_reset      (output_reset),
     .scan_en           (scan_en),
     .snp_valid         (snp2_valid),
     .snp_ready         (snp2_ready),
@@ -252,6 +267,7 @@ module ecs_slice #(
   ) u_port3 (
     .core_clk          (core_clk),
     .core_reset        (core_reset),
+    .output_reset      (output_reset),
     .scan_en           (scan_en),
     .snp_valid         (snp3_valid),
     .snp_ready         (snp3_ready),
@@ -280,6 +296,7 @@ module ecs_slice #(
   ) u_port4 (
     .core_clk          (core_clk),
     .core_reset        (core_reset),
+    .output_reset      (output_reset),
     .scan_en           (scan_en),
     .snp_valid         (snp4_valid),
     .snp_ready         (snp4_ready),
@@ -308,6 +325,7 @@ module ecs_slice #(
   ) u_port5 (
     .core_clk          (core_clk),
     .core_reset        (core_reset),
+    .output_reset      (output_reset),
     .scan_en           (scan_en),
     .snp_valid         (snp5_valid),
     .snp_ready         (snp5_ready),
@@ -336,6 +354,7 @@ module ecs_slice #(
   ) u_port6 (
     .core_clk          (core_clk),
     .core_reset        (core_reset),
+    .output_reset      (output_reset),
     .scan_en           (scan_en),
     .snp_valid         (snp6_valid),
     .snp_ready         (snp6_ready),
@@ -364,6 +383,7 @@ module ecs_slice #(
   ) u_port7 (
     .core_clk          (core_clk),
     .core_reset        (core_reset),
+    .output_reset      (output_reset),
     .scan_en           (scan_en),
     .snp_valid         (snp7_valid),
     .snp_ready         (snp7_ready),
@@ -391,14 +411,15 @@ module ecs_slice #(
   // Common units
   // ----------------------------------------------------------------------
   ecs_ptr_return u_ptr_return (
-    .core_clk   (core_clk),
-    .core_reset (core_reset),
-    .ptr_push   (ptr_push),
-    .ptr_value  (ptr_value),
-    .ptr_room   (ptr_room),
-    .lane_valid ({bpr1_valid, bpr0_valid}),
-    .lane_ptr   ({bpr1_ptr, bpr0_ptr}),
-    .lane_ready ({bpr1_ready, bpr0_ready})
+    .core_clk     (core_clk),
+    .core_reset   (core_reset),
+    .output_reset (output_reset),
+    .ptr_push     (ptr_push),
+    .ptr_value    (ptr_value),
+    .ptr_room     (ptr_room),
+    .lane_valid   ({bpr1_valid, bpr0_valid}),
+    .lane_ptr     ({bpr1_ptr, bpr0_ptr}),
+    .lane_ready   ({bpr1_ready, bpr0_ready})
   );
 
   ecs_epoch_timer u_epoch_timer (
@@ -412,6 +433,7 @@ module ecs_slice #(
   ecs_reg_bank u_reg_bank (
     .core_clk          (core_clk),
     .core_reset        (core_reset),
+    .output_reset      (output_reset),
     .ring_reset        (ring_reset_core),
     .request           (access_request),
     .address           (access_address),

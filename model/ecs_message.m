@@ -9,9 +9,13 @@ const
   QUEUE_DEPTH  : 2;
   POINTERS     : 2;
 
-  -- A bad-CRC response can also carry a corrupted tag or sequence field.
-  -- The link layer still frees the tag of the read it belongs to.
+  -- A bad-CRC response can also carry a corrupted sequence, endpoint or
+  -- tag field.
   GARBLED_FIELDS : false;
+
+  -- The link layer frees the tag on any response, not only on a good CRC.
+  -- This breaks the link layer's rule and is only set to show the failure.
+  EARLY_FREE     : false;
 
 type
   Tag      : 0..1;
@@ -21,6 +25,11 @@ type
   Code     : enum { OK, CRC, SEQUENCE, ENDPOINT, TIMEOUT, FENCE, UNEXPECTED };
   Kind     : enum { ALLOC, RESPONSE, INJECT };
 
+  -- Far end answers: intact, bad CRC with intact or corrupted fields, and
+  -- a good CRC on a wrong sequence, endpoint or both
+  Fault    : enum { INTACT, BAD_CRC, BAD_CRC_SEQ, BAD_CRC_ENDPOINT, BAD_CRC_TAG,
+                    WRONG_SEQ, WRONG_ENDPOINT, WRONG_BOTH };
+
   Event : record
     kind     : Kind;
     tag      : Tag;
@@ -28,6 +37,7 @@ type
     seq      : Seq;
     crc_good : boolean;
     read     : ReadId;
+    fault    : Fault;
   end;
 
   Entry : record
@@ -52,6 +62,7 @@ type
     endpoint  : Endpoint;
     far_seq   : Seq;
     in_flight : boolean;
+    held      : boolean;
     answered  : boolean;
     delivered : boolean;
     pointer   : boolean;
@@ -75,14 +86,41 @@ var
 -- Helpers
 -- ----------------------------------------------------------------------
 
+-- After a bad-CRC response the link layer holds the tag until the read
+-- has been answered.
 function tag_busy(t : Tag) : boolean;
 begin
   for r : ReadId do
-    if reads[r].used & reads[r].in_flight & reads[r].tag = t then
+    if reads[r].used & reads[r].tag = t
+       & (reads[r].in_flight | (reads[r].held & !reads[r].answered)) then
       return true;
     end;
   end;
   return false;
+end;
+
+-- Sequence numbers are 32 bits wide and never wrap within the life of a
+-- read, so a number still held by a read to the same endpoint is not
+-- given out again. Without this, the short numbers of the model alias and
+-- a garbled tag can match another live entry.
+function seq_in_use(e : Endpoint; n : Seq) : boolean;
+begin
+  for r : ReadId do
+    if reads[r].used & reads[r].endpoint = e & reads[r].far_seq = n then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+function expected_code(f : Fault) : Code;
+begin
+  switch f
+  case INTACT:                     return OK;
+  case WRONG_SEQ:                  return SEQUENCE;
+  case WRONG_ENDPOINT, WRONG_BOTH: return ENDPOINT;
+  else                             return CRC;
+  end;
 end;
 
 function in_pipe(t : Tag) : boolean;
@@ -159,7 +197,8 @@ end;
 
 ruleset t : Tag; e : Endpoint; r : ReadId do
   rule "snoop read"
-    !tag_busy(t) & !reads[r].used & pipe_count < PIPE_DEPTH
+    !tag_busy(t) & !reads[r].used & !seq_in_use(e, far_count[e])
+    & pipe_count < PIPE_DEPTH
   ==>
   var ev : Event;
   begin
@@ -168,6 +207,7 @@ ruleset t : Tag; e : Endpoint; r : ReadId do
     reads[r].endpoint  := e;
     reads[r].far_seq   := far_count[e];
     reads[r].in_flight := true;
+    reads[r].held      := false;
     reads[r].answered  := false;
     reads[r].delivered := false;
     reads[r].pointer   := false;
@@ -179,16 +219,16 @@ ruleset t : Tag; e : Endpoint; r : ReadId do
     ev.seq      := transmit[e];
     ev.crc_good := true;
     ev.read     := r;
+    undefine ev.fault;
     push(ev);
     transmit[e] := (transmit[e] + 1) % SEQ_MOD;
   end;
 end;
 
--- 0 good, 1 bad CRC, 2 bad CRC and garbled sequence, 3 bad CRC and garbled tag
-ruleset r : ReadId; how : 0..3 do
+ruleset r : ReadId; f : Fault do
   rule "far end answers"
     reads[r].used & reads[r].in_flight & credit_free() & pipe_count < PIPE_DEPTH
-    & (how < 2 | GARBLED_FIELDS)
+    & (GARBLED_FIELDS | !(f = BAD_CRC_SEQ | f = BAD_CRC_ENDPOINT | f = BAD_CRC_TAG))
   ==>
   var ev : Event;
   begin
@@ -196,12 +236,21 @@ ruleset r : ReadId; how : 0..3 do
     ev.tag      := reads[r].tag;
     ev.endpoint := reads[r].endpoint;
     ev.seq      := reads[r].far_seq;
-    ev.crc_good := how = 0;
+    ev.crc_good := f = INTACT | f = WRONG_SEQ | f = WRONG_ENDPOINT | f = WRONG_BOTH;
     ev.read     := r;
-    if how = 2 then ev.seq := (ev.seq + 1) % SEQ_MOD; end;
-    if how = 3 then ev.tag := 1 - ev.tag; end;
+    ev.fault    := f;
+    if f = BAD_CRC_SEQ | f = WRONG_SEQ | f = WRONG_BOTH then
+      ev.seq := (ev.seq + 1) % SEQ_MOD;
+    end;
+    if f = BAD_CRC_ENDPOINT | f = WRONG_ENDPOINT | f = WRONG_BOTH then
+      ev.endpoint := 1 - ev.endpoint;
+    end;
+    if f = BAD_CRC_TAG then
+      ev.tag := 1 - ev.tag;
+    end;
     push(ev);
     reads[r].in_flight := false;
+    reads[r].held      := !ev.crc_good & !EARLY_FREE;
     release(r);
   end;
 end;
@@ -315,7 +364,7 @@ begin
       else
         c := OK;
       end;
-      assert c = OK "a good response is never poisoned";
+      assert c = expected_code(ev.fault) "code follows the far end's fault";
       answer(c, true, entry[t].read);
       retire(t);
     end;

@@ -6,6 +6,8 @@
 -- copy taken before the edge.
 
 const
+  TAGS        : 2;
+  ENDPOINTS   : 2;
   SEQ_MOD     : 2;
   READ_SLOTS  : 2;
   QUEUE_DEPTH : 5;
@@ -13,9 +15,19 @@ const
   -- rspN_ready for the next cycle needs room for four more decisions
   RSP_ROOM    : 4;
 
+  -- Responses to untracked tags may be sent in any cycle.
+  STRAYS      : false;
+
+  -- Without epoch ticks, entries are marked by FENCE only.
+  TICKS       : true;
+
+  -- A marked entry must be answered within this many cycles in which
+  -- chkN_ready and bprL_ready are both high, 0 turns the count off.
+  WAIT_LIMIT  : 0;
+
 type
-  Tag      : 0..1;
-  Endpoint : 0..1;
+  Tag      : 0..TAGS-1;
+  Endpoint : 0..ENDPOINTS-1;
   Seq      : 0..SEQ_MOD-1;
   ReadId   : 0..READ_SLOTS-1;
   Code     : enum { OK, CRC, SEQUENCE, ENDPOINT, TIMEOUT, FENCE, UNEXPECTED };
@@ -43,6 +55,7 @@ type
   RspStage : record
     valid    : boolean;
     inject   : boolean;
+    stray    : boolean;
     tag      : Tag;
     endpoint : Endpoint;
     seq      : Seq;
@@ -64,6 +77,7 @@ type
     endpoint  : Endpoint;
     far_seq   : Seq;
     in_flight : boolean;
+    held      : boolean;
     answered  : boolean;
     delivered : boolean;
     pointer   : boolean;
@@ -87,6 +101,7 @@ type
     ptrq_count  : 0..POINTERS;
     rsp_ready   : boolean;
     turn        : 0..3;
+    last        : Tag;
     fence       : boolean;
     drain_seen  : boolean;
   end;
@@ -95,15 +110,19 @@ var
   p         : Port;
   far_count : array [Endpoint] of Seq;
   reads     : array [ReadId] of Read;
+  wait      : array [Tag] of 0..WAIT_LIMIT;
 
 -- ----------------------------------------------------------------------
 -- Helpers
 -- ----------------------------------------------------------------------
 
+-- After a bad-CRC response the link layer holds the tag until the read
+-- has been answered.
 function tag_busy(t : Tag) : boolean;
 begin
   for r : ReadId do
-    if reads[r].used & reads[r].in_flight & reads[r].tag = t then
+    if reads[r].used & reads[r].tag = t
+       & (reads[r].in_flight | (reads[r].held & !reads[r].answered)) then
       return true;
     end;
   end;
@@ -139,6 +158,7 @@ procedure idle_rsp(var s : RspStage);
 begin
   undefine s;
   s.valid := false;
+  s.stray := false;
 end;
 
 procedure idle_req(var s : ReqStage);
@@ -166,10 +186,11 @@ end;
 -- One clock edge
 -- ----------------------------------------------------------------------
 
--- snoop: 0 none, else tag (snoop-1)/2 and endpoint (snoop-1)%2
+-- snoop: 0 none, else tag (snoop-1)/ENDPOINTS and endpoint (snoop-1)%ENDPOINTS
 -- software: 0 idle, 1 set FENCE, 2 read DRAIN, 3 clear FENCE
-procedure edge(snoop : 0..4; new_read : ReadId;
+procedure edge(snoop : 0..TAGS*ENDPOINTS; new_read : ReadId;
                respond : boolean; rsp_read : ReadId; crc_good : boolean;
+               stray : boolean;
                chk_ready : boolean; bpr_ready : boolean; tick : boolean;
                software : 0..3);
 var
@@ -187,6 +208,7 @@ var
   a          : Answer;
   wrote      : boolean;
   injected   : boolean;
+  pick       : Tag;
 begin
   o := p;
   for t : Tag do retired[t] := false; end;
@@ -242,14 +264,15 @@ begin
   -- Request R0: snoop
   if snoop > 0 then
     p.r0.valid    := true;
-    p.r0.tag      := (snoop - 1) / 2;
-    p.r0.endpoint := (snoop - 1) % 2;
+    p.r0.tag      := (snoop - 1) / ENDPOINTS;
+    p.r0.endpoint := (snoop - 1) % ENDPOINTS;
     p.r0.read     := new_read;
     reads[new_read].used      := true;
     reads[new_read].tag       := p.r0.tag;
     reads[new_read].endpoint  := p.r0.endpoint;
     reads[new_read].far_seq   := far_count[p.r0.endpoint];
     reads[new_read].in_flight := true;
+    reads[new_read].held      := false;
     reads[new_read].answered  := false;
     reads[new_read].delivered := false;
     reads[new_read].pointer   := false;
@@ -261,7 +284,9 @@ begin
   -- Response S2: decision and retire
   if o.s1.valid then
     d := o.s1.data;
-    if o.s1.inject then
+    if o.s1.stray then
+      answer(UNEXPECTED, false, 0);
+    elsif o.s1.inject then
       if !o.s1.data_bad & o.state[o.s1.tag].live & o.state[o.s1.tag].mark then
         answer(o.fence ? FENCE : TIMEOUT, true, d.read);
         retired[o.s1.tag] := true;
@@ -295,32 +320,44 @@ begin
 
   -- Response S1: table read of a response or an injected answer
   injected := false;
-  if o.s0.valid then
+  if o.s0.stray then
+    p.s1 := o.s0;
+  elsif o.s0.valid then
     p.s1 := o.s0;
     p.s1.data := o.contents[o.s0.tag];
     p.s1.data_bad := alloc & alloc_tag = o.s0.tag;
   else
     idle_rsp(p.s1);
+    -- Round robin from the tag above the one injected last
     if o.queue_count + 2 <= QUEUE_DEPTH then
-      for t : Tag do
-        if !injected & o.state[t].live & o.state[t].mark
-           & !(o.s1.valid & o.s1.inject & o.s1.tag = t) then
+      for step := 1 to TAGS do
+        pick := (o.last + step) % TAGS;
+        if !injected & o.state[pick].live & o.state[pick].mark
+           & !(o.s1.valid & o.s1.inject & o.s1.tag = pick) then
           injected := true;
           p.s1.valid    := true;
           p.s1.inject   := true;
-          p.s1.tag      := t;
-          p.s1.data     := o.contents[t];
+          p.s1.stray    := false;
+          p.s1.tag      := pick;
+          p.s1.data     := o.contents[pick];
           -- The entry is rewritten at this edge, so the answer is cancelled.
-          p.s1.data_bad := alloc & alloc_tag = t;
+          p.s1.data_bad := alloc & alloc_tag = pick;
+          p.last        := pick;
         end;
       end;
     end;
   end;
 
   -- Response S0: input register
-  if respond & o.rsp_ready then
+  if stray & o.rsp_ready then
+    idle_rsp(p.s0);
     p.s0.valid    := true;
     p.s0.inject   := false;
+    p.s0.stray    := true;
+  elsif respond & o.rsp_ready then
+    p.s0.valid    := true;
+    p.s0.inject   := false;
+    p.s0.stray    := false;
     p.s0.tag      := reads[rsp_read].tag;
     p.s0.endpoint := reads[rsp_read].endpoint;
     p.s0.seq      := reads[rsp_read].far_seq;
@@ -329,6 +366,7 @@ begin
     undefine p.s0.data;
     undefine p.s0.data_bad;
     reads[rsp_read].in_flight := false;
+    reads[rsp_read].held      := !crc_good;
   else
     idle_rsp(p.s0);
   end;
@@ -356,6 +394,16 @@ begin
     end;
     if !p.state[t].live then
       undefine p.contents[t];
+    end;
+  end;
+
+  -- Wait of each marked entry
+  for t : Tag do
+    if WAIT_LIMIT = 0 | !(o.state[t].live & o.state[t].mark)
+       | !(p.state[t].live & p.state[t].mark) | (alloc & alloc_tag = t) then
+      wait[t] := 0;
+    elsif chk_ready & bpr_ready & wait[t] < WAIT_LIMIT then
+      wait[t] := wait[t] + 1;
     end;
   end;
 
@@ -427,14 +475,15 @@ begin
   return 0;
 end;
 
-function snoop_ok(snoop : 0..4; accepted : boolean; rsp_read : ReadId) : boolean;
+function snoop_ok(snoop : 0..TAGS*ENDPOINTS; accepted : boolean; rsp_read : ReadId;
+                  crc_good : boolean) : boolean;
 var t : Tag;
 begin
   if snoop = 0 then return true; end;
-  t := (snoop - 1) / 2;
+  t := (snoop - 1) / ENDPOINTS;
   if reads[free_slot()].used then return false; end;
-  -- The tag is free, or its response is accepted at this edge.
-  return !tag_busy(t) | (accepted & reads[rsp_read].tag = t);
+  -- The tag is free, or its response is accepted at this edge with a good CRC.
+  return !tag_busy(t) | (accepted & crc_good & reads[rsp_read].tag = t);
 end;
 
 function response_ok(r : ReadId) : boolean;
@@ -443,28 +492,30 @@ begin
          & !(p.r0.valid & p.r0.read = r) & p.rsp_ready;
 end;
 
-ruleset snoop : 0..4; chk : boolean; bpr : boolean;
+ruleset snoop : 0..TAGS*ENDPOINTS; chk : boolean; bpr : boolean;
         tick : boolean; sw : 0..3 do
 
-  rule "edge without response"
-    snoop_ok(snoop, false, free_slot())
-    & (sw != 2 | p.fence) & (sw != 3 | p.drain_seen) & (sw != 1 | !p.fence)
-  ==>
-  var nr : ReadId;
-  begin
-    nr := free_slot();
-    edge(snoop, nr, false, nr, true, chk, bpr, tick, sw);
-  end;
-
-  ruleset rr : ReadId; good : boolean do
-    rule "edge with response"
-      response_ok(rr) & snoop_ok(snoop, true, rr)
-      & (sw != 2 | p.fence) & (sw != 3 | p.drain_seen) & (sw != 1 | !p.fence)
+  ruleset stray : boolean do
+    rule "edge without response"
+      snoop_ok(snoop, false, free_slot(), true) & (!stray | (STRAYS & p.rsp_ready))
+      & (!tick | TICKS) & (sw != 2 | p.fence) & (sw != 3 | p.drain_seen) & (sw != 1 | !p.fence)
     ==>
     var nr : ReadId;
     begin
       nr := free_slot();
-      edge(snoop, nr, true, rr, good, chk, bpr, tick, sw);
+      edge(snoop, nr, false, nr, true, stray, chk, bpr, tick, sw);
+    end;
+  end;
+
+  ruleset rr : ReadId; good : boolean do
+    rule "edge with response"
+      response_ok(rr) & snoop_ok(snoop, true, rr, good)
+      & (!tick | TICKS) & (sw != 2 | p.fence) & (sw != 3 | p.drain_seen) & (sw != 1 | !p.fence)
+    ==>
+    var nr : ReadId;
+    begin
+      nr := free_slot();
+      edge(snoop, nr, true, rr, good, false, chk, bpr, tick, sw);
     end;
   end;
 end;
@@ -489,6 +540,7 @@ begin
   p.ptrq_count := 0;
   p.rsp_ready := true;
   p.turn := 0;
+  p.last := 0;
   p.fence := false;
   p.drain_seen := false;
   for e : Endpoint do far_count[e] := 0; end;
@@ -496,6 +548,7 @@ begin
     undefine reads[r];
     reads[r].used := false;
   end;
+  for t : Tag do wait[t] := 0; end;
 end;
 
 invariant "a live entry belongs to an unanswered read"
@@ -504,6 +557,9 @@ invariant "a live entry belongs to an unanswered read"
                         & !reads[p.contents[t].read].answered
                         & reads[p.contents[t].read].tag = t)
   end;
+
+invariant "a marked entry is answered in time"
+  WAIT_LIMIT = 0 | forall t : Tag do wait[t] < WAIT_LIMIT end;
 
 liveness "every read is answered"
   forall r : ReadId do reads[r].used -> reads[r].answered end;

@@ -10,6 +10,9 @@ module ecs_reset_sync (
 
   logic stage;
 
+  // Kept, so that synthesis does not merge two synchronizers on one pin
+  // and clock, which would rejoin reset trees that are split on purpose.
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage <= 1'b1;

@@ -321,12 +321,14 @@ module ecs_rsp_checker (
     end
   end
 
+  // Every pushed header is written at store_write, and the pointer moves
+  // only when the header stays in the store. The store's enables are thus
+  // free of chk_ready, which reaches only the pointers, the count and the
+  // head.
   always_ff @(posedge clk) begin
-    if (head_from_store)
-      head <= store[store_read];
-    else if (head_from_push)
-      head <= push_hdr;
-    if (store_push)
+    if (head_free)
+      head <= store_empty ? push_hdr : store[store_read];
+    if (push)
       store[store_write] <= push_hdr;
   end
 

@@ -1745,6 +1745,27 @@ module ecs_slice_tb;
     end
     drain(20000);
 
+    // Responses due as their reads are marked, with each freed tag reused at once
+    write_ok(ADDR_EPOCH, 16'd8);
+    late_bound = 4 * 8 + 1000;
+    late_bound_from = cyc;
+    for (int p = 0; p < PORTS; p++) begin
+      ecs_knobs k = link[p].knobs;
+      k.far_pct = 0;
+      k.delay_min = 20;
+      k.delay_max = 36;
+      k.reuse_pct = 100;
+      k.snoop_pct = 80;
+      k.stray_pct = 0;
+      k.dup_pct = 0;
+      k.late_pct = 0;
+      k.drop_pct = 0;
+      k.chk_mode = 0;
+    end
+    all_knobs(0, 1);
+    cycles(1500);
+    drain(20000);
+
     // Transmit-number load meeting reads on the same port
     late_bound = 0;
     write_ok(ADDR_EPOCH, EPOCH_RESET);

@@ -210,14 +210,16 @@ counted from the snoop, as in the ports and registers document.
 * R0 captures a tracked read at edge 0.
 * R1 presents the destination endpoint's word address (endpoint divided by
   2) to the sequence table, which captures it at edge 1. The word's written
-  flag is read at the same edge.
-* R2 receives the word. When the read ahead of it wrote the same word at
-  edge 1, the word is replaced by the value written. The whole 64-bit word is
-  forwarded, because the macro returns an undefined word when it is read and
-  written at one edge. A word whose written flag is 0 is taken as zero. R2
-  selects the endpoint's half, stamps that number into the entry and writes
-  the number plus one back at edge 2 with a half-word mask. The first write
-  to an unwritten word writes both halves and sets the flag.
+  flag, and whether the operation ahead writes the same word at edge 1, are
+  registered at the same edge.
+* R2 receives the word. When the operation ahead of it wrote the same word
+  at edge 1, the word is replaced by the value written. The whole 64-bit word
+  is forwarded, because the macro returns an undefined word when it is read
+  and written at one edge. A word whose written flag is 0 is taken as zero.
+  R2 stamps the endpoint's number into the entry and writes the whole word
+  back at edge 2, with the number plus one in the endpoint's half and the
+  other half unchanged. The write sets the word's written flag. The table's
+  write mask is tied to all ones.
 
 The entry is written to the outstanding-read table at the read's tag at edge
 2, and the entry goes live at the same edge. Back-to-back reads to one
@@ -341,11 +343,15 @@ end's count through ``SEQ_SEL``, ``SEQ_LO`` and ``SEQ_HI`` before reads
 resume on that port, and waits for ``SEQ_BUSY`` to clear after each load.
 
 The register bank holds a load as a request to the port until the port
-reports it done. The port writes the number in a cycle in which neither R0
-nor R1 holds a read, so the load cannot meet a read at the sequence table.
-The write sets the word's written flag and writes the other half as 0 if the
-word was unwritten. Under a read in every cycle a load does not complete, so
-loads are made on a port without traffic.
+reports it done. The load enters R0 in a cycle in which R0 captures no read
+and passes down the request pipeline like a read, but writes no entry. It
+reads its word at edge 1, takes the forwarded word when the operation ahead
+wrote the same word, and at edge 2 writes the word back with the loaded
+number in the endpoint's half. A load therefore meets reads exactly as reads
+meet each other, and it takes effect between two reads. The port reports the
+load done at that write. The write sets the word's written flag and writes
+the other half as 0 if the word was unwritten. Under a read in every cycle a
+load does not complete, so loads are made on a port without traffic.
 
 5 Memories
 ==========
@@ -561,7 +567,8 @@ sequence read to table writes  1000 - 30 - 218 - 50                    702 ps
 ============================== ======================================= =========
 
 The last path is the R2 update, from the sequence table's output through the
-forward, the half select and the increment to both tables' write inputs. Both
+source select, the increment of both halves and the half select to both
+tables' write inputs. The selects are registered in R1. Both
 ends are on the advanced branch, so the advance cancels. The budgets are
 before OCV and before the register's own setup or clock-to-output.
 

@@ -43,7 +43,6 @@ module ecs_port #(
   logic                   seq_write_enable;
   logic [6:0]             seq_write_address;
   logic [63:0]            seq_write_data;
-  logic [63:0]            seq_write_mask;
 
   logic                   entry_read_enable;
   logic [6:0]             entry_read_address;
@@ -131,7 +130,7 @@ module ecs_port #(
     .write_enable  (seq_write_enable),
     .write_address (seq_write_address),
     .write_data    (seq_write_data),
-    .write_mask    (seq_write_mask)
+    .write_mask    ('1)
   );
 
   // ----------------------------------------------------------------------
@@ -152,7 +151,6 @@ module ecs_port #(
     .seq_write_enable    (seq_write_enable),
     .seq_write_address   (seq_write_address),
     .seq_write_data      (seq_write_data),
-    .seq_write_mask      (seq_write_mask),
     .entry_write_enable  (entry_write_enable),
     .entry_write_address (entry_write_address),
     .entry_write_data    (entry_write_data),

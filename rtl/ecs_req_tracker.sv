@@ -19,7 +19,6 @@ module ecs_req_tracker #(
   output logic        seq_write_enable,
   output logic [6:0]  seq_write_address,
   output logic [63:0] seq_write_data,
-  output logic [63:0] seq_write_mask,
 
   output logic        entry_write_enable,
   output logic [6:0]  entry_write_address,
@@ -33,142 +32,145 @@ module ecs_req_tracker #(
   output logic        busy
 );
 
-  localparam logic [63:0] LOW_HALF  = 64'h0000_0000_FFFF_FFFF;
-  localparam logic [63:0] HIGH_HALF = 64'hFFFF_FFFF_0000_0000;
-
   // ----------------------------------------------------------------------
   // R0 snoop capture
   // ----------------------------------------------------------------------
+  // A transmit-number load enters R0 in a cycle without a read and passes
+  // down the pipeline like one, so it meets reads at the sequence table
+  // exactly as reads meet each other.
   logic        snoop;
+  logic        load_start;
   logic        r0_valid;
+  logic        r0_load;
   logic [6:0]  r0_tag;
   logic [7:0]  r0_endpoint;
   logic [6:0]  r0_source;
   logic [15:0] r0_pointer;
+  logic        r1_valid;
+  logic        r1_load;
 
   assign snoop = active & snp_valid & snp_ready & snp_desc[38]
                & ({1'b0, snp_desc[6:0]} < 8'(OUTSTANDING));
 
+  assign load_start = seq_load & ~snoop & ~r0_load & ~r1_load;
+
   always_ff @(posedge clk) begin
-    if (reset)
+    if (reset) begin
       r0_valid <= 1'b0;
-    else
+      r0_load  <= 1'b0;
+    end else begin
       r0_valid <= snoop;
+      r0_load  <= load_start;
+    end
   end
 
   always_ff @(posedge clk) begin
     r0_tag      <= snp_desc[6:0];
-    r0_endpoint <= snp_desc[14:7];
+    r0_endpoint <= snoop ? snp_desc[14:7] : seq_load_endpoint;
     r0_source   <= snp_desc[21:15];
     r0_pointer  <= snp_desc[37:22];
   end
 
-  assign seq_read_enable  = r0_valid;
+  assign seq_read_enable  = r0_valid | r0_load;
   assign seq_read_address = r0_endpoint[7:1];
 
   // ----------------------------------------------------------------------
   // R1 sequence table read
   // ----------------------------------------------------------------------
-  logic        r1_valid;
-  logic [6:0]  r1_tag;
-  logic [7:0]  r1_endpoint;
-  logic [6:0]  r1_source;
-  logic [15:0] r1_pointer;
-
-  always_ff @(posedge clk) begin
-    if (reset)
-      r1_valid <= 1'b0;
-    else
-      r1_valid <= r0_valid;
-  end
-
-  always_ff @(posedge clk) begin
-    r1_tag      <= r0_tag;
-    r1_endpoint <= r0_endpoint;
-    r1_source   <= r0_source;
-    r1_pointer  <= r0_pointer;
-  end
-
-  // ----------------------------------------------------------------------
-  // R2 stamp and increment
-  // ----------------------------------------------------------------------
+  // The source of the word in R2 is chosen here from registers: the word
+  // written by the operation ahead, which the macro would return as X, the
+  // word read, or zero for an unwritten word.
   logic [127:0] written;
-  logic         forward_valid;
-  logic [6:0]   forward_address;
-  logic [63:0]  forward_word;
-  logic [6:0]   word_address;
-  logic         forward_hit;
-  logic         word_written;
-  logic [63:0]  current_word;
-  logic [31:0]  current_number;
-  logic [31:0]  next_number;
-  logic [63:0]  updated_word;
-  logic [63:0]  stamp_mask;
-  logic [62:0]  entry_fields;
+  logic [6:0]   r1_tag;
+  logic [7:0]   r1_endpoint;
+  logic [6:0]   r1_source;
+  logic [15:0]  r1_pointer;
+  logic         r1_use_forward;
+  logic         r1_use_read;
+  logic         forward_next;
 
-  assign word_address = r1_endpoint[7:1];
-  assign forward_hit  = forward_valid & (forward_address == word_address);
-  assign word_written = written[word_address];
-
-  // The read of a word written at the same edge returns X, so the word
-  // written by the previous read is taken from the forward register.
-  always_comb begin
-    if (forward_hit)
-      current_word = forward_word;
-    else if (word_written)
-      current_word = seq_read_data;
-    else
-      current_word = '0;
-  end
-
-  assign current_number = r1_endpoint[0] ? current_word[63:32] : current_word[31:0];
-  assign next_number    = current_number + 32'd1;
-  assign updated_word   = r1_endpoint[0] ? {next_number, current_word[31:0]}
-                                         : {current_word[63:32], next_number};
+  assign forward_next = (r1_valid | r1_load) & (r1_endpoint[7:1] == r0_endpoint[7:1]);
 
   always_ff @(posedge clk) begin
-    if (reset)
-      forward_valid <= 1'b0;
-    else
-      forward_valid <= r1_valid;
+    if (reset) begin
+      r1_valid <= 1'b0;
+      r1_load  <= 1'b0;
+    end else begin
+      r1_valid <= r0_valid;
+      r1_load  <= r0_load;
+    end
   end
 
   always_ff @(posedge clk) begin
-    forward_address <= word_address;
-    forward_word    <= updated_word;
+    r1_tag         <= r0_tag;
+    r1_endpoint    <= r0_endpoint;
+    r1_source      <= r0_source;
+    r1_pointer     <= r0_pointer;
+    r1_use_forward <= forward_next;
+    r1_use_read    <= ~forward_next & written[r0_endpoint[7:1]];
   end
+
+  // ----------------------------------------------------------------------
+  // R2 stamp and update
+  // ----------------------------------------------------------------------
+  // The whole word is written back with only the endpoint's half changed,
+  // so the table needs no write mask.
+  logic [63:0] forward_word;
+  logic [63:0] source_word;
+  logic [1:0]  source_parity;
+  logic [63:0] updated_word;
+  logic [31:0] current_number;
+  logic        number_parity;
+  logic [62:0] entry_fields;
+
+  // Increment in prefix form, bit i flips when every bit below it is 1
+  function automatic logic [31:0] increment(input logic [31:0] value);
+    logic [31:0] ones;
+    ones = value;
+    for (int span = 1; span < 32; span = span * 2)
+      ones = ones & ((ones << span) | ((32'd1 << span) - 32'd1));
+    return value ^ {ones[30:0], 1'b1};
+  endfunction
+
+  assign source_word = ({64{r1_use_forward}} & forward_word)
+                     | ({64{r1_use_read}} & seq_read_data);
+
+  for (genvar half = 0; half < 2; half++) begin : g_half
+    logic [31:0] number;
+    logic [31:0] incremented;
+    logic        stamp;
+    logic        load;
+
+    assign number      = source_word[32*half +: 32];
+    assign incremented = increment(number);
+    assign stamp       = r1_valid & (r1_endpoint[0] == 1'(half));
+    assign load        = r1_load & (r1_endpoint[0] == 1'(half));
+
+    // Parity taken from both sources ahead of the select, for the entry
+    assign source_parity[half] = (r1_use_forward & ^forward_word[32*half +: 32])
+                               | (r1_use_read & ^seq_read_data[32*half +: 32]);
+
+    assign updated_word[32*half +: 32] = stamp ? incremented
+                                       : load  ? seq_load_value
+                                       :         number;
+  end
+
+  always_ff @(posedge clk) begin
+    forward_word <= updated_word;
+  end
+
+  assign seq_write_enable  = r1_valid | r1_load;
+  assign seq_write_address = r1_endpoint[7:1];
+  assign seq_write_data    = updated_word;
+  assign seq_load_done     = r1_load;
 
   // Outstanding-read table entry
+  assign current_number      = r1_endpoint[0] ? source_word[63:32] : source_word[31:0];
+  assign number_parity       = r1_endpoint[0] ? source_parity[1] : source_parity[0];
   assign entry_fields        = {r1_endpoint, r1_source, r1_pointer, current_number};
   assign entry_write_enable  = r1_valid;
   assign entry_write_address = r1_tag;
-  assign entry_write_data    = {^entry_fields, entry_fields};
-
-  // ----------------------------------------------------------------------
-  // Transmit number load
-  // ----------------------------------------------------------------------
-  logic        load_go;
-  logic        load_written;
-  logic [63:0] load_word;
-  logic [63:0] load_mask;
-
-  // A load waits for a cycle with no read in R0 or R1, so it never meets
-  // a read of the same word or the stamping write.
-  assign load_go       = seq_load & ~r0_valid & ~r1_valid;
-  assign seq_load_done = load_go;
-  assign load_written  = written[seq_load_endpoint[7:1]];
-  assign load_word     = seq_load_endpoint[0] ? {seq_load_value, 32'd0} : {32'd0, seq_load_value};
-
-  assign load_mask = !load_written ? '1 : (seq_load_endpoint[0] ? HIGH_HALF : LOW_HALF);
-
-  // ----------------------------------------------------------------------
-  // Sequence table write port
-  // ----------------------------------------------------------------------
-  assign stamp_mask        = !word_written ? '1 : (r1_endpoint[0] ? HIGH_HALF : LOW_HALF);
-  assign seq_write_enable  = r1_valid | load_go;
-  assign seq_write_address = r1_valid ? word_address : seq_load_endpoint[7:1];
-  assign seq_write_data    = r1_valid ? updated_word : load_word;
-  assign seq_write_mask    = r1_valid ? stamp_mask : load_mask;
+  assign entry_write_data    = {^{r1_endpoint, r1_source, r1_pointer} ^ number_parity, entry_fields};
 
   // Written flags
   always_ff @(posedge clk) begin
@@ -178,6 +180,6 @@ module ecs_req_tracker #(
       written[seq_write_address] <= 1'b1;
   end
 
-  assign busy = r0_valid | r1_valid | forward_valid;
+  assign busy = r0_valid | r1_valid;
 
 endmodule

@@ -18,14 +18,35 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "ring_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "ecs_slice_tb",
-    "files": ["model/ecs_ref_model.sv", "tb/ecs_slice_tb.sv"],
+    "files": [
+      "model/ecs_ref_model.sv",
+      "tb/ecs_slice_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -40,14 +61,28 @@
       "+test=reset_ring",
       "+test=after_reset",
       "+test=ring_regs",
-      "+test=parity +sram_parity_fault=9"
+      "+test=parity +sram_parity_fault=9",
+      "+test=slots"
     ]
   },
   "spec": "doc/spec.rst",
   "model": "model/ecs_ref_model.sv",
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/sdc/func.sdc"]},
-  "goal": {"figure": "bench_responses_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/sdc/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_responses_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

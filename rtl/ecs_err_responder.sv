@@ -90,6 +90,9 @@ module ecs_err_responder #(
   // ----------------------------------------------------------------------
   // While marked entries wait, rsp_ready is held low one cycle in four,
   // so the answers get a slot at least that often under full traffic.
+  // The phase runs on whether or not marks wait, so two held cycles are
+  // always a multiple of four clocked cycles apart, also when marks come
+  // and go. Gated cycles only stretch that distance.
   assign hold_next = any_mark & (phase == 2'd1);
 
   always_ff @(posedge clk) begin
@@ -97,11 +100,11 @@ module ecs_err_responder #(
       phase <= 2'd0;
       hold  <= 1'b0;
     end else begin
-      phase <= any_mark ? phase + 2'd1 : 2'd0;
+      phase <= phase + 2'd1;
       hold  <= hold_next;
     end
   end
 
-  assign busy = any_mark | pick_valid | hold | (phase != 2'd0);
+  assign busy = any_mark | pick_valid | hold;
 
 endmodule

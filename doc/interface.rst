@@ -202,7 +202,8 @@ responder a slot, so two such cycles are never closer than four cycles apart.
 No header is ever dropped.
 
 Marked entries are answered in rising tag order, starting above the tag
-injected last and wrapping round to the lowest marked tag.
+injected last, whether or not that answer was cancelled, and wrapping round
+to the lowest marked tag.
 
 A response must not be transferred earlier than edge 2 after the snoop of the
 read it answers. The link round trip is far longer, and the outcome of an
@@ -242,7 +243,8 @@ then offered on a north lane. So a pointer is never returned before the
 poison header that carries it has left the slice. Lane 0 returns the pointers
 of ports 0 to 3, and lane 1 those of ports 4 to 7. Each port's pointers leave
 in the order of their headers. The order between ports on one lane is free.
-Each port's pointer queue holds 4 pointers.
+Each port's pointer queue holds 4 pointers, and each lane has one output
+register besides.
 
 4.4 Collisions
 --------------

@@ -710,7 +710,29 @@ Cycle-level Murphi model     both pipelines, the entry state, the output queue a
 Both check ownership of tags and buffer pointers, the data of each answer,
 order and freedom from deadlock. Every counterexample becomes a bench test.
 Each model must finish within five minutes, and a model that is cut down to
-do so lists what it leaves out.
+do so lists what it leaves out. The runs, their state counts and their limits
+are given in "Error containment slice: protocol models".
+
+The message-level model found one fault in the rules as first written. A
+response with a bad CRC whose sequence or endpoint field is also corrupt
+matches no live entry and is discarded, but a link layer that freed the tag
+on that response let a new read on the same tag overwrite the entry that was
+still live, so the old read was never answered. The ports and registers
+document now requires the link layer to hold such a tag until the read's
+timeout answer (section 4.1 there). The model keeps the old link layer as a
+run that must find the fault, and the bench run ``test=errors`` sends
+garbled bad-CRC responses on four ports and requires a TIMEOUT answer for
+each.
+
+Writing the models settled these points, all now stated in the ports and
+registers document: a bad CRC is judged against the entry's fields before
+their parity, ENDPOINT is decided before SEQUENCE, an allocation at the edge
+at which the fence bit rises is marked, an allocation wins over a retirement
+at one edge and a retirement over a tick's mark, and an injected answer whose
+entry is written at its table-read edge is cancelled even when the new entry
+is marked. Deadlock of the cycle-level model is checked only on a cut of it
+(one endpoint, no sequence data), where the longest wait of a marked entry
+for its answer was found to be 10 cycles with the crossbar ready.
 
 13.2 Testbench
 --------------

@@ -330,7 +330,8 @@ The epoch timer gives a one-cycle tick every ``EPOCH`` core cycles, as the
 ports and registers document states in section 4.2. The tick and the fence
 bits fan out to all ports through one register stage in each port. A read is
 marked between 3 and 4 epochs after its snoop, which is 3.1 to 4.1 us at the
-reset value of 1,024 cycles.
+reset value of 1,024 cycles. The timer holds one copy of its tick register
+for each port, so that each copy can be placed near its port.
 
 4.8 Transmit-number load
 ------------------------

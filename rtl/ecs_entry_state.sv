@@ -13,7 +13,9 @@ module ecs_entry_state #(
   input  logic                   alloc_valid,
   input  logic [6:0]             alloc_tag,
 
-  input  logic                   retire_valid,
+  input  logic                   retire_now,
+  input  logic                   retire_on_match,
+  input  logic                   retire_match,
   input  logic [6:0]             retire_tag,
   input  logic                   retire_keep_age,
 
@@ -40,9 +42,12 @@ module ecs_entry_state #(
     logic       entry_live;
     logic [1:0] entry_age;
     logic       entry_mark;
+    logic       selected;
 
+    // Only retire_match is late, so it comes last
     assign allocate = alloc_valid & (alloc_tag == 7'(entry));
-    assign retire   = retire_valid & (retire_tag == 7'(entry));
+    assign selected = retire_tag == 7'(entry);
+    assign retire   = (selected & retire_now) | (selected & retire_on_match & retire_match);
 
     always_ff @(posedge clk) begin
       if (reset) begin

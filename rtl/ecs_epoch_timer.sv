@@ -7,24 +7,31 @@ module ecs_epoch_timer (
   input  logic        core_reset,
   input  logic [15:0] epoch,
   input  logic        restart,
-  output logic        epoch_tick
+  output logic [7:0]  epoch_tick
 );
 
   logic [15:0] count;
   logic [15:0] count_next;
+  logic        stop;
+  logic        tick_next;
 
   assign count_next = count + 16'd1;
+  assign stop       = core_reset || restart || epoch == 16'd0;
+  assign tick_next  = !stop && count_next == epoch;
 
   always_ff @(posedge core_clk) begin
-    if (core_reset || restart || epoch == 16'd0) begin
-      count      <= '0;
-      epoch_tick <= 1'b0;
-    end else if (count_next == epoch) begin
-      count      <= '0;
-      epoch_tick <= 1'b1;
-    end else begin
-      count      <= count_next;
-      epoch_tick <= 1'b0;
+    if (stop || tick_next)
+      count <= '0;
+    else
+      count <= count_next;
+  end
+
+  // One tick register per port, so that each can sit near its port. They
+  // are kept, because synthesis would otherwise merge the equal copies.
+  for (genvar port = 0; port < 8; port++) begin : g_tick
+    (* keep *)
+    always_ff @(posedge core_clk) begin
+      epoch_tick[port] <= tick_next;
     end
   end
 

@@ -59,7 +59,9 @@ module ecs_port #(
   logic [6:0]             lookup_tag;
   logic                   lookup_live;
   logic                   lookup_mark;
-  logic                   retire_valid;
+  logic                   retire_now;
+  logic                   retire_on_match;
+  logic                   retire_match;
   logic                   retire_keep_age;
   logic [OUTSTANDING-1:0] marks;
   logic                   any_mark;
@@ -170,7 +172,9 @@ module ecs_port #(
     .fence           (fence_set),
     .alloc_valid     (entry_write_enable),
     .alloc_tag       (entry_write_address),
-    .retire_valid    (retire_valid),
+    .retire_now      (retire_now),
+    .retire_on_match (retire_on_match),
+    .retire_match    (retire_match),
     .retire_tag      (lookup_tag),
     .retire_keep_age (retire_keep_age),
     .lookup_tag      (lookup_tag),
@@ -224,7 +228,9 @@ module ecs_port #(
     .lookup_tag          (lookup_tag),
     .lookup_live         (lookup_live),
     .lookup_mark         (lookup_mark),
-    .retire_valid        (retire_valid),
+    .retire_now          (retire_now),
+    .retire_on_match     (retire_on_match),
+    .retire_match        (retire_match),
     .retire_keep_age     (retire_keep_age),
     .count_event         (count_event),
     .busy                (checker_busy)

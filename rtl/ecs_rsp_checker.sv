@@ -36,7 +36,9 @@ module ecs_rsp_checker (
   input  logic         lookup_live,
   input  logic         lookup_mark,
 
-  output logic         retire_valid,
+  output logic         retire_now,
+  output logic         retire_on_match,
+  output logic         retire_match,
   output logic         retire_keep_age,
 
   output logic [5:0]   count_event,
@@ -159,7 +161,6 @@ module ecs_rsp_checker (
   logic                   endpoint_match;
   logic                   sequence_match;
   logic                   send;
-  logic                   retire;
   logic                   use_entry;
   logic [3:0]             code;
   logic [HEADER_BITS-1:0] header;
@@ -178,12 +179,10 @@ module ecs_rsp_checker (
   // is answered to source 127 with pointer 0.
   always_comb begin
     send      = 1'b1;
-    retire    = 1'b1;
     use_entry = 1'b1;
     code      = CODE_OK;
     if (s1_injected) begin
-      send   = lookup_live & lookup_mark & ~s1_clobber;
-      retire = send;
+      send = lookup_live & lookup_mark & ~s1_clobber;
       if (parity_error) begin
         code      = CODE_PARITY;
         use_entry = 1'b0;
@@ -193,11 +192,9 @@ module ecs_rsp_checker (
         code = CODE_TIMEOUT;
       end
     end else if (!s1_crc_ok) begin
-      send   = lookup_live & endpoint_match & sequence_match;
-      retire = send;
-      code   = CODE_CRC;
+      send = lookup_live & endpoint_match & sequence_match;
+      code = CODE_CRC;
     end else if (!lookup_live) begin
-      retire    = 1'b0;
       use_entry = 1'b0;
       code      = CODE_UNEXPECTED;
     end else if (parity_error) begin
@@ -210,7 +207,12 @@ module ecs_rsp_checker (
     end
   end
 
-  assign retire_valid    = s1_valid & retire;
+  // Retirement, split so that only the compare with the table word is
+  // late: retire_now needs no compare, retire_on_match retires on a match.
+  assign retire_now      = s1_valid & lookup_live
+                         & (s1_injected ? lookup_mark & ~s1_clobber : s1_crc_ok);
+  assign retire_on_match = s1_valid & lookup_live & ~s1_injected & ~s1_crc_ok;
+  assign retire_match    = endpoint_match & sequence_match;
   assign retire_keep_age = s1_injected;
 
   // Poison header

@@ -108,7 +108,7 @@ module ecs_slice #(
   logic         ring_reset;
   logic         ring_reset_core;
   logic         core_reset_ring;
-  logic         epoch_tick;
+  logic [7:0]   epoch_tick;
   logic         epoch_restart;
   logic [15:0]  epoch;
   logic [7:0]   fence;
@@ -194,7 +194,7 @@ module ecs_slice #(
     .ptr_room          (ptr_room[0]),
     .ptr_push          (ptr_push[0]),
     .ptr_value         (ptr_value[15:0]),
-    .epoch_tick        (epoch_tick),
+    .epoch_tick        (epoch_tick[0]),
     .fence             (fence[0]),
     .seq_load          (seq_load[0]),
     .seq_load_endpoint (seq_load_endpoint),
@@ -223,7 +223,7 @@ module ecs_slice #(
     .ptr_room          (ptr_room[1]),
     .ptr_push          (ptr_push[1]),
     .ptr_value         (ptr_value[31:16]),
-    .epoch_tick        (epoch_tick),
+    .epoch_tick        (epoch_tick[1]),
     .fence             (fence[1]),
     .seq_load          (seq_load[1]),
     .seq_load_endpoint (seq_load_endpoint),
@@ -252,7 +252,7 @@ module ecs_slice #(
     .ptr_room          (ptr_room[2]),
     .ptr_push          (ptr_push[2]),
     .ptr_value         (ptr_value[47:32]),
-    .epoch_tick        (epoch_tick),
+    .epoch_tick        (epoch_tick[2]),
     .fence             (fence[2]),
     .seq_load          (seq_load[2]),
     .seq_load_endpoint (seq_load_endpoint),
@@ -281,7 +281,7 @@ module ecs_slice #(
     .ptr_room          (ptr_room[3]),
     .ptr_push          (ptr_push[3]),
     .ptr_value         (ptr_value[63:48]),
-    .epoch_tick        (epoch_tick),
+    .epoch_tick        (epoch_tick[3]),
     .fence             (fence[3]),
     .seq_load          (seq_load[3]),
     .seq_load_endpoint (seq_load_endpoint),
@@ -310,7 +310,7 @@ module ecs_slice #(
     .ptr_room          (ptr_room[4]),
     .ptr_push          (ptr_push[4]),
     .ptr_value         (ptr_value[79:64]),
-    .epoch_tick        (epoch_tick),
+    .epoch_tick        (epoch_tick[4]),
     .fence             (fence[4]),
     .seq_load          (seq_load[4]),
     .seq_load_endpoint (seq_load_endpoint),
@@ -339,7 +339,7 @@ module ecs_slice #(
     .ptr_room          (ptr_room[5]),
     .ptr_push          (ptr_push[5]),
     .ptr_value         (ptr_value[95:80]),
-    .epoch_tick        (epoch_tick),
+    .epoch_tick        (epoch_tick[5]),
     .fence             (fence[5]),
     .seq_load          (seq_load[5]),
     .seq_load_endpoint (seq_load_endpoint),
@@ -368,7 +368,7 @@ module ecs_slice #(
     .ptr_room          (ptr_room[6]),
     .ptr_push          (ptr_push[6]),
     .ptr_value         (ptr_value[111:96]),
-    .epoch_tick        (epoch_tick),
+    .epoch_tick        (epoch_tick[6]),
     .fence             (fence[6]),
     .seq_load          (seq_load[6]),
     .seq_load_endpoint (seq_load_endpoint),
@@ -397,7 +397,7 @@ module ecs_slice #(
     .ptr_room          (ptr_room[7]),
     .ptr_push          (ptr_push[7]),
     .ptr_value         (ptr_value[127:112]),
-    .epoch_tick        (epoch_tick),
+    .epoch_tick        (epoch_tick[7]),
     .fence             (fence[7]),
     .seq_load          (seq_load[7]),
     .seq_load_endpoint (seq_load_endpoint),

@@ -321,7 +321,9 @@ that queue at the edge where the header is transferred on ``chkN``, so a
 pointer is offered on a north lane only after its poison header has left the
 slice. Each port's pointer queue holds four pointers. Lane 0 serves ports 0
 to 3 and lane 1 ports 4 to 7, round robin between ports with each port's order
-kept.
+kept. A pointer taken by a lane leaves its queue one edge later, so that
+``bprL_ready`` reaches only the lane's registers, and the queue's room
+returns one cycle after the take.
 
 4.7 Epoch timer
 ---------------

@@ -17,20 +17,26 @@ module ecs_ptr_return (
   localparam int DEPTH = 4;
 
   logic [7:0]       queue_valid;
-  logic [7:0]       queue_pop;
+  logic [7:0]       queue_taken;
   logic [127:0]     queue_head;
 
   // ----------------------------------------------------------------------
   // Per-port queues
   // ----------------------------------------------------------------------
+  // A pointer taken by a lane is registered in queue_taken and leaves the
+  // queue one edge later, so the late bprL_ready reaches only the lane
+  // registers. Until then the queue shows the entry behind it. The room
+  // therefore returns one cycle after a take. Only the late ptr_push is
+  // left in front of the count and the room.
   for (genvar port = 0; port < 8; port++) begin : g_queue
     logic [DEPTH-1:0][15:0] slot;
     logic [1:0]             write_index;
     logic [1:0]             read_index;
     logic [2:0]             count;
-    logic [2:0]             count_next;
+    logic [2:0]             count_kept;
+    logic [1:0]             head_index;
 
-    assign count_next = count + {2'b0, ptr_push[port]} - {2'b0, queue_pop[port]};
+    assign count_kept = count - 3'(queue_taken[port]);
 
     always_ff @(posedge core_clk) begin
       if (core_reset) begin
@@ -41,20 +47,23 @@ module ecs_ptr_return (
       end else begin
         if (ptr_push[port])
           write_index <= write_index + 2'd1;
-        if (queue_pop[port])
+        if (queue_taken[port])
           read_index <= read_index + 2'd1;
-        count          <= count_next;
-        ptr_room[port] <= count_next != 3'(DEPTH);
+        count          <= ptr_push[port] ? count_kept + 3'd1 : count_kept;
+        ptr_room[port] <= ptr_push[port] ? count_kept != 3'(DEPTH - 1) : count_kept != 3'(DEPTH);
       end
     end
 
+    // The free slot at write_index is written in every cycle with room, so
+    // its enable does not wait for ptr_push.
     always_ff @(posedge core_clk) begin
-      if (ptr_push[port])
+      if (ptr_room[port])
         slot[write_index] <= ptr_value[16*port +: 16];
     end
 
-    assign queue_valid[port]          = count != 3'd0;
-    assign queue_head[16*port +: 16]  = slot[read_index];
+    assign head_index                = read_index + 2'(queue_taken[port]);
+    assign queue_valid[port]         = count_kept != 3'd0;
+    assign queue_head[16*port +: 16] = slot[head_index];
   end
 
   // ----------------------------------------------------------------------
@@ -81,18 +90,19 @@ module ecs_ptr_return (
 
     assign load = !out_valid || lane_ready[lane];
 
-    for (genvar port = 0; port < 4; port++) begin : g_pop
-      assign queue_pop[4*lane + port] = load && found && grant == 2'(port);
-    end
-
     always_ff @(posedge core_clk) begin
       if (core_reset) begin
-        out_valid <= 1'b0;
-        last      <= '0;
-      end else if (load) begin
-        out_valid <= found;
-        if (found)
-          last <= grant;
+        out_valid                <= 1'b0;
+        last                     <= '0;
+        queue_taken[4*lane +: 4] <= '0;
+      end else begin
+        for (int port = 0; port < 4; port++)
+          queue_taken[4*lane + port] <= load && found && grant == 2'(port);
+        if (load) begin
+          out_valid <= found;
+          if (found)
+            last <= grant;
+        end
       end
     end
 

@@ -123,11 +123,12 @@ A core reset alone does the following:
 
 * It drives every ``rspN_ready``, ``chkN_valid``, ``bprL_valid`` and
   ``reroute_mask`` low as soon as the pin falls, and holds them low until
-  the core domain is active. These outputs are gated by a second core reset
-  synchronizer of their own, so that the gates do not wait on the large
-  tree of the synchronous reset. The two synchronizers may release a cycle
-  apart in silicon, which is harmless because each gated output comes from
-  a register that the main reset holds at 0.
+  the core domain is active. These outputs are gated by core reset
+  synchronizers of their own, one for each of the west, east and north
+  edges, so that the gates do not wait on the large tree of the synchronous
+  reset. They may release a cycle apart from the main one in silicon, which
+  is harmless because each gated output comes from a register that the main
+  reset holds at 0.
 * It clears every live bit, age and mark, every pipeline stage, output
   queue and pointer queue, the error counters, ``EPOCH`` (to its reset
   value) and ``FENCE``. The contents of the tables are not cleared.

@@ -7,7 +7,8 @@ module ecs_port #(
 ) (
   input  logic         core_clk,
   input  logic         core_reset,
-  input  logic         output_reset,
+  input  logic         ready_reset,
+  input  logic         valid_reset,
   input  logic         scan_en,
   input  logic         snp_valid,
   input  logic         snp_ready,
@@ -204,7 +205,8 @@ module ecs_port #(
   ecs_rsp_checker u_rsp_checker (
     .clk                 (clk),
     .reset               (core_reset),
-    .output_reset        (output_reset),
+    .ready_reset         (ready_reset),
+    .valid_reset         (valid_reset),
     .fence               (fence_set),
     .rsp_valid           (rsp_valid),
     .rsp_hdr             (rsp_hdr),

@@ -5,7 +5,8 @@
 module ecs_rsp_checker (
   input  logic         clk,
   input  logic         reset,
-  input  logic         output_reset,
+  input  logic         ready_reset,
+  input  logic         valid_reset,
   input  logic         fence,
 
   input  logic         rsp_valid,
@@ -90,7 +91,7 @@ module ecs_rsp_checker (
   logic [127:0] s0_hdr;
   logic         slot_open;
 
-  assign rsp_ready = rsp_ready_reg & ~output_reset;
+  assign rsp_ready = rsp_ready_reg & ~ready_reset;
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -294,7 +295,7 @@ module ecs_rsp_checker (
 
   // A FENCE header waits at the head until its pointer has room.
   assign head_fence = head[111:108] == CODE_FENCE;
-  assign chk_valid  = head_valid & (ptr_room | ~head_fence) & ~output_reset;
+  assign chk_valid  = head_valid & (ptr_room | ~head_fence) & ~valid_reset;
   assign chk_hdr    = head;
   assign pop        = chk_valid & chk_ready;
   assign ptr_push   = pop & head_fence;

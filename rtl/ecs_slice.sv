@@ -104,7 +104,9 @@ module ecs_slice #(
 );
 
   logic         core_reset;
-  logic         output_reset;
+  logic         west_output_reset;
+  logic         east_output_reset;
+  logic         north_output_reset;
   logic         ring_reset;
   logic         ring_reset_core;
   logic         core_reset_ring;
@@ -143,15 +145,28 @@ module ecs_slice #(
     .reset (core_reset)
   );
 
-  // The output gates have their own synchronizer, so they sit on a net of a
-  // few loads rather than on the tree of the synchronous resets. Both release
-  // at one edge in simulation and may release a cycle apart in silicon, which
-  // is harmless because every gated output comes from a register that the
-  // main reset holds at 0.
-  ecs_reset_sync u_core_output_reset_sync (
+  // The output gates have synchronizers of their own, one for each edge, so
+  // each gate sits on a short net near its pins rather than on the tree of
+  // the synchronous reset. They release at the main one's edge in
+  // simulation and may release a cycle apart in silicon, which is harmless
+  // because every gated output comes from a register that the main reset
+  // holds at 0.
+  ecs_reset_sync u_west_output_reset_sync (
     .clk   (core_clk),
     .rst_n (core_rst_n),
-    .reset (output_reset)
+    .reset (west_output_reset)
+  );
+
+  ecs_reset_sync u_east_output_reset_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .reset (east_output_reset)
+  );
+
+  ecs_reset_sync u_north_output_reset_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .reset (north_output_reset)
   );
 
   ecs_reset_sync u_ring_reset_sync (
@@ -180,7 +195,8 @@ module ecs_slice #(
   ) u_port0 (
     .core_clk          (core_clk),
     .core_reset        (core_reset),
-    .output_reset      (output_reset),
+    .ready_reset       (west_output_reset),
+    .valid_reset       (east_output_reset),
     .scan_en           (scan_en),
     .snp_valid         (snp0_valid),
     .snp_ready         (snp0_ready),
@@ -209,7 +225,8 @@ module ecs_slice #(
   ) u_port1 (
     .core_clk          (core_clk),
     .core_reset        (core_reset),
-    .output_reset      (output_reset),
+    .ready_reset       (west_output_reset),
+    .valid_reset       (east_output_reset),
     .scan_en           (scan_en),
     .snp_valid         (snp1_valid),
     .snp_ready         (snp1_ready),
@@ -238,7 +255,8 @@ module ecs_slice #(
   ) u_port2 (
     .core_clk          (core_clk),
     .core_reset        (core_reset),
-    .output_reset      (output_reset),
+    .ready_reset       (west_output_reset),
+    .valid_reset       (east_output_reset),
     .scan_en           (scan_en),
     .snp_valid         (snp2_valid),
     .snp_ready         (snp2_ready),
@@ -267,7 +285,8 @@ module ecs_slice #(
   ) u_port3 (
     .core_clk          (core_clk),
     .core_reset        (core_reset),
-    .output_reset      (output_reset),
+    .ready_reset       (west_output_reset),
+    .valid_reset       (east_output_reset),
     .scan_en           (scan_en),
     .snp_valid         (snp3_valid),
     .snp_ready         (snp3_ready),
@@ -296,7 +315,8 @@ module ecs_slice #(
   ) u_port4 (
     .core_clk          (core_clk),
     .core_reset        (core_reset),
-    .output_reset      (output_reset),
+    .ready_reset       (west_output_reset),
+    .valid_reset       (east_output_reset),
     .scan_en           (scan_en),
     .snp_valid         (snp4_valid),
     .snp_ready         (snp4_ready),
@@ -325,7 +345,8 @@ module ecs_slice #(
   ) u_port5 (
     .core_clk          (core_clk),
     .core_reset        (core_reset),
-    .output_reset      (output_reset),
+    .ready_reset       (west_output_reset),
+    .valid_reset       (east_output_reset),
     .scan_en           (scan_en),
     .snp_valid         (snp5_valid),
     .snp_ready         (snp5_ready),
@@ -354,7 +375,8 @@ module ecs_slice #(
   ) u_port6 (
     .core_clk          (core_clk),
     .core_reset        (core_reset),
-    .output_reset      (output_reset),
+    .ready_reset       (west_output_reset),
+    .valid_reset       (east_output_reset),
     .scan_en           (scan_en),
     .snp_valid         (snp6_valid),
     .snp_ready         (snp6_ready),
@@ -383,7 +405,8 @@ module ecs_slice #(
   ) u_port7 (
     .core_clk          (core_clk),
     .core_reset        (core_reset),
-    .output_reset      (output_reset),
+    .ready_reset       (west_output_reset),
+    .valid_reset       (east_output_reset),
     .scan_en           (scan_en),
     .snp_valid         (snp7_valid),
     .snp_ready         (snp7_ready),
@@ -413,7 +436,7 @@ module ecs_slice #(
   ecs_ptr_return u_ptr_return (
     .core_clk     (core_clk),
     .core_reset   (core_reset),
-    .output_reset (output_reset),
+    .output_reset (north_output_reset),
     .ptr_push     (ptr_push),
     .ptr_value    (ptr_value),
     .ptr_room     (ptr_room),
@@ -433,7 +456,7 @@ module ecs_slice #(
   ecs_reg_bank u_reg_bank (
     .core_clk          (core_clk),
     .core_reset        (core_reset),
-    .output_reset      (output_reset),
+    .output_reset      (east_output_reset),
     .ring_reset        (ring_reset_core),
     .request           (access_request),
     .address           (access_address),

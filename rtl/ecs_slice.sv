@@ -104,6 +104,7 @@ module ecs_slice #(
 );
 
   logic         core_reset;
+  logic [7:0]   port_reset;
   logic         west_output_reset;
   logic         east_output_reset;
   logic         north_output_reset;
@@ -144,6 +145,19 @@ module ecs_slice #(
     .rst_n (core_rst_n),
     .reset (core_reset)
   );
+
+  // Each port has its own synchronizer, placed with the port, so the
+  // synchronous reset of its 1,700 flops is a local tree. One shared tree
+  // reached the far ports late. In silicon two synchronizers can release a
+  // cycle apart, which is harmless because the ports work independently and
+  // no port can pass work to a shared unit within a cycle of its release.
+  for (genvar port = 0; port < 8; port++) begin : g_port_reset
+    ecs_reset_sync u_reset_sync (
+      .clk   (core_clk),
+      .rst_n (core_rst_n),
+      .reset (port_reset[port])
+    );
+  end
 
   // The output gates have synchronizers of their own, one for each edge, so
   // each gate sits on a short net near its pins rather than on the tree of
@@ -194,7 +208,7 @@ module ecs_slice #(
     .OUTSTANDING (OUTSTANDING)
   ) u_port0 (
     .core_clk          (core_clk),
-    .core_reset        (core_reset),
+    .core_reset        (port_reset[0]),
     .ready_reset       (west_output_reset),
     .valid_reset       (east_output_reset),
     .scan_en           (scan_en),
@@ -224,7 +238,7 @@ module ecs_slice #(
     .OUTSTANDING (OUTSTANDING)
   ) u_port1 (
     .core_clk          (core_clk),
-    .core_reset        (core_reset),
+    .core_reset        (port_reset[1]),
     .ready_reset       (west_output_reset),
     .valid_reset       (east_output_reset),
     .scan_en           (scan_en),
@@ -254,7 +268,7 @@ module ecs_slice #(
     .OUTSTANDING (OUTSTANDING)
   ) u_port2 (
     .core_clk          (core_clk),
-    .core_reset        (core_reset),
+    .core_reset        (port_reset[2]),
     .ready_reset       (west_output_reset),
     .valid_reset       (east_output_reset),
     .scan_en           (scan_en),
@@ -284,7 +298,7 @@ module ecs_slice #(
     .OUTSTANDING (OUTSTANDING)
   ) u_port3 (
     .core_clk          (core_clk),
-    .core_reset        (core_reset),
+    .core_reset        (port_reset[3]),
     .ready_reset       (west_output_reset),
     .valid_reset       (east_output_reset),
     .scan_en           (scan_en),
@@ -314,7 +328,7 @@ module ecs_slice #(
     .OUTSTANDING (OUTSTANDING)
   ) u_port4 (
     .core_clk          (core_clk),
-    .core_reset        (core_reset),
+    .core_reset        (port_reset[4]),
     .ready_reset       (west_output_reset),
     .valid_reset       (east_output_reset),
     .scan_en           (scan_en),
@@ -344,7 +358,7 @@ module ecs_slice #(
     .OUTSTANDING (OUTSTANDING)
   ) u_port5 (
     .core_clk          (core_clk),
-    .core_reset        (core_reset),
+    .core_reset        (port_reset[5]),
     .ready_reset       (west_output_reset),
     .valid_reset       (east_output_reset),
     .scan_en           (scan_en),
@@ -374,7 +388,7 @@ module ecs_slice #(
     .OUTSTANDING (OUTSTANDING)
   ) u_port6 (
     .core_clk          (core_clk),
-    .core_reset        (core_reset),
+    .core_reset        (port_reset[6]),
     .ready_reset       (west_output_reset),
     .valid_reset       (east_output_reset),
     .scan_en           (scan_en),
@@ -404,7 +418,7 @@ module ecs_slice #(
     .OUTSTANDING (OUTSTANDING)
   ) u_port7 (
     .core_clk          (core_clk),
-    .core_reset        (core_reset),
+    .core_reset        (port_reset[7]),
     .ready_reset       (west_output_reset),
     .valid_reset       (east_output_reset),
     .scan_en           (scan_en),

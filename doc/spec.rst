@@ -131,7 +131,11 @@ A core reset alone does the following:
   reset holds at 0.
 * It clears every live bit, age and mark, every pipeline stage, output
   queue and pointer queue, the error counters, ``EPOCH`` (to its reset
-  value) and ``FENCE``. The contents of the tables are not cleared.
+  value) and ``FENCE``. The contents of the tables are not cleared. Each
+  port takes its synchronous reset from a synchronizer of its own, placed
+  with the port, and the shared units from one more. They may also release
+  a cycle apart in silicon, which is harmless because no port can hand work
+  to a shared unit, nor a shared unit to a port, within a cycle of release.
 * It clears the written flag of every sequence-table word, so every
   transmit number reads as 0 afterwards.
 * It records no snooped read until the domain is active. A read transferred

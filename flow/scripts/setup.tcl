@@ -62,10 +62,13 @@ proc set_flow_rc {} {
 # Constraints
 # ----------------------------------------------------------------------
 
-# The layout flow reads the functional SDC with scan_en left free, so that repair
-# also sees the shift paths.
-proc read_flow_sdc {} {
-    set ::ecs_scan_free 1
+# Setup repair reads the functional SDC as sign-off does, with scan_en held at 0.
+# Left free, scan_en would be timed to every scan enable pin at the 1 ns period,
+# which no mode needs, since it switches only at the 100 MHz shift rate. Hold repair
+# after the clock tree reads it with scan_en free (scan_free 1), so that the shift
+# paths are repaired too.
+proc read_flow_sdc {{scan_free 0}} {
+    set ::ecs_scan_free $scan_free
     read_sdc $::env(ECS_ROOT)/flow/sdc/func.sdc
 }
 

@@ -16,8 +16,9 @@ set_clock_uncertainty -hold  10 [all_clocks]
 # Mode
 # ----------------------------------------------------------------------
 
-# The layout flow sets ::ecs_scan_free and leaves scan_en free, so that placement and
-# the later hold repair also see the shift paths. Sign-off reads the mode as written.
+# The layout flow sets ::ecs_scan_free for hold repair after the clock tree and
+# leaves scan_en free, so that the shift paths are repaired too. Sign-off reads
+# the mode as written.
 if {![info exists ::ecs_scan_free] || !$::ecs_scan_free} {
     # Scan shift is off in functional mode
     set_case_analysis 0 [get_ports scan_en]

@@ -37,7 +37,7 @@ layout = pya.Layout()
 layout.dbu = 1.0 / units
 top = layout.create_cell("placement")
 palette = [0xd62728, 0x1f77b4, 0x2ca02c, 0xff7f0e, 0x9467bd, 0x8c564b, 0xe377c2, 0x17becf]
-groups = {"outline": 0x000000, "cells": 0xc8c8c8, "shared": 0x404040, "macros": 0x606060,
+groups = {"outline": 0x000000, "cells": 0xb4c8dc, "shared": 0x404040, "macros": 0x606060,
           "keepout": 0xe04040, "soft": 0xffa500}
 for port, colour in enumerate(palette):
     groups["port%d" % port] = colour
@@ -90,8 +90,11 @@ for key, value in (("text-visible", "false"), ("grid-visible", "false"), ("backg
     view.set_config(key, value)
 for name, index in layers.items():
     properties = pya.LayerPropertiesNode()
-    properties.source = "%d/0@1" % index
+    properties.source = "%d/0" % index
     properties.fill_color = properties.frame_color = groups[name]
+    properties.fill_brightness = properties.frame_brightness = 0
+    properties.transparent = False
+    properties.marked = False
     properties.dither_pattern = {"outline": 1, "keepout": 2, "soft": 1}.get(name, 0)
     properties.width = 2 if name in ("outline", "macros", "keepout", "soft") else 0
     view.insert_layer(view.end_layers(), properties)

@@ -1,0 +1,24 @@
+===============================
+Error containment slice: runs
+===============================
+
+The runs of the slice are given in the following table. Timing is setup at
+SS with ideal clocks and placement parasitics, 5% derate and 30 ps of
+uncertainty. Hold, overflow and DRC are not measured before the clock tree
+and routing. Each run that decided something has its own record in this
+folder.
+
+======= ======== ============ ========== ========== ====== ========== ===== ============ ===================================
+Run     RTL      Stage        WNS (ps)   TNS (ns)   Hold   Overflow   DRC   Cells (um2)  Record
+======= ======== ============ ========== ========== ====== ========== ===== ============ ===================================
+S01     13233d1  synthesis    --         --         --     --         --    17,245.5     ``s01_first_synthesis.rst``
+S02     fe0fab3  synthesis    --         --         --     --         --    15,471.8     ``s01_first_synthesis.rst``
+P01     fe0fab3  placement    -360.9     -1,457.0   --     --         --    not read     ``p01_first_placement.rst``
+P02     d4daaf9  placement    -88.6      -223.9     --     --         --    not read     ``p02_placement.rst``
+P03     620a9b6  placement    -52.6      -17.0      --     --         --    not read     ``p03_placement.rst``
+P04     7740ff3  placement    +0.4       0.0        --     --         --    15,516.2     ``p04_placement.rst``
+======= ======== ============ ========== ========== ====== ========== ===== ============ ===================================
+
+The area of S01, S02 and P04 is the synthesized cell area without the
+macros. The core is 145.26 x 219.51 um from S02 (section 7.1 of the
+specification).

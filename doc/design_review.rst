@@ -10,6 +10,8 @@ cases through it and recomputing its budgets. Findings R1 to R10 come from
 that review and S1 to S5 from a second review of the plan. Every case held
 for the plan as written, and each fix is now part of "Error containment
 slice: specification" or "Error containment slice: ports and registers".
+M1 was found later by the message-level Murphi model, in the rules as first
+specified.
 
 The findings are given in the following table.
 
@@ -145,3 +147,13 @@ The findings are given in the following table.
      - An allocation while the fence bit is set sets the mark, ahead of the
        rule that an allocation clears it.
      - ``test=fence``, cycle-level Murphi model
+   * - M1
+     - A response with a bad CRC and a corrupt sequence or endpoint field
+       matches no live entry and is discarded. A link layer that freed the
+       tag on it let a new read on the same tag overwrite the entry that was
+       still live, and the old read was never answered.
+     - high
+     - The link layer frees a tag only on a response with a good CRC and
+       holds it after a bad one until the read's timeout answer.
+     - message-level Murphi model (runs garbled and garbled_early_free),
+       ``test=errors``

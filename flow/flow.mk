@@ -55,7 +55,7 @@ $(eval $(call stamp,synth,$(SYNTH_INPUTS),$(SYNTH_DONT_USE)))
 
 $(FLOW_BUILD)/1_synth.v: $(FLOW_HASHES)/synth.sha
 	rm -rf $(FLOW_BUILD)/orfs
-	@mkdir -p $(FLOW_LOGS)
+	@mkdir -p $(FLOW_LOGS) $(FLOW_BUILD)/reports
 	@start=$$(date +%s); \
 	$(ORFS_MAKE) WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/orfs do-yosys-canonicalize do-yosys > $(FLOW_LOGS)/1_synth.log 2>&1 \
 		|| { tail -30 $(FLOW_LOGS)/1_synth.log; exit 1; }; \

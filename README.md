@@ -49,8 +49,8 @@ The targets of the specification against the measured results are given in
 the following table. Each figure names the run that gave it (`runs/`). The
 RTL has not changed since commit 7740ff3, and every figure was measured on
 it: the placement in run P04, the bench figures by `signoff run --only
-lock,design,bench` and the mutant and coverage figures by their own
-`signoff run --only` at commit ef60091.
+lock,design,bench`, the mutant figures by `signoff run --only mutants` at
+commit ef60091, and coverage by `signoff run --only coverage` at 6d59e3e.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|

@@ -427,7 +427,11 @@ The outline is a rectangle 1.5 tall to 1 wide, sized for 52% utilization.
    height = 1.5 x width
 
 The plan's first estimate takes 9,800 um2 of cells, which gives 27,490 um2
-and a core of about 135 x 203 um. The outline is recomputed from the
+and a core of about 135 x 203 um. The first synthesis at ``OUTSTANDING`` = 64
+(run S02) takes 12,086 um2 with every flip-flop counted as its scan twin,
+which gives 31,886 um2. The trial core is 145.26 x 219.51 um: its height is
+the macro pair's 33.75 um, rounded to rows, plus 86 steps of the 2.16 um
+macro grid, and its width keeps the area. The outline is recomputed from the
 synthesized cell area and fixed at RTL freeze. The positions below are for
 the first estimate, and the floorplan script places the macros and pins from
 the outline that it finds by query.

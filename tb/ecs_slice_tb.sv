@@ -2196,7 +2196,109 @@ module ecs_slice_tb;
     link[2].knobs.snoop_pct = 30;
     cycles(200);
     link[2].knobs.ep_set.delete();
+    carry_sweep();
     final_checks();
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Transmit-number carries
+  // ----------------------------------------------------------------------
+
+  // Endpoint of carry boundary k on port p. Neighbouring boundaries share a
+  // sequence-table word, and the parity of the endpoint alternates with the port.
+  function automatic int carry_endpoint(int p, int k);
+    return (33 * p + k - 1) % ENDPOINTS;
+  endfunction
+
+  // Every port takes 2^k - 2 on one endpoint for k = 1 to 32, and three reads
+  // then carry the number across bit k, the last one wrapping to 0. The reads
+  // of a boundary come back to back when p + k is even and 20 cycles apart when
+  // it is odd, so each carry is seen both ways across the ports. A fourth read
+  // takes the number written back after the carry.
+  task automatic carry_sweep();
+    logic [31:0] value;
+    logic [15:0] lo_written;
+
+    quiesce(5000);
+    for (int p = 0; p < PORTS; p++) link[p].knobs.snp_ready_pct = 100;
+
+    // Loads on idle ports, k outer so SEQ_LO is written only when it changes
+    for (int k = 1; k <= 32; k++) begin
+      value = 32'((64'd1 << k) - 64'd2);
+      if (k == 1 || value[15:0] != lo_written) write_ok(ADDR_SEQ_LO, value[15:0]);
+      lo_written = value[15:0];
+      for (int p = 0; p < PORTS; p++) begin
+        int ep = carry_endpoint(p, k);
+        write_ok(ADDR_SEQ_SEL, 16'((p << 8) | ep));
+        write_ok(ADDR_SEQ_HI, value[31:16]);
+        model.load_seq(p, ep, value);
+        link[p].count[ep] = value;
+      end
+    end
+    cycles(20);
+    expect_read(ADDR_SEQ_BUSY, 16'h0000, "SEQ_BUSY after the carry loads");
+
+    for (int half = 0; half < 2; half++) begin
+      ecs_directed ds [PORTS][16][3];
+      for (int p = 0; p < PORTS; p++) carry_reads(p, half, ds[p]);
+      for (int p = 0; p < PORTS; p++)
+        for (int i = 0; i < 16; i++)
+          for (int j = 0; j < 3; j++) begin
+            wait_answered(ds[p][i][j], 2000);
+            expect_code(ds[p][i][j], CODE_OK, 0, $sformatf("carry across bit %0d", 16 * half + i + 1));
+          end
+      for (int p = 0; p < PORTS; p++)
+        for (int i = 0; i < 16; i++) begin
+          int k = 16 * half + i + 1;
+          longint gap [2];
+          if (ds[p][i][2].rd == null) continue;
+          gap[0] = ds[p][i][1].rd.snoop_edge - ds[p][i][0].rd.snoop_edge;
+          gap[1] = ds[p][i][2].rd.snoop_edge - ds[p][i][1].rd.snoop_edge;
+          if ((p + k) % 2 == 0 && (gap[0] != 1 || gap[1] != 1))
+            fail($sformatf("carry reads of port %0d bit %0d snooped %0d and %0d cycles apart, expected back to back",
+                           p, k, gap[0], gap[1]));
+          if ((p + k) % 2 == 1 && (gap[0] < 16 || gap[1] < 16))
+            fail($sformatf("carry reads of port %0d bit %0d snooped %0d and %0d cycles apart, expected at least 16",
+                           p, k, gap[0], gap[1]));
+          if (ds[p][i][2].rd.exp_seq !== 32'((64'd1 << k) & 64'hFFFF_FFFF))
+            fail($sformatf("carry read of port %0d bit %0d expects %08h", p, k, ds[p][i][2].rd.exp_seq));
+        end
+    end
+
+    // Numbers written back after the carry
+    begin
+      ecs_directed ds [PORTS][32];
+      for (int p = 0; p < PORTS; p++)
+        for (int k = 1; k <= 32; k++) ds[p][k - 1] = direct(p, k - 1, RM_GOOD, carry_endpoint(p, k));
+      for (int p = 0; p < PORTS; p++)
+        for (int k = 1; k <= 32; k++) begin
+          wait_answered(ds[p][k - 1], 2000);
+          expect_code(ds[p][k - 1], CODE_OK, 0, $sformatf("read after the carry across bit %0d", k));
+        end
+    end
+  endtask
+
+  // Reads of boundaries 16 * half + 1 to 16 * half + 16 on port p, tags 3i to
+  // 3i + 2. Spaced boundaries take their first, second and third reads in three
+  // rounds, with back-to-back triples between the rounds.
+  task automatic carry_reads(int p, int half, output ecs_directed ds [16][3]);
+    int spaced [$];
+    int paired [$];
+    for (int i = 0; i < 16; i++) begin
+      if ((p + 16 * half + i + 1) % 2 == 1) spaced.push_back(i);
+      else paired.push_back(i);
+    end
+    for (int round = 0; round < 3; round++) begin
+      foreach (spaced[n]) begin
+        int i = spaced[n];
+        ds[i][round] = direct(p, 3 * i + round, RM_GOOD, carry_endpoint(p, 16 * half + i + 1));
+      end
+      if (round < 2)
+        for (int n = round * 4; n < round * 4 + 4; n++) begin
+          int i = paired[n];
+          for (int j = 0; j < 3; j++) ds[i][j] = direct(p, 3 * i + j, RM_GOOD, carry_endpoint(p, 16 * half + i + 1));
+        end
+    end
   endtask
 
   // ----------------------------------------------------------------------

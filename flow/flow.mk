@@ -12,7 +12,7 @@ FLOW_HOME    ?= /opt/orfs/flow
 FLOW_ENV := FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(CURDIR)/$(FLOW_BUILD) ECS_ROOT=$(CURDIR)
 OPENROAD := $(FLOW_ENV) openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 
-.PHONY: synth synth-units floorplan scan pdn place-gpl place flow-ci check-floorplan FORCE
+.PHONY: synth synth-units floorplan scan pdn place-gpl place stitch flow-ci check-floorplan FORCE
 .DELETE_ON_ERROR:
 
 # ----------------------------------------------------------------------
@@ -108,6 +108,17 @@ scan:      $(FLOW_BUILD)/2_2_scan.odb
 pdn:       $(FLOW_BUILD)/2_3_pdn.odb
 place-gpl: $(FLOW_BUILD)/3_1_gpl.odb
 place:     $(FLOW_BUILD)/3_2_place.odb
+
+# ----------------------------------------------------------------------
+# Scan, clock tree and global route
+# ----------------------------------------------------------------------
+
+$(eval $(call stamp,stitch,flow/scripts/setup.tcl flow/scripts/scan_stitch.tcl flow/scripts/check_scan_chains.tcl flow/sdc/func.sdc))
+
+$(FLOW_BUILD)/3_3_stitch.odb: $(FLOW_BUILD)/3_2_place.odb $(FLOW_HASHES)/stitch.sha
+	$(call run_stage,scan_stitch)
+
+stitch: $(FLOW_BUILD)/3_3_stitch.odb
 
 # ----------------------------------------------------------------------
 # Checks

@@ -49,8 +49,9 @@ The targets of the specification against the measured results are given in
 the following table. Each figure names the run that gave it (`runs/`). The
 RTL has not changed since commit 7740ff3, and every figure was measured on
 it: the placement in run P04, the bench figures by `signoff run --only
-lock,design,bench`, the mutant figures by `signoff run --only mutants` at
-commit ef60091, and coverage by `signoff run --only coverage` at 6d59e3e.
+lock,design,bench` and the mutant figures by `signoff run --only mutants`,
+both at commit 72186ac, and coverage by `signoff run --only coverage` at
+6d59e3e.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -66,7 +67,7 @@ commit ef60091, and coverage by `signoff run --only coverage` at 6d59e3e.
 | Utilization at the floorplan | 52% | 52.1% | P04 |
 | Outstanding reads per port | 64 to 128 | 64 | S01, S02 |
 | Cells (plan estimate about 48,000; locked plan 96,000) | at most 144,000 in the netlist | 85,297 | P04 synthesis |
-| Mutants caught | 85% of 30, 70% of 20 | 27 of 30, 20 of 20 | CI run of `signoff --only mutants` |
+| Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | `signoff run --only mutants` |
 | Coverage of lines and branches | 90% | passed (3 of 3 items) | `signoff --only coverage` |
 
 ## Documents

@@ -22,3 +22,5 @@ P04     7740ff3  placement    +0.4       0.0        --     --         --    15,5
 The area of S01, S02 and P04 is the synthesized cell area without the
 macros. The core is 145.26 x 219.51 um from S02 (section 7.1 of the
 specification).
+
+The mutant runs of the bench are recorded in ``m01_mutants.rst``.

@@ -11,7 +11,7 @@ the bench grew. The results are given in the following table.
 =============== =============== ================ =======================
 Bench           All (of 30)     Control (of 20)  Survivors
 =============== =============== ================ =======================
-first, 10 runs  23 caught       passed           3, 7, 13, 21, 22, 28,
+first, 10 runs  23 caught       16 caught        3, 7, 13, 21, 22, 28,
                                                  29 and 95, 100, 101,
                                                  107 in control logic
 12 runs         27 caught       20 caught        23, 29, 35

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# flow.mk  Synthesis and layout stages through placement
+# flow.mk  Synthesis and layout stages through the clock tree
 # ----------------------------------------------------------------------
 
 FLOW_BUILD   := build/flow
@@ -12,7 +12,7 @@ FLOW_HOME    ?= /opt/orfs/flow
 FLOW_ENV := FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(CURDIR)/$(FLOW_BUILD) ECS_ROOT=$(CURDIR)
 OPENROAD := $(FLOW_ENV) openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 
-.PHONY: synth synth-units floorplan scan pdn place-gpl place stitch flow-ci check-floorplan FORCE
+.PHONY: synth synth-units floorplan scan pdn place-gpl place stitch cts flow-ci check-floorplan FORCE
 .DELETE_ON_ERROR:
 
 # ----------------------------------------------------------------------
@@ -119,6 +119,13 @@ $(FLOW_BUILD)/3_3_stitch.odb: $(FLOW_BUILD)/3_2_place.odb $(FLOW_HASHES)/stitch.
 	$(call run_stage,scan_stitch)
 
 stitch: $(FLOW_BUILD)/3_3_stitch.odb
+
+$(eval $(call stamp,cts,flow/scripts/setup.tcl flow/scripts/corners.tcl flow/scripts/cts.tcl flow/sdc/func.sdc))
+
+$(FLOW_BUILD)/4_1_cts.odb: $(FLOW_BUILD)/3_3_stitch.odb $(FLOW_HASHES)/cts.sha
+	$(call run_stage,cts)
+
+cts: $(FLOW_BUILD)/4_1_cts.odb
 
 # ----------------------------------------------------------------------
 # Checks

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# flow.mk  Synthesis and layout stages through the clock tree
+# flow.mk  Synthesis and layout stages through global route
 # ----------------------------------------------------------------------
 
 FLOW_BUILD   := build/flow
@@ -12,7 +12,7 @@ FLOW_HOME    ?= /opt/orfs/flow
 FLOW_ENV := FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(CURDIR)/$(FLOW_BUILD) ECS_ROOT=$(CURDIR)
 OPENROAD := $(FLOW_ENV) openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 
-.PHONY: synth synth-units floorplan scan pdn place-gpl place stitch cts flow-ci check-floorplan FORCE
+.PHONY: synth synth-units floorplan scan pdn place-gpl place stitch cts groute flow-ci check-floorplan FORCE
 .DELETE_ON_ERROR:
 
 # ----------------------------------------------------------------------
@@ -126,6 +126,16 @@ $(FLOW_BUILD)/4_1_cts.odb: $(FLOW_BUILD)/3_3_stitch.odb $(FLOW_HASHES)/cts.sha
 	$(call run_stage,cts)
 
 cts: $(FLOW_BUILD)/4_1_cts.odb
+
+$(eval $(call stamp,groute,flow/scripts/setup.tcl flow/scripts/corners.tcl flow/scripts/global_route.tcl flow/sdc/func.sdc))
+
+$(FLOW_BUILD)/5_1_groute.odb: $(FLOW_BUILD)/4_1_cts.odb $(FLOW_HASHES)/groute.sha
+	$(call run_stage,global_route)
+	@if [ -f $(FLOW_BUILD)/reports/5_1_congestion.csv ]; then \
+		python3 flow/scripts/congestion_image.py $(FLOW_BUILD)/reports/5_1_congestion.csv $(FLOW_BUILD)/reports/5_1_congestion.png; \
+	else echo "groute: no congestion map from the router"; fi
+
+groute: $(FLOW_BUILD)/5_1_groute.odb
 
 # ----------------------------------------------------------------------
 # Checks

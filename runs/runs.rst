@@ -4,8 +4,10 @@ Error containment slice: runs
 
 The runs of the slice are given in the following table. Timing is setup at
 SS with ideal clocks and placement parasitics, 5% derate and 30 ps of
-uncertainty. Hold, overflow and DRC are not measured before the clock tree
-and routing. Each run that decided something has its own record in this
+uncertainty, and hold is the worst at FF. C01 and G01 have propagated
+clocks, on placement and global-route estimates. Hold and overflow are not
+measured before the clock tree and routing, and DRC not before detailed
+routing. Each run that decided something has its own record in this
 folder.
 
 ======= ======== ============ ========== ========== ====== ========== ===== ============ ===================================
@@ -17,6 +19,8 @@ P01     fe0fab3  placement    -360.9     -1,457.0   --     --         --    not 
 P02     d4daaf9  placement    -88.6      -223.9     --     --         --    not read     ``p02_placement.rst``
 P03     620a9b6  placement    -52.6      -17.0      --     --         --    not read     ``p03_placement.rst``
 P04     7740ff3  placement    +0.4       0.0        --     --         --    15,516.2     ``p04_placement.rst``
+C01     7740ff3  clock tree   +0.5       0.0        +8.6   --         --    not read     ``c01_clock_tree.rst``
+G01     7740ff3  global route -96.5      -4.06      -12.7  0          --    not read     ``g01_global_route.rst``
 ======= ======== ============ ========== ========== ====== ========== ===== ============ ===================================
 
 The area of S01, S02 and P04 is the synthesized cell area without the

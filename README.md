@@ -32,12 +32,19 @@ Closed:
 - Constraints of both modes, synthesis and the project's own stages through
   placement; placement meets setup at SS with ideal clocks (run P04), and
   `signoff run --early` on the placed database gives SIGNOFF PARTIAL with
-  only the item below open.
+  only the shift-mode item below open.
+- Scan stitching (16 chains, one lockup latch), the clock trees with setup
+  and hold repair at SS and FF (run C01), and global routing with no
+  overflow (run G01), as stages outside CI.
 
 Open (each stands in `signoff/pending` with its figure):
 
-- Clock tree, scan stitching, hold repair, routing, GDS, power and IR drop,
-  and with them every layout, timing and deck check of sign-off.
+- Setup on global-route estimates is 96.5 ps short at SS and hold 12.7 ps
+  short at FF (run G01). The clock tree misses its own targets: insertion
+  343 ps against 300, spread at the port registers 54.5 ps against 40, and
+  the macros' clock 45 to 86 ps early against about 100 (run C01).
+- Detailed routing, GDS, power and IR drop, and with them every layout,
+  timing and deck check of sign-off.
 - Gate-level simulation, equivalence and crossing checks, which need the
   final netlist.
 - The locked limits give no port budget in the shift mode, so the `sdc`
@@ -58,12 +65,12 @@ both at commit 72186ac, and coverage by `signoff run --only coverage` at
 | Requests per cycle, 8 ports | at least 8 | 8.000 | bench `test=workload` |
 | Responses per cycle, 8 ports | at least 8 | 8.000 | bench `test=workload` |
 | Response latency without contention | at most 6 cycles | 4 cycles | bench `test=workload` |
-| Setup at SS with 5% OCV, 30 ps uncertainty | slack not negative | +0.4 ps at placement, ideal clocks (estimate, abstract SRAM model) | P04 |
-| Hold at SS and FF | slack not negative | not measured: no clock tree yet | |
+| Setup at SS with 5% OCV, 30 ps uncertainty | slack not negative | +0.4 ps at placement with ideal clocks; -96.5 ps on global-route estimates (estimates, abstract SRAM model) | P04, G01 |
+| Hold at SS and FF | slack not negative | +20.9 ps SS, +8.6 ps FF after the tree; -12.7 ps FF on global-route estimates | C01, G01 |
 | Port budgets (west 400 ps, east 550 ps, north 450 ps, ring 2.0 ns) | in the SDC, against the mean clock arrival | written in both modes; `signoff --early` passes them in func mode | P04, early run |
 | SLVT share | at most 28% of cells | 0.0% (7 of 85,667) | P04 |
 | Static IR drop | at most 3% per rail | not measured | |
-| Clock skew at port registers, insertion | under 40 ps, under 300 ps | not measured: no clock tree yet | |
+| Clock skew at port registers, insertion | under 40 ps, under 300 ps | 54.5 ps, 343 ps at SS | C01 |
 | Utilization at the floorplan | 52% | 52.1% | P04 |
 | Outstanding reads per port | 64 to 128 | 64 | S01, S02 |
 | Cells (plan estimate about 48,000; locked plan 96,000) | at most 144,000 in the netlist | 85,297 | P04 synthesis |
@@ -95,7 +102,7 @@ model target installs.
 | `make xcheck` | four-state reset simulation in Icarus: no control output unknown after reset |
 | `make model` | the Murphi models (outside CI, about 11 minutes) |
 | `make synth`, `make synth-units` | ORFS synthesis, flat and by unit |
-| `make floorplan scan pdn place-gpl place` | the project's own layout stages, each saving a database in `build/flow/` |
+| `make floorplan scan pdn place-gpl place stitch cts groute` | the project's own layout stages, each saving a database in `build/flow/` |
 | `make flow-ci` | synthesis and the flow through global placement, with the constraint, macro, supply and floorplan checks |
 | `make signoff-function` | `signoff run` of lock, design and bench |
 | `make mutants` | `signoff run` of the mutant check |

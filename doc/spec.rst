@@ -763,9 +763,12 @@ Run                    Contents
                        ``FIGURE requests_per_cycle``, ``FIGURE responses_per_cycle``
                        and ``FIGURE response_latency_cycles``, and gives the
                        activity for power
-``test=errors``        bad CRC (tag bits included), sequence, endpoint, parity,
-                       never-issued and already-answered tags
-``test=timeout``       entries aged to their timeout answer over several epochs
+``test=errors``        bad CRC (tag bits included, and corrupt sequence or
+                       endpoint fields left to their timeout), sequence,
+                       endpoint, never-issued and already-answered tags
+``test=timeout``       entries aged to their timeout answer over several epochs,
+                       all 64 entries of each port on one tick, the order of
+                       injected answers, an epoch of over 4,096 cycles
 ``test=fence``         fence under traffic, reads snooped while fenced, pointer
                        return with ``chkN_ready`` held low, clear before drain
 ``test=backpressure``  ``chkN_ready`` and ``bprL_ready`` held low and toggled at
@@ -778,9 +781,17 @@ Run                    Contents
 ``test=reset_ring``    ring reset alone in mid-traffic and mid-access
 ``test=after_reset``   an access in the first cycle after each reset ends, reads
                        to every endpoint right after a core reset
-``test=ring_regs``     every register, counter saturation and clear, error
-                       responses, hop forwarding, transmit-number loads
+``test=ring_regs``     every register, counters cleared one at a time, error
+                       responses, hop forwarding, transmit-number loads, and
+                       each transmit number carried across every bit
+``test=parity``        a faulty parity bit in one table word
+                       (``+sram_parity_fault=9``), answered PARITY on every port
+``test=slots``         the error responder's slot on ``rspN_ready``, one cycle
+                       in four and never closer
 ====================== ============================================================
+
+Counter saturation is not tested, because it needs 65,535 events of one
+kind.
 
 The throughput goal is 8 requests and 8 responses per cycle summed over the
 ports in steady state, and the latency goal is at most 6 cycles.

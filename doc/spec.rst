@@ -164,8 +164,9 @@ handshake returns to idle.
 The design has full scan in 16 chains, and every flip-flop but those of the
 reset synchronizers is on a chain. The reset synchronizers use
 asynchronous-clear flip-flops, which have no scan input in the kit, so both
-reset pins are held high during test. With about 17,000 flip-flops, each chain
-is about 1,060 long, and one load takes about 10.6 us at 100 MHz.
+reset pins are held high during test. At ``OUTSTANDING`` = 64 the design has
+13,940 scan flip-flops, so each chain is 871 or 872 long, and one load takes
+about 8.7 us at 100 MHz (run C01).
 
 The chains follow these rules:
 
@@ -176,6 +177,11 @@ The chains follow these rules:
   stage. No chain ends on a first stage, because its output must drive
   nothing but the second stage.
 * Chains are ordered by placement and balanced to within a few flip-flops.
+* The kit's scan flip-flops have only an inverted output, so a chain
+  unloads its data inverted or true by the number of flip-flops that feed
+  the next one from QN. The stitching stage reports which (12 of the 16
+  chains unload inverted in run C01). The lockup latch is a ``DLLx1`` on
+  ``ring_clk``.
 
 Each port has one clock gate (the kit's ``ICGx1`` behind the
 ``ecs_clock_gate`` wrapper) with its test enable on ``scan_en``, so every

@@ -177,10 +177,9 @@ The chains follow these rules:
   stage. No chain ends on a first stage, because its output must drive
   nothing but the second stage.
 * Chains are ordered by placement and balanced to within a few flip-flops.
-* The kit's scan flip-flops have only an inverted output, so a chain
-  unloads its data inverted or true by the number of flip-flops that feed
-  the next one from QN. The stitching stage reports which (12 of the 16
-  chains unload inverted in run C01). The lockup latch is a ``DLLx1`` on
+* The kit's scan flip-flops have only an inverted output, so every hop
+  inverts and a chain of odd length unloads its data inverted. The
+  stitching stage reports which (the 12 chains of 871 in run C01). The lockup latch is a ``DLLx1`` on
   ``ring_clk``.
 
 Each port has one clock gate (the kit's ``ICGx1`` behind the

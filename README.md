@@ -15,10 +15,39 @@ colour, other cells in light grey, the 16 macros in dark grey, the monitor
 keep-out in red and the soft blockages for macro delay cells and ECO spare
 cells in orange.
 
+## Targets
+
+The design is **not signed off** (see Status below).
+
+The targets of the specification against the measured results are given in
+the following table. Each figure names the run that gave it (`runs/`). The
+RTL has not changed since commit 7740ff3, and every figure was measured on
+it: the layout in runs P04, C01 and G01, the bench figures by `signoff run --only
+lock,design,bench` and the mutant figures by `signoff run --only mutants`,
+both at commit 72186ac, and coverage by `signoff run --only coverage` at
+6d59e3e.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Requests per cycle, 8 ports | at least 8 | 8.000 | bench `test=workload` |
+| Responses per cycle, 8 ports | at least 8 | 8.000 | bench `test=workload` |
+| Response latency without contention | at most 6 cycles | 4 cycles | bench `test=workload` |
+| Setup at SS with 5% OCV, 30 ps uncertainty | slack not negative | +0.4 ps at placement with ideal clocks; -96.5 ps on global-route estimates (estimates, abstract SRAM model) | P04, G01 |
+| Hold at SS and FF | slack not negative | +20.9 ps SS, +8.6 ps FF after the tree; -12.7 ps FF on global-route estimates | C01, G01 |
+| Port budgets (west 400 ps, east 550 ps, north 450 ps, ring 2.0 ns) | in the SDC, against the mean clock arrival | written in both modes; `signoff --early` passes them in func mode | P04, early run |
+| SLVT share | at most 28% of cells | 0.0% (7 of 85,667) | P04 |
+| Static IR drop | at most 3% per rail | not measured | |
+| Clock skew at port registers, insertion | under 40 ps, under 300 ps | 54.5 ps, 343 ps at SS | C01 |
+| Utilization at the floorplan | 52% | 52.1% | P04 |
+| Outstanding reads per port | 64 to 128 | 64 | S01, S02 |
+| Cells (plan estimate about 48,000; locked plan 96,000) | at most 144,000 in the netlist | 85,297 | P04 synthesis |
+| Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | `signoff run --only mutants` |
+| Coverage of lines and branches | 90% | passed (3 of 3 items) | `signoff --only coverage` |
+
 ## Status
 
-The design is **not signed off**. No whole `signoff run` has been made, so
-no check beyond those below has a verdict yet.
+No whole `signoff run` has been made, so no check beyond those below has a
+verdict yet.
 
 Closed:
 
@@ -51,31 +80,6 @@ Open (each stands in `signoff/pending` with its figure):
   check fails on every shift-mode port delay, and without the delays the
   `constrained` check fails instead. The shift SDC keeps the functional
   budgets, and the item stands open as a misstatement of the limits.
-
-The targets of the specification against the measured results are given in
-the following table. Each figure names the run that gave it (`runs/`). The
-RTL has not changed since commit 7740ff3, and every figure was measured on
-it: the placement in run P04, the bench figures by `signoff run --only
-lock,design,bench` and the mutant figures by `signoff run --only mutants`,
-both at commit 72186ac, and coverage by `signoff run --only coverage` at
-6d59e3e.
-
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Requests per cycle, 8 ports | at least 8 | 8.000 | bench `test=workload` |
-| Responses per cycle, 8 ports | at least 8 | 8.000 | bench `test=workload` |
-| Response latency without contention | at most 6 cycles | 4 cycles | bench `test=workload` |
-| Setup at SS with 5% OCV, 30 ps uncertainty | slack not negative | +0.4 ps at placement with ideal clocks; -96.5 ps on global-route estimates (estimates, abstract SRAM model) | P04, G01 |
-| Hold at SS and FF | slack not negative | +20.9 ps SS, +8.6 ps FF after the tree; -12.7 ps FF on global-route estimates | C01, G01 |
-| Port budgets (west 400 ps, east 550 ps, north 450 ps, ring 2.0 ns) | in the SDC, against the mean clock arrival | written in both modes; `signoff --early` passes them in func mode | P04, early run |
-| SLVT share | at most 28% of cells | 0.0% (7 of 85,667) | P04 |
-| Static IR drop | at most 3% per rail | not measured | |
-| Clock skew at port registers, insertion | under 40 ps, under 300 ps | 54.5 ps, 343 ps at SS | C01 |
-| Utilization at the floorplan | 52% | 52.1% | P04 |
-| Outstanding reads per port | 64 to 128 | 64 | S01, S02 |
-| Cells (plan estimate about 48,000; locked plan 96,000) | at most 144,000 in the netlist | 85,297 | P04 synthesis |
-| Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | `signoff run --only mutants` |
-| Coverage of lines and branches | 90% | passed (3 of 3 items) | `signoff --only coverage` |
 
 ## Documents
 

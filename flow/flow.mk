@@ -12,7 +12,7 @@ FLOW_HOME    ?= /opt/orfs/flow
 FLOW_ENV := FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(CURDIR)/$(FLOW_BUILD) ECS_ROOT=$(CURDIR)
 OPENROAD := $(FLOW_ENV) openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
 
-.PHONY: synth synth-units floorplan scan pdn place-gpl place stitch cts groute flow-ci check-floorplan FORCE
+.PHONY: synth synth-units floorplan scan pdn place-gpl place stitch cts groute groute-repair flow-ci check-floorplan FORCE
 .DELETE_ON_ERROR:
 
 # ----------------------------------------------------------------------
@@ -136,6 +136,13 @@ $(FLOW_BUILD)/5_1_groute.odb: $(FLOW_BUILD)/4_1_cts.odb $(FLOW_HASHES)/groute.sh
 	else echo "groute: no congestion map from the router"; fi
 
 groute: $(FLOW_BUILD)/5_1_groute.odb
+
+$(eval $(call stamp,groute_repair,flow/scripts/setup.tcl flow/scripts/corners.tcl flow/scripts/groute_repair.tcl flow/sdc/func.sdc))
+
+$(FLOW_BUILD)/5_2_groute_repair.odb: $(FLOW_BUILD)/5_1_groute.odb $(FLOW_HASHES)/groute_repair.sha
+	$(call run_stage,groute_repair)
+
+groute-repair: $(FLOW_BUILD)/5_2_groute_repair.odb
 
 # ----------------------------------------------------------------------
 # Checks

@@ -4,7 +4,7 @@ Error containment slice: runs
 
 The runs of the slice are given in the following table. Timing is setup at
 SS with ideal clocks and placement parasitics, 5% derate and 30 ps of
-uncertainty, and hold is the worst at FF. C01 and G01 have propagated
+uncertainty, and hold is the worst at FF. C01, G01 and G02 have propagated
 clocks, on placement and global-route estimates. Hold and overflow are not
 measured before the clock tree and routing, and DRC not before detailed
 routing. Each run that decided something has its own record in this
@@ -21,6 +21,7 @@ P03     620a9b6  placement    -52.6      -17.0      --     --         --    not 
 P04     7740ff3  placement    +0.4       0.0        --     --         --    15,516.2     ``p04_placement.rst``
 C01     7740ff3  clock tree   +0.5       0.0        +8.6   --         --    not read     ``c01_clock_tree.rst``
 G01     7740ff3  global route -96.5      -4.06      -12.7  0          --    not read     ``g01_global_route.rst``
+G02     7740ff3  global route +5.5       0.0        +10.0  0          --    not read     ``g02_groute_repair.rst``
 ======= ======== ============ ========== ========== ====== ========== ===== ============ ===================================
 
 The area of S01, S02 and P04 is the synthesized cell area without the

@@ -22,7 +22,7 @@ The design is **not signed off** (see Status below).
 The targets of the specification against the measured results are given in
 the following table. Each figure names the run that gave it (`runs/`). The
 RTL has not changed since commit 7740ff3, and every figure was measured on
-it: the layout in runs P04, C01 and G01, the bench figures by `signoff run --only
+it: the layout in runs P04, C01, G01 and G02, the bench figures by `signoff run --only
 lock,design,bench` and the mutant figures by `signoff run --only mutants`,
 both at commit 72186ac, and coverage by `signoff run --only coverage` at
 6d59e3e.
@@ -32,8 +32,8 @@ both at commit 72186ac, and coverage by `signoff run --only coverage` at
 | Requests per cycle, 8 ports | at least 8 | 8.000 | bench `test=workload` |
 | Responses per cycle, 8 ports | at least 8 | 8.000 | bench `test=workload` |
 | Response latency without contention | at most 6 cycles | 4 cycles | bench `test=workload` |
-| Setup at SS with 5% OCV, 30 ps uncertainty | slack not negative | +0.4 ps at placement with ideal clocks; -96.5 ps on global-route estimates (estimates, abstract SRAM model) | P04, G01 |
-| Hold at SS and FF | slack not negative | +20.9 ps SS, +8.6 ps FF after the tree; -12.7 ps FF on global-route estimates | C01, G01 |
+| Setup at SS with 5% OCV, 30 ps uncertainty | slack not negative | +0.4 ps at placement with ideal clocks; +5.5 ps on global-route estimates after repair (estimates, abstract SRAM model) | P04, G02 |
+| Hold at SS and FF | slack not negative | +20.9 ps SS, +8.6 ps FF after the tree; +10.0 ps FF on global-route estimates after repair | C01, G02 |
 | Port budgets (west 400 ps, east 550 ps, north 450 ps, ring 2.0 ns) | in the SDC, against the mean clock arrival | written in both modes; `signoff --early` passes them in func mode | P04, early run |
 | SLVT share | at most 28% of cells | 0.0% (7 of 85,667) | P04 |
 | Static IR drop | at most 3% per rail | not measured | |
@@ -64,12 +64,12 @@ Closed:
   only the shift-mode item below open.
 - Scan stitching (16 chains, one lockup latch), the clock trees with setup
   and hold repair at SS and FF (run C01), and global routing with no
-  overflow (run G01), as stages outside CI.
+  overflow and timing repair (runs G01, G02), as stages outside CI.
 
 Open (each stands in `signoff/pending` with its figure):
 
-- Setup on global-route estimates is 96.5 ps short at SS and hold 12.7 ps
-  short at FF (run G01). The clock tree misses its own targets: insertion
+- Setup and hold are met on global-route estimates after repair (+5.5 ps at
+  SS, +10.0 ps at FF, run G02), with a thin setup margin. The clock tree misses its own targets: insertion
   343 ps against 300, spread at the port registers 54.5 ps against 40, and
   the macros' clock 45 to 86 ps early against about 100 (run C01).
 - Detailed routing, GDS, power and IR drop, and with them every layout,
@@ -106,7 +106,7 @@ model target installs.
 | `make xcheck` | four-state reset simulation in Icarus: no control output unknown after reset |
 | `make model` | the Murphi models (outside CI, about 11 minutes) |
 | `make synth`, `make synth-units` | ORFS synthesis, flat and by unit |
-| `make floorplan scan pdn place-gpl place stitch cts groute` | the project's own layout stages, each saving a database in `build/flow/` |
+| `make floorplan scan pdn place-gpl place stitch cts groute groute-repair` | the project's own layout stages, each saving a database in `build/flow/` |
 | `make flow-ci` | synthesis and the flow through global placement, with the constraint, macro, supply and floorplan checks |
 | `make signoff-function` | `signoff run` of lock, design and bench |
 | `make mutants` | `signoff run` of the mutant check |

@@ -77,8 +77,24 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
 
 [[timing.port]]
+name = "scan*"
+modes = ["func"]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
 name = "*"
-modes = ["func", "shift"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
 
@@ -103,3 +119,14 @@ min = 8.0
 [[goal]]
 figure = "bench_response_latency_cycles"
 max = 6
+
+[[goal]]
+figure = "die_area_um2"
+min = 32000
+max = 32300
+
+[[goal]]
+figure = "die_aspect"
+value = "die_height_um / die_width_um"
+min = 1.45
+max = 1.55

@@ -43,7 +43,7 @@ foreach corner $corners { lappend summary [timing_line "global route, func" $cor
 # Functional mode, scan_en held at 0. Rerouting after legalization moved the worst
 # setup slack by about 3 ps, so setup is repaired to a margin of 5 ps.
 repair_design
-repair_timing -setup -repair_tns 100 -setup_margin 5
+repair_timing -setup -repair_tns 100 -setup_margin 30
 legalize_and_reroute
 foreach corner $corners { lappend summary [timing_line "setup repair" $corner] }
 
@@ -63,7 +63,7 @@ proc repair_hold {label scan_free} {
     }
     unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
     set cells_before [llength [$block getInsts]]
-    repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+    repair_timing -hold -hold_margin 20 -max_buffer_percent 20
     incr hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]
     set_dont_use [get_lib_cells HB*_ASAP7_75t_L]
     set route_log [legalize_and_reroute]
@@ -81,7 +81,7 @@ repair_hold "hold repair, scan free" 1
 # paths broke their hold by 14 ps at FF, so hold is repaired last, in functional
 # mode. With scan_en free nearly every path misses setup, so hold repair there
 # no longer guards setup and cost 37 ps of it.
-repair_timing -setup -repair_tns 100 -setup_margin 5 -skip_buffer_removal
+repair_timing -setup -repair_tns 100 -setup_margin 30 -skip_buffer_removal
 legalize_and_reroute
 foreach corner $corners { lappend summary [timing_line "setup repair again" $corner] }
 set route_log [repair_hold "final hold, func" 0]

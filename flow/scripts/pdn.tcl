@@ -45,10 +45,13 @@ foreach {layer die_low die_high core_low} [list \
 }
 
 # pdngen's default via arrays on V6 and above break the deck's cut spacing, so the
-# stacked vias and the M8 to M9 vias get a wider cut pitch.
+# stacked vias and the M8 to M9 vias get a wider cut pitch. A stack as tall as the
+# 1.6 um M8 strap leaves M6 pads taller than the 0.64 um that M6 allows (M6.W.2),
+# and M7 pads shorter than the V7 array above them (V7.M7.EN.1), so each stack
+# takes six rows of cuts, with 0.444 um pads on M6 and M7.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # ----------------------------------------------------------------------
@@ -60,7 +63,7 @@ define_pdn_grid -name macros -macro -cells $macro_master -voltage_domains CORE \
     -halo {1.0 1.0 1.0 1.0} -grid_over_boundary
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6
 
 pdngen
 

@@ -74,11 +74,11 @@ set_input_delay  {*}$core -min 0   [get_ports bpr*_ready]
 set_output_delay {*}$core -max 450 $north_out
 set_output_delay {*}$core -min 0   $north_out
 
-# South: scan ports, which carry no functional data, get the west budget. scan_en
-# changes only between shift and capture, so its tree gets the whole period.
+# South: scan ports, 0.40 ns outside. Sign-off holds scan_en low here, so its
+# budget binds only the flow, which leaves scan_en free for hold repair.
 set_input_delay  {*}$core -max 400 [get_ports scan_in*]
 set_input_delay  {*}$core -min 0   [get_ports scan_in*]
-set_input_delay  {*}$core -max 0   [get_ports scan_en]
+set_input_delay  {*}$core -max 400 [get_ports scan_en]
 set_input_delay  {*}$core -min 0   [get_ports scan_en]
 set_output_delay {*}$core -max 400 [get_ports scan_out*]
 set_output_delay {*}$core -min 0   [get_ports scan_out*]

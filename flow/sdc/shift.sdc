@@ -45,34 +45,21 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 # core_clk interfaces
 # ----------------------------------------------------------------------
 
-# Budgets count from the mean clock arrival at the registers. The functional ports
-# keep their functional budgets, which the slower shift clock covers.
+# Budgets count from the mean clock arrival at the registers. Every port with a
+# delay gets 4.0 ns of the 10 ns shift period outside, the functional ports included.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
-# West: request snoop and response headers
-set west_in [get_ports {snp* rsp*_valid rsp*_hdr*}]
-set_input_delay  {*}$core -max 400 $west_in
-set_input_delay  {*}$core -min 0   $west_in
-set_output_delay {*}$core -max 400 [get_ports rsp*_ready]
-set_output_delay {*}$core -min 0   [get_ports rsp*_ready]
+# West, east and north data ports
+set core_in  [get_ports {snp* rsp*_valid rsp*_hdr* chk*_ready bpr*_ready}]
+set core_out [get_ports {rsp*_ready chk*_valid chk*_hdr* reroute_mask* bpr*_valid bpr*_ptr*}]
+set_input_delay  {*}$core -max 4000 $core_in
+set_input_delay  {*}$core -min 0    $core_in
+set_output_delay {*}$core -max 4000 $core_out
+set_output_delay {*}$core -min 0    $core_out
 
-# East: checked headers and the reroute mask
-set east_out [get_ports {chk*_valid chk*_hdr* reroute_mask*}]
-set_input_delay  {*}$core -max 550 [get_ports chk*_ready]
-set_input_delay  {*}$core -min 0   [get_ports chk*_ready]
-set_output_delay {*}$core -max 550 $east_out
-set_output_delay {*}$core -min 0   $east_out
-
-# North: buffer pointer return
-set north_out [get_ports {bpr*_valid bpr*_ptr*}]
-set_input_delay  {*}$core -max 450 [get_ports bpr*_ready]
-set_input_delay  {*}$core -min 0   [get_ports bpr*_ready]
-set_output_delay {*}$core -max 450 $north_out
-set_output_delay {*}$core -min 0   $north_out
-
-# South: scan chain ends, 40% of the shift period outside. Chain 15 starts on
-# ring_clk flops, so its input is timed against ring_clk below.
+# South: scan chain ends. Chain 15 starts on ring_clk flops, so its input is
+# timed against ring_clk below.
 set core_scan_in {}
 for {set chain 0} {$chain < 15} {incr chain} { lappend core_scan_in "scan_in\[$chain\]" }
 set_input_delay  {*}$core -max 4000 [get_ports $core_scan_in]
@@ -87,9 +74,9 @@ set_output_delay {*}$core -min 0    [get_ports scan_out*]
 set ring [at_mean_arrival ring_clk]
 
 # South: register ring, one hop each way
-set_input_delay  {*}$ring -max 2000 [get_ports ring_in*]
+set_input_delay  {*}$ring -max 4000 [get_ports ring_in*]
 set_input_delay  {*}$ring -min 0    [get_ports ring_in*]
-set_output_delay {*}$ring -max 2000 [get_ports ring_out*]
+set_output_delay {*}$ring -max 4000 [get_ports ring_out*]
 set_output_delay {*}$ring -min 0    [get_ports ring_out*]
 
 # South: the input of scan chain 15

@@ -16,6 +16,10 @@ Edges are counted from a transfer. "Edge 0" is the edge at which a request
 or response is transferred, and "edge k" is the k-th rising edge of
 ``core_clk`` after it.
 
+Text that names the stale-tag ECO applies only to the design after the change
+given in section 12 of "Error containment slice: specification". All other
+text holds for both the frozen design and the ECO.
+
 2 Ports
 =======
 
@@ -155,7 +159,7 @@ Code  Name         Cause
 3     ENDPOINT     CRC good, entry live, endpoint differs
 4     TIMEOUT      injected answer of an entry marked by the epoch timer
 5     FENCE        injected answer of an entry on a fenced port
-6     UNEXPECTED   CRC good and the entry is not live
+6     UNEXPECTED   CRC good and the entry is not live (in the stale-tag ECO, also age below 3)
 7     PARITY       CRC good, entry live, table word fails its parity check
 ===== ============ ================================================
 
@@ -168,6 +172,11 @@ A response whose CRC is bad and that does not match a live entry in both
 endpoint and sequence is discarded. It is counted as a CRC error, nothing is
 sent east, and the read it may belong to is left to its timeout. This keeps a
 corrupted tag from retiring another read.
+
+In the stale-tag ECO, a response with a good CRC whose entry is not live and
+at age 3 is dropped. Nothing is sent east, no entry changes, and it is
+counted by the port's ``STALE`` counter and not as UNEXPECTED. The order is
+then CRC, drop, UNEXPECTED, PARITY, ENDPOINT, SEQUENCE, OK.
 
 A PARITY answer is sent to source port 127 with pointer 0 and retires the
 entry, because the entry's own source field cannot be trusted. This holds for
@@ -262,7 +271,9 @@ edge 2 after the response transfer.
                                                   tick marks the entry at the decision edge of the
                                                   response, the response answers and the mark is
                                                   dropped. A response decided after a timeout answer
-                                                  is UNEXPECTED. Which of the two answers is free.
+                                                  is UNEXPECTED, and in the stale-tag ECO it is
+                                                  dropped as in case 5. Which of the two answers is
+                                                  free.
 2   fence with responses and injected answers     As case 1, with code FENCE. Each read gets one
     in flight                                     answer. A response decided before the fence marks
                                                   the entry is answered normally.
@@ -270,8 +281,10 @@ edge 2 after the response transfer.
     accepted                                      read, and the new read is live from its edge 2.
 4   response to a free tag                        UNEXPECTED to source 127, pointer 0. No entry
                                                   changes.
-5   response to an entry retired by a timeout     UNEXPECTED to source 127, as case 4.
-    answer
+5   response to an entry retired by a timeout     UNEXPECTED to source 127, as case 4. In the
+    answer                                        stale-tag ECO it is dropped and counted in
+                                                  ``STALE`` when the entry was retired at age 3, as
+                                                  every entry marked by the epoch timer is.
 6   injected answer whose tag is reallocated      The answer is cancelled and the new read keeps its
     at its table read                             entry and its mark. The new read is answered later.
 7   back-to-back reads to one endpoint            Consecutive transmit numbers, in snoop order.
@@ -292,6 +305,16 @@ edge 2 after the response transfer.
 15  core reset with an access in flight           Answered with the error command.
 16  request flit for this slice while an access   Dropped without a response.
     is in progress
+17  response to an entry retired by a FENCE       UNEXPECTED, as case 4. In the stale-tag ECO it is
+    answer, an injected PARITY answer or a        dropped and counted in ``STALE`` when the entry's
+    TIMEOUT answer after ``FENCE`` was cleared    age was 3 at the answer.
+18  response to an entry retired at age 3, its    UNEXPECTED, and the new read is live from that
+    tag allocated again at the response's         edge. In the stale-tag ECO it is dropped and
+    decision                                      counted, and the new read is live from that edge.
+19  response with a bad CRC to an entry retired   Discarded and counted as CRC, also in the
+    at age 3                                      stale-tag ECO.
+20  response to an entry retired by a timeout     UNEXPECTED, also in the stale-tag ECO, because the
+    answer, with a core reset in between          reset clears the age.
 === ============================================= ==================================================
 
 4.5 Resets
@@ -381,6 +404,7 @@ Address         Access Reset    Function
 0x005 SEQ_HI    RW     0x0000   bits 31:16; a write starts the load of {SEQ_HI, SEQ_LO}
 0x006 SEQ_BUSY  RO     0x0000   bit 0, a load is in progress
 0x100 + 16N + k RW     0x0000   error counter k of port N (table below)
+0x106 + 16N     RW     0x0000   stale-tag ECO only, bits 7:0, ``STALE`` counter of port N
 =============== ====== ======== =========================================================
 
 A write to ``SEQ_HI`` while ``SEQ_BUSY`` is 1 is answered with an error
@@ -390,21 +414,25 @@ during a load. A load waits for a cycle in which it cannot meet
 a read in the port's request pipeline, so under a read in every cycle it does
 not complete. It is meant for a port without traffic.
 
-The error counters of each port are given in the following table. They are
-16-bit and saturate at 0xFFFF. A write of any value clears the counter.
+The error counters of each port are given in the following table. Each
+saturates at its largest value, and a write of any value clears it.
 
-== ============ ==================================================
-k  Counter      Counts
-== ============ ==================================================
-0  CRC          every response with a bad CRC, answered or discarded
-1  SEQUENCE     answers with code SEQUENCE
-2  ENDPOINT     answers with code ENDPOINT
-3  TIMEOUT      answers with code TIMEOUT
-4  UNEXPECTED   answers with code UNEXPECTED
-5  FENCE        answers with code FENCE
-== ============ ==================================================
+== ============ ===== ============== ==================================================
+k  Counter      Width Design         Counts
+== ============ ===== ============== ==================================================
+0  CRC          16    both           every response with a bad CRC, answered or discarded
+1  SEQUENCE     16    both           answers with code SEQUENCE
+2  ENDPOINT     16    both           answers with code ENDPOINT
+3  TIMEOUT      16    both           answers with code TIMEOUT
+4  UNEXPECTED   16    both           answers with code UNEXPECTED
+5  FENCE        16    both           answers with code FENCE
+6  STALE        8     stale-tag ECO  responses dropped because their entry is not live
+                                     and at age 3
+== ============ ===== ============== ==================================================
 
-Answers with code PARITY are not counted.
+Answers with code PARITY are not counted. In the stale-tag ECO, bits 15:8 of
+``STALE`` read as 0 and ignore writes, and it saturates at 0xFF. In the
+frozen design its address is unlisted.
 
 6 Parameters
 ============

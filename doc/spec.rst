@@ -728,12 +728,134 @@ because its round-robin pick was added between the two runs.
 12 ECO provision
 ================
 
-After the first SIGNOFF PASS, a response to an entry retired by a timeout
-answer (not live, age 3) is to be dropped and counted in a new per-port 8-bit
-ring counter, instead of being sent east as an unexpected tag. The frozen
-design keeps the age at 3 for this reason (section 4.4). The outline, every
-pin position and at least 98% of the frozen instances stay in place, and the
-same limits apply.
+12.1 Change
+-----------
+
+After the first sign-off pass, stale-tag handling changes. A response whose
+entry was already retired by a timeout answer is dropped and counted in a
+new 8-bit counter of its port, where the frozen design sends it east as
+UNEXPECTED to source port 127. The change is made in S2 of each port, beside
+the outstanding-read table, and in the register bank. The other sections of
+this document describe the frozen design (commit 7740ff3), and this section
+gives only what the stale-tag ECO changes. The changed outcomes are given in
+"Error containment slice: ports and registers", marked "stale-tag ECO".
+
+12.2 Retired entries
+--------------------
+
+An entry counts as retired by timeout when it is not live and its age is 3
+at the response's decision. The entry state does not record which answer
+retired the entry, so the rule rests on the age alone. The frozen RTL keeps
+the age when an injected answer of any code retires an entry, clears it when
+a response retires the entry, and changes no age while the entry is not
+live. The age of a not-live entry is given in the following table.
+
+======================================== ============== =================
+Last event on the tag                    Age            Late response, ECO
+======================================== ============== =================
+timeout answer after a mark by the       3              dropped
+epoch timer
+FENCE answer, injected PARITY answer, or kept from the  dropped at 3,
+TIMEOUT answer after ``FENCE`` cleared   answer         UNEXPECTED below
+retirement by a response                 0              UNEXPECTED
+core reset                               0              UNEXPECTED
+======================================== ============== =================
+
+A tag that is allocated again before the decision is live, and its response
+is checked against the new entry as in the frozen design.
+
+12.3 Drop
+---------
+
+A response with a good CRC whose entry is retired by timeout is dropped at
+its decision. The S2 valid register stays low, so nothing enters the output
+queue, nothing is sent east and no pointer is returned to the source. No
+entry changes, because a not-live entry is never retired. The entry stays
+not live at age 3, so each further response on the tag is dropped as well,
+until the tag is allocated again or the core domain is reset. The drop is
+counted by the port's ``STALE`` counter and not by ``UNEXPECTED``.
+
+The queue credit is reserved when the slot is granted and is counted while
+the response is in S0 and S1. The committed count takes a header in S2 only
+through its push, which a dropped response never makes, so the credit is
+returned at the decision edge with no added logic. This is the same path as
+for a discarded bad-CRC response or a cancelled injected answer, and
+``rspN_ready`` and the error responder's slots follow the frozen rules.
+
+12.4 Precedence
+---------------
+
+The outcome of a response is decided in the order CRC, stale drop,
+UNEXPECTED, PARITY, ENDPOINT, SEQUENCE, OK. Injected answers are not
+affected, and one whose entry is not live is cancelled as before. The
+collisions of a response to an entry retired by timeout are given in the
+following table.
+
+=============================== ================== ==========================
+Case                            Frozen design      Stale-tag ECO
+=============================== ================== ==========================
+bad CRC, entry retired by       discarded, counted same, because the tag may
+timeout                         as CRC             be corrupt
+tag allocated again before the  checked against    same
+decision                        the new entry
+tag allocated again at the      UNEXPECTED, new    dropped and counted, new
+decision edge                   read live          read live
+port fenced                     UNEXPECTED         dropped and counted, since
+                                                   the fence marks only live
+                                                   entries
+core reset between the answer   UNEXPECTED         UNEXPECTED, since the
+and the response                                   reset clears the age
+ring reset at any time          UNEXPECTED         dropped and counted, since
+                                                   the ring reset reaches no
+                                                   core register
+``STALE`` write at the edge of  --                 the write wins and the
+an increment                                       counter reads 0
+=============================== ================== ==========================
+
+12.5 Timing
+-----------
+
+The entry state gives the checker a stale bit beside the live bit. It is
+"not live and age 3" of the entry selected by the S1 tag, taken from the
+flip-flops beside the table, and it uses nothing from the table word. At S2
+the stale bit enters only the good-CRC side of the CRC select that forms the
+S2 valid (``s2_valid``), and the ``UNEXPECTED`` and ``STALE`` count pulses.
+It does not reach the endpoint and sequence compares, the retirement
+signals, the header or the update of any entry. The decision path from the
+S1 sequence register through the compare to the entry's mark
+(``s1_seq`` to ``entry_mark``, the worst setup path of run R01) is therefore
+unchanged. The new select adds load only to the S1 tag register.
+
+12.6 Counters
+-------------
+
+The new registers are given in the following table.
+
+=============== ====== ======== =============================================
+Address         Access Reset    Function
+=============== ====== ======== =============================================
+0x106 + 16N     RW     0x0000   bits 7:0, ``STALE`` counter of port N
+=============== ====== ======== =============================================
+
+Each address is counter 6 of its port's counter block, which the frozen
+design answers with an error response. The counters behave as the other
+error counters. Each saturates at 0xFF, a write of any value clears it, and
+a write wins over an increment at the same edge. Bits 15:8 read as 0 and
+ignore writes. The counters are cleared by core reset and are not affected
+by ring reset. Saturation can be reached in a bench run, at 255 drops.
+
+12.7 Unchanged
+--------------
+
+The ports and their pin positions, the outline of section 7.1, the macros
+and their places, the other registers with their addresses and reset values,
+the codes and header formats, the latency and order of answers, the ready
+rule and the clock gating stay as in the frozen design. At least 98% of the
+frozen instances stay in place, and the same limits apply. The select of a
+64-entry state needs at least one gate per entry, more than the 52 spare
+cells of a port hold, so new cells are placed in the spare area beside each
+outstanding-read table, and the counters are placed beside the register
+bank.
 
 13 Verification and sign-off
 ============================

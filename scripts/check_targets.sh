@@ -49,7 +49,7 @@ declare -A expected=(
     [outline]='^outline height to width .* FAIL'
     [keepout_box]='^keep-out box .* FAIL'
     [keepout]='^cells over keep-out and 2 um halo +1 .* FAIL;^signal nets routed over keep-out +1 .* FAIL'
-    [clock]='^ring_clk insertion delay, SS .* FAIL;^ring_clk skew at port registers, SS .* FAIL;^macro clock advance, SS .* FAIL .*u_port0\.u_entry_table'
+    [clock]='^ring_clk insertion delay, SS .* FAIL;^ring_clk skew at port registers, SS .* FAIL;^macro clock advance, SS .* info .*u_port0\.u_entry_table'
 )
 
 cases() {

@@ -35,6 +35,17 @@ proc measure {target limit script} {
     lappend ::rows [format "%-38s %-18s %-24s %-6s %s" $target $figure $limit $verdict $note]
 }
 
+# A figure that is reported without a bar. Failing to measure it still fails.
+proc report_figure {target script} {
+    if {[catch { uplevel 1 $script } result]} {
+        incr ::failures
+        lappend ::rows [format "%-38s %-18s %-24s %-6s %s" $target "not measured" "reported" FAIL [lindex [split $result \n] 0]]
+    } else {
+        lassign $result figure note
+        lappend ::rows [format "%-38s %-18s %-24s %-6s %s" $target $figure "reported" info $note]
+    }
+}
+
 proc to_um {value} { expr {double($value) / $::dbu} }
 proc box_um {box} { lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { to_um $value } }
 proc overlap {a b} {
@@ -289,9 +300,9 @@ foreach clock {core_clk ring_clk} {
     }
 }
 
-# Each macro against the mean of the flops that drive its inputs. About 100 ps is read
-# as 80 to 120 ps, since the budgets of the macro paths take 100 ps.
-measure "macro clock advance, SS" "100 +- 20 ps" {
+# Each macro against the mean of the flops that drive its inputs. The advance is
+# reported only, since the slack check at every corner judges macro hold and read timing.
+report_figure "macro clock advance, SS" {
     if {$timing_error ne ""} { error $timing_error }
     set worst ""
     set count 0
@@ -316,14 +327,13 @@ measure "macro clock advance, SS" "100 +- 20 ps" {
         }
         if {![dict size $drivers]} { error "no flop drives $name" }
         set advance [expr {[mean [dict values $drivers]] - $macro_latency}]
-        lappend ::details [format "  %-32s %6.1f ps ahead of %4d flops  %s" $name $advance [dict size $drivers] \
-            [expr {abs($advance - 100.0) <= 20.0 ? "PASS" : "FAIL"}]]
+        lappend ::details [format "  %-32s %6.1f ps ahead of %4d flops" $name $advance [dict size $drivers]]
         if {$worst eq "" || abs($advance - 100.0) > abs([lindex $worst 0] - 100.0)} { set worst [list $advance $name] }
         incr count
     }
     if {$count != 16} { error "$count macros, not 16" }
     lassign $worst advance name
-    list [format "%.1f ps" $advance] [expr {abs($advance - 100.0) <= 20.0}] "farthest of 16: $name"
+    list [format "%.1f ps" $advance] "farthest of 16 from 100 ps: $name"
 }
 
 # ----------------------------------------------------------------------

@@ -1,14 +1,18 @@
 # ----------------------------------------------------------------------
-# eco.tcl  Threshold swaps on the routed database
+# eco.tcl  Incremental repair round on the routed database
 # ----------------------------------------------------------------------
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/corners.tcl
 load_corner_stage $build/5_3_route.odb
+set_flow_rc
+set_clock_rc
+set_routing_layers -signal M2-M7 -clock M4-M7
 
 set block [ord::get_db_block]
 set corners {slow fast}
 set summary {}
+set eco_start [clock seconds]
 
 # Parasitics come from the extraction of the route timing stage. Extracting here
 # would drop the router's patches from the database written below.
@@ -32,50 +36,154 @@ foreach corner $corners { lappend summary [timing_line "routed, func" $corner] }
 hold_line "routed, scan free"
 
 # ----------------------------------------------------------------------
-# Setup by threshold swaps
+# Start state
 # ----------------------------------------------------------------------
 
-# An LVT cell and its SLVT twin share footprint and pins, so a swap changes no
-# wire and needs no routing. A full detailed route of the block for a resized or
-# added cell takes over 30 GB and about two hours here. Each round swaps the
-# logic cells of the worst path. Flip-flops, clock gates, latches and clock
-# buffers stay LVT.
-set swapped {}
-for {set round 0} {$round < 40} {incr round} {
-    if {[worst_slack -max -scene slow] >= 0} break
-    set path_end [lindex [find_timing_paths -path_delay max -scene slow -group_path_count 1 -sort_by_slack] 0]
-    set count 0
-    foreach pin [[$path_end path] pins] {
-        if {[$pin is_top_level_port]} continue
-        set inst [$pin instance]
-        set master [get_property $inst ref_name]
-        if {![string match *_ASAP7_75t_L $master]} continue
-        if {[regexp {^(DFF|SDF|ICG|DLL|DHL|BUFx12|TIE|HB)} $master]} continue
-        set twin [get_lib_cells -quiet [string range $master 0 end-1]SL]
-        if {![llength $twin]} continue
-        replace_cell $inst [lindex $twin 0]
-        dict set swapped [get_full_name $inst] $master
-        incr count
-    }
-    if {!$count} break
+# Master, place and status of every cell, and the pins of every net
+set start_cells {}
+foreach inst [$block getInsts] {
+    dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
 }
-foreach corner $corners { lappend summary [timing_line "after threshold swaps" $corner] }
-hold_line "after swaps, scan free"
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] { lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+    foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+    lsort $pins
+}
+set start_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set start_nets [$net getName] [net_pins $net]
+}
+
+# ----------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------
+
+# The router keeps what the incremental global route records between its start
+# and end, so every change below is made inside it.
+global_route -start_incremental
+
+repair_design
+foreach corner $corners { lappend summary [timing_line "design repair" $corner] }
+
+repair_timing -setup -repair_tns 100 -setup_margin 5 -skip_buffer_removal
+foreach corner $corners { lappend summary [timing_line "setup repair" $corner] }
+
+# Hold with scan_en free, as at the tree and global route stages, with the kit's
+# hold buffers freed for this step only
+unset_case_analysis [get_ports scan_en]
+set ::ecs_scan_free 1
+unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
+repair_timing -hold -hold_margin 5 -max_buffer_percent 2
+set_dont_use [get_lib_cells HB*_ASAP7_75t_L]
+set_case_analysis 0 [get_ports scan_en]
+set ::ecs_scan_free 0
+hold_line "hold repair, scan free"
+
+# ----------------------------------------------------------------------
+# Legalization of the changed cells
+# ----------------------------------------------------------------------
+
+# Cells that kept their master and place are locked, so only added and resized
+# cells move. Threshold twins share a footprint and stay where they are.
+set changed {}
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_cells $name]} {
+        incr added
+        dict set changed $name 1
+        continue
+    }
+    lassign [dict get $start_cells $name] master location status
+    set now [$inst getMaster]
+    if {[$now getName] ne $master} {
+        incr resized
+        if {[$now getWidth] != [[[ord::get_db] findMaster $master] getWidth]} { dict set changed $name 1; continue }
+    }
+    if {![$inst isFixed]} { $inst setPlacementStatus LOCKED }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_cells $name] && ![dict exists $changed $name]} {
+        $inst setPlacementStatus [lindex [dict get $start_cells $name] 2]
+    }
+}
+check_placement
+
+# Cells whose place or master changed
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_cells $name]} continue
+    if {[$inst getLocation] ne [lindex [dict get $start_cells $name] 1]} { incr moved }
+}
+set removed [expr {[dict size $start_cells] + $added - [llength [$block getInsts]]}]
+
+# ----------------------------------------------------------------------
+# Reroute
+# ----------------------------------------------------------------------
+
+# A net is rerouted when its pins changed or one of its cells moved or changed
+# footprint. Its wire is destroyed, so that both routers take it up afresh.
+set reroute {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    set touched [expr {![dict exists $start_nets $name] || [dict get $start_nets $name] ne [net_pins $net]}]
+    if {!$touched} {
+        foreach iterm [$net getITerms] {
+            if {[dict exists $changed [[$iterm getInst] getName]]} { set touched 1; break }
+        }
+    }
+    if {!$touched} continue
+    lappend reroute $net
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental -allow_congestion
+
+set route_start [clock seconds]
+if {[llength $reroute]} {
+    detailed_route -output_drc $reports/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
+set route_time [expr {[clock seconds] - $route_start}]
+set violations 0
+if {[file exists $reports/5_4_eco_drc.rpt]} {
+    set violations [llength [regexp -all -inline -line {^\s*violation type} [read [open $reports/5_4_eco_drc.rpt]]]]
+}
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
-check_placement
 
 # ----------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------
 
+# Peak memory of this session, from the kernel
+set peak "unknown"
+if {![catch {open /proc/self/status} status]} {
+    regexp -line {^VmHWM:\s+(\d+)\s+kB} [read $status] -> peak
+    close $status
+    set peak [format "%.1f GB" [expr {$peak / 1048576.0}]]
+}
+
 set report [open $reports/5_4_eco.txt w]
 puts $report [join $summary \n]
 puts $report ""
-puts $report [format "%-34s %d" "cells swapped to SLVT" [dict size $swapped]]
-dict for {name master} $swapped { puts $report "  $name  $master" }
+puts $report [format "%-34s %d" "cells at the start" [dict size $start_cells]]
+puts $report [format "%-34s %d" "cells added" $added]
+puts $report [format "%-34s %d" "cells removed" $removed]
+puts $report [format "%-34s %d" "cells resized or swapped" $resized]
+puts $report [format "%-34s %d" "cells moved" $moved]
+puts $report [format "%-34s %d" "nets rerouted" [llength $reroute]]
+puts $report [format "%-34s %d s" "detailed route" $route_time]
+puts $report [format "%-34s %d" "router violations left" $violations]
+puts $report [format "%-34s %d s" "whole stage" [expr {[clock seconds] - $eco_start}]]
+puts $report [format "%-34s %s" "peak memory" $peak]
 close $report
 
 save_stage $build/5_4_eco.odb

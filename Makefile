@@ -64,6 +64,8 @@ signoff: gds macro-power-view
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
+include eco/eco.mk
+
 ci:
 	bash .ci/run
 

@@ -1,0 +1,89 @@
+# ----------------------------------------------------------------------
+# ecs_slice_eco.toml  Sign-off configuration of the stale-tag ECO
+# ----------------------------------------------------------------------
+
+include = ["signoff/ecs_slice.limits.toml", "signoff/ecs_slice.power.toml"]
+design  = "eco/design.json"
+patience = 4
+
+# ----------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["flow/sdc/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/sdc/shift.sdc"]
+
+# ----------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------
+
+# The kit's view with its placeholder power tables removed (make macro-power-view),
+# so the power check counts each macro at the specification's 1.2 mW only.
+# Its timing is the kit's, unchanged.
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.v"]
+lib   = "build/power/views/fakeregfile_128x64.lib"
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and the 16 chains are inserted by the layout flow; functional mode holds scan_en low"
+
+# ----------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_latch_15"]
+reason = "lockup latch where scan chain 15 passes from its ring_clk flops to core_clk flops; it holds the last ring_clk bit through the low phase of its clock"
+
+[[allow]]
+what   = "constant_output"
+names  = ["chk*_hdr[111]"]
+reason = "top bit of the 4-bit error code field; the codes run from 0 to 7, so it is always 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["snp*_desc[39]", "snp*_desc[40]", "snp*_desc[41]", "snp*_desc[42]", "snp*_desc[43]",
+          "snp*_desc[44]", "snp*_desc[45]", "snp*_desc[46]", "snp*_desc[47]", "snp*_desc[48]",
+          "snp*_desc[49]", "snp*_desc[50]", "snp*_desc[51]", "snp*_desc[52]", "snp*_desc[53]",
+          "snp*_desc[54]", "snp*_desc[55]", "snp*_desc[56]", "snp*_desc[57]", "snp*_desc[58]",
+          "snp*_desc[59]", "snp*_desc[60]", "snp*_desc[61]", "snp*_desc[62]", "snp*_desc[63]"]
+reason = "descriptor bits 63 to 39 are not used by the slice (interface, read descriptor)"
+
+# ----------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_bank.acknowledge", "u_ring_node.request"]
+reason = "four-phase handshake of a ring access to the core registers; each side takes the other's level through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.write_data", "u_ring_node.address", "u_ring_node.write"]
+reason = "held by the ring node while its request is high; the register bank captures them only at its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_bank.read_data", "u_reg_bank.error"]
+reason = "held by the register bank from its acknowledge until the request falls; the ring node captures them only at its synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each released through a two-flop reset synchronizer in every domain that uses it"

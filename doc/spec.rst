@@ -287,8 +287,9 @@ highest priority first.
 1   core reset                live, age and mark cleared
 2   allocation (edge 2 of a   live set, age cleared, mark set to the port's
     snoop)                    fence bit
-3   retirement at a decision  live and mark cleared. The age is left at 3
-                              after a TIMEOUT answer and cleared otherwise.
+3   retirement at a decision  live and mark cleared. The age is kept after
+                              an injected answer (TIMEOUT, FENCE or PARITY)
+                              and cleared after a response.
 4   fence bit set             mark set if live
 5   epoch tick                age plus one if live and below 3, mark set if
                               live and at 3

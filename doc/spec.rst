@@ -816,16 +816,25 @@ an increment                                       counter reads 0
 12.5 Timing
 -----------
 
-The entry state gives the checker a stale bit beside the live bit. It is
-"not live and age 3" of the entry selected by the S1 tag, taken from the
-flip-flops beside the table, and it uses nothing from the table word. At S2
-the stale bit enters only the good-CRC side of the CRC select that forms the
-S2 valid (``s2_valid``), and the ``UNEXPECTED`` and ``STALE`` count pulses.
-It does not reach the endpoint and sequence compares, the retirement
-signals, the header or the update of any entry. The decision path from the
-S1 sequence register through the compare to the entry's mark
-(``s1_seq`` to ``entry_mark``, the worst setup path of run R01) is therefore
-unchanged. The new select adds load only to the S1 tag register.
+The stale bit reaches the checker through the mark select that it already
+reads, so no select is added. A free entry never holds a mark, because every
+event that clears the live bit also clears the mark. Each entry's input to the
+mark select therefore carries the mark while the entry is live and "age is 3"
+while it is not, through one gate per entry between the entry's flip-flops and
+the select. The checker takes the looked-up mark of an entry that is not live
+as its stale bit. It uses nothing from the table word. Every frozen use of the
+looked-up mark is qualified by the live bit, so injected answers see the same
+value as before, and the marks that the error responder reads are unchanged.
+
+At S2 the stale bit enters only the good-CRC, not-live side of the select that
+forms the S2 valid (``s2_valid``), and the ``UNEXPECTED`` and ``STALE`` count
+pulses. It does not reach the endpoint and sequence compares, the retirement
+signals, the header or the update of any entry. The decision path from the S1
+sequence register through the compare to the entry's mark (``s1_seq`` to
+``entry_mark``, the worst setup path of run R01) is therefore unchanged. The
+added gate lies on the path from the entry's flip-flops through the mark
+select to the retirement of an injected answer. That path runs beside the S1
+tag's path into the select, and no load is added to the S1 tag register.
 
 12.6 Counters
 -------------
@@ -852,11 +861,57 @@ The ports and their pin positions, the outline of section 7.1, the macros
 and their places, the other registers with their addresses and reset values,
 the codes and header formats, the latency and order of answers, the ready
 rule and the clock gating stay as in the frozen design. At least 98% of the
-frozen instances stay in place, and the same limits apply. The select of a
-64-entry state needs at least one gate per entry, more than the 52 spare
-cells of a port hold, so new cells are placed in the spare area beside each
-outstanding-read table, and the counters are placed beside the register
-bank.
+frozen instances stay in place, and the same limits apply. The stale bit needs
+one gate per entry, 64 in each port, more than the 42 logic cells among the 52
+spare cells of a port, so new cells are placed in the spare area beside each
+outstanding-read table, and the counters are placed beside the register bank
+(section 12.8).
+
+12.8 Added logic
+----------------
+
+The registers that the change adds are given in the following table. Every
+frozen register keeps its name, so the frozen netlist's registers still match.
+
+======================================== ====== ========= ===========================
+Register                                 Bits   Instances Function
+======================================== ====== ========= ===========================
+``u_portN.u_rsp_checker.stale_event``    1      8         ``STALE`` count pulse,
+                                                          loaded at the decision
+``u_reg_bank.stale_seen``                8      1         count pulses, registered
+                                                          once before the increment
+``u_reg_bank.stale_counter``             8 x 8  1         ``STALE`` counters
+======================================== ====== ========= ===========================
+
+The added cells were counted from a yosys-only synthesis, not from the layout
+flow, in which the frozen and the patched RTL went through one script
+(``make eco-cells`` at commit 11d8a45, with the RTL patch of commit 8487f3b).
+The script keeps the hierarchy, maps to the kit's LVT cells at SS and lets
+ABC map without restructuring, so every unit that the change does not touch
+has the same cells in both netlists. The absolute counts are higher than in
+the flow's synthesis (98,604 cells for the frozen design against 85,044 in run
+S02), and only the differences are meant to be used. They are given in the
+following table.
+
+=================== ========= ======== ======== ====== ===========
+Unit                Instances Frozen   ECO      Added  Added flops
+=================== ========= ======== ======== ====== ===========
+``ecs_entry_state`` 8         20,584   20,976   392    0
+``ecs_rsp_checker`` 8         41,984   42,016   32     8
+``ecs_reg_bank``    1         8,085    8,691    606    72
+other units                   27,951   27,951   0      0
+Total                         98,604   99,634   1,030  80
+=================== ========= ======== ======== ====== ===========
+
+Each port adds 53 cells (52 gates and one flip-flop, 6.1 um2), and the
+register bank adds 606 cells (534 gates and 72 flip-flops, 70.1 um2). A fresh
+mapping folds part of each entry's gate into the leaves of the mark select,
+which is why a port adds 49 cells in the entry state rather than 64. The
+layout ECO keeps the frozen select, so it needs a gate for each entry, 64 in
+the entry state and about 3 in the checker, against the 42 logic spares of a
+port. At least 25 gates per port therefore come from added cells, and one of
+the 10 spare flip-flops is used. This count for the layout ECO is an estimate
+from the RTL, not from a mapped netlist.
 
 13 Verification and sign-off
 ============================

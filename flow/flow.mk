@@ -120,7 +120,7 @@ $(FLOW_BUILD)/3_3_stitch.odb: $(FLOW_BUILD)/3_2_place.odb $(FLOW_HASHES)/stitch.
 
 stitch: $(FLOW_BUILD)/3_3_stitch.odb
 
-$(eval $(call stamp,cts,flow/scripts/setup.tcl flow/scripts/corners.tcl flow/scripts/cts.tcl flow/sdc/func.sdc))
+$(eval $(call stamp,cts,flow/scripts/setup.tcl flow/scripts/corners.tcl flow/scripts/cts.tcl flow/scripts/clock_balance.tcl flow/sdc/func.sdc))
 
 $(FLOW_BUILD)/4_1_cts.odb: $(FLOW_BUILD)/3_3_stitch.odb $(FLOW_HASHES)/cts.sha
 	$(call run_stage,cts)

@@ -4,6 +4,7 @@
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/clock_balance.tcl
 load_corner_stage $build/3_3_stitch.odb
 set_flow_rc
 set_clock_rc
@@ -55,7 +56,10 @@ set tree_start [clock seconds]
 # Leaf clusters of up to 40 sinks within 60 um. The default clusters left about
 # 1,400 clock buffers and 1,000 dummy loads, and a 52 ps latency spread at the port
 # registers in a trial of the tree alone, against 430 buffers and 43 ps with these.
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
+# Every path from the clock pin to a flop passes seven buffers or six and the port's
+# clock gate. SLVT buffers took the latest flop from 370.6 to 276.6 ps at SS in a
+# trial of the tree alone.
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list BUFx12_ASAP7_75t_SL \
     -sink_clustering_enable -sink_clustering_size 40 -sink_clustering_max_diameter 60 -repair_clock_nets
 detailed_placement
 set tree_time [expr {[clock seconds] - $tree_start}]
@@ -164,6 +168,25 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_flow_sdc
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------
+# Port register skew
+# ----------------------------------------------------------------------
+
+# The leaf nets' wire lengths spread the port registers over about 50 ps. Those
+# more than 36 ps ahead of the latest get a buffer in front of them, and a second
+# one where the first was not enough. A trial on the LVT tree of run C02 took the
+# spread from 57.8 to 45.2 ps with one round.
+set skew_groups 0
+set skew_pins 0
+for {set round 0} {$round < 2} {incr round} {
+    lassign [delay_early_port_registers {BUFx2_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L} 36.0 $round] \
+        latest groups pins
+    incr skew_groups $groups
+    incr skew_pins $pins
+    detailed_placement
+    estimate_parasitics -placement
+}
 foreach corner $corners { lappend summary [timing_line "clock tree" $corner] }
 
 # ----------------------------------------------------------------------
@@ -221,6 +244,7 @@ puts $report [join $summary \n]
 puts $report ""
 puts $report [format "%-34s %d s" "tree build and legalization" $tree_time]
 puts $report [format "%-34s %d" "hold cells inserted" $hold_buffers]
+puts $report [format "%-34s %d pins on %d nets, two rounds" "port registers delayed" $skew_pins $skew_groups]
 
 # Insertion delay and skew, over every register and over the port registers
 set inputs  [get_ports {snp* rsp*_valid rsp*_hdr* chk*_ready bpr*_ready}]

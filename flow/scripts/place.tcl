@@ -18,9 +18,6 @@ proc timing_line {stage} {
 # Repair
 # ----------------------------------------------------------------------
 
-estimate_parasitics -placement
-set summary [list [timing_line "global placement"]]
-
 # Synthesis leaves one tie cell for each constant, so a single TIEHI drove the
 # unused clear pins of every set-only flop (1,055 pins, 21.5 ns of slew at SS).
 # Each pin gets its own tie cell beside it.
@@ -29,11 +26,14 @@ repair_tie_fanout -separation 0 TIELOx1_ASAP7_75t_L/L
 
 # Every port meets one buffer at its pin, clocks aside. The buffers on core_rst_n
 # and ring_rst_n then lead the reset synchronizers' trees, which repair_design
-# builds, since it leaves a net driven by a port alone.
-# buffer_ports skips an input under case analysis, so scan_en is freed for it.
+# builds, since it leaves a net driven by a port alone. buffer_ports skips an
+# input under case analysis, so scan_en is freed for it.
 unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 set_case_analysis 0 [get_ports scan_en]
+
+estimate_parasitics -placement
+set summary [list [timing_line "global placement"]]
 lappend summary [format "%-22s %d input and %d output buffers" "port buffers" \
     [llength [get_cells -quiet input*]] [llength [get_cells -quiet output*]]]
 

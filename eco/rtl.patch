@@ -153,7 +153,18 @@ diff -ruN a/rtl/ecs_rsp_checker.sv b/rtl/ecs_rsp_checker.sv
        use_entry = 1'b0;
        code      = CODE_UNEXPECTED;
      end else if (parity_error) begin
-@@ -234,6 +239,7 @@
+@@ -214,7 +219,9 @@
+                          & (s1_injected ? lookup_mark & ~s1_clobber : s1_crc_ok);
+   assign retire_on_match = s1_valid & lookup_live & ~s1_injected & ~s1_crc_ok;
+   assign retire_match    = endpoint_match & sequence_match;
+-  assign retire_keep_age = s1_injected;
++  // An answer decided while fenced clears the age as a response does, so
++  // only an unfenced injected answer at age 3 leaves its tag stale.
++  assign retire_keep_age = s1_injected & ~fence;
+ 
+   // Poison header
+   assign header[6:0]     = s1_tag;
+@@ -234,6 +241,7 @@
    assign count_next[3] = s1_valid & send & (code == CODE_TIMEOUT);
    assign count_next[4] = s1_valid & send & (code == CODE_UNEXPECTED);
    assign count_next[5] = s1_valid & send & (code == CODE_FENCE);
@@ -161,7 +172,7 @@ diff -ruN a/rtl/ecs_rsp_checker.sv b/rtl/ecs_rsp_checker.sv
  
    logic                   s2_busy;
    logic                   s2_valid;
-@@ -244,10 +250,12 @@
+@@ -244,10 +252,12 @@
        s2_busy     <= 1'b0;
        s2_valid    <= 1'b0;
        count_event <= '0;

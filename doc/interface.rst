@@ -159,7 +159,7 @@ Code  Name         Cause
 3     ENDPOINT     CRC good, entry live, endpoint differs
 4     TIMEOUT      injected answer of an entry marked by the epoch timer
 5     FENCE        injected answer of an entry on a fenced port
-6     UNEXPECTED   CRC good and the entry is not live (in the stale-tag ECO, also age below 3)
+6     UNEXPECTED   CRC good and the entry is not live (in the stale-tag ECO, also not stale)
 7     PARITY       CRC good, entry live, table word fails its parity check
 ===== ============ ================================================
 
@@ -173,10 +173,10 @@ endpoint and sequence is discarded. It is counted as a CRC error, nothing is
 sent east, and the read it may belong to is left to its timeout. This keeps a
 corrupted tag from retiring another read.
 
-In the stale-tag ECO, a response with a good CRC whose entry is not live and
-at age 3 is dropped. Nothing is sent east, no entry changes, and it is
-counted by the port's ``STALE`` counter and not as UNEXPECTED. The order is
-then CRC, drop, UNEXPECTED, PARITY, ENDPOINT, SEQUENCE, OK.
+In the stale-tag ECO, a response with a good CRC to a stale tag (section 4.2)
+is dropped. Nothing is sent east, no entry changes, and it is counted by the
+port's ``STALE`` counter and not as UNEXPECTED. The order is then CRC, drop,
+UNEXPECTED, PARITY, ENDPOINT, SEQUENCE, OK.
 
 A PARITY answer is sent to source port 127 with pointer 0 and retires the
 entry, because the entry's own source field cannot be trusted. This holds for
@@ -215,8 +215,11 @@ injected last, whether or not that answer was cancelled, and wrapping round
 to the lowest marked tag.
 
 A response must not be transferred earlier than edge 2 after the snoop of the
-read it answers. The link round trip is far longer, and the outcome of an
-earlier response is undefined.
+read it answers. A response with the same tag that answers an older read must
+not be transferred at edge 1 after the snoop either, because its table read
+falls on the edge at which the new entry is written. The outcome of such a
+response is undefined. The link round trip is far longer than two cycles, so
+only a late response to a retired read can meet the edge.
 
 The link layer frees a tag when it passes on a response whose CRC is good. It
 must not free the tag of a response with a bad CRC, whose tag, endpoint or
@@ -236,6 +239,18 @@ entry is answered by an injected answer with code TIMEOUT. A read is thus
 marked between 3 and 4 epochs after its snoop. ``EPOCH`` = 0 stops the ticks.
 The timer restarts when ``EPOCH`` is written and when the core domain
 leaves reset.
+
+In the stale-tag ECO, an injected answer that is decided at age 3 while the
+port's fence bit is clear leaves its tag stale. Its code is TIMEOUT, or PARITY
+when the table word fails its parity check. Every read marked by the epoch
+timer is at age 3. The tag stays stale until it is allocated again or the core
+domain is reset, and a response with a good CRC to a stale tag is dropped
+(section 3.5). Every other retirement leaves the tag not stale. These are a
+response, an injected answer decided while the fence bit is set (code FENCE or
+PARITY), and an injected answer at age 2 or below. The last can only be the
+answer to a read marked by the fence and answered after ``FENCE`` was cleared
+(case 10 of section 4.4). The fence bit meant here is the one that chooses
+between the codes FENCE and TIMEOUT (section 4.3).
 
 4.3 Fence
 ---------
@@ -267,31 +282,36 @@ edge 2 after the response transfer.
 #   Case                                          Outcome
 === ============================================= ==================================================
 1   response and epoch tick on one entry          Whichever of the response and the timeout answer
-                                                  reaches the decision first answers the read. If the
-                                                  tick marks the entry at the decision edge of the
-                                                  response, the response answers and the mark is
-                                                  dropped. A response decided after a timeout answer
-                                                  is UNEXPECTED, and in the stale-tag ECO it is
-                                                  dropped as in case 5. Which of the two answers is
-                                                  free.
-2   fence with responses and injected answers     As case 1, with code FENCE. Each read gets one
-    in flight                                     answer. A response decided before the fence marks
-                                                  the entry is answered normally.
+                                                  reaches the decision first answers the read. If
+                                                  the tick marks the entry at the decision edge of
+                                                  the response, the response answers and the mark is
+                                                  dropped. A response decided after the timeout
+                                                  answer is handled as in case 5. Which of the two
+                                                  answers is free.
+2   fence with responses and injected answers in  Whichever of the response and the injected answer
+    flight                                        reaches the decision first answers the read. The
+                                                  injected answer has code FENCE while the fence bit
+                                                  is set. A response decided before the fence marks
+                                                  the entry is answered normally, and one decided
+                                                  after a FENCE answer as in case 17.
 3   tag reused in the cycle its response is       Legal. The response answers and retires the old
-    accepted                                      read, and the new read is live from its edge 2.
+    accepted                                      read, and the new read is live from its edge 2. A
+                                                  response one edge after the snoop is not allowed
+                                                  (section 4.1).
 4   response to a free tag                        UNEXPECTED to source 127, pointer 0. No entry
                                                   changes.
 5   response to an entry retired by a timeout     UNEXPECTED to source 127, as case 4. In the
     answer                                        stale-tag ECO it is dropped and counted in
-                                                  ``STALE`` when the entry was retired at age 3, as
-                                                  every entry marked by the epoch timer is.
+                                                  ``STALE`` when the tag is stale (section 4.2), as
+                                                  it is after every TIMEOUT answer to a read marked
+                                                  by the epoch timer.
 6   injected answer whose tag is reallocated      The answer is cancelled and the new read keeps its
     at its table read                             entry and its mark. The new read is answered later.
 7   back-to-back reads to one endpoint            Consecutive transmit numbers, in snoop order.
 8   reads in consecutive cycles to the two        Each endpoint gets its own next number, and the
     endpoints of one sequence-table word          other half of the word is unchanged.
-9   counter increment and counter write at one    The write wins and the counter reads 0.
-    edge
+9   counter increment and counter write at one    The write wins and the counter reads 0 (section
+    edge                                          5.2).
 10  ``FENCE`` bit cleared with marks pending      The marked entries are answered with code TIMEOUT and
                                                   their pointers are not returned.
 11  transmit-number load and reads on the         The load takes effect between two reads, and the
@@ -306,15 +326,18 @@ edge 2 after the response transfer.
 16  request flit for this slice while an access   Dropped without a response.
     is in progress
 17  response to an entry retired by a FENCE       UNEXPECTED, as case 4. In the stale-tag ECO it is
-    answer, an injected PARITY answer or a        dropped and counted in ``STALE`` when the entry's
-    TIMEOUT answer after ``FENCE`` was cleared    age was 3 at the answer.
-18  response to an entry retired at age 3, its    UNEXPECTED, and the new read is live from that
-    tag allocated again at the response's         edge. In the stale-tag ECO it is dropped and
-    decision                                      counted, and the new read is live from that edge.
-19  response with a bad CRC to an entry retired   Discarded and counted as CRC, also in the
-    at age 3                                      stale-tag ECO.
+    answer, an injected PARITY answer or a        dropped and counted in ``STALE`` only when the tag
+    TIMEOUT answer after ``FENCE`` was cleared    is stale (section 4.2), which a FENCE answer never
+                                                  leaves it.
+18  response to a retired read, its tag allocated UNEXPECTED, and the new read is live from that
+    again at the response's decision              edge. In the stale-tag ECO the response is dropped
+                                                  and counted when the tag was stale before the
+                                                  allocation (section 4.2), and the new read is live
+                                                  from that edge.
+19  response with a bad CRC to a free tag, stale  Discarded and counted as CRC in both designs
+    or not                                        (section 3.5).
 20  response to an entry retired by a timeout     UNEXPECTED, also in the stale-tag ECO, because the
-    answer, with a core reset in between          reset clears the age.
+    answer, with a core reset in between          reset ends the stale state (section 4.2).
 === ============================================= ==================================================
 
 4.5 Resets
@@ -426,13 +449,19 @@ k  Counter      Width Design         Counts
 3  TIMEOUT      16    both           answers with code TIMEOUT
 4  UNEXPECTED   16    both           answers with code UNEXPECTED
 5  FENCE        16    both           answers with code FENCE
-6  STALE        8     stale-tag ECO  responses dropped because their entry is not live
-                                     and at age 3
+6  STALE        8     stale-tag ECO  responses dropped because their tag is stale
 == ============ ===== ============== ==================================================
 
 Answers with code PARITY are not counted. In the stale-tag ECO, bits 15:8 of
 ``STALE`` read as 0 and ignore writes, and it saturates at 0xFF. In the
 frozen design its address is unlisted.
+
+A counter increments at edge 2 after the decision of the answer, discard or
+drop that it counts, which is edge 4 after a response's transfer. A read
+captured at that edge returns the value before the increment, and a read
+captured at any later edge includes it. A write captured at edge c clears the
+counter, and the events decided at edges c-2 and c-1 are not counted. An event
+decided at edge c or later is counted.
 
 6 Parameters
 ============

@@ -732,86 +732,89 @@ because its round-robin pick was added between the two runs.
 12.1 Change
 -----------
 
-After the first sign-off pass, stale-tag handling changes. A response whose
-entry was already retired by a timeout answer is dropped and counted in a
-new 8-bit counter of its port, where the frozen design sends it east as
-UNEXPECTED to source port 127. The change is made in S2 of each port, beside
-the outstanding-read table, and in the register bank. The other sections of
-this document describe the frozen design (commit 7740ff3), and this section
-gives only what the stale-tag ECO changes. The changed outcomes are given in
-"Error containment slice: ports and registers", marked "stale-tag ECO".
+After the first sign-off pass, stale-tag handling changes. A response to a
+tag that a timeout has left stale is dropped and counted in a new 8-bit
+counter of its port, where the frozen design sends it east as UNEXPECTED to
+source port 127. The retirements that leave a tag stale are given in section
+4.2 of "Error containment slice: ports and registers". The change is made in
+S2 of each port, beside the outstanding-read table, and in the register bank.
+The other sections of this document describe the frozen design (commit
+7740ff3), and this section gives only what the stale-tag ECO changes. The
+changed outcomes are given in "Error containment slice: ports and registers",
+marked "stale-tag ECO".
 
 12.2 Retired entries
 --------------------
 
-An entry counts as retired by timeout when it is not live and its age is 3
-at the response's decision. The entry state does not record which answer
-retired the entry, so the rule rests on the age alone. The frozen RTL keeps
-the age when an injected answer of any code retires an entry, clears it when
-a response retires the entry, and changes no age while the entry is not
-live. The age of a not-live entry is given in the following table.
+The entry state does not record which answer retired an entry, so a stale
+tag is told by its age. A tag is stale when its entry is not live and its age
+is 3 at the response's decision. No age changes while an entry is not live,
+so the state lasts until the tag is allocated again or the core domain is
+reset.
 
-======================================== ============== =================
-Last event on the tag                    Age            Late response, ECO
-======================================== ============== =================
-timeout answer after a mark by the       3              dropped
-epoch timer
-FENCE answer, injected PARITY answer, or kept from the  dropped at 3,
-TIMEOUT answer after ``FENCE`` cleared   answer         UNEXPECTED below
-retirement by a response                 0              UNEXPECTED
-core reset                               0              UNEXPECTED
-======================================== ============== =================
+The frozen RTL keeps the age after every injected answer (row 3 of the table
+in section 4.4), so a read answered FENCE at age 3 would be left stale. The
+ECO therefore also clears the age when an injected answer is decided while
+the port's fence bit is set, as it does after a response. The fence bit is
+the one that chooses between the codes FENCE and TIMEOUT. The age of an entry
+that is not live is given in the following table.
 
-A tag that is allocated again before the decision is live, and its response
-is checked against the new entry as in the frozen design.
+======================================== ===================================
+Last event on the tag                    Age
+======================================== ===================================
+response                                 0
+injected answer with the fence bit set   0
+(FENCE, or PARITY)
+injected answer with the fence bit clear kept: 3 after a mark by the epoch
+(TIMEOUT, or PARITY)                     timer, 0 to 3 after a mark by the
+                                         fence
+core reset                               0
+======================================== ===================================
+
+A read that the fence marked and that is answered TIMEOUT after ``FENCE`` was
+cleared keeps the age that it had, so its late response is dropped at age 3
+and sent as UNEXPECTED below it. Setting the age to 3 at every TIMEOUT answer
+instead would change the input logic of all 128 age flip-flops of a port,
+where the fence term needs one gate. That is more than twice the spare cells
+of a port, and each of those inputs is also an endpoint of the path from
+``s1_seq`` through the compare and the retirement, which the ECO leaves
+alone.
 
 12.3 Drop
 ---------
 
-A response with a good CRC whose entry is retired by timeout is dropped at
-its decision. The S2 valid register stays low, so nothing enters the output
-queue, nothing is sent east and no pointer is returned to the source. No
-entry changes, because a not-live entry is never retired. The entry stays
-not live at age 3, so each further response on the tag is dropped as well,
-until the tag is allocated again or the core domain is reset. The drop is
-counted by the port's ``STALE`` counter and not by ``UNEXPECTED``.
+A response with a good CRC to a stale tag is dropped at its decision. The S2
+valid register (``s2_valid``) stays low, so nothing enters the output queue,
+nothing is sent east and no pointer is returned to the source. No entry
+changes, because an entry that is not live is never retired. The tag stays
+stale, so each further response on it is dropped as well. The drop is counted
+by the port's ``STALE`` counter and not by ``UNEXPECTED``.
 
 The queue credit is reserved when the slot is granted and is counted while
-the response is in S0 and S1. The committed count takes a header in S2 only
-through its push, which a dropped response never makes, so the credit is
-returned at the decision edge with no added logic. This is the same path as
-for a discarded bad-CRC response or a cancelled injected answer, and
-``rspN_ready`` and the error responder's slots follow the frozen rules.
+the response is in S0 and S1. The header in S2 is counted by ``s2_valid``,
+which a dropped response never sets, so the credit is returned at the
+decision edge with no added logic. This is the same path as for a discarded
+bad-CRC response or a cancelled injected answer, and ``rspN_ready`` and the
+error responder's slots follow the frozen rules.
 
 12.4 Precedence
 ---------------
 
-The outcome of a response is decided in the order CRC, stale drop,
-UNEXPECTED, PARITY, ENDPOINT, SEQUENCE, OK. Injected answers are not
-affected, and one whose entry is not live is cancelled as before. The
-collisions of a response to an entry retired by timeout are given in the
-following table.
+The stale bit acts only where the frozen design sends UNEXPECTED, that is on
+a response with a good CRC whose entry is not live. A bad CRC is discarded
+and counted as CRC as before, because its tag may be corrupt, and a live
+entry is checked as before. Injected answers are not affected, and one whose
+entry is not live is cancelled as before. The outcomes of the collisions are
+given with cases 5 and 17 to 20 of the collision table in "Error containment
+slice: ports and registers". They follow from the entry state:
 
-=============================== ================== ==========================
-Case                            Frozen design      Stale-tag ECO
-=============================== ================== ==========================
-bad CRC, entry retired by       discarded, counted same, because the tag may
-timeout                         as CRC             be corrupt
-tag allocated again before the  checked against    same
-decision                        the new entry
-tag allocated again at the      UNEXPECTED, new    dropped and counted, new
-decision edge                   read live          read live
-port fenced                     UNEXPECTED         dropped and counted, since
-                                                   the fence marks only live
-                                                   entries
-core reset between the answer   UNEXPECTED         UNEXPECTED, since the
-and the response                                   reset clears the age
-ring reset at any time          UNEXPECTED         dropped and counted, since
-                                                   the ring reset reaches no
-                                                   core register
-``STALE`` write at the edge of  --                 the write wins and the
-an increment                                       counter reads 0
-=============================== ================== ==========================
+* An allocation at the decision edge of a response writes the entry at that
+  edge, and the decision uses the state before it. A response to a stale tag
+  is then dropped, and the new read is live.
+* A fence marks only live entries, so a stale tag stays stale while its port
+  is fenced.
+* A core reset clears every age. A ring reset reaches no core register, so
+  drops are counted through it.
 
 12.5 Timing
 -----------
@@ -827,14 +830,24 @@ looked-up mark is qualified by the live bit, so injected answers see the same
 value as before, and the marks that the error responder reads are unchanged.
 
 At S2 the stale bit enters only the good-CRC, not-live side of the select that
-forms the S2 valid (``s2_valid``), and the ``UNEXPECTED`` and ``STALE`` count
-pulses. It does not reach the endpoint and sequence compares, the retirement
-signals, the header or the update of any entry. The decision path from the S1
-sequence register through the compare to the entry's mark (``s1_seq`` to
+forms ``s2_valid``, and the ``UNEXPECTED`` and ``STALE`` count pulses. It does
+not reach the endpoint and sequence compares, the retirement signals, the
+header or the update of any entry. The decision path from the S1 sequence
+register through the compare to the entry's mark (``s1_seq`` to
 ``entry_mark``, the worst setup path of run R01) is therefore unchanged. The
 added gate lies on the path from the entry's flip-flops through the mark
 select to the retirement of an injected answer. That path runs beside the S1
 tag's path into the select, and no load is added to the S1 tag register.
+
+The age clear of section 12.2 is one gate per port on ``retire_keep_age``,
+fed by the S1 injected flag and the port's fence register (``fence_set``).
+Both are flip-flops, and the gate lies ahead of the fan-out to the age
+flip-flops, away from the compare. The change adds one gate input of load to
+each entry's live and age flip-flops and to ``fence_set``. The live
+flip-flops and ``fence_set`` also start paths to ``entry_mark``, so the ECO's
+run record gives the worst setup slack to ``entry_mark`` from ``s1_seq``,
+``s1_tag``, the live flip-flops and ``fence_set``, before and after the
+change.
 
 12.6 Counters
 -------------
@@ -849,10 +862,16 @@ Address         Access Reset    Function
 
 Each address is counter 6 of its port's counter block, which the frozen
 design answers with an error response. The counters behave as the other
-error counters. Each saturates at 0xFF, a write of any value clears it, and
-a write wins over an increment at the same edge. Bits 15:8 read as 0 and
-ignore writes. The counters are cleared by core reset and are not affected
-by ring reset. Saturation can be reached in a bench run, at 255 drops.
+error counters, with the width, saturation and edges given in section 5.2 of
+"Error containment slice: ports and registers". They are cleared by core
+reset and are not affected by ring reset.
+
+The count pulse ``stale_event`` is loaded at the decision on the port's gated
+clock, beside ``s2_busy``. That register is set at the same edge and keeps the
+port's clock gate open for the next edge, which clears the pulse, so the pulse
+lasts one cycle on an idle port too. The register bank takes the pulse into
+``stale_seen`` on the free-running clock at the next edge and increments the
+counter at the edge after that.
 
 12.7 Unchanged
 --------------
@@ -860,12 +879,12 @@ by ring reset. Saturation can be reached in a bench run, at 255 drops.
 The ports and their pin positions, the outline of section 7.1, the macros
 and their places, the other registers with their addresses and reset values,
 the codes and header formats, the latency and order of answers, the ready
-rule and the clock gating stay as in the frozen design. At least 98% of the
-frozen instances stay in place, and the same limits apply. The stale bit needs
-one gate per entry, 64 in each port, more than the 42 logic cells among the 52
-spare cells of a port, so new cells are placed in the spare area beside each
-outstanding-read table, and the counters are placed beside the register bank
-(section 12.8).
+rule and the clock gating stay as in the frozen design. Fewer than 2% of the
+frozen instances move, and the same limits apply. The stale bit needs one
+gate per entry, 64 in each port, and the checker about 4 more. That is more
+than the 42 logic cells among the 52 spare cells of a port, so new cells are
+placed in the spare area beside each outstanding-read table, and the counters
+are placed beside the register bank (section 12.8).
 
 12.8 Added logic
 ----------------
@@ -885,7 +904,7 @@ Register                                 Bits   Instances Function
 
 The added cells were counted from a yosys-only synthesis, not from the layout
 flow, in which the frozen and the patched RTL went through one script
-(``make eco-cells`` at commit 11d8a45, with the RTL patch of commit 8487f3b).
+(``make eco-cells`` of commit 11d8a45, with the RTL patch of commit 7a59b33).
 The script keeps the hierarchy, maps to the kit's LVT cells at SS and lets
 ABC map without restructuring, so every unit that the change does not touch
 has the same cells in both netlists. The absolute counts are higher than in
@@ -897,21 +916,22 @@ following table.
 Unit                Instances Frozen   ECO      Added  Added flops
 =================== ========= ======== ======== ====== ===========
 ``ecs_entry_state`` 8         20,584   20,976   392    0
-``ecs_rsp_checker`` 8         41,984   42,016   32     8
+``ecs_rsp_checker`` 8         41,984   42,024   40     8
 ``ecs_reg_bank``    1         8,085    8,691    606    72
 other units                   27,951   27,951   0      0
-Total                         98,604   99,634   1,030  80
+Total                         98,604   99,642   1,038  80
 =================== ========= ======== ======== ====== ===========
 
-Each port adds 53 cells (52 gates and one flip-flop, 6.1 um2), and the
-register bank adds 606 cells (534 gates and 72 flip-flops, 70.1 um2). A fresh
-mapping folds part of each entry's gate into the leaves of the mark select,
-which is why a port adds 49 cells in the entry state rather than 64. The
-layout ECO keeps the frozen select, so it needs a gate for each entry, 64 in
-the entry state and about 3 in the checker, against the 42 logic spares of a
-port. At least 25 gates per port therefore come from added cells, and one of
-the 10 spare flip-flops is used. This count for the layout ECO is an estimate
-from the RTL, not from a mapped netlist.
+Each port adds 54 cells (53 gates and one flip-flop, 6.2 um2), and the
+register bank adds 606 cells (534 gates and 72 flip-flops, 70.1 um2). The
+120 um2 in all is 0.4% of the frozen core, so its utilization rises from
+52.1% to about 52.5%. A fresh mapping folds part of each entry's gate into the
+leaves of the mark select, which is why a port adds 49 cells in the entry
+state rather than 64. The layout ECO keeps the frozen select, so it needs a
+gate for each entry, 64 in the entry state and about 4 in the checker,
+against the 42 logic spares of a port. At least 26 gates per port therefore
+come from added cells, and one of the 10 spare flip-flops is used. This count
+for the layout ECO is an estimate from the RTL, not from a mapped netlist.
 
 13 Verification and sign-off
 ============================

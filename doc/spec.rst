@@ -1026,8 +1026,42 @@ Run                    Contents
                        in four and never closer
 ====================== ============================================================
 
-Counter saturation is not tested, because it needs 65,535 events of one
-kind.
+Saturation of the 16-bit counters is not tested, because it needs 65,535
+events of one kind.
+
+For the stale-tag ECO, the reference model keeps a stale flag for each tag of
+each port. The flag is set by an injected answer decided at age 3 with the
+fence bit clear and cleared by an allocation of the tag and by core reset.
+The model predicts a drop and a ``STALE`` increment for a good-CRC response
+to a flagged tag, and the register model takes ``STALE`` at 0x106 + 16N,
+where the frozen model expects an error response. The ECO adds no run, and
+its checks are added to the runs as given in the following table.
+
+====================== ============================================================
+Run                    Checks added for the stale-tag ECO
+====================== ============================================================
+``test=errors``        late good-CRC responses to stale tags on every port, and a
+                       response to tag 64 + k, never issued, while entry k is
+                       stale, answered UNEXPECTED
+``test=timeout``       late responses after TIMEOUT answers, several on one stale
+                       tag, and one stale response on an idle port whose clock
+                       gate has closed, after which ``STALE`` reads 1
+``test=fence``         late responses to reads answered FENCE at age 3 and below
+                       it, all UNEXPECTED, and to reads marked by the fence and
+                       answered TIMEOUT after ``FENCE`` was cleared, at age 3 and
+                       below it
+``test=collide``       cases 5 and 17 to 20 of the collision table, and a stale
+                       tag reused with the late response at edges 0 and 2 of the
+                       snoop, never at edge 1
+``test=parity``        an injected PARITY answer at age 3, with the fence bit
+                       clear and set, followed by a late response
+``test=reset_core``    ``STALE`` cleared by core reset, and a late response after
+                       a core reset answered UNEXPECTED
+``test=reset_ring``    drops during a ring reset counted
+``test=ring_regs``     ``STALE`` of every port read, written and cleared one at a
+                       time, bits 15:8 read as 0, a write at an increment, and
+                       saturation at 0xFF after 255 drops on one stale tag
+====================== ============================================================
 
 The throughput goal is 8 requests and 8 responses per cycle summed over the
 ports in steady state, and the latency goal is at most 6 cycles.

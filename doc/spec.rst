@@ -536,17 +536,27 @@ the register bank for the counters.
 
 ``core_clk`` enters at the middle of the south edge and is built as one
 tree. Each port's gated branch is balanced against the free-running logic.
-The macros' clock pins hang on a branch about 100 ps earlier at SS than the
-flip-flops that drive their inputs. The macro hold of 50 ps stays 50 ps at the
-fast corner, where that advance shrinks by about half, so delay cells at the
-macro inputs cover the rest. ``ring_clk`` has its own small tree in the ring
+The macros' clock pins hang on a buffer fed from the first or second level
+of their port's gated branch, whichever brings them nearest 100 ps ahead of
+the flip-flops that drive their inputs at SS. The advance reached is
+reported, not held to a target, because the macro hold of 50 ps and the macro
+read paths are judged by the slack check at every corner, and delay cells at
+the macro inputs cover the hold. ``ring_clk`` has its own small tree in the ring
 node's region by the south edge. The targets are a skew under 40 ps at the
 port registers and an insertion delay under 300 ps.
 
-LVT is the primary threshold, so flip-flops and clock buffers are LVT.
-Flip-flops are about a third of the cells, and the 28% cap on SLVT would be
-exceeded before any repair if they were mapped to SLVT. SLVT is used only in
-timing repair.
+Every path from the clock pin to a flip-flop passes seven buffers, or six
+and the port's clock gate. With LVT buffers the latest flip-flop was clocked
+at 370.6 ps at SS (run C02), so the tree is built of SLVT buffers, about 500
+cells. After the tree, port registers clocked more than 36 ps ahead of the
+latest port register are moved behind a small delay buffer on their leaf
+net, in two rounds, since the leaf nets' wire lengths alone spread them over
+about 50 ps.
+
+LVT is the primary threshold, so flip-flops are LVT. Flip-flops are about a
+third of the cells, and the 28% cap on SLVT would be exceeded before any
+repair if they were mapped to SLVT. Apart from the clock buffers, SLVT is
+used only in timing repair.
 
 8.2 Power grid
 --------------
@@ -581,9 +591,11 @@ pad's centre line and a 20 um pitch, so every pad covers a strap of its own
 rail. An estimate of the drop on the same route with this grid gives 2.1% on
 VDD and 1.95% on VSS. It has not yet been confirmed by a sign-off run.
 
-The via stacks from M5 to M8 leave M6 and M7 pads as wide as the M8 strap,
-which breaks the deck's maximum M6 width and the V7 enclosure (run S1). The
-stacks must be split or the M8 straps narrowed before the next sign-off.
+A via stack from M5 to M8 as tall as the 1.6 um M8 strap left M6 pads
+taller than the 0.64 um that M6 allows (M6.W.2) and M7 pads shorter than the
+V7 array above them (V7.M7.EN.1) in run S1. Each stack now has six rows of
+cuts at a 78 nm pitch, with 0.444 um pads on M6 and M7, and costs no signal
+track.
 
 9 Timing budgets
 ================

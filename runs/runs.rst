@@ -16,21 +16,21 @@ Run     RTL      Stage        WNS (ps)   TNS (ns)   Hold   Overflow   DRC   Cell
 ======= ======== ============ ========== ========== ====== ========== ===== ============ ===================================
 S01     13233d1  synthesis    --         --         --     --         --    17,245.5     ``s01_first_synthesis.rst``
 S02     fe0fab3  synthesis    --         --         --     --         --    15,471.8     ``s01_first_synthesis.rst``
-P01     fe0fab3  placement    -360.9     -1,457.0   --     --         --    not read     ``p01_first_placement.rst``
-P02     d4daaf9  placement    -88.6      -223.9     --     --         --    not read     ``p02_placement.rst``
-P03     620a9b6  placement    -52.6      -17.0      --     --         --    not read     ``p03_placement.rst``
+P01     fe0fab3  placement    -360.9     -1,457.0   --     --         --    not kept     ``p01_first_placement.rst``
+P02     d4daaf9  placement    -88.6      -223.9     --     --         --    12,455.2     ``p02_placement.rst``
+P03     620a9b6  placement    -52.6      -17.0      --     --         --    12,443.0     ``p03_placement.rst``
 P04     7740ff3  placement    +0.4       0.0        --     --         --    15,516.2     ``p04_placement.rst``
-C01     7740ff3  clock tree   +0.5       0.0        +8.6   --         --    not read     ``c01_clock_tree.rst``
-G01     7740ff3  global route -96.5      -4.06      -12.7  0          --    not read     ``g01_global_route.rst``
-G02     7740ff3  global route +5.5       0.0        +10.0  0          --    not read     ``g02_groute_repair.rst``
-G03     7740ff3  global route +5.3       0.0        +10.0  0          --    not read     ``r01_first_full_pass.rst``
-R01     7740ff3  detail route -22.5      -0.054     -0.03  --         0     not read     ``r01_first_full_pass.rst``
-E01     7740ff3  ECO          +2.8       0.0        -0.03  --         0     not read     ``r01_first_full_pass.rst``
+C01     7740ff3  clock tree   +0.5       0.0        +8.6   --         --    13,280.1     ``c01_clock_tree.rst``
+G01     7740ff3  global route -96.5      -4.06      -12.7  0          --    13,280.1     ``g01_global_route.rst``
+G02     7740ff3  global route +5.5       0.0        +10.0  0          --    13,335.8     ``g02_groute_repair.rst``
+G03     7740ff3  global route +5.3       0.0        +10.0  0          --    13,392.6     ``r01_first_full_pass.rst``
+R01     7740ff3  detail route -22.5      -0.054     -0.03  --         0     13,392.6     ``r01_first_full_pass.rst``
+E01     7740ff3  ECO          +2.8       0.0        -0.03  --         0     13,392.6     ``r01_first_full_pass.rst``
 S1      7740ff3  sign-off     met        0.0        -0.034 --         199   13,393       ``r01_first_full_pass.rst``
 S1b     7740ff3  slack only   met        0.0        -0.034 --         --    --           ``r01_first_full_pass.rst``
-P05     7740ff3  placement    +0.2       0.0        --     --         --    not read     ``c02_second_pass.rst``
-C02     7740ff3  clock tree   +2.0       0.0        +6.5   --         --    not read     ``c02_second_pass.rst``
-G04     7740ff3  global route +5.3       0.0        +10.0  0          --    not read     ``c02_second_pass.rst``
+P05     7740ff3  placement    +0.2       0.0        --     --         --    12,415.9     ``c02_second_pass.rst``
+C02     7740ff3  clock tree   +2.0       0.0        +6.5   --         --    13,001.3     ``c02_second_pass.rst``
+G04     7740ff3  global route +5.3       0.0        +10.0  0          --    13,115.1     ``c02_second_pass.rst``
 ======= ======== ============ ========== ========== ====== ========== ===== ============ ===================================
 
 The area of S01, S02 and P04 is the synthesized cell area without the

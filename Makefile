@@ -71,3 +71,4 @@ ci:
 
 clean:
 	rm -rf $(BUILD)/*
+include eco/layout.mk

@@ -1,0 +1,102 @@
+# ----------------------------------------------------------------------
+# layout.mk  Stale-tag ECO on the frozen routed database
+# ----------------------------------------------------------------------
+
+ECO_SRC    ?= build/eco/src
+ECO_FLOW   ?= build/eco/flow
+ECO_START  ?= build/flow/6_final.odb
+ECO_FROZEN ?= build/flow/1_synth.v
+ECO_THREADS ?= 4
+
+ECO_HASHES := $(ECO_FLOW)/hash
+ECO_LOGS   := $(ECO_FLOW)/logs
+ECO_ENV    := FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(CURDIR)/$(ECO_FLOW) ECS_ROOT=$(CURDIR)
+ECO_ORFS    = $(ORFS_MAKE) DESIGN_CONFIG=$(CURDIR)/eco/config.mk ECO_SRC=$(CURDIR)/$(ECO_SRC) \
+	WORK_HOME=$(CURDIR)/$(ECO_FLOW)/orfs
+
+.PHONY: eco-synth eco-map eco-route eco-gds
+
+# Content stamps of the ECO's inputs, as for the frozen stages
+define eco_stamp
+$(ECO_HASHES)/$(1).sha: FORCE
+	@mkdir -p $(ECO_HASHES)
+	@{ sha256sum $(2); echo '$(3)' | sha256sum; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "eco $(1): inputs changed"; fi
+endef
+
+define run_eco_stage
+	@mkdir -p $(ECO_LOGS) $(ECO_FLOW)/reports
+	@start=$$(date +%s); \
+	$(ECO_ENV) $(2) openroad -no_init -no_splash -exit -threads $(ECO_THREADS) \
+		-log $(ECO_LOGS)/$(1).log eco/scripts/$(1).tcl > /dev/null || { tail -30 $(ECO_LOGS)/$(1).log; exit 1; }; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(ECO_LOGS)/times.txt
+endef
+
+# ----------------------------------------------------------------------
+# Synthesis of the patched RTL
+# ----------------------------------------------------------------------
+
+# The sources exist only once eco-src has run, so the netlist is made by a second
+# make that sees them.
+eco-synth:
+	$(MAKE) --no-print-directory eco-src
+	$(MAKE) --no-print-directory $(ECO_FLOW)/1_synth.v
+
+ECO_SYNTH_INPUTS = $(sort $(wildcard $(ECO_SRC)/rtl/*.sv)) eco/config.mk flow/config.mk flow/sdc/func.sdc
+
+$(eval $(call eco_stamp,synth,$(ECO_SYNTH_INPUTS),$(SYNTH_DONT_USE)))
+
+# The canonical read runs at full log level, with slang naming each file it parses,
+# so that the log shows the patched sources and no frozen one. Besides them only
+# the platform's clock gate model is read.
+$(ECO_FLOW)/1_synth.v: $(ECO_HASHES)/synth.sha
+	@test -n "$(wildcard $(ECO_SRC)/rtl/*.sv)" || { echo "eco synth: no sources in $(ECO_SRC)/rtl"; exit 1; }
+	rm -rf $(ECO_FLOW)/orfs
+	@mkdir -p $(ECO_LOGS) $(ECO_FLOW)/reports
+	@start=$$(date +%s); \
+	$(ECO_ORFS) YOSYS_FLAGS= VERILOG_DEFINES=--show-parsed-files do-yosys-canonicalize > $(ECO_LOGS)/1_synth_read.log 2>&1 \
+		|| { tail -30 $(ECO_LOGS)/1_synth_read.log; exit 1; }; \
+	$(ECO_ORFS) do-yosys > $(ECO_LOGS)/1_synth.log 2>&1 \
+		|| { tail -30 $(ECO_LOGS)/1_synth.log; exit 1; }; \
+	echo "synth $$(( $$(date +%s) - start )) s" | tee -a $(ECO_LOGS)/times.txt
+	@parsed=$$(grep -o "^Parsing design file '[^']*'" $(ECO_LOGS)/1_synth_read.log | sed "s/^Parsing design file '//; s/'$$//" \
+		| grep -v "^$(FLOW_HOME)/platforms/" | sort); \
+	expected=$$(realpath $(filter %.sv,$(ECO_SYNTH_INPUTS)) | sort); \
+	if [ -z "$$parsed" ] || [ "$$parsed" != "$$expected" ]; then \
+		echo "eco synth: the parsed files are not the patched sources"; echo "$$parsed" | head; exit 1; fi; \
+	echo "eco synth: $$(echo "$$parsed" | wc -l) files parsed from $(ECO_SRC)/rtl"
+	cp $(call ORFS_RESULTS,$(ECO_FLOW)/orfs)/1_2_yosys.v $@
+	cp $(ECO_FLOW)/orfs/reports/asap7/ecs_slice/base/synth_stat.txt $(ECO_FLOW)/reports/1_synth_stat.txt
+
+# ----------------------------------------------------------------------
+# Mapping onto the frozen database
+# ----------------------------------------------------------------------
+
+$(eval $(call eco_stamp,eco_map,flow/scripts/setup.tcl flow/scripts/corners.tcl eco/scripts/eco_map.tcl,$(ECO_START) $(ECO_FROZEN)))
+
+$(ECO_FLOW)/5_1_eco_map.odb: $(ECO_START) $(ECO_FROZEN) $(ECO_FLOW)/1_synth.v $(ECO_HASHES)/eco_map.sha
+	$(call run_eco_stage,eco_map,ECO_START=$(CURDIR)/$(ECO_START) ECO_FROZEN=$(CURDIR)/$(ECO_FROZEN))
+
+eco-map: $(ECO_FLOW)/5_1_eco_map.odb
+
+# ----------------------------------------------------------------------
+# Detailed route, fill and GDS
+# ----------------------------------------------------------------------
+
+$(eval $(call eco_stamp,eco_route,flow/scripts/setup.tcl flow/scripts/corners.tcl eco/scripts/eco_route.tcl))
+
+$(ECO_FLOW)/6_final.odb: $(ECO_FLOW)/5_1_eco_map.odb $(ECO_HASHES)/eco_route.sha
+	$(call run_eco_stage,eco_route)
+
+# As for the frozen GDS, the merge streams the DEF from the ORFS results folder
+$(ECO_FLOW)/6_final.gds: $(ECO_FLOW)/6_final.odb
+	@mkdir -p $(call ORFS_RESULTS,$(ECO_FLOW)/orfs) $(ECO_FLOW)/orfs/logs/asap7/ecs_slice/base
+	cp $(ECO_FLOW)/6_final.def $(call ORFS_RESULTS,$(ECO_FLOW)/orfs)/6_final.def
+	@start=$$(date +%s); \
+	$(ECO_ORFS) GDS_ALLOW_EMPTY='fake.*' do-gds > $(ECO_LOGS)/6_gds.log 2>&1 \
+		|| { tail -30 $(ECO_LOGS)/6_gds.log; exit 1; }; \
+	echo "gds $$(( $$(date +%s) - start )) s" | tee -a $(ECO_LOGS)/times.txt
+	cp $(call ORFS_RESULTS,$(ECO_FLOW)/orfs)/6_final.gds $@
+
+eco-route: $(ECO_FLOW)/6_final.odb
+eco-gds:   $(ECO_FLOW)/6_final.gds

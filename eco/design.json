@@ -52,16 +52,16 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=errors",
-      "+test=timeout",
-      "+test=fence",
+      "+test=errors +stale",
+      "+test=timeout +stale",
+      "+test=fence +stale",
       "+test=backpressure",
-      "+test=collide",
-      "+test=reset_core",
-      "+test=reset_ring",
+      "+test=collide +stale",
+      "+test=reset_core +stale",
+      "+test=reset_ring +stale",
       "+test=after_reset",
-      "+test=ring_regs",
-      "+test=parity +sram_parity_fault=9",
+      "+test=ring_regs +stale",
+      "+test=parity +sram_parity_fault=9 +stale",
       "+test=slots"
     ]
   },

@@ -27,14 +27,18 @@ G03     7740ff3  global route +5.3       0.0        +10.0  0          --    13,3
 R01     7740ff3  detail route -22.5      -0.054     -0.03  --         0     13,392.6     ``r01_first_full_pass.rst``
 E01     7740ff3  ECO          +2.8       0.0        -0.03  --         0     13,392.6     ``r01_first_full_pass.rst``
 S1      7740ff3  sign-off     met        0.0        -0.034 --         199   13,393       ``r01_first_full_pass.rst``
-S1b     7740ff3  slack only   met        0.0        -0.034 --         --    --           ``r01_first_full_pass.rst``
+S1b     7740ff3  slack only   met        0.0        -0.034 --         --    13,393       ``r01_first_full_pass.rst``
 P05     7740ff3  placement    +0.2       0.0        --     --         --    12,415.9     ``c02_second_pass.rst``
 C02     7740ff3  clock tree   +2.0       0.0        +6.5   --         --    13,001.3     ``c02_second_pass.rst``
 G04     7740ff3  global route +5.3       0.0        +10.0  0          --    13,115.1     ``c02_second_pass.rst``
+E03     7740ff3  ECO trial    +6.1       0.0        +5.6   --         0     13,399.1     ``e03_repair_round.rst``
 ======= ======== ============ ========== ========== ====== ========== ===== ============ ===================================
 
 The area of S01, S02 and P04 is the synthesized cell area without the
-macros. The core is 145.26 x 219.51 um from S02 (section 7.1 of the
+macros. The area of every other run is the standard-cell area of its
+database without tap and filler cells. P05's was read after scan stitching,
+which adds only the lockup latch, since its placed database was not kept,
+and S1b ran on the database of S1. The core is 145.26 x 219.51 um from S02 (section 7.1 of the
 specification).
 
 The mutant runs of the bench are recorded in ``m01_mutants.rst``.

@@ -11,7 +11,9 @@ that review and S1 to S5 from a second review of the plan. Every case held
 for the plan as written, and each fix is now part of "Error containment
 slice: specification" or "Error containment slice: ports and registers".
 M1 was found later by the message-level Murphi model, in the rules as first
-specified.
+specified. E1 to E11 come from a review of the stale-tag ECO's specification
+(section 12), made in the same way with only the requirements and the changed
+specification.
 
 The findings are given in the following table.
 
@@ -157,3 +159,92 @@ The findings are given in the following table.
        holds it after a bad one until the read's timeout answer.
      - message-level Murphi model (runs garbled and garbled_early_free),
        ``test=errors``
+   * - E1
+     - The stale-tag ECO as first specified kept the age after every injected
+       answer. A read answered FENCE at age 3 then read as stale, so its late
+       response was dropped and counted, while a read fenced at age 2 went
+       east as UNEXPECTED.
+     - high
+     - An injected answer decided while the port's fence bit is set clears
+       the age. Only an unfenced TIMEOUT or PARITY answer at age 3 leaves a
+       tag stale.
+     - ``test=fence`` and ``test=parity`` with ``+stale`` (run E02)
+   * - E2
+     - A read marked by the fence and answered TIMEOUT after ``FENCE`` was
+       cleared keeps its age, so its late response is UNEXPECTED below age 3
+       though the ports saw a timeout.
+     - medium
+     - Kept. Setting age 3 on a TIMEOUT answer would change the input of all
+       128 age flops of a port, each an endpoint of the S2 decision path, and
+       needs more cells than the port's spares. The interface states the
+       outcome.
+     - ``test=fence`` with ``+stale`` (run E02), which accepts either outcome
+       where the epoch phase is not visible at the pins
+   * - E3
+     - The specification, the entry-state table and two collision cases gave
+       three different outcomes for a late response after a FENCE answer.
+     - medium
+     - The stale rule is stated once, in the timeout section of the interface,
+       and the other places refer to it.
+     - ``test=fence`` with ``+stale`` (run E02)
+   * - E4
+     - A late response transferred one edge after its tag is snooped again
+       has its table read at the new entry's write edge, so it is checked
+       against an undefined word and retires the new read. This holds for the
+       frozen design too.
+     - high
+     - The link layer must not transfer a response on a tag at the edge after
+       a snoop of that tag. The outcome there is undefined in both designs.
+     - ``test=collide`` keeps late responses at edges 0 and 2 of the snoop
+       (runs S1 and E02)
+   * - E5
+     - A response with a tag of 64 or more, never issued, could read entry
+       tag - 64 through six tag bits and be dropped as stale.
+     - medium
+     - None needed. The select takes all seven tag bits, and tags of 64 and
+       more read a zero mark, so such a response is UNEXPECTED.
+     - ``test=errors`` with ``+stale`` (run E02)
+   * - E6
+     - A new 64-to-1 select of the stale bit would load the S1 tag register
+       and the live flops, which start paths to ``entry_mark``.
+     - medium
+     - The stale bit rides on the existing mark select of a not-live entry,
+       one gate per entry, so the tag register takes no new load.
+     - setup at SS to ``entry_mark`` before and after, in the ECO's layout run
+   * - E7
+     - A ``STALE`` pulse loaded on the port's gated clock could stay high once
+       the gate closed, and the bank would count every cycle.
+     - medium
+     - None needed. ``s2_busy``, set at the same edge, holds the gate open for
+       the next edge, which clears the pulse.
+     - ``test=timeout`` with ``+stale`` (run E02): one drop on an idle port
+       reads 1
+   * - E8
+     - The edge at which ``STALE`` increments, and what a read or write at
+       that edge sees, were not given, and saturation was left untested.
+     - medium
+     - The interface gives the increment edge and the outcome of a read or a
+       write around it. Saturation is tested.
+     - ``test=ring_regs`` with ``+stale`` (run E02), which bounds the write at
+       an increment rather than aiming at its edge
+   * - E9
+     - The spare cells beside each table do not cover the change, and the
+       register bank has no spares at all.
+     - low
+     - The specification gives the cells the change adds by unit and the
+       estimate of cells added beyond the spares.
+     - ``make eco-cells``, and the ECO's layout run
+   * - E10
+     - The specification allowed exactly 2% of the frozen instances to move,
+       where the requirement asks for fewer than 2%.
+     - low
+     - Fewer than 2% of the frozen instances move.
+     - goal in the ECO's sign-off configuration
+   * - E11
+     - The credit wording left out the header in S2, which a queue that
+       counted only S0, S1 and its own entries would overfill.
+     - low
+     - The header in S2 is counted by ``s2_valid``, which a dropped response
+       never sets.
+     - streams of up to 255 late responses on one port with ``rspN_ready``
+       watched, ``test=ring_regs`` with ``+stale`` (run E02)

@@ -41,4 +41,5 @@ which adds only the lockup latch, since its placed database was not kept,
 and S1b ran on the database of S1. The core is 145.26 x 219.51 um from S02 (section 7.1 of the
 specification).
 
-The mutant runs of the bench are recorded in ``m01_mutants.rst``.
+The mutant runs of the bench are recorded in ``m01_mutants.rst``. The bench, coverage and mutant runs of the
+stale-tag ECO on its patched copy are recorded in ``e02_eco_function.rst``.

@@ -40,8 +40,9 @@ foreach corner $corners { lappend summary [timing_line "global route, func" $cor
 # Design and setup repair
 # ----------------------------------------------------------------------
 
-# Functional mode, scan_en held at 0. Rerouting after legalization moved the worst
-# setup slack by about 3 ps, so setup is repaired to a margin of 5 ps.
+# Functional mode, scan_en held at 0. The first pass lost about 28 ps of setup and
+# 10 ps of hold from this stage to the route's extraction (runs G03 and R01), so
+# setup is repaired to a margin of 30 ps and hold to 20 ps.
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin 30
 legalize_and_reroute

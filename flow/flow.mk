@@ -8,9 +8,12 @@ FLOW_LOGS    := $(FLOW_BUILD)/logs
 FLOW_THREADS := 8
 FLOW_HOME    ?= /opt/orfs/flow
 
-# Every run uses 8 threads, so placement and repair repeat exactly
+# Every run uses 8 threads, so placement and repair repeat exactly. The detailed
+# route, about two hours at 8 threads, takes 12 and the machine to itself.
 FLOW_ENV := FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(CURDIR)/$(FLOW_BUILD) ECS_ROOT=$(CURDIR)
-OPENROAD := $(FLOW_ENV) openroad -no_init -no_splash -exit -threads $(FLOW_THREADS)
+OPENROAD_RUN := $(FLOW_ENV) openroad -no_init -no_splash -exit
+OPENROAD      := $(OPENROAD_RUN) -threads $(FLOW_THREADS)
+ROUTE_THREADS := 12
 
 .PHONY: synth synth-units floorplan scan pdn place-gpl place stitch cts groute groute-repair route route-timing eco final gds handoff flow-ci check-floorplan FORCE
 .DELETE_ON_ERROR:
@@ -32,7 +35,7 @@ endef
 define run_stage
 	@mkdir -p $(FLOW_LOGS) $(FLOW_BUILD)/reports
 	@start=$$(date +%s); \
-	$(OPENROAD) -log $(FLOW_LOGS)/$(1).log flow/scripts/$(1).tcl > /dev/null || { tail -30 $(FLOW_LOGS)/$(1).log; exit 1; }; \
+	$(OPENROAD_RUN) -threads $(or $(2),$(FLOW_THREADS)) -log $(FLOW_LOGS)/$(1).log flow/scripts/$(1).tcl > /dev/null || { tail -30 $(FLOW_LOGS)/$(1).log; exit 1; }; \
 	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_LOGS)/times.txt
 endef
 
@@ -151,7 +154,7 @@ groute-repair: $(FLOW_BUILD)/5_2_groute_repair.odb
 $(eval $(call stamp,route,flow/scripts/setup.tcl flow/scripts/corners.tcl flow/scripts/route.tcl))
 
 $(FLOW_BUILD)/5_3_route.odb: $(FLOW_BUILD)/5_2_groute_repair.odb $(FLOW_HASHES)/route.sha
-	$(call run_stage,route)
+	$(call run_stage,route,$(ROUTE_THREADS))
 
 # Timing on extracted parasitics, kept apart so a failing report never costs the route
 $(eval $(call stamp,route_timing,flow/scripts/setup.tcl flow/scripts/corners.tcl flow/scripts/route_timing.tcl flow/sdc/func.sdc))

@@ -42,7 +42,9 @@ foreach corner $corners { lappend summary [timing_line "global route, func" $cor
 
 # Functional mode, scan_en held at 0. The first pass lost about 28 ps of setup and
 # 10 ps of hold from this stage to the route's extraction (runs G03 and R01), so
-# setup is repaired to a margin of 30 ps and hold to 20 ps.
+# setup is repaired to a margin of 30 ps and hold to 15 ps. Each hold buffer is
+# routed here as it is added, so the tree stage repairs hold to 20 ps first, and
+# a 20 ps margin here, which met thousands of endpoints, ran past an hour.
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin 30
 legalize_and_reroute
@@ -64,7 +66,7 @@ proc repair_hold {label scan_free} {
     }
     unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
     set cells_before [llength [$block getInsts]]
-    repair_timing -hold -hold_margin 20 -max_buffer_percent 20
+    repair_timing -hold -hold_margin 15 -max_buffer_percent 20
     incr hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]
     set_dont_use [get_lib_cells HB*_ASAP7_75t_L]
     set route_log [legalize_and_reroute]

@@ -41,6 +41,11 @@ report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_co
 # Reports
 # ----------------------------------------------------------------------
 
+# Slew and capacitance against the Liberty limits, at each corner
+report_check_types -max_slew -max_capacitance -violators > $reports/${stage}_electrical.txt
+set electrical [regexp -all -line {VIOLATED} [read [open $reports/${stage}_electrical.txt]]]
+
 set report [open $reports/${stage}_timing.txt w]
 puts $report [join $summary \n]
+puts $report [format "%-26s %d" "slew and capacitance pins" $electrical]
 close $report

@@ -32,6 +32,9 @@ P05     7740ff3  placement    +0.2       0.0        --     --         --    12,4
 C02     7740ff3  clock tree   +2.0       0.0        +6.5   --         --    13,001.3     ``c02_second_pass.rst``
 G04     7740ff3  global route +5.3       0.0        +10.0  0          --    13,115.1     ``c02_second_pass.rst``
 E03     7740ff3  ECO trial    +6.1       0.0        +5.6   --         0     13,399.1     ``e03_repair_round.rst``
+P06     7740ff3  placement    +0.2       0.0        --     --         --    12,518.1     ``r02_closure_pass.rst``
+C03     7740ff3  clock tree   +0.2       0.0        -2.0   --         --    14,020.4     ``c03_third_tree.rst``
+G05     7740ff3  global route +30.9      0.0        +15.1  0          --    14,120.9     ``r02_closure_pass.rst``
 ======= ======== ============ ========== ========== ====== ========== ===== ============ ===================================
 
 The area of S01, S02 and P04 is the synthesized cell area without the

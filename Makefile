@@ -37,6 +37,7 @@ model:
 # ----------------------------------------------------------------------
 
 -include flow/flow.mk
+include flow/handoff.mk
 
 # Own layout targets, macro power view and bump sources
 -include scripts/targets.mk

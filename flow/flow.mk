@@ -15,7 +15,7 @@ OPENROAD_RUN := $(FLOW_ENV) openroad -no_init -no_splash -exit
 OPENROAD      := $(OPENROAD_RUN) -threads $(FLOW_THREADS)
 ROUTE_THREADS := 12
 
-.PHONY: synth synth-units floorplan scan pdn place-gpl place stitch cts groute groute-repair route route-timing eco final gds handoff flow-ci check-floorplan FORCE
+.PHONY: synth synth-units floorplan scan pdn place-gpl place stitch cts groute groute-repair route route-timing eco final gds flow-ci check-floorplan FORCE
 .DELETE_ON_ERROR:
 
 # ----------------------------------------------------------------------
@@ -201,20 +201,6 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
 		|| { tail -30 $(FLOW_LOGS)/6_gds.log; exit 1; }; \
 	echo "gds $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_LOGS)/times.txt
 	cp $(ORFS_GDS_RESULTS)/6_final.gds $@
-
-# Views for chip integration: GDS, LEF, Liberty and SPEF at each corner, netlist
-# and the constraints of both modes
-$(FLOW_BUILD)/handoff/ecs_slice.lef: $(FLOW_BUILD)/6_final.gds
-	@mkdir -p $(FLOW_BUILD)/handoff
-	@for corner in slow fast; do \
-		HANDOFF_CORNER=$$corner $(OPENROAD) -log $(FLOW_LOGS)/handoff_$$corner.log flow/scripts/handoff.tcl > /dev/null \
-			|| { tail -30 $(FLOW_LOGS)/handoff_$$corner.log; exit 1; }; \
-	done
-	cp $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/handoff/ecs_slice.gds
-	cp $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/handoff/ecs_slice.v
-	cp flow/sdc/func.sdc flow/sdc/shift.sdc $(FLOW_BUILD)/handoff/
-
-handoff: $(FLOW_BUILD)/handoff/ecs_slice.lef
 
 eco:   $(FLOW_BUILD)/reports/5_4_eco_timing.txt
 final: $(FLOW_BUILD)/6_final.odb

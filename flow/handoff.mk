@@ -1,0 +1,47 @@
+# ----------------------------------------------------------------------
+# handoff.mk  Views of the frozen design and the ECO for integration
+# ----------------------------------------------------------------------
+
+HANDOFF_BUILD   ?= build/handoff
+HANDOFF_DESIGNS ?= frozen eco
+HANDOFF_THREADS ?= 4
+HANDOFF_CORNERS := slow typical fast
+
+# Folder of each design's final database, GDS and netlist
+HANDOFF_SOURCE_frozen ?= $(FLOW_BUILD)
+HANDOFF_SOURCE_eco    ?= build/eco/flow
+
+HANDOFF_INPUTS := flow/scripts/handoff.tcl flow/scripts/setup.tcl flow/scripts/corners.tcl \
+	flow/sdc/func.sdc flow/sdc/shift.sdc
+HANDOFF_ENV     = FLOW_HOME=$(FLOW_HOME) ECS_ROOT=$(CURDIR)
+
+.PHONY: handoff
+
+# ----------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------
+
+# GDS, abstract LEF, Liberty and SPEF at each corner, netlist and the SDC of both
+# modes. The SPEF and Liberty of a corner come from one openroad session, and the
+# slow session writes the LEF. The netlist is copied last and stands for the set.
+define handoff_views
+$(HANDOFF_BUILD)/$(1)/ecs_slice.v: $(HANDOFF_SOURCE_$(1))/6_final.odb $(HANDOFF_SOURCE_$(1))/6_final.gds $(HANDOFF_INPUTS)
+	rm -rf $(HANDOFF_BUILD)/$(1) $(HANDOFF_BUILD)/logs/$(1)
+	@mkdir -p $(HANDOFF_BUILD)/$(1) $(HANDOFF_BUILD)/logs/$(1)
+	cp flow/sdc/func.sdc flow/sdc/shift.sdc $(HANDOFF_BUILD)/$(1)/
+	@for corner in $(HANDOFF_CORNERS); do \
+		start=$$$$(date +%s); \
+		$(HANDOFF_ENV) FLOW_BUILD=$(CURDIR)/$(HANDOFF_SOURCE_$(1)) HANDOFF_CORNER=$$$$corner \
+		HANDOFF_OUT=$(CURDIR)/$(HANDOFF_BUILD)/$(1) HANDOFF_WORK=$(CURDIR)/$(HANDOFF_BUILD)/logs/$(1) \
+		openroad -no_init -no_splash -exit -threads $(HANDOFF_THREADS) -log $(HANDOFF_BUILD)/logs/$(1)/handoff_$$$$corner.log \
+			flow/scripts/handoff.tcl > /dev/null || { tail -30 $(HANDOFF_BUILD)/logs/$(1)/handoff_$$$$corner.log; exit 1; }; \
+		echo "handoff $(1) $$$$corner $$$$(( $$$$(date +%s) - start )) s"; \
+	done
+	cp $(HANDOFF_SOURCE_$(1))/6_final.gds $(HANDOFF_BUILD)/$(1)/ecs_slice.gds
+	cp $(HANDOFF_SOURCE_$(1))/6_final.v $(HANDOFF_BUILD)/$(1)/ecs_slice.v
+endef
+
+$(foreach design,$(HANDOFF_DESIGNS),$(eval $(call handoff_views,$(design))))
+
+# The ECO's database comes from make eco-gds, and without it this target fails
+handoff: $(foreach design,$(HANDOFF_DESIGNS),$(HANDOFF_BUILD)/$(design)/ecs_slice.v)

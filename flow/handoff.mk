@@ -14,8 +14,9 @@ HANDOFF_SOURCE_eco    ?= build/eco/flow
 HANDOFF_INPUTS := flow/scripts/handoff.tcl flow/scripts/setup.tcl flow/scripts/corners.tcl \
 	flow/sdc/func.sdc flow/sdc/shift.sdc
 HANDOFF_ENV     = FLOW_HOME=$(FLOW_HOME) ECS_ROOT=$(CURDIR)
+VIEWS_PYTHON   ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: handoff
+.PHONY: handoff check-views check-views-cases
 
 # ----------------------------------------------------------------------
 # Views
@@ -45,3 +46,20 @@ $(foreach design,$(HANDOFF_DESIGNS),$(eval $(call handoff_views,$(design))))
 
 # The ECO's database comes from make eco-gds, and without it this target fails
 handoff: $(foreach design,$(HANDOFF_DESIGNS),$(HANDOFF_BUILD)/$(design)/ecs_slice.v)
+
+# ----------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------
+
+# Each view of each design against its database, its corner's timing and the SDC
+check-views:
+	@status=0; \
+	$(foreach design,$(HANDOFF_DESIGNS),$(HANDOFF_ENV) $(VIEWS_PYTHON) scripts/check_views.py \
+		$(HANDOFF_BUILD)/$(design) $(HANDOFF_SOURCE_$(design)) --threads $(HANDOFF_THREADS) || status=1;) \
+	exit $$status
+
+# Bad copies of the first design's views, each of which must fail
+check-views-cases:
+	@$(HANDOFF_ENV) $(VIEWS_PYTHON) tests/cases/views_bad_inputs.py \
+		$(HANDOFF_BUILD)/$(firstword $(HANDOFF_DESIGNS)) $(HANDOFF_SOURCE_$(firstword $(HANDOFF_DESIGNS))) \
+		$(HANDOFF_BUILD)/cases --threads $(HANDOFF_THREADS)

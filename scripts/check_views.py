@@ -256,7 +256,7 @@ def check_lef(views, database, report):
         if found != source["shapes"]:
             wrong_shapes.append(f"{name}: {first_differences(source['shapes'], found, 1)}")
     report.row("LEF pin direction and use", f"{len(wrong_kind)} differ", not wrong_kind, "; ".join(wrong_kind[:3]))
-    report.row("LEF pin layers and rectangles", f"{shapes} shapes, {len(wrong_shapes)} pins differ", not wrong_shapes,
+    report.row("LEF pin layers and rectangles", f"{shapes} shapes, {len(wrong_shapes)} pins off", not wrong_shapes,
                "; ".join(wrong_shapes[:2]))
 
 

@@ -15,24 +15,138 @@ and registers", and the design in "Error containment slice: specification".
 2 Hand-off views
 ================
 
-Each view is built from the repository by ``make handoff``, for the frozen
-design and again for the ECO, into ``build/flow/handoff``. The Liberty and
-SPEF views are written in one session a corner, so the fast view never takes
-the slow corner's delays. The views are given in the following table.
+The views of the frozen design are built by ``make handoff`` into
+``build/handoff/frozen``, and those of the ECO into ``build/handoff/eco``.
+The ECO's views are made from its final database, which ``make eco-gds``
+builds, and the target fails without it. ``make handoff
+HANDOFF_DESIGNS=frozen`` builds the frozen views alone. The views of each
+design are given in the following table.
 
-================ ===========================================================
-View             Contents
-================ ===========================================================
-GDS              layout of ``ecs_slice`` with the macros' layout merged
-LEF              abstract with outline, pins, blockages and power pins
-Liberty          timing model of the ports at the slow and fast corners
-Netlist          flat Verilog netlist of the routed database
-SPEF             extracted parasitics of the routed database
-SDC              constraints for each mode, ``func`` and ``shift``
-================ ===========================================================
+================ ============================ ===============================================
+View             File                         Contents
+================ ============================ ===============================================
+GDS              ``ecs_slice.gds``            layout of ``ecs_slice`` with the macros' layout
+                                              merged
+LEF              ``ecs_slice.lef``            abstract with outline, pins, blockages and
+                                              power pins
+Liberty          ``ecs_slice_<corner>.lib``   timing model of the ports in functional mode
+SPEF             ``ecs_slice_<corner>.spef``  extracted parasitics of the routed database
+Netlist          ``ecs_slice.v``              flat Verilog netlist of the routed database
+SDC              ``func.sdc``, ``shift.sdc``  constraints of the functional and scan shift
+                                              modes
+================ ============================ ===============================================
+
+The Liberty and SPEF views are written at the corners given in the following
+table. Each corner is written in an openroad session of its own, so no view
+takes another corner's delays. The kit's extraction rules have a single
+process corner, and the three SPEF files therefore hold the same parasitics.
+
+=========== ======= ======== ============
+Corner      Process Supply   Temperature
+=========== ======= ======== ============
+``slow``    SS      0.63 V   100 C
+``typical`` TT      0.70 V   25 C
+``fast``    FF      0.77 V   0 C
+=========== ======= ======== ============
 
 Timing figures that involve the macros rest on a typical-only macro view with
 a 10% derate, and they are estimates.
+
+2.1 Timing model
+----------------
+
+The model is written by OpenSTA from the functional SDC, with ``scan_en`` held
+at 0, on the corner's SPEF. Each data input has setup and hold checks
+against the rising edge of its clock, and each output a clock-to-output
+delay from that edge as a table over the load. The checks are single values
+that do not depend on the input slew. Derates, uncertainty and port delays
+are not in the model, and the die's constraints must supply them.
+
+The SDC's ``set_driving_cell`` lines are left out when the model is written,
+because OpenSTA counts a port's driving cell into the model. The clock port's
+buffer then enters every arc, and the die's own driver is counted a second
+time. On the slow views of section 2.3 the drivers moved the clock-to-output
+arcs by 38 ps and the checks by up to 25 ps.
+
+The model has the following limits:
+
+- The output arcs hold the latest arrival only. A hold check at the die
+  against these arcs is optimistic by the spread of the paths to the pin,
+  which was up to 287 ps at SS and 176 ps at FF on the checked outputs
+  (``reroute_mask``, driven from its register and from a reset
+  synchronizer). Hold across the slice's boundary must be checked with the
+  netlist and the SPEF.
+- An output table holds the block's arrival with the SDC's 4 fF load at the
+  pin's own capacitance, which is the wiring inside the slice. At a load of
+  4 fF the tables read from 41 ps below to 20 ps above the arrival with that
+  load.
+- ``VDD`` and ``VSS`` appear as plain input pins.
+
+2.2 View checks
+---------------
+
+``make check-views`` checks each view of each design against its source. It
+fails on a mismatch and on a missing file. The checks are given in the
+following table.
+
+========= ========================================= ==========================================
+View      Source                                    Rule
+========= ========================================= ==========================================
+GDS       die area of the database                  one top cell ``ecs_slice``, extent equal
+                                                    to the die
+LEF       pins and die area of the database         same pin names, directions, uses, layers
+                                                    and rectangles, size equal to the die
+Liberty   OpenSTA on the database with the          same ports, and the selected arcs within
+          corner's SPEF                             1 ps
+SPEF      signal nets of the database               same names as the nets with wiring
+Netlist   cells of the database                     same number of each cell with a signal pin
+SDC       ``flow/sdc``                              equal byte for byte
+========= ========================================= ==========================================
+
+The ports are grouped by interface and direction, such as the inputs of
+``snpN``. For each group, check (setup, hold or clock to output) and edge,
+the arc with the largest value in the model is selected, together with the
+arc of the group's worst port in OpenSTA. Each selected port is timed alone
+from an input delay of 0, or to an output delay of 0, on its clock. The SDC's
+clocks, mode, exceptions and loads are kept, and its derates, uncertainty,
+port delays and drivers are left out, as in the model. An output table is
+read at the pin's own capacitance. ``make check-views-cases`` runs the check
+on bad copies of the views and requires each to fail. The copies have a
+missing Liberty file, an edited SDC, a LEF pin moved by one track, a LEF
+size changed, a renamed GDS top cell, a GDS shape beyond the die, a netlist
+cell removed, a SPEF net removed, one setup arc raised 5 ps above its
+group's largest, and a slow model written with the SDC's driving cells.
+
+2.3 Check results
+-----------------
+
+The views were built and checked on the final database of the first pass
+(run F01). Every check passed. The results are given in the following table.
+
+=========== ======== ============== ================== =====================
+Corner      Arcs     Largest        Earliest output    Output tables at
+            compared difference     path below its arc 4 fF, against timing
+=========== ======== ============== ================== =====================
+``slow``    36       0.00 ps        287 ps             -21 to +20 ps
+``typical`` 36       0.00 ps        214 ps             -13 to +13 ps
+``fast``    36       0.00 ps        176 ps             -41 to +9 ps
+=========== ======== ============== ================== =====================
+
+The check found that the earlier views had been timed on pin loads alone,
+without the extracted parasitics, and their clock-to-output arcs were about
+200 ps short. The LEF's 2,769 pin shapes, the netlist's 93,947 cells
+and the 94,923 wired nets of each SPEF matched the database. The 200 signal
+nets without wiring are inputs with no load inside the slice.
+
+The following items are not checked:
+
+- the LEF's blockages, and the GDS beyond its top cell and extent, such as
+  its layers and the merged macro layouts
+- the netlist's connections and the SPEF's values
+- arcs that are not selected, arcs from a port to the other clock, the clock
+  tree arcs of the clock ports, the input pin capacitance, and the reset and
+  ``scan_en`` ports, which have no register check in functional mode
+- the ECO's views, whose database was not built
 
 3 Outline and pins
 ==================
@@ -163,10 +277,10 @@ on ``chkN``.
 7 Port budgets
 ==============
 
-The timing model is built with the budgets given in the following table.
-Each budget outside is the delay allowed to the die's logic beyond the pin,
-in both directions. Every input is driven by a ``BUFx4_ASAP7_75t_L`` and
-every output drives 4 fF.
+The slice is laid out and signed off with the budgets given in the
+following table. Each budget outside is the delay allowed to the die's logic
+beyond the pin, in both directions. Every input is driven by a
+``BUFx4_ASAP7_75t_L`` and every output drives 4 fF.
 
 ============================= =============== ============== ==============
 Interface                     Clock           Budget outside Minimum delay

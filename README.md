@@ -126,10 +126,13 @@ model target installs.
 | `make synth`, `make synth-units` | ORFS synthesis, flat and by unit |
 | `make floorplan scan pdn place-gpl place stitch cts groute groute-repair` | the project's own layout stages, each saving a database in `build/flow/` |
 | `make route route-timing eco final gds` | detailed route, timing on extracted parasitics, the ECO repair stage, fill and the GDS |
-| `make handoff` | the views for chip integration: GDS, LEF, Liberty and SPEF at each corner, netlist and SDC |
+| `make handoff` | the views for chip integration of the frozen design and the ECO: GDS, abstract LEF, Liberty and SPEF at SS, TT and FF, netlist and the SDC of both modes |
+| `make check-views`, `make check-views-cases` | each hand-off view against its source, and ten bad copies that the check must fail |
 | `make flow-ci` | synthesis and the flow through global placement, with the constraint, macro, supply and floorplan checks |
 | `make scan-shift`, `make check-targets` | the scan shift simulation through every chain and the targets that sign-off does not measure, on the final layout |
 | `make macro-power-view`, `make power-sources` | the run-time macro view without power tables, and the bump feed points from the grid database |
+| `make eco-src`, `make eco-function`, `make eco-cells` | the patched copy of the RTL and bench for the stale-tag ECO (`eco/`), its function checks and its cell count |
+| `make eco-synth`, `make eco-map`, `make eco-route`, `make eco-gds` | the layout ECO on the frozen routed database |
 | `make signoff` | the flow to GDS, the whole `signoff run` and the project's own checks |
 | `make signoff-function` | `signoff run` of lock, design and bench |
 | `make mutants` | `signoff run` of the mutant check |

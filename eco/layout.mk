@@ -14,7 +14,7 @@ ECO_ENV    := FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(CURDIR)/$(ECO_FLOW) ECS_ROOT=$
 ECO_ORFS    = $(ORFS_MAKE) DESIGN_CONFIG=$(CURDIR)/eco/config.mk ECO_SRC=$(CURDIR)/$(ECO_SRC) \
 	WORK_HOME=$(CURDIR)/$(ECO_FLOW)/orfs
 
-.PHONY: eco-synth eco-map eco-route eco-gds
+.PHONY: eco-synth eco-map eco-map-timing eco-route eco-gds
 
 # Content stamps of the ECO's inputs, as for the frozen stages
 define eco_stamp
@@ -78,6 +78,17 @@ $(ECO_FLOW)/5_1_eco_map.odb: $(ECO_START) $(ECO_FROZEN) $(ECO_FLOW)/1_synth.v $(
 	$(call run_eco_stage,eco_map,ECO_START=$(CURDIR)/$(ECO_START) ECO_FROZEN=$(CURDIR)/$(ECO_FROZEN))
 
 eco-map: $(ECO_FLOW)/5_1_eco_map.odb
+
+# The mapped database and its start, timed alike on estimated parasitics
+$(ECO_FLOW)/reports/eco_map_timing.txt: $(ECO_FLOW)/5_1_eco_map.odb eco/scripts/eco_timing.tcl
+	@for stage in eco_start:$(ECO_START) eco_map:$(ECO_FLOW)/5_1_eco_map.odb; do \
+		$(ECO_ENV) ECO_TIMING_NAME=$${stage%%:*} ECO_TIMING_ODB=$(CURDIR)/$${stage#*:} \
+		openroad -no_init -no_splash -exit -threads $(ECO_THREADS) -log $(ECO_LOGS)/$${stage%%:*}_timing.log \
+			eco/scripts/eco_timing.tcl > /dev/null || { tail -30 $(ECO_LOGS)/$${stage%%:*}_timing.log; exit 1; }; \
+	done
+	@cat $(ECO_FLOW)/reports/eco_start_timing.txt $@
+
+eco-map-timing: $(ECO_FLOW)/reports/eco_map_timing.txt
 
 # ----------------------------------------------------------------------
 # Detailed route, fill and GDS

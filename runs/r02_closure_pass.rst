@@ -130,9 +130,40 @@ this pass yet. The next pass adds a slew margin to the design repair at
 global route, which does not route each fix, so that the round has as little
 as possible to do.
 
-5 Not checked
+5 Sign-off checks on the routed database (R02s)
+===============================================
+
+Part of ``signoff run`` was run on the routed database before the repair
+round, with a scratch copy of ``signoff/ecs_slice.toml`` that names
+``build/flow/5_3_route.odb`` and no GDS. It gave the following lines.
+
+::
+
+   PASS  parasitics   3 of 3 items passed
+   FAIL  electrical   9 of 13 items passed
+           fail slew/func/SS: 176 pins over; worst _090395_/B 0.4487 ns (at most 0.32)
+           fail slew/func/FF: 23 pins over; worst u_port1.u_rsp_checker.s0_hdr[47]$_DFF_P_/SE 0.3327 ns
+   FAIL  slack        40 of 42 items passed
+           fail hold/func/FF: -0.002814 ns (at least 0), u_ptr_return.g_queue[5].slot[31]$_DFFE_PP_/QN
+                to u_port5.u_rsp_checker.chk_hdr[92]$_DFFE_PP_/SI; 1 of 29182 endpoints miss
+   PASS  corners      11 of 11 items passed
+   PASS  placement    4 of 4 items passed
+   FAIL  grid         6 of 7 items passed
+           fail pins: 666 supply pins are on no net of their kind
+   PASS  macros       7 of 7 items passed
+   N/A   antenna      the kit has no antenna rules
+
+Setup is met in both modes at every corner: +16.6 ps at SS in the
+functional mode and +142.1 ps in the shift mode. ``port_buffers`` and
+capacitance pass at every corner. The grid failure is the cells that repair
+added after the grid was built, whose supply pins the final stage connects
+(``global_connect``), so it does not apply to a final database.
+The power and IR checks could not judge the routed database, for the same
+reason: the IR check stops on cells whose supply pins are on no net.
+
+6 Not checked
 =============
 
-No ECO round, fill, GDS, DRC, LVS, IR or whole ``signoff run`` on this pass.
-The sign-off checks that were run on the routed database before the round
-are in the closure record of the README (runs R02t and R02l).
+No repair round, fill, GDS, DRC, LVS or whole ``signoff run`` on this pass.
+The picture ``r02_route.png`` was drawn by ``flow/scripts/layout_image.py``
+from a DEF written from the routed database.

@@ -5,10 +5,12 @@ Error containment slice: runs
 The runs of the slice are given in the following table. Timing is setup at
 SS with ideal clocks and placement parasitics, 5% derate and 30 ps of
 uncertainty, and hold is the worst at FF. C01, G01 and G02 have propagated
-clocks, on placement and global-route estimates, R01 and E01 the flow's own
-extraction, and S1 sign-off's, in functional mode. Hold and overflow are not
+clocks, on placement and global-route estimates, R01, E01, E03 and R02 the flow's own
+extraction, and S1 and R02s sign-off's, in functional mode. Hold and overflow are not
 measured before the clock tree and routing. DRC is the router's count for
-R01 and E01 and the kit deck's markers in the windows it ran for S1. Each run that decided something has its own record in this
+R01, E01, E03 and R02 and the kit deck's markers in the windows it ran for S1.
+R02s is the part of the sign-off run that was run on R02's routed database
+before its repair round. Each run that decided something has its own record in this
 folder.
 
 ======= ======== ============ ========== ========== ====== ========== ===== ============ ===================================
@@ -35,6 +37,8 @@ E03     7740ff3  ECO trial    +6.1       0.0        +5.6   --         0     13,3
 P06     7740ff3  placement    +0.2       0.0        --     --         --    12,518.1     ``r02_closure_pass.rst``
 C03     7740ff3  clock tree   +0.2       0.0        -2.0   --         --    14,020.4     ``c03_third_tree.rst``
 G05     7740ff3  global route +30.9      0.0        +15.1  0          --    14,120.9     ``r02_closure_pass.rst``
+R02     7740ff3  detail route +16.7      0.0        -2.8   --         0     14,120.9     ``r02_closure_pass.rst``
+R02s    7740ff3  sign-off     +16.6      0.0        -2.8   --         --    14,120.9     ``r02_closure_pass.rst``
 ======= ======== ============ ========== ========== ====== ========== ===== ============ ===================================
 
 The area of S01, S02 and P04 is the synthesized cell area without the

@@ -8,10 +8,10 @@ fails, times out or belongs to a fenced port with a poison-marked header to
 the read's own source. It is one flat ASAP7 block with 16
 `fakeregfile_128x64` macros, built for 1.0 GHz at the SS corner.
 
-<img src="runs/f01_final.png" width="240" alt="Final layout of the slice">
+<img src="runs/r02_route.png" width="240" alt="Routed layout of the slice">
 
-The picture is the final layout of run F01: each port's flip-flops in its
-own colour, filler cells in light blue, the 16 macros in dark grey, the
+The picture is the routed layout of run R02, the closure pass (no fill yet):
+each port's flip-flops in its own colour, the 16 macros in dark grey, the
 monitor keep-out in red and the soft blockages for macro delay cells and ECO
 spare cells in orange.
 
@@ -20,36 +20,39 @@ spare cells in orange.
 The design is **not signed off** (see Status below).
 
 The targets of the specification against the measured results are given in
-the following table. Each figure names the run that gave it (`runs/`). The
-RTL is frozen at 7740ff3, and every figure was measured on it. The layout
-figures come from the first full pass (runs G03 to F01, `runs/r01_first_full_pass.rst`)
-and the whole `signoff run` S1 on it, made with the scripts of 3a881f9
-except the grid and clock tree scripts, which were those of 0d77985. The
-grid and tree of the present scripts were run through global route only
-(runs P05 to G04). Figures that rest on the abstract SRAM model are
-estimates.
+the following table. Each figure names its run (`runs/`) and the commit of
+the scripts that made it. The RTL is frozen at 7740ff3. R02 is the closure
+pass through detailed route, built with the scripts of 70d4264; R02s is the
+part of `signoff run` that was run on its routed database before the repair
+round (slack, electrical, clocks, corners, parasitics, placement, grid,
+macros, routing, antenna, power, IR and goals). S1 is the whole run on the
+first pass (scripts of 3a881f9, grid and tree of 0d77985). Figures that rest
+on the abstract SRAM model are estimates.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Requests per cycle, 8 ports | at least 8 | 8.000 | S1 bench `test=workload` |
-| Responses per cycle, 8 ports | at least 8 | 8.000 | S1 bench `test=workload` |
-| Response latency without contention | at most 6 cycles | 4 cycles | S1 bench `test=workload` |
-| Setup at SS, func, 5% OCV, 30 ps uncertainty | slack not negative | +2.8 ps | S1 |
-| Hold at FF | slack not negative | -0.034 ps, one endpoint (func and shift) | S1 |
-| Setup in shift mode | slack not negative | -3.47 ns from `scan_in[15]` in S1, timed against the wrong clock; met with the corrected SDC | S1, S1b |
-| Port budgets (west 400 ps, east 550 ps, north 450 ps, ring 2.0 ns) | in the SDC, against the mean clock arrival | written in both modes | S1 |
-| SLVT share | at most 28% of cells | 0.6% (593 of 93,931) | F01 |
-| Static IR drop (estimate) | at most 3% per rail | 12.8% VDD, 10.0% VSS on the first grid (5 of 15 pads a rail on a strap); 2.1% VDD, 1.95% VSS on the present grid in a drop estimate of the same route | S1; grid study |
-| Power on the workload (estimate, 1.2 mW a macro) | | 54.7 mW, of which 19.3 mW in the macros | S1 |
-| Clock skew at port registers, insertion | under 40 ps, under 300 ps | 54.1 ps, 347.4 ps (mean 313.8 ps) at SS | F01 |
-| Macro clock advance (R8) | about 100 ps at SS | 45.6 to 86 ps | F01, C01 |
-| Utilization at the floorplan | 52% | 52.1% | F01 |
+| Requests per cycle, 8 ports | at least 8 | 8.000 | S1 bench `test=workload`, 3a881f9 |
+| Responses per cycle, 8 ports | at least 8 | 8.000 | S1 bench `test=workload`, 3a881f9 |
+| Response latency without contention | at most 6 cycles | 4 cycles | S1 bench `test=workload`, 3a881f9 |
+| Setup at SS, func, 5% OCV, 30 ps uncertainty | slack not negative | +16.6 ps (S1: +2.8 ps after 11 SLVT swaps) | R02s, 70d4264 |
+| Setup in shift mode | slack not negative | +142.1 ps at SS | R02s, 70d4264 |
+| Hold at FF, both modes | slack not negative | -2.8 ps on one endpoint (S1: -0.034 ps) | R02s, 70d4264 |
+| Slew at SS, limit 0.32 ns | no pin over | 176 pins (S1: 258) | R02s, 70d4264 |
+| Port buffers | every digital port | every port (S1: 84 without) | R02s, 70d4264 |
+| Port budgets (west 400 ps, east 550 ps, north 450 ps, ring 2.0 ns, scan 400 ps; 4.0 ns in shift) | in the SDC, against the mean clock arrival | `sdc`, `constrained` and `exceptions` pass | early check on P06, ab181e1 |
+| SLVT share | at most 28% of cells | 0.6% (610 of 103,443) | R02, 70d4264 |
+| Static IR drop (estimate) | at most 3% per rail | 12.8% VDD, 10.0% VSS on the first grid; see R02s for the present grid | S1, 3a881f9 |
+| Power on the workload (estimate, 1.2 mW a macro) | | 54.7 mW, of which 19.3 mW in the macros | S1, 3a881f9 |
+| Port register skew at SS | under 40 ps | 43.6 ps (S1: 54.1 ps) | R02, 70d4264 |
+| Clock insertion, latest flop at SS | under 300 ps | 301.1 ps, mean 268.8 ps (S1: 347.4 ps) | R02, 70d4264 |
+| Macro clock advance at SS (reported) | | 17.1 ps for the farthest macro | R02, 70d4264 |
+| Utilization at the floorplan | 52% | 52.1% | R02, 70d4264 |
 | Outstanding reads per port | 64 to 128 | 64 | S01, S02 |
-| Cells (locked plan 96,000) | at most 144,000 in the netlist | 85,281 synthesized, 93,931 placed | S1 |
-| DRC (kit deck) | no class beyond a stock block's | 154 M6.W.2 and 45 V7.M7.EN.1 markers in 69 of 345 windows | S1 |
-| Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | S1 |
-| Coverage of lines and branches | 90% | 100% of lines, 99.5% of branches | S1 |
-| Scan shift through every chain | every chain | 16 of 16 chains, 0 mismatches | F01 |
+| Cells (locked plan 96,000) | at most 144,000 in the netlist | 85,281 synthesized, 103,443 placed | R02, 70d4264 |
+| DRC (kit deck) | no class beyond a stock block's | 154 M6.W.2 and 45 V7.M7.EN.1 markers in S1; no GDS of R02 yet | S1, 3a881f9 |
+| Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | S1, 3a881f9 |
+| Coverage of lines and branches | 90% | 100% of lines, 99.5% of branches | S1, 3a881f9 |
+| Scan shift through every chain | every chain | 16 of 16 chains, 0 mismatches | R02 netlist, 70d4264 |
 
 ## Status
 
@@ -57,47 +60,43 @@ The RTL is frozen at commit 7740ff3 (specification, section 13.5). After
 freeze an RTL change needs a reason from a report, the review table or a
 failing test.
 
-The first whole `signoff run` (S1, `runs/r01_first_full_pass.rst`) on the
-first pass to GDS gave SIGNOFF FAIL. Its only failures beyond the open items
-below were pending rows under which nothing failed any more, and those rows
-have been removed. Its shift-mode setup miss (-3.47 ns from `scan_in[15]`,
-which the shift SDC timed against `core_clk` though chain 15 starts on
-`ring_clk` flops) was a constraint fault. With the corrected SDC, the slack
-check alone (run S1b) meets setup in both modes at every corner.
-
-Closed in S1: lock, design, bench, coverage, mutants, gatesim on the
-synthesized and final netlists, size, equiv, rtl, structure, crossings,
-placement, macros, grid, routing, antenna (the kit has no antenna rules),
-power, lvs (metal traced to the cells' pins, since the kit has no LVS deck),
-corners, parasitics, clocks (port skew 33.2 ps against their mean arrival), exceptions and
-constrained. Of the project's own checks, the scan shift through all 16
-chains (`make scan-shift`) and the SLVT, utilization and keep-out rows of
-`make check-targets` pass on the final layout, and the four-state reset
-simulation (`make xcheck`) passes on the RTL in CI. The clock rows of
-`make check-targets` fail.
+The first whole `signoff run` (S1, `runs/r01_first_full_pass.rst`) gave
+SIGNOFF FAIL. The closure pass (runs P06, C03, G05 and R02,
+`runs/r02_closure_pass.rst`) fixes each class at its cause: the tie cells
+that drove 1,055 clear pins are split, every port is buffered, repair at
+global route keeps margins measured from the first pass's extraction gap,
+the power via stacks take six rows of cuts, the clock tree is built of SLVT
+buffers with delay buffers for early port registers (run C03), and the
+locked limits now budget every port in both modes. The routed database meets
+setup in both modes at every corner. It was not taken through the repair
+round, fill and GDS, because the round takes up the whole block in the
+detailed router (run E03, about 95 minutes and 33 GB), so no whole
+`signoff run` of the closure pass exists yet.
 
 Open (each stands in `signoff/pending` with its figure):
 
-- Hold at FF misses by 0.034 ps on one endpoint. The ECO swaps thresholds
-  only, and this path has no SLVT cell to swap back.
-- Slew and port buffers: the asynchronous reset nets reach their
-  synchronizers unbuffered (up to 21.5 ns of slew at SS), and 84 ports meet
-  logic with no buffer. The flow needs a port buffering step at placement.
-- IR drop is 12.8% on the first grid, whose M9 straps caught only 5 of each
-  rail's 15 bump pads. The present grid puts a strap of each rail under
-  every pad row and column; a drop estimate on the same route gives 2.1%
-  and 1.95%, not yet from a sign-off run.
-- DRC: the M5 to M8 via stacks leave M6 and M7 pads as wide as the 1.6 um M8
-  straps, which breaks M6's maximum width (154 markers) and V7's enclosure
-  (45 markers) in the windows the deck ran.
-- The clock tree misses its own targets (skew 54.1 ps, insertion 347.4 ps,
-  macro advance from 45.6 ps), as runs C01 and C02 record.
-- The locked limits give no port budget in the shift mode, nor for the scan
-  ports in the functional mode, so the `sdc` check fails on those port
-  delays, and without the delays the `constrained` check fails instead. The
-  SDCs keep the functional budgets, and the item stands open as a
-  misstatement of the limits.
-- S1 was run without `--record`, so `runs/signoff.csv` has no row yet.
+- Hold at FF misses by 2.8 ps on one endpoint, and 176 pins are over the
+  slew limit at SS, on the routed database before its repair round. The
+  next pass repairs slew at global route with a 30% margin.
+- IR drop and DRC are confirmed only on the first pass (12.8% and 199
+  markers). The grid and via stacks that fix both are in the closure pass,
+  whose GDS is not built yet.
+- The clock targets miss after three attempts (C01, C02, C03): the latest
+  flop at 301.1 ps against 300 ps, and the port register skew at 43.6 ps
+  against 40 ps. Every flop sits behind seven buffers or six and its port's
+  clock gate, and the leaf wires spread one port's registers over 21 to
+  39 ps.
+- No whole run of the closure pass, so `runs/signoff.csv` has no row.
+
+The stale-tag ECO is specified (specification, section 12), reviewed
+(findings E1 to E11 in `doc/design_review.rst`) and written as patches in
+`eco/`: its bench passes all 12 runs on the patched copy with 8 requests and
+8 responses a cycle and a latency of 4, with 100% of lines and 204 of 205
+branches covered and 28 of 30 and 20 of 20 mutants caught (run E02). The
+layout ECO maps the patch onto the frozen routed database (`make eco-map`);
+on the first pass's database it matches the patched synthesis at all 17,545
+compared points, but misses setup by 319 ps before any repair, and has not
+been routed.
 
 ## Documents
 

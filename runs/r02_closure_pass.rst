@@ -158,8 +158,20 @@ functional mode and +142.1 ps in the shift mode. ``port_buffers`` and
 capacitance pass at every corner. The grid failure is the cells that repair
 added after the grid was built, whose supply pins the final stage connects
 (``global_connect``), so it does not apply to a final database.
-The power and IR checks could not judge the routed database, for the same
-reason: the IR check stops on cells whose supply pins are on no net.
+The IR check stopped on the routed database for the same reason. On a copy
+with every supply pin connected (``global_connect``, as the final stage does),
+the grid check passed (7 of 7) and the IR check gave the following lines.
+
+::
+
+   FAIL  ir           1 of 2 items passed, 626 s
+           fail drop/VSS: 3.1164 % (at most 3), 21.8 mV at clkbuf_leaf_38_u_port0.clk (4.05, 3.51)
+   drop/VDD: 2.6886 % (at most 3), 18.8 mV at hold7893 (145.341, 214.92)
+
+The re-sized grid took the drop from 12.8% and 10.0% (S1) to 2.69% and
+3.12%. The worst points are at two corners of the die, about 4 um from its
+edges, beyond the outermost straps of each rail, so the next grid needs
+straps or a ring along the die's edges.
 
 6 Not checked
 =============

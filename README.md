@@ -41,7 +41,7 @@ on the abstract SRAM model are estimates.
 | Port buffers | every digital port | every port (S1: 84 without) | R02s, 70d4264 |
 | Port budgets (west 400 ps, east 550 ps, north 450 ps, ring 2.0 ns, scan 400 ps; 4.0 ns in shift) | in the SDC, against the mean clock arrival | `sdc`, `constrained` and `exceptions` pass | early check on P06, ab181e1 |
 | SLVT share | at most 28% of cells | 0.6% (610 of 103,443) | R02, 70d4264 |
-| Static IR drop (estimate) | at most 3% per rail | 12.8% VDD, 10.0% VSS on the first grid; see R02s for the present grid | S1, 3a881f9 |
+| Static IR drop (estimate) | at most 3% per rail | 2.69% VDD, 3.12% VSS at the die's lower left corner (S1: 12.8%, 10.0% on the first grid) | R02s, 70d4264 |
 | Power on the workload (estimate, 1.2 mW a macro) | | 54.7 mW, of which 19.3 mW in the macros | S1, 3a881f9 |
 | Port register skew at SS | under 40 ps | 43.6 ps (S1: 54.1 ps) | R02, 70d4264 |
 | Clock insertion, latest flop at SS | under 300 ps | 301.1 ps, mean 268.8 ps (S1: 347.4 ps) | R02, 70d4264 |
@@ -78,9 +78,11 @@ Open (each stands in `signoff/pending` with its figure):
 - Hold at FF misses by 2.8 ps on one endpoint, and 176 pins are over the
   slew limit at SS, on the routed database before its repair round. The
   next pass repairs slew at global route with a 30% margin.
-- IR drop and DRC are confirmed only on the first pass (12.8% and 199
-  markers). The grid and via stacks that fix both are in the closure pass,
-  whose GDS is not built yet.
+- IR drop on the closure grid is 2.69% on VDD and 3.12% on VSS, against
+  3%, with the worst drop at the die's corners, beyond the outermost straps
+  (S1: 12.8% and 10.0%). It was read on a copy of the routed database with
+  the late cells' supply pins connected. DRC is confirmed only on the first
+  pass (199 markers); the six-row via stacks that fix it have no GDS yet.
 - The clock targets miss after three attempts (C01, C02, C03): the latest
   flop at 301.1 ps against 300 ps, and the port register skew at 43.6 ps
   against 40 ps. Every flop sits behind seven buffers or six and its port's

@@ -588,8 +588,11 @@ their own rail, and the drop was 12.8% on VDD and 10.0% on VSS (run S1). The
 grid now runs one M9 strap of each rail under every column of pads and one M8
 strap of each rail under every row, 1.6 um wide, at 2.4 um either side of the
 pad's centre line and a 20 um pitch, so every pad covers a strap of its own
-rail. An estimate of the drop on the same route with this grid gives 2.1% on
-VDD and 1.95% on VSS. It has not yet been confirmed by a sign-off run.
+rail. An estimate of the drop on the same route with this grid gave 2.1% on VDD
+and 1.95% on VSS. The sign-off IR check on the routed database of run R02
+gives 2.69% on VDD and 3.12% on VSS, with the worst drop at two corners of
+the die, beyond the outermost straps of each rail, so the grid still needs
+straps or a ring along the die's edges.
 
 A via stack from M5 to M8 as tall as the 1.6 um M8 strap left M6 pads
 taller than the 0.64 um that M6 allows (M6.W.2) and M7 pads shorter than the

@@ -153,6 +153,18 @@ round, with a scratch copy of ``signoff/ecs_slice.toml`` that names
    PASS  macros       7 of 7 items passed
    N/A   antenna      the kit has no antenna rules
 
+The clock check, run in the same part, gave the following lines.
+
+::
+
+   FAIL  clocks       14 of 16 items passed, 2458 s
+           fail slew/func/TT: 77.807 ps (at most 60), u_port5.u_rsp_checker.s2_hdr[42]$_DFF_P_/CLK; 36 of 13971 pins over
+
+The port skew item passed. The 36 clock pins sit behind the small delay
+buffers that the tree stage puts in front of early port registers (run
+C03), which drive their loads more slowly than the tree's BUFx12, so those
+buffers need a stronger size or fewer loads.
+
 Setup is met in both modes at every corner: +16.6 ps at SS in the
 functional mode and +142.1 ps in the shift mode. ``port_buffers`` and
 capacitance pass at every corner. The grid failure is the cells that repair

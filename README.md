@@ -25,7 +25,7 @@ the scripts that made it. The RTL is frozen at 7740ff3. R02 is the closure
 pass through detailed route, built with the scripts of 70d4264; R02s is the
 part of `signoff run` that was run on its routed database before the repair
 round (slack, electrical, clocks, corners, parasitics, placement, grid,
-macros, routing, antenna, power, IR and goals). S1 is the whole run on the
+macros, antenna, power and IR). S1 is the whole run on the
 first pass (scripts of 3a881f9, grid and tree of 0d77985). Figures that rest
 on the abstract SRAM model are estimates.
 
@@ -83,6 +83,8 @@ Open (each stands in `signoff/pending` with its figure):
   (S1: 12.8% and 10.0%). It was read on a copy of the routed database with
   the late cells' supply pins connected. DRC is confirmed only on the first
   pass (199 markers); the six-row via stacks that fix it have no GDS yet.
+- Clock slew at TT is 77.8 ps against 60 ps on 36 clock pins, behind the
+  small delay buffers that run C03 puts in front of early port registers.
 - The clock targets miss after three attempts (C01, C02, C03): the latest
   flop at 301.1 ps against 300 ps, and the port register skew at 43.6 ps
   against 40 ps. Every flop sits behind seven buffers or six and its port's

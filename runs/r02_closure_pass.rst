@@ -151,7 +151,10 @@ round, with a scratch copy of ``signoff/ecs_slice.toml`` that names
    FAIL  grid         6 of 7 items passed
            fail pins: 666 supply pins are on no net of their kind
    PASS  macros       7 of 7 items passed
+   PASS  power        4 of 4 items passed
+   PASS  routing      6 of 6 items passed
    N/A   antenna      the kit has no antenna rules
+   figures: die_area_um2=32155 core_area_um2=31886 cell_area_um2=14121 wire_length_um=6.64e+05 power_mw=51.406 die_aspect=1.5059
 
 The clock check, run in the same part, gave the following lines.
 
@@ -167,7 +170,10 @@ buffers need a stronger size or fewer loads.
 
 Setup is met in both modes at every corner: +16.6 ps at SS in the
 functional mode and +142.1 ps in the shift mode. ``port_buffers`` and
-capacitance pass at every corner. The grid failure is the cells that repair
+capacitance pass at every corner. The goals on the die (32,155 um2 and an
+aspect of 1.506) pass, and the bench goals were not judged, since the bench
+was not in this part. The power of 51.4 mW is an estimate on the abstract
+SRAM model. The grid failure is the cells that repair
 added after the grid was built, whose supply pins the final stage connects
 (``global_connect``), so it does not apply to a final database.
 The IR check stopped on the routed database for the same reason. On a copy

@@ -25,7 +25,7 @@ the scripts that made it. The RTL is frozen at 7740ff3. R02 is the closure
 pass through detailed route, built with the scripts of 70d4264; R02s is the
 part of `signoff run` that was run on its routed database before the repair
 round (slack, electrical, clocks, corners, parasitics, placement, grid,
-macros, antenna, power and IR). S1 is the whole run on the
+macros, routing, antenna, power, IR and the die goals). S1 is the whole run on the
 first pass (scripts of 3a881f9, grid and tree of 0d77985). Figures that rest
 on the abstract SRAM model are estimates.
 
@@ -42,7 +42,8 @@ on the abstract SRAM model are estimates.
 | Port budgets (west 400 ps, east 550 ps, north 450 ps, ring 2.0 ns, scan 400 ps; 4.0 ns in shift) | in the SDC, against the mean clock arrival | `sdc`, `constrained` and `exceptions` pass | early check on P06, ab181e1 |
 | SLVT share | at most 28% of cells | 0.6% (610 of 103,443) | R02, 70d4264 |
 | Static IR drop (estimate) | at most 3% per rail | 2.69% VDD, 3.12% VSS at the die's lower left corner (S1: 12.8%, 10.0% on the first grid) | R02s, 70d4264 |
-| Power on the workload (estimate, 1.2 mW a macro) | | 54.7 mW, of which 19.3 mW in the macros | S1, 3a881f9 |
+| Power on the workload (estimate, 1.2 mW a macro) | | 51.4 mW (S1: 54.7 mW, of which 19.3 mW in the macros) | R02s, 70d4264 |
+| Die area and aspect (from freeze) | 32,000 to 32,300 um2, 1.45 to 1.55 | 32,155 um2, 1.506 | R02s, 70d4264 |
 | Port register skew at SS | under 40 ps | 43.6 ps (S1: 54.1 ps) | R02, 70d4264 |
 | Clock insertion, latest flop at SS | under 300 ps | 301.1 ps, mean 268.8 ps (S1: 347.4 ps) | R02, 70d4264 |
 | Macro clock advance at SS (reported) | | 17.1 ps for the farthest macro | R02, 70d4264 |

@@ -60,18 +60,27 @@ foreach inst [$block getInsts] {
     dict set before_repair [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
 }
 
+# On the frozen database the placement estimate reads setup 6.5 ps better than the
+# route's extraction (+27.4 against +20.9 ps at SS on R05), so setup is repaired
+# to 12 ps, the frozen round's 5 and that gap.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -repair_tns 100 -setup_margin 5 -skip_buffer_removal
+repair_timing -setup -repair_tns 100 -setup_margin 12 -skip_buffer_removal
 
 # Hold with scan_en free, as in the frozen repair round, with the kit's hold
 # buffers freed for this step only
 unset_case_analysis [get_ports scan_en]
 set ::ecs_scan_free 1
 unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
-repair_timing -hold -hold_margin 8 -max_buffer_percent 2
+# The frozen rounds lost 13 ps (R03) and 14 ps (T01) of hold at FF from their
+# estimates to the rerouted extraction, so the margin is 15.
+repair_timing -hold -hold_margin 15 -max_buffer_percent 2
 set_dont_use [get_lib_cells HB*_ASAP7_75t_L]
 set_case_analysis 0 [get_ports scan_en]
 set ::ecs_scan_free 0
+
+# A hold buffer can take a far load (hold17559 in the frozen trial T01), so slew,
+# capacitance and fanout are repaired once more after it.
+repair_design -slew_margin 10 -cap_margin 10
 
 # ----------------------------------------------------------------------
 # Legalization of the repaired cells

@@ -55,6 +55,20 @@ foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     dict set start_nets [$net getName] [net_pins $net]
 }
+# Nets that are new or whose pins changed get the placement estimate in place of
+# the extraction, which no longer describes them
+proc estimate_changed_nets {} {
+    global block start_nets
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        if {[dict exists $start_nets $name] && [dict get $start_nets $name] eq [net_pins $net]} continue
+        est::estimate_parasitic_net [sta::find_net $name]
+        incr count
+    }
+    return $count
+}
 
 # ----------------------------------------------------------------------
 # Repair
@@ -151,6 +165,23 @@ foreach line $leaf_lines {
     lappend split_nets [format "%s: %d groups, %d of %d sinks to %s" $net_name [llength $groups] $moved_sinks \
         [llength $sinks] [join $new_buffers ", "]]
 }
+# The repairs need the estimator set up for the nets that they make or change;
+# without it they read such a net with no wire at all (EST-0027), and in trial
+# T01 a hold buffer's 105 um net went unseen. The placement estimate of the whole
+# design sets it up, and the extraction is read again over it, after the edits
+# (read before them, it leaves the estimator in a state that it refuses,
+# EST-0104). The extraction still names the pins that the split moved, which only
+# the split nets hold, so those warnings are silenced; the nets whose pins changed
+# then get the placement estimate.
+estimate_parasitics -placement
+suppress_message STA 1648
+suppress_message STA 1650
+suppress_message STA 1651
+foreach corner $corners { read_spef -corner $corner $build/5_3_route.spef }
+unsuppress_message STA 1648
+unsuppress_message STA 1650
+unsuppress_message STA 1651
+lappend summary "nets estimated after the split: [estimate_changed_nets]"
 foreach corner $corners { lappend summary [timing_line "clock leaves split" $corner] }
 
 repair_design -slew_margin 10 -cap_margin 10
@@ -165,12 +196,22 @@ unset_case_analysis [get_ports scan_en]
 set ::ecs_scan_free 1
 unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
 # The first round on R02 left +8.4 ps on the route's extraction with estimated new
-# wires and -4.7 ps once rerouted and extracted again (run R03), so the margin is 15.
-repair_timing -hold -hold_margin 15 -max_buffer_percent 2
+# wires and -4.7 ps once rerouted and extracted again (run R03); trial T01 left
+# +15.1 ps before and +0.8 ps after its reroute at a margin of 15. The margin is 20.
+repair_timing -hold -hold_margin 20 -max_buffer_percent 2
 set_dont_use [get_lib_cells HB*_ASAP7_75t_L]
 set_case_analysis 0 [get_ports scan_en]
 set ::ecs_scan_free 0
 hold_line "hold repair, scan free"
+
+# Hold repair can hang a far load on a small hold buffer: in trial T01 hold17559
+# drove a scan input beside it and a functional gate 105 um away (473.6 ps of slew
+# at SS, 24.9 fF against 23.04). Slew, capacitance and fanout are repaired again on
+# the nets that the hold repair made, and hold is read again after it.
+lappend summary "nets estimated after the hold repair: [estimate_changed_nets]"
+repair_design -slew_margin 10 -cap_margin 10
+foreach corner $corners { lappend summary [timing_line "design repair after hold" $corner] }
+hold_line "design repair after hold, scan free"
 
 # ----------------------------------------------------------------------
 # Legalization of the changed cells

@@ -13,8 +13,8 @@ slice: specification" or "Error containment slice: ports and registers".
 M1 was found later by the message-level Murphi model, in the rules as first
 specified. Where a row is covered by a bench run or a layout check, the
 covering run is named on the closure database: the bench runs and the
-layout checks of run S4 (``runs/r04_closure_rebuild.rst``) on the database
-of run R05. The Murphi models are runs of ``make model``
+layout checks of run S5 (``runs/r06_closure_signoff.rst``) on the database
+of run R06. The Murphi models are runs of ``make model``
 (``model/README.rst``). E1 to E11 come from a review of the stale-tag ECO's specification
 (section 12), made in the same way with only the requirements and the changed
 specification.
@@ -40,7 +40,7 @@ The findings are given in the following table.
        response and an injected answer to reach its decision answers, and the
        other is cancelled.
      - cycle-level Murphi model (``make model``), ``test=collide`` (bench
-       of run S4)
+       of run S5)
    * - R2
      - When ``chkN_ready`` falls at full rate, the registered ``rspN_ready``
        still admits four to seven headers against two skid entries. The
@@ -49,7 +49,7 @@ The findings are given in the following table.
      - An output queue of five headers, sized from the ready loop, with
        ``rspN_ready`` fed by its free count and injected answers counted
        against the same credits.
-     - ``test=backpressure``, ``test=workload`` (bench of run S4)
+     - ``test=backpressure``, ``test=workload`` (bench of run S5)
    * - R3
      - With a toggle handshake, a ring reset alone makes the core see a change
        and execute an access nobody issued, and a core reset alone replays the
@@ -58,7 +58,7 @@ The findings are given in the following table.
      - A four-phase handshake that both sides reset to idle, with each reset
        synchronized into the other domain to hold it idle.
      - ``test=reset_core``, ``test=reset_ring``, ``test=after_reset``
-       (bench of run S4)
+       (bench of run S5)
    * - R4
      - A read right after reset reads a sequence-table word that was never
        written, so its entry holds an unknown number and a good response is
@@ -67,7 +67,7 @@ The findings are given in the following table.
      - A written flag per word, cleared by core reset. An unwritten word reads
        as zero and its first write writes both halves.
      - four-state reset simulation (``make xcheck`` at f86f09a),
-       ``test=after_reset`` (bench of run S4)
+       ``test=after_reset`` (bench of run S5)
    * - R5
      - The power check adds the 1.2 mW of each macro to the placeholder clock
        power of its view, about 5.4 mW, and the IR drop of the grid then reads
@@ -76,7 +76,7 @@ The findings are given in the following table.
      - The power check reads a copy of the view without power tables. Each
        bump is fed as several source points, and M8 and M9 are sized from the
        first IR run.
-     - run S4 (power, ir) on the closure database of run R05
+     - run S5 (power, ir) on the closure database of run R06
    * - R6
      - Port 2's pair, centred on its eighth of the height, put the
        outstanding-read table's pin face 1.64 um from the keep-out's halo,
@@ -91,7 +91,7 @@ The findings are given in the following table.
      - medium
      - A free entry's fields are never used. The answer goes to source 127
        with pointer 0 and the code UNEXPECTED.
-     - ``test=errors`` (bench of run S4), four-state reset simulation
+     - ``test=errors`` (bench of run S5), four-state reset simulation
        (``make xcheck`` at f86f09a)
    * - R8
      - A macro clock advance of 50 ps at SS shrinks to under 30 ps at FF,
@@ -100,23 +100,23 @@ The findings are given in the following table.
      - medium
      - The advance is about 100 ps at SS, and delay cells at the macro inputs
        cover the rest, with room left in front of each pin face.
-     - run S4 (slack, hold at FF at the macro inputs) on the closure
-       database of run R05
+     - run S5 (slack, hold at FF at the macro inputs) on the closure
+       database of run R06
    * - R9
      - With 0 ps minimum input delay, a west input reaches its first register
        about 18 ps too early for hold at FF.
      - medium
      - The 0 ps minimum stands, since it is the specification's limit. Hold
        buffers are planned at the west inputs.
-     - run S4 (slack, hold at FF from the west inputs) on the closure
-       database of run R05
+     - run S5 (slack, hold at FF from the west inputs) on the closure
+       database of run R06
    * - R10
      - Flip-flops are about a third of the cells, so mapping them or the
        clock buffers to SLVT would break the 28% cap before any repair.
      - medium
      - LVT is the primary threshold, and SLVT is used only in repair.
      - ``make check-targets`` (SLVT share) on the closure database of run
-       R05
+       R06
    * - S1
      - A response and a new read on its tag are transferred at one edge. S2
        read the live bit after the new entry went live and retired the tag a
@@ -127,7 +127,7 @@ The findings are given in the following table.
        allocated, and the allocation wins, so the new read survives. An
        injected answer whose tag is allocated at its table read is cancelled.
      - cycle-level Murphi model (``make model``), ``test=collide`` (bench
-       of run S4)
+       of run S5)
    * - S2
      - A flipped tag bit makes a response read another live tag. The bad CRC
        then poisoned and retired that other read at its own source, and the
@@ -135,7 +135,7 @@ The findings are given in the following table.
      - high
      - A response with a bad CRC answers only a live entry whose endpoint and
        sequence match the header. Otherwise it is counted and discarded.
-     - ``test=errors`` (bench of run S4)
+     - ``test=errors`` (bench of run S5)
    * - S3
      - The far end keeps its own count for each endpoint. After a core reset
        alone every transmit number restarts at 0, so every later read to a
@@ -144,7 +144,7 @@ The findings are given in the following table.
      - Transmit numbers are loaded over the ring (``SEQ_SEL``, ``SEQ_LO``,
        ``SEQ_HI``, ``SEQ_BUSY``) from the far end's counts before reads
        resume.
-     - ``test=reset_core``, ``test=ring_regs`` (bench of run S4)
+     - ``test=reset_core``, ``test=ring_regs`` (bench of run S5)
    * - S4
      - A fenced read's pointer went north while its poison header waited for
        ``chkN_ready``. The source reused the buffer, and the late header then
@@ -152,7 +152,7 @@ The findings are given in the following table.
      - high
      - A FENCE answer's pointer is queued only when its header is transferred
        on ``chkN``, and the header waits for room in the pointer queue.
-     - ``test=fence`` (bench of run S4), message-level Murphi model
+     - ``test=fence`` (bench of run S5), message-level Murphi model
    * - S5
      - A read snooped as the fence is set goes live after the fence has
        marked the port's entries. It is answered by a timeout epochs later,
@@ -160,7 +160,7 @@ The findings are given in the following table.
      - medium
      - An allocation while the fence bit is set sets the mark, ahead of the
        rule that an allocation clears it.
-     - ``test=fence`` (bench of run S4), cycle-level Murphi model
+     - ``test=fence`` (bench of run S5), cycle-level Murphi model
    * - M1
      - A response with a bad CRC and a corrupt sequence or endpoint field
        matches no live entry and is discarded. A link layer that freed the
@@ -170,7 +170,7 @@ The findings are given in the following table.
      - The link layer frees a tag only on a response with a good CRC and
        holds it after a bad one until the read's timeout answer.
      - message-level Murphi model (runs garbled and garbled_early_free),
-       ``test=errors`` (bench of run S4)
+       ``test=errors`` (bench of run S5)
    * - E1
      - The stale-tag ECO as first specified kept the age after every injected
        answer. A read answered FENCE at age 3 then read as stale, so its late

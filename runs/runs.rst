@@ -50,6 +50,8 @@ R05     7740ff3  repair round +20.9      0.0        +9.8   --         0     14,1
 S3      7740ff3  sign-off     met        0.0        met    --         --    14,168.6     ``r04_closure_rebuild.rst``
 S4      7740ff3  sign-off     +21.8      0.0        +9.8   --         0     14,168.6     ``r04_closure_rebuild.rst``
 T01     7740ff3  repair round +19.8      0.0        +0.8   --         0     14,180.1     ``r04_closure_rebuild.rst``
+R06     7740ff3  repair round +15.3      0.0        +14.6  --         0     14,201.0     ``r06_closure_signoff.rst``
+S5      7740ff3  sign-off     +15.4      0.0        +14.6  --         0     14,201.0     ``r06_closure_signoff.rst``
 E04     ECO      ECO mapping  +1.8       0.0        +7.3   --         --    14,552.8     ``e04_eco_map.rst``
 ======= ======== ============ ========== ========== ====== ========== ===== ============ ===================================
 
@@ -65,7 +67,9 @@ read; S2 gave no verdict, and its DRC had not finished. P07 to R05 is the
 closure pass rebuilt from synthesis; S3 ran on R05's database and was
 stopped after 14 minutes (see its record), and S4 is the whole run on it,
 which failed on clock slew at TT alone (17 pins). T01 is R05's repair round
-again with each listed clock leaf cut into groups of at most 20 um. E04's figures are on placement estimates, and its RTL column
+again with each listed clock leaf cut into groups of at most 20 um. R06 is
+that round with the new nets estimated and slew repaired after the hold
+repair, and S5 the whole run on it, which gave SIGNOFF PASS. E04's figures are on placement estimates, and its RTL column
 names the patched copy of the frozen RTL. The core is 145.26 x 219.51 um from S02 (section 7.1 of the
 specification).
 

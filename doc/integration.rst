@@ -72,14 +72,14 @@ The model has the following limits:
 
 - The output arcs hold the latest arrival only. A hold check at the die
   against these arcs is optimistic by the spread of the paths to the pin,
-  which was up to 287 ps at SS and 176 ps at FF on the checked outputs
+  which was up to 243 ps at SS and 157 ps at FF on the checked outputs
   (``reroute_mask``, driven from its register and from a reset
   synchronizer). Hold across the slice's boundary must be checked with the
   netlist and the SPEF.
 - An output table holds the block's arrival with the SDC's 4 fF load at the
   pin's own capacitance, which is the wiring inside the slice. At a load of
-  4 fF the tables read from 41 ps below to 20 ps above the arrival with that
-  load.
+  4 fF the tables of the frozen views of run R06 read from 1.5 to 11.2 ps
+  above the arrival with that load.
 - ``VDD`` and ``VSS`` appear as plain input pins.
 
 2.2 View checks
@@ -120,23 +120,26 @@ group's largest, and a slow model written with the SDC's driving cells.
 2.3 Check results
 -----------------
 
-The views were built and checked on the final database of the first pass
-(run F01). Every check passed. The results are given in the following table.
+The frozen views were built by ``make handoff HANDOFF_DESIGNS=frozen`` on
+the final database of run R06 (the database of sign-off run S5), and
+``make check-views`` passed all 135 checks on them. The results are given in
+the following table.
 
 =========== ======== ============== ================== =====================
 Corner      Arcs     Largest        Earliest output    Output tables at
             compared difference     path below its arc 4 fF, against timing
 =========== ======== ============== ================== =====================
-``slow``    36       0.00 ps        287 ps             -21 to +20 ps
-``typical`` 36       0.00 ps        214 ps             -13 to +13 ps
-``fast``    36       0.00 ps        176 ps             -41 to +9 ps
+``slow``    36       0.00 ps        243.4 ps           +4.7 to +11.2 ps
+``typical`` 36       0.00 ps        187.6 ps           +3.3 to +7.2 ps
+``fast``    36       0.00 ps        157.2 ps           +1.5 to +5.0 ps
 =========== ======== ============== ================== =====================
 
-The check found that the earlier views had been timed on pin loads alone,
-without the extracted parasitics, and their clock-to-output arcs were about
-200 ps short. The LEF's 2,769 pin shapes, the netlist's 93,947 cells
-and the 94,923 wired nets of each SPEF matched the database. The 200 signal
-nets without wiring are inputs with no load inside the slice.
+The LEF's 2,757 pins with 2,769 shapes, the netlist's 104,090 cells and the
+106,061 wired nets of each SPEF matched the database. The 200 signal nets
+without wiring are inputs with no load inside the slice. On the first
+pass's database (run F01) the check had found that the earlier views were
+timed on pin loads alone, without the extracted parasitics, and their
+clock-to-output arcs were about 200 ps short.
 
 The following items are not checked:
 

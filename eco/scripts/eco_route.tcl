@@ -11,49 +11,38 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # ----------------------------------------------------------------------
 
 # A pin can lose its access points in the detailed route (DRT-1231), on a net that
-# the ECO did not touch, and the router then stops the whole session (seen twice in
-# the frozen design's repair round). The make recipe then runs this stage again, up
-# to three times, with the pins met so far listed in ECO_REROUTE_PINS: the nets of
-# each such pin's cell and of the cells within 2 um of it are taken up afresh inside
-# an incremental global route, so that both routers route them.
-proc reroute_around_pin {block pin_name} {
-    set inst [$block findInst [file dirname $pin_name]]
-    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} [file dirname $pin_name]]] }
-    if {$inst eq "NULL"} { error "no cell for the pin $pin_name without access point" }
-    set box [$inst getBBox]
-    set margin [expr {2 * [$block getDbUnitsPerMicron]}]
-    set count 0
-    foreach other [$block getInsts] {
-        set other_box [$other getBBox]
-        if {[$other_box xMax] < [$box xMin] - $margin || [$other_box xMin] > [$box xMax] + $margin} continue
-        if {[$other_box yMax] < [$box yMin] - $margin || [$other_box yMin] > [$box yMax] + $margin} continue
-        foreach iterm [$other getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-            odb::dbWire_destroy [$net getWire]
-            incr count
-        }
-    }
-    return $count
-}
-
+# the ECO did not touch, and the router then stops the whole session. The make
+# recipe then runs this stage again, up to three times, with the pins met so far
+# listed in ECO_REROUTE_PINS. Taking up the nets around each listed pin afresh
+# did not serve on the ECO database of run E05: each of three attempts stopped in
+# the second optimization iteration, each time on the scan enable pin of another
+# untouched flop (u_port5 and u_port6). The first route of the block, which
+# routed every net from its guides, never met DRT-1231. So once an attempt has
+# stopped on such a pin, the next takes up every signal net afresh, inside an
+# incremental global route that gives each its guide again; cells stay where
+# they are, and only the wiring is new.
 set route_attempt [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 1}]
+set rerouted_all 0
 if {[info exists ::env(ECO_REROUTE_PINS)] && [file exists $::env(ECO_REROUTE_PINS)]} {
     set pins_file [open $::env(ECO_REROUTE_PINS)]
-    set pin_names [split [string trim [read $pins_file]] \n]
+    set pin_names [lsearch -all -inline -not [split [string trim [read $pins_file]] \n] {}]
     close $pins_file
     if {[llength $pin_names]} {
+        puts "earlier attempts stopped on: [join $pin_names {, }]"
         global_route -start_incremental
-        foreach pin_name $pin_names {
-            if {$pin_name eq ""} continue
-            puts "reroute around $pin_name: [reroute_around_pin [ord::get_db_block] $pin_name] nets"
+        foreach net [[ord::get_db_block] getNets] {
+            if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted_all
         }
+        puts "every signal net rerouted: $rerouted_all nets"
         global_route -end_incremental -allow_congestion
     }
 }
 
-# Only the nets whose wires the mapping destroyed are routed, on the guides that
-# its incremental global route saved. Settings as for the frozen route.
+# In a first attempt only the nets whose wires the mapping destroyed are routed, on
+# the guides that its incremental global route saved. Settings as for the frozen
+# route.
 set route_start [clock seconds]
 detailed_route -output_drc $reports/6_eco_route_drc.rpt -droute_end_iter 64 -verbose 1
 set route_time [expr {[clock seconds] - $route_start}]
@@ -67,6 +56,7 @@ set report [open $reports/6_eco_route.txt w]
 puts $report [format "%-34s %d s" "detailed route" $route_time]
 puts $report [format "%-34s %d" "router violations left" $violations]
 puts $report [format "%-34s %d" "detailed route attempts" $route_attempt]
+puts $report [format "%-34s %d" "nets rerouted whole after a stop" $rerouted_all]
 close $report
 
 # ----------------------------------------------------------------------

@@ -1,0 +1,102 @@
+====================================================
+E05: the stale-tag ECO on the signed-off database
+====================================================
+
+1 Runs
+======
+
+``make eco-map`` and ``make eco-map-timing`` ran with the ECO scripts of
+commit 309d6c2 on the final database of run R06, the database of the whole
+run S5 that gave SIGNOFF PASS (``runs/r06_closure_signoff.rst``), at 4
+threads beside S5. The synthesis of the patched RTL (``make eco-synth``) was
+that of E04, whose inputs had not changed. ``make eco-route`` then ran at 12
+threads with the machine to itself. The scripts and the mapping are those
+of E04 (``runs/e04_eco_map.rst``), with the repair's margins raised to 12 ps
+of setup and 15 ps of hold, and slew and capacitance repaired once more
+after the hold repair.
+
+2 Mapping
+=========
+
+The report (``reports/eco_map.txt``) gave the following counts.
+
+====================================== ============== ==============
+Count                                  E05 (on R06)   E04 (on R05)
+====================================== ============== ==============
+registers added                        80             80
+registers with a changed cone          1,060          1,060
+gates and registers to map             8,354          8,354
+mapped onto dead frozen gates          4,845          4,845
+mapped to spares                       185            185
+cells added by the mapping             3,324          3,324
+cells added by the repair              51             48
+cells removed                          76             76
+frozen cells resized by the repair     169            154
+frozen instances moved                 71 of 109,307  65 of 109,025
+                                       (0.065%)       (0.060%)
+frozen instances moved or removed      0.134%         0.129%
+nets rerouted                          15,291         15,270
+whole stage                            910 s, 4.9 GB  1,331 s, 4.9 GB
+====================================== ============== ==============
+
+The spares taken and the added cells are those of E04 (42 INVx1, 33
+NOR2x1, 29 NAND2x1, 28 AO21x1, 19 BUFx2, 18 AND2x2, 10 OAI22x1 and 6
+AOI22x1 spares; mostly XNOR2x2, INVx1, OR3x1, OA211x2, AO21x1 and OR2x2
+added). The chains are 877 long (chains 0 to 12) and 873 (chains 13 to 15),
+with at most 179.5 um of added scan wire.
+
+3 Timing before the route
+=========================
+
+Inside the stage, on R06's extraction for untouched nets and placement
+estimates for the 15,161 nets that the mapping touched:
+
+::
+
+   mapped, func               slow  setup WNS  -341.0 TNS  -36452.0   hold WNS   -19.7 ps
+   mapped, func               fast  setup WNS   149.3 TNS       0.0   hold WNS   -36.2 ps
+   repaired, func             slow  setup WNS    12.1 TNS       0.0   hold WNS    31.1 ps
+   repaired, func             fast  setup WNS   149.3 TNS       0.0   hold WNS    15.0 ps
+
+``make eco-map-timing``, on placement estimates for every net:
+
+::
+
+   eco_start, func            slow  setup WNS    20.9 TNS       0.0   hold WNS    30.6 ps
+   eco_start, func            fast  setup WNS   170.3 TNS       0.0   hold WNS     9.7 ps
+   eco_map, func              slow  setup WNS     4.5 TNS       0.0   hold WNS    30.8 ps
+   eco_map, func              fast  setup WNS   170.6 TNS       0.0   hold WNS     9.7 ps
+
+The worst setup path on estimates is the S2 decision of port 1
+(``u_port1.u_rsp_checker.lookup_tag[1]`` to
+``u_port1.u_entry_state.g_entry[41].entry_age[0]``, +4.5 ps), through two
+mapped cells of the drop select (``eco_cell_15``, an OR5, and
+``eco_cell_0``, an AND2). The review case of the specification's section 12
+that the drop select must not lengthen this path is therefore met only by
+4.5 ps on these estimates, against 20.9 ps for the start. The start reads
++20.9 ps on estimates against +15.4 ps in sign-off (S5).
+
+4 Detailed route
+================
+
+``make eco-route`` stopped three times with DRT-1231, each time at the start
+of the router's second optimization iteration (about 25 to 40 minutes into
+an attempt, at about 35 GB), on the scan enable pin of an untouched flop:
+
+::
+
+   attempt 1  u_port5.u_entry_state.g_entry[61].entry_age[1]/SE
+   attempt 2  u_port5.u_req_tracker.entry_write_address[1]/SE
+   attempt 3  u_port6.u_entry_state.g_entry[3].entry_age[1]/SE
+
+Each later attempt took up the nets of the cells within 2 um of the pins
+met so far (130 and 137 nets), and stopped on another pin. The cause was
+not found. The frozen repair round meets the same error on one pin
+(``u_port6.u_rsp_checker.store[126]/SE``) in every round, at pin access.
+The first route of the block, which routed every net from its guides, never
+met it.
+
+``eco_route.tcl`` was then changed so that an attempt after such a stop
+takes up every signal net afresh inside an incremental global route, with
+every cell where it is. That attempt was run by hand, as the recipe's second
+attempt, with the first attempt's pin listed (``ECO_ATTEMPT=2``).

@@ -96,9 +96,17 @@ Open:
   `eco/`: its bench passes all 12 runs on the patched copy with 8 requests
   and 8 responses a cycle and a latency of 4, with 100% of lines and 204 of
   205 branches covered and 28 of 30 and 20 of 20 mutants caught (run E02).
-  `make eco-map` maps it onto the final database (run E04 on R05,
-  `runs/e04_eco_map.rst`). It has not been signed off, and the hand-off
-  views were not built for this database.
+  `make eco-map` maps it onto the final database of R06 (run E05,
+  `runs/e05_eco_route.rst`): 185 cells on spares, 4,845 onto dead frozen
+  gates, 3,375 added (51 by its repair), 76 removed, 71 frozen instances
+  moved (0.065%), 15,291 nets to reroute, and 80 new scan flops on chains of
+  873 to 877; setup +4.5 ps at SS and hold +9.7 ps at FF on placement
+  estimates. Its incremental detailed route stopped three times with
+  DRT-1231 on the scan enable pin of an untouched flop; the stage now takes
+  up every net afresh after such a stop. The ECO has no routed database, no
+  sign-off run and no hand-off views yet.
+- The frozen hand-off views are built on R06 and `make check-views` passes
+  all 135 checks on them (`doc/integration.rst`, section 2.3).
 
 ## Building
 

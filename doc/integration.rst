@@ -311,9 +311,37 @@ Supply                       0.63 V at SS
 Macros                       1.2 mW each, 19.2 mW for 16
 Logic                        from the sign-off power check, with the activity
                              of the workload run
-Static IR drop in the slice  at most 3% per rail (18.9 mV)
+Whole slice on the workload  51.8 mW (sign-off run S5, frozen design)
+Static IR drop in the slice  at most 3% per rail (18.9 mV); 2.22% on VDD
+                             and 2.29% on VSS in run S5
 ============================ ================================================
 
 The macro figure is the requirement's figure, not a result of the abstract
 macro view. The 3% is the slice's own share, measured from its bumps, so the
 die's drop up to the bumps adds to it.
+
+9 Stale-tag ECO
+===============
+
+The ECO changes what the slice does with a late response, as "Error
+containment slice: specification", section 12, gives. A response with a good
+CRC to a tag whose entry was retired by a timeout or injected parity answer
+at age 3, with the port's fence bit clear, is dropped and counted in the
+port's ``STALE`` counter, where the frozen design forwards it east as an
+UNEXPECTED error. The differences that the die sees are the following.
+
+- Registers: ``STALE`` of port N is at ring address 0x106 + 16N, bits 7:0,
+  saturating at 0xFF and cleared by core reset. The frozen design answers
+  those addresses with an error response.
+- East lanes: a dropped response sends nothing east and nothing to its
+  source; its credit of the output queue is returned.
+- Pins, pin order, outline, power grid and bump pattern are those of the
+  frozen design. The ECO's [frozen] sign-off table keeps ports, pins, pin
+  order, outline and clock tree.
+- Scan: 80 new scan flops join the chains, which become 877 long (chains 0
+  to 12) and 873 (chains 13 to 15) in place of 871 and 872. Test patterns
+  must be made from the ECO's netlist.
+- Timing and views: the ECO has its own views in ``build/handoff/eco``. Its
+  routed database, its sign-off run and its views are not yet made (run
+  E05), so no ECO figure is given here.
+

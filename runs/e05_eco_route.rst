@@ -99,4 +99,50 @@ met it.
 ``eco_route.tcl`` was then changed so that an attempt after such a stop
 takes up every signal net afresh inside an incremental global route, with
 every cell where it is. That attempt was run by hand, as the recipe's second
-attempt, with the first attempt's pin listed (``ECO_ATTEMPT=2``).
+attempt, with the first attempt's pin listed (``ECO_ATTEMPT=2``, 12
+threads): 93,126 nets were rerouted, the detailed route ended with 0
+violations and no antenna violation after 2,741 s (peak 35.8 GB), and fill,
+database, DEF and netlist were written. The openroad process still ended
+with status 1, whose message was lost, since its standard error was not
+kept; a later session on the written database found no fault in its last
+commands (``check_placement``, ``global_connect``, ``write_verilog``).
+
+The route was 856,157 um of wire, against 667,203 um for the block's first
+route: the fresh global route of 93,126 nets at once gave longer guides than
+the flow's own global route. ``signoff run signoff/ecs_slice_eco.toml -j 8
+--record`` on it was stopped after about 10 minutes, once these had failed:
+
+::
+
+   FAIL  electrical   1 of 13 items passed, 478 s
+           fail slew/func/SS: 298 pins over; worst _139236_/A 0.6652 ns (at most 0.32)
+           fail capacitance/func/SS: 7 pins over; worst hold11574/Y 31.61 fF (at most 23.04)
+           fail slew/func/FF: 58 pins over; worst u_reg_bank.stale_counter[59]$_SDFFE_PP0P_/SE 0.4309 ns
+   FAIL  slack        39 of 42 items passed, 480 s
+           fail setup/func/SS: -0.48255 ns, u_port1.u_rsp_checker.lookup_tag[1] to
+                u_port1.u_entry_state.g_entry[42].entry_age[0]; 190 of 29344 endpoints miss
+           fail setup/func/TT: -0.075396 ns; 20 endpoints miss
+           fail setup/shift/SS: -0.039531 ns, u_ring_node.address[5] to u_reg_bank.read_data[5]
+
+The worst path is the S2 decision of port 1 again, with wire loads of 25 to
+32 fF on single gates (27.0 fF on one AOI21 with one fanout), which the
+placement estimate had put at +4.5 ps. Before it was stopped, the run had
+passed lock, size, placement, structure, design, bench (16 of 16), grid,
+frozen (6 of 6; the clock tree's 80 changes are the new flops, allowed by
+``frozen.except``), crossings, coverage, macros, lvs, parasitics, corners,
+gatesim and power. Its clocks, ir, drc, rtl, equiv, mutants, routing and
+constraint checks did not end, and ``--record`` wrote nothing. ``make
+eco-own-checks`` on that database passed its scan shift (16 chains of
+``6_final.v``, 155 s; the netlist is the mapping's, whatever the route) and
+failed ``check-targets`` on two rows: the utilization at the floorplan was
+not measured, because 8 of the 14,066 registers of the ECO's synthesis
+netlist are not in the layout under their names (the report of the mapping
+counts 8 registers renamed by synthesis), and the latest flop was 317.1 ps
+on placement estimates against 300 ps. The ECO's hand-off views built on
+that database were not checked. None of these stands for the ECO.
+
+The stage was then changed once more: after a stop, the next attempt
+destroys the wires of every signal net and keeps their guides (all 93,126
+routed nets of the mapped database have one), with no global route, as the
+block's first route did. That attempt was started by hand, as before; its
+result is not in this record.

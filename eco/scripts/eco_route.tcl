@@ -18,9 +18,11 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # the second optimization iteration, each time on the scan enable pin of another
 # untouched flop (u_port5 and u_port6). The first route of the block, which
 # routed every net from its guides, never met DRT-1231. So once an attempt has
-# stopped on such a pin, the next takes up every signal net afresh, inside an
-# incremental global route that gives each its guide again; cells stay where
-# they are, and only the wiring is new.
+# stopped on such a pin, the next destroys the wires of every signal net and
+# keeps every guide, and the detailed route takes up the whole block from them.
+# A global route of those nets afresh (E05, second attempt) gave guides 28% longer
+# than the block's first ones (856,157 um of wire against 667,203 um) and missed
+# setup by 483 ps at SS, so no global route runs here.
 set route_attempt [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 1}]
 set rerouted_all 0
 if {[info exists ::env(ECO_REROUTE_PINS)] && [file exists $::env(ECO_REROUTE_PINS)]} {
@@ -29,14 +31,15 @@ if {[info exists ::env(ECO_REROUTE_PINS)] && [file exists $::env(ECO_REROUTE_PIN
     close $pins_file
     if {[llength $pin_names]} {
         puts "earlier attempts stopped on: [join $pin_names {, }]"
-        global_route -start_incremental
+        set unguided 0
         foreach net [[ord::get_db_block] getNets] {
             if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+            if {[llength [$net getGuides]] == 0} { incr unguided }
             odb::dbWire_destroy [$net getWire]
             incr rerouted_all
         }
-        puts "every signal net rerouted: $rerouted_all nets"
-        global_route -end_incremental -allow_congestion
+        if {$unguided} { error "$unguided routed nets have no guide to route them again from" }
+        puts "every signal net rerouted from its guide: $rerouted_all nets"
     }
 }
 

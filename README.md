@@ -102,9 +102,13 @@ Open:
   moved (0.065%), 15,291 nets to reroute, and 80 new scan flops on chains of
   873 to 877; setup +4.5 ps at SS and hold +9.7 ps at FF on placement
   estimates. Its incremental detailed route stopped three times with
-  DRT-1231 on the scan enable pin of an untouched flop; the stage now takes
-  up every net afresh after such a stop. The ECO has no routed database, no
-  sign-off run and no hand-off views yet.
+  DRT-1231 on the scan enable pin of an untouched flop. A second attempt
+  that routed every net again after a fresh global route was clean for the
+  router but 28% longer in wire, and sign-off failed it on setup (-483 ps at
+  SS, the S2 decision of port 1), slew (298 pins) and capacitance (7 hold
+  buffers). The stage now routes every net again from its kept guides after
+  such a stop. The ECO has no signed-off database and no checked hand-off
+  views yet.
 - The frozen hand-off views are built on R06 and `make check-views` passes
   all 135 checks on them (`doc/integration.rst`, section 2.3).
 

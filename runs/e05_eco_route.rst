@@ -144,5 +144,63 @@ that database were not checked. None of these stands for the ECO.
 The stage was then changed once more: after a stop, the next attempt
 destroys the wires of every signal net and keeps their guides (all 93,126
 routed nets of the mapped database have one), with no global route, as the
-block's first route did. That attempt was started by hand, as before; its
-result is not in this record.
+block's first route did. That attempt was run by hand in the same way
+(E05b): 2,616 s in all, 0 violations, status 0. Its wire is again
+856,157 um, to the micron, so the fresh global route of the first attempt
+had not changed the guides, and the route is not the cause of the length.
+
+5 Cause of the misses
+=====================
+
+A comparison of the frozen and ECO DEFs by net (a script run by hand, not
+kept) shows where the 188,324 um of added wire lie: 121,317 um on 8,405
+nets that the ECO created, 76,853 um on the 101,340 nets that both hold
+(3,146 of them grew by more than 5 um, together by 74,652 um), and little
+shrinkage. The nets that grew most are frozen nets that the mapping gave a
+new load far from their driver, for example:
+
+::
+
+   net11573   frozen: hold11574/Y (HB4xp67) at (5.8, 52.9) um to the scan input of
+              u_port1.u_rsp_checker.s0_hdr[121] at (1.9, 53.5) um
+              ECO: also _139236_/A, an XNOR2 of the ECO at (5.3, 15.4) um   +170 um
+   _030974_   frozen: _089377_/Y at (80.3, 60.5) um to _089382_/A1 at (80.4, 55.9) um
+              ECO: also _111467_/A, an OR3 of the ECO at (31.5, 73.4) um    +158 um
+
+The mapping matches the patched netlist's nets by function against the
+frozen nets and connects a mapped gate to any frozen net of that function,
+however far it lies and whatever drives it, here a hold buffer of the scan
+path. ``_139236_/A`` is the worst slew pin (665.2 ps at SS), and
+``hold11574/Y`` the worst capacitance pin (31.6 fF), of the sign-off run
+below. The matching needs a bound on distance and on the driver (no hold
+buffer, no net of the scan path), with a local copy of the gate where no
+near net serves. That change was not made.
+
+The placement estimates of ``make eco-map-timing`` (+4.5 ps) did not show
+these misses. Why they read the far loads so much lighter than the
+extraction was not found.
+
+6 Sign-off run E05b
+===================
+
+``signoff run signoff/ecs_slice_eco.toml -j 8 --record`` on E05b's database
+(after ``make eco-gds``) failed:
+
+::
+
+   FAIL  electrical   1 of 13 items passed, 432 s
+           fail slew/func/SS: 298 pins over; worst _139236_/A 0.6652 ns (at most 0.32)
+           fail capacitance/func/SS: 7 pins over; worst hold11574/Y 31.61 fF (at most 23.04)
+           fail slew/func/TT: 47 pins over; fail slew/func/FF: 58 pins over (worst
+                u_reg_bank.stale_counter[59]/SE 0.4309 ns); capacitance: the same 7 pins
+                at every corner; shift mode alike
+   FAIL  slack        39 of 42 items passed, 438 s
+           fail setup/func/SS: -0.48255 ns, u_port1.u_rsp_checker.lookup_tag[1] to
+                u_port1.u_entry_state.g_entry[42].entry_age[0]; 190 of 29344 endpoints miss
+           fail setup/func/TT: -0.075396 ns; 20 endpoints miss
+           fail setup/shift/SS: -0.039531 ns, u_ring_node.address[5] to u_reg_bank.read_data[5]
+
+The figures are those of the first attempt's partial run, to the last
+digit. Passed: lock, size, structure, placement, grid, bench (16 of 16),
+design, crossings, frozen (6 of 6), coverage, macros, parasitics, corners,
+lvs and gatesim.

@@ -22,8 +22,9 @@ database of run R06 (run S5, with `--record`). One target of the
 specification that sign-off does not measure is missed: the port register
 skew is 40.8 ps against 40 ps after three attempts at the clock tree, and
 stands in `signoff/pending`. The slice is therefore not signed off against
-every target of its specification. The stale-tag ECO is mapped onto this
-database but not yet signed off. See Status.
+every target of its specification. The stale-tag ECO is mapped and routed
+on this database but fails sign-off on setup, slew and capacitance. See
+Status.
 
 The targets of the specification against the measured results are given in
 the following table. Each figure names its run (`runs/`) and the commit it
@@ -102,13 +103,15 @@ Open:
   moved (0.065%), 15,291 nets to reroute, and 80 new scan flops on chains of
   873 to 877; setup +4.5 ps at SS and hold +9.7 ps at FF on placement
   estimates. Its incremental detailed route stopped three times with
-  DRT-1231 on the scan enable pin of an untouched flop. A second attempt
-  that routed every net again after a fresh global route was clean for the
-  router but 28% longer in wire, and sign-off failed it on setup (-483 ps at
-  SS, the S2 decision of port 1), slew (298 pins) and capacitance (7 hold
-  buffers). The stage now routes every net again from its kept guides after
-  such a stop. The ECO has no signed-off database and no checked hand-off
-  views yet.
+  DRT-1231 on the scan enable pin of an untouched flop; the stage now
+  routes every net again from its kept guides after such a stop, which
+  routed clean (E05b). The whole `signoff run signoff/ecs_slice_eco.toml`
+  on E05b fails on setup (-482.6 ps at SS on the S2 decision of port 1),
+  slew (298 pins at SS) and capacitance (7 hold buffers): the mapping
+  connects mapped gates to frozen nets of the same function however far
+  they lie, even to a hold buffer's net, and the route has 28% more wire
+  than the frozen one. These stand in `signoff/pending`. The ECO is not
+  signed off, and its hand-off views are not checked.
 - The frozen hand-off views are built on R06 and `make check-views` passes
   all 135 checks on them (`doc/integration.rst`, section 2.3).
 

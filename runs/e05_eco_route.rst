@@ -201,6 +201,23 @@ extraction was not found.
            fail setup/shift/SS: -0.039531 ns, u_ring_node.address[5] to u_reg_bank.read_data[5]
 
 The figures are those of the first attempt's partial run, to the last
-digit. Passed: lock, size, structure, placement, grid, bench (16 of 16),
-design, crossings, frozen (6 of 6), coverage, macros, parasitics, corners,
-lvs and gatesim.
+digit. The clock check failed too:
+
+::
+
+   FAIL  clocks       14 of 16 items passed, 1514 s
+           fail slew/func/TT: 71.528 ps (at most 60), u_port3.u_rsp_checker.s0_hdr[127]$_DFF_P_/CLK;
+                33 of 14051 pins over
+           fail slew/shift/TT: the same pins
+
+The frozen database had none over (54.7 ps in S5). The 80 new flops hang
+on the nearest leaf nets, and the second attempt routed every net again,
+the clock nets too; which of the two made these misses was not traced.
+
+Passed: lock, size, structure, placement, grid, bench (16 of 16), design,
+crossings, frozen (6 of 6), coverage, macros, parasitics, corners, lvs,
+gatesim, power, ir (2.34% and 2.42%, from ``ir/VDD.log`` and
+``ir/VSS.log``), drc (3 of 3), rtl, routing, mutants (the two survivors of
+the frozen RTL, at their places in the patched copy), constrained,
+exceptions and sdc. The equivalence check was still running (ABC's SAT
+sweep, over 30 minutes) when this record was written.

@@ -219,5 +219,24 @@ crossings, frozen (6 of 6), coverage, macros, parasitics, corners, lvs,
 gatesim, power, ir (2.34% and 2.42%, from ``ir/VDD.log`` and
 ``ir/VSS.log``), drc (3 of 3), rtl, routing, mutants (the two survivors of
 the frozen RTL, at their places in the patched copy), constrained,
-exceptions and sdc. The equivalence check was still running (ABC's SAT
-sweep, over 30 minutes) when this record was written.
+exceptions and sdc. The run took 2,404 s, and its verdict:
+
+::
+
+   ERROR equiv        5 of 6 items passed, 2386 s
+           error registers: 365 of 14058 registers' next states are undecided:
+                u_port0.u_rsp_checker.chk_hdr[112], chk_hdr[113] and 363 more
+   PASS  goals        12 of 12 items passed
+   SIGNOFF FAIL ecs_slice_eco (not signed off): 25 passed; failed: equiv, slack, clocks,
+   electrical; not applicable: antenna, rebuilt, levels, faults, record
+
+The equivalence check against the resynthesized patched RTL left 365
+registers undecided, which is not a pass. The goals passed: 0.068% of the
+frozen instances moved (at most 1.99%), and the bench's stale figures (8
+late responses sent, dropped and counted on every stale run, no miss, the
+counter at 255). Hold is met by 0.085 ps only (``hold_slack_ns``), cell
+area 14,585.8 um2, power 52.1 mW (an estimate). ``--record`` wrote 24
+figures for ``ecs_slice_eco`` to ``runs/signoff.csv``.
+
+The ECO's own checks (``make eco-own-checks``) and its hand-off views were
+not run on E05b's database.

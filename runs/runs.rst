@@ -54,7 +54,7 @@ R06     7740ff3  repair round +15.3      0.0        +14.6  --         0     14,2
 S5      7740ff3  sign-off     +15.4      0.0        +14.6  --         0     14,201.0     ``r06_closure_signoff.rst``
 E04     ECO      ECO mapping  +1.8       0.0        +7.3   --         --    14,552.8     ``e04_eco_map.rst``
 E05     ECO      ECO mapping  +4.5       0.0        +9.7   --         --    not read     ``e05_eco_route.rst``
-E05b    ECO      sign-off     -482.6     -38.76     met    --         0     not read     ``e05_eco_route.rst``
+E05b    ECO      sign-off     -482.6     -38.76     +0.085 --         0     14,585.8     ``e05_eco_route.rst``
 ======= ======== ============ ========== ========== ====== ========== ===== ============ ===================================
 
 The area of S01, S02 and P04 is the synthesized cell area without the
@@ -74,9 +74,8 @@ that round with the new nets estimated and slew repaired after the hold
 repair, and S5 the whole run on it, which gave SIGNOFF PASS. E04's and E05's figures are on placement estimates, and their RTL column
 names the patched copy of the frozen RTL. E04 is the ECO mapped onto R05,
 E05 onto R06; E05's cell area was not read from its mapped database. E05b
-is the whole sign-off run on E05's route, whose hold column is from its
-slack check (no hold item failed) and whose DRC column is the router's
-count. The core is 145.26 x 219.51 um from S02 (section 7.1 of the
+is the whole sign-off run on E05's route, which failed; its DRC column is
+the router's count. The core is 145.26 x 219.51 um from S02 (section 7.1 of the
 specification).
 
 The mutant runs of the bench are recorded in ``m01_mutants.rst``. The bench, coverage and mutant runs of the

@@ -23,8 +23,8 @@ specification that sign-off does not measure is missed: the port register
 skew is 40.8 ps against 40 ps after three attempts at the clock tree, and
 stands in `signoff/pending`. The slice is therefore not signed off against
 every target of its specification. The stale-tag ECO is mapped and routed
-on this database but fails sign-off on setup, slew, capacitance and clock slew.
-See Status.
+on this database but fails sign-off on setup, slew, capacitance, clock slew and
+an undecided equivalence. See Status.
 
 The targets of the specification against the measured results are given in
 the following table. Each figure names its run (`runs/`) and the commit it
@@ -108,7 +108,9 @@ Open:
   routed clean (E05b). The whole `signoff run signoff/ecs_slice_eco.toml`
   on E05b fails on setup (-482.6 ps at SS on the S2 decision of port 1),
   slew (298 pins at SS), capacitance (7 hold buffers) and clock slew at TT
-  (71.5 ps on 33 pins): the mapping
+  (71.5 ps on 33 pins), and its equivalence check leaves 365 registers
+  undecided; hold is met by 0.085 ps and 0.068% of the frozen instances
+  moved. The mapping
   connects mapped gates to frozen nets of the same function however far
   they lie, even to a hold buffer's net, and the route has 28% more wire
   than the frozen one. These stand in `signoff/pending`. The ECO is not

@@ -58,7 +58,8 @@ signoff-early: place-gpl
 
 # The whole sign-off of the final layout and the project's own checks, then the same
 # for the stale-tag ECO on that layout. A failing step does not stop the later ones,
-# and any failure fails the target.
+# and any failure fails the target. Both sign-off runs add their figures to
+# runs/signoff.csv (--record).
 own-checks: xcheck scan-shift check-targets
 
 # The ECO's own checks: the scan shift of its netlist and its layout targets
@@ -69,10 +70,10 @@ eco-own-checks:
 
 signoff: gds macro-power-view
 	@status=0; \
-	signoff run $(CONFIG) -j $(THREADS) || status=1; \
+	signoff run $(CONFIG) -j $(THREADS) --record || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	$(MAKE) --no-print-directory eco-gds || status=1; \
-	signoff run $(ECO_CONFIG) -j $(THREADS) || status=1; \
+	signoff run $(ECO_CONFIG) -j $(THREADS) --record || status=1; \
 	$(MAKE) --no-print-directory -k eco-own-checks || status=1; \
 	exit $$status
 

@@ -31,7 +31,7 @@ define run_eco_stage
 	@mkdir -p $(ECO_LOGS) $(ECO_FLOW)/reports
 	@start=$$(date +%s); \
 	$(ECO_ENV) $(2) openroad -no_init -no_splash -exit -threads $(ECO_THREADS) \
-		-log $(ECO_LOGS)/$(1).log eco/scripts/$(1).tcl > /dev/null || { tail -30 $(ECO_LOGS)/$(1).log; exit 1; }; \
+		-log $(ECO_LOGS)/$(1).log eco/scripts/$(1).tcl > $(ECO_LOGS)/$(1).out 2>&1 || { tail -30 $(ECO_LOGS)/$(1).out; exit 1; }; \
 	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(ECO_LOGS)/times.txt
 endef
 
@@ -95,7 +95,7 @@ $(ECO_FLOW)/reports/eco_map_timing.txt: $(ECO_FLOW)/5_1_eco_map.odb eco/scripts/
 	@for stage in eco_start:$(ECO_START) eco_map:$(ECO_FLOW)/5_1_eco_map.odb; do \
 		$(ECO_ENV) ECO_TIMING_NAME=$${stage%%:*} ECO_TIMING_ODB=$(CURDIR)/$${stage#*:} \
 		openroad -no_init -no_splash -exit -threads $(ECO_THREADS) -log $(ECO_LOGS)/$${stage%%:*}_timing.log \
-			eco/scripts/eco_timing.tcl > /dev/null || { tail -30 $(ECO_LOGS)/$${stage%%:*}_timing.log; exit 1; }; \
+			eco/scripts/eco_timing.tcl > $(ECO_LOGS)/$${stage%%:*}_timing.out 2>&1 || { tail -30 $(ECO_LOGS)/$${stage%%:*}_timing.out; exit 1; }; \
 	done
 	@cat $(ECO_FLOW)/reports/eco_start_timing.txt $@
 
@@ -117,12 +117,12 @@ $(ECO_FLOW)/6_final.odb: $(ECO_FLOW)/5_1_eco_map.odb $(ECO_HASHES)/eco_route.sha
 	for attempt in 1 2 3; do \
 		start=$$(date +%s); \
 		if $(ECO_ENV) ECO_ATTEMPT=$$attempt ECO_REROUTE_PINS=$(CURDIR)/$(ECO_PINS) openroad -no_init -no_splash -exit \
-			-threads $(ECO_ROUTE_THREADS) -log $(ECO_LOGS)/eco_route.log eco/scripts/eco_route.tcl > /dev/null; then \
+			-threads $(ECO_ROUTE_THREADS) -log $(ECO_LOGS)/eco_route.log eco/scripts/eco_route.tcl > $(ECO_LOGS)/eco_route.out 2>&1; then \
 			echo "eco_route $$(( $$(date +%s) - start )) s, attempt $$attempt" | tee -a $(ECO_LOGS)/times.txt; exit 0; \
 		fi; \
 		cp $(ECO_LOGS)/eco_route.log $(ECO_LOGS)/eco_route_attempt_$$attempt.log; \
 		pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(ECO_LOGS)/eco_route.log | tail -1); \
-		if [ -z "$$pin" ]; then tail -30 $(ECO_LOGS)/eco_route.log; exit 1; fi; \
+		if [ -z "$$pin" ]; then tail -30 $(ECO_LOGS)/eco_route.out; exit 1; fi; \
 		echo "eco route: attempt $$attempt stopped with DRT-1231 on $$pin, which the next attempt reroutes around"; \
 		echo "$$pin" >> $(ECO_PINS); \
 	done; \

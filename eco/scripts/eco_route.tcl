@@ -19,28 +19,45 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # untouched flop (u_port5 and u_port6). The first route of the block, which
 # routed every net from its guides, never met DRT-1231. So once an attempt has
 # stopped on such a pin, the next destroys the wires of every signal net and
-# keeps every guide, and the detailed route takes up the whole block from them.
-# A global route of those nets afresh (E05, second attempt) gave guides 28% longer
-# than the block's first ones (856,157 um of wire against 667,203 um) and missed
-# setup by 483 ps at SS, so no global route runs here.
+# keeps every guide, and the detailed route takes up the whole block from them,
+# with no global route (in E05, a fresh global route and the kept guides gave the
+# same wire to the micron).
 set route_attempt [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 1}]
-set rerouted_all 0
+set pin_names {}
 if {[info exists ::env(ECO_REROUTE_PINS)] && [file exists $::env(ECO_REROUTE_PINS)]} {
     set pins_file [open $::env(ECO_REROUTE_PINS)]
     set pin_names [lsearch -all -inline -not [split [string trim [read $pins_file]] \n] {}]
     close $pins_file
-    if {[llength $pin_names]} {
-        puts "earlier attempts stopped on: [join $pin_names {, }]"
-        set unguided 0
-        foreach net [[ord::get_db_block] getNets] {
-            if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-            if {[llength [$net getGuides]] == 0} { incr unguided }
-            odb::dbWire_destroy [$net getWire]
-            incr rerouted_all
-        }
-        if {$unguided} { error "$unguided routed nets have no guide to route them again from" }
-        puts "every signal net rerouted from its guide: $rerouted_all nets"
+}
+
+# The first attempt also routes the whole block when the mapping has taken up more
+# than a tenth of the signal nets: in E05 an incremental route of 15,291 nets (16%)
+# took as long as a whole one before it stopped on DRT-1231.
+set signal_nets 0
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    incr signal_nets
+    if {[$net getWire] eq "NULL"} { incr unrouted }
+}
+set whole_block [expr {[llength $pin_names] || $unrouted > 0.10 * $signal_nets}]
+puts "nets the mapping took up: $unrouted of $signal_nets"
+
+# The clock nets that the mapping left alone keep their wires, so that the tree's
+# routing is the frozen one wherever no new register joined it (in E05b, whose route
+# took up the clock nets too, 33 clock pins broke the slew limit at TT).
+set rerouted_all 0
+if {$whole_block} {
+    if {[llength $pin_names]} { puts "earlier attempts stopped on: [join $pin_names {, }]" }
+    set unguided 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+        if {[llength [$net getGuides]] == 0} { incr unguided }
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted_all
     }
+    if {$unguided} { error "$unguided routed nets have no guide to route them again from" }
+    puts "signal nets rerouted from their guides besides those the mapping took up: $rerouted_all"
 }
 
 # In a first attempt only the nets whose wires the mapping destroyed are routed, on

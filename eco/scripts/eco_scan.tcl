@@ -255,14 +255,10 @@ foreach inst $new_flops {
     }
     $pin connect $output
 
-    # Scan enable from the neighbouring flop's branch of the scan_en tree
-    set enable [[$block findBTerm scan_en] getNet]
-    foreach neighbour [list [lindex $stages $index] [lindex $stages [expr {$index - 1}]]] {
-        if {[lindex $neighbour 0] eq "flop"} {
-            set enable [[[lindex $neighbour 1] findITerm SE] getNet]
-            break
-        }
-    }
+    # Scan enable from the branch of the scan_en tree nearest the flop. The branch of
+    # the link's neighbour, which the chain balance can put far off, added up to
+    # 98 um to the branches of the register bank's new flops.
+    set enable [nearest_copy [list [behind_port_buffer [[$block findBTerm scan_en] getNet]]] $place]
     [$flop findITerm SE] connect $enable
 
     dict set chains $chain [linsert $stages $index [list flop $flop [$flop findITerm SI] $place $domain]]

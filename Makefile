@@ -59,20 +59,27 @@ signoff-early: place-gpl
 # The whole sign-off of the final layout and the project's own checks, then the same
 # for the stale-tag ECO on that layout. A failing step does not stop the later ones,
 # and any failure fails the target. Both sign-off runs add their figures to
-# runs/signoff.csv (--record).
+# runs/signoff.csv (--record). The ECO's patched sources exist only once
+# eco-synth has made them, so its layout is made by a make that sees them.
+# The layout targets are timed on sign-off's extraction at SS, so the own checks
+# follow the sign-off run.
+own-checks: TARGETS_SPEF = $(BUILD)/signoff/ecs_slice/parasitics/SS.spef
 own-checks: xcheck scan-shift check-targets
 
-# The ECO's own checks: the scan shift of its netlist and its layout targets
+# The ECO's own checks: the scan shift of its netlist and its layout targets, with
+# the registers that synthesis renamed found under their frozen names
 eco-own-checks:
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=build/eco/flow/6_final.v SCAN_SHIFT_DIR=$(BUILD)/eco_scan_shift
 	$(MAKE) --no-print-directory check-targets TARGETS_ODB=build/eco/flow/6_final.odb \
-		TARGETS_NETLIST=build/eco/flow/1_synth.v TARGETS_OUT=$(BUILD)/eco_targets
+		TARGETS_NETLIST=build/eco/flow/1_synth.v TARGETS_OUT=$(BUILD)/eco_targets \
+		TARGETS_SPEF=$(BUILD)/signoff/ecs_slice_eco/parasitics/SS.spef \
+		TARGETS_RENAMED=build/eco/flow/reports/eco_map.txt
 
 signoff: gds macro-power-view
 	@status=0; \
 	signoff run $(CONFIG) -j $(THREADS) --record || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
-	$(MAKE) --no-print-directory eco-gds || status=1; \
+	{ $(MAKE) --no-print-directory eco-synth && $(MAKE) --no-print-directory eco-gds; } || status=1; \
 	signoff run $(ECO_CONFIG) -j $(THREADS) --record || status=1; \
 	$(MAKE) --no-print-directory -k eco-own-checks || status=1; \
 	exit $$status

@@ -76,7 +76,7 @@ Target               Function
                      settings, into ``build/eco/flow/1_synth.v``
 ``eco-map``          maps the patched netlist onto ``ECO_START``, stitches
                      the new scan flops into the nearest chain links and
-                     repairs slew, setup (5 ps) and hold (8 ps) in the same
+                     repairs slew, setup (12 ps) and hold (15 ps) in the same
                      incremental global route, timed on ``ECO_SPEF`` for the
                      nets it leaves alone, reported in ``eco_map.txt``
 ``eco-map-cases``    an extraction one net short of the start, which
@@ -85,6 +85,9 @@ Target               Function
                      placement estimates, and both netlists for the logic
                      comparison
 ``eco-route``        detailed route of the nets that the mapping rerouted,
-                     fill and the final views
+                     or of every signal net from its guide when the mapping
+                     took up more than a tenth of them or an attempt stopped
+                     on DRT-1231 (clock nets that the mapping left alone keep
+                     their wires), fill and the final views
 ``eco-gds``          the GDS merge of the ECO's final database
 ==================== =========================================================

@@ -17,7 +17,7 @@ ECO_ENV    := FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(CURDIR)/$(ECO_FLOW) ECS_ROOT=$
 ECO_ORFS    = $(ORFS_MAKE) DESIGN_CONFIG=$(CURDIR)/eco/config.mk ECO_SRC=$(CURDIR)/$(ECO_SRC) \
 	WORK_HOME=$(CURDIR)/$(ECO_FLOW)/orfs
 
-.PHONY: eco-synth eco-map eco-map-cases eco-map-timing eco-route eco-gds
+.PHONY: eco-synth eco-map eco-map-cases eco-map-timing eco-route eco-round eco-gds
 
 # Content stamps of the ECO's inputs, as for the frozen stages
 define eco_stamp
@@ -106,27 +106,37 @@ eco-map-timing: $(ECO_FLOW)/reports/eco_map_timing.txt
 # ----------------------------------------------------------------------
 
 $(eval $(call eco_stamp,eco_route,flow/scripts/setup.tcl flow/scripts/corners.tcl eco/scripts/eco_route.tcl))
+$(eval $(call eco_stamp,eco_round,flow/scripts/setup.tcl flow/scripts/corners.tcl flow/sdc/func.sdc eco/scripts/eco_round.tcl))
 
 # As in the frozen design's repair round, a detailed route stopped by a pin without
 # access point (DRT-1231) is run again with that pin listed, at most three times.
-ECO_PINS = $(ECO_FLOW)/reports/6_eco_reroute_pins.txt
-
-$(ECO_FLOW)/6_final.odb: $(ECO_FLOW)/5_1_eco_map.odb $(ECO_HASHES)/eco_route.sha
+# $(1) stage script, $(2) pin list, $(3) log name
+define eco_route_attempts
 	@mkdir -p $(ECO_LOGS) $(ECO_FLOW)/reports
-	@rm -f $(ECO_PINS) $(ECO_LOGS)/eco_route_attempt_*.log; \
+	@rm -f $(2) $(ECO_LOGS)/$(3)_attempt_*.log; \
 	for attempt in 1 2 3; do \
 		start=$$(date +%s); \
-		if $(ECO_ENV) ECO_ATTEMPT=$$attempt ECO_REROUTE_PINS=$(CURDIR)/$(ECO_PINS) openroad -no_init -no_splash -exit \
-			-threads $(ECO_ROUTE_THREADS) -log $(ECO_LOGS)/eco_route.log eco/scripts/eco_route.tcl > $(ECO_LOGS)/eco_route.out 2>&1; then \
-			echo "eco_route $$(( $$(date +%s) - start )) s, attempt $$attempt" | tee -a $(ECO_LOGS)/times.txt; exit 0; \
+		if $(ECO_ENV) ECO_ATTEMPT=$$attempt ECO_REROUTE_PINS=$(CURDIR)/$(2) openroad -no_init -no_splash -exit \
+			-threads $(ECO_ROUTE_THREADS) -log $(ECO_LOGS)/$(3).log eco/scripts/$(1) > $(ECO_LOGS)/$(3).out 2>&1; then \
+			echo "$(3) $$(( $$(date +%s) - start )) s, attempt $$attempt" | tee -a $(ECO_LOGS)/times.txt; exit 0; \
 		fi; \
-		cp $(ECO_LOGS)/eco_route.log $(ECO_LOGS)/eco_route_attempt_$$attempt.log; \
-		pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(ECO_LOGS)/eco_route.log | tail -1); \
-		if [ -z "$$pin" ]; then tail -30 $(ECO_LOGS)/eco_route.out; exit 1; fi; \
-		echo "eco route: attempt $$attempt stopped with DRT-1231 on $$pin, which the next attempt reroutes around"; \
-		echo "$$pin" >> $(ECO_PINS); \
+		cp $(ECO_LOGS)/$(3).log $(ECO_LOGS)/$(3)_attempt_$$attempt.log; \
+		pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(ECO_LOGS)/$(3).log | tail -1); \
+		if [ -z "$$pin" ]; then tail -30 $(ECO_LOGS)/$(3).out; exit 1; fi; \
+		echo "$(3): attempt $$attempt stopped with DRT-1231 on $$pin, which the next attempt reroutes around"; \
+		echo "$$pin" >> $(2); \
 	done; \
-	echo "eco route: no route after 3 attempts"; exit 1
+	echo "$(3): no route after 3 attempts"; exit 1
+endef
+
+$(ECO_FLOW)/6_1_eco_route.odb: $(ECO_FLOW)/5_1_eco_map.odb $(ECO_HASHES)/eco_route.sha
+	$(call eco_route_attempts,eco_route.tcl,$(ECO_FLOW)/reports/6_eco_reroute_pins.txt,eco_route)
+
+# The repair round on the route's extraction writes the final database, DEF and netlist
+$(ECO_FLOW)/6_final.odb: $(ECO_FLOW)/6_1_eco_route.odb $(ECO_HASHES)/eco_round.sha
+	$(call eco_route_attempts,eco_round.tcl,$(ECO_FLOW)/reports/6_eco_round_pins.txt,eco_round)
+	$(ECO_ENV) klayout -zz -r flow/scripts/layout_image.py \
+		-rd def=$(CURDIR)/$(ECO_FLOW)/6_final.def -rd png=$(CURDIR)/$(ECO_FLOW)/reports/6_final.png
 
 # As for the frozen GDS, the merge streams the DEF from the ORFS results folder
 $(ECO_FLOW)/6_final.gds: $(ECO_FLOW)/6_final.odb
@@ -138,5 +148,6 @@ $(ECO_FLOW)/6_final.gds: $(ECO_FLOW)/6_final.odb
 	echo "gds $$(( $$(date +%s) - start )) s" | tee -a $(ECO_LOGS)/times.txt
 	cp $(call ORFS_RESULTS,$(ECO_FLOW)/orfs)/6_final.gds $@
 
-eco-route: $(ECO_FLOW)/6_final.odb
+eco-route: $(ECO_FLOW)/6_1_eco_route.odb
+eco-round: $(ECO_FLOW)/6_final.odb
 eco-gds:   $(ECO_FLOW)/6_final.gds

@@ -5,6 +5,7 @@
 
 # check_targets.sh run ODB FOLDER     the table of ODB, kept in FOLDER/targets.txt
 # check_targets.sh cases SOURCE_ODB   each bad copy of SOURCE_ODB must fail its rows
+# check_targets.sh renamed ODB REPORT bad copies of the ECO mapping's report must fail
 
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -18,7 +19,7 @@ run() {
     rm -f "$folder/targets.txt"
     FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow} FLOW_BUILD="$root/$folder" ECS_ROOT="$root" TMPDIR=/tmp \
         TARGETS_ODB="$odb" TARGETS_NETLIST="${TARGETS_NETLIST:-build/flow/1_synth.v}" \
-        TARGETS_SPEF="${TARGETS_SPEF:-}" TARGETS_REPORT="$folder/targets.txt" \
+        TARGETS_SPEF="${TARGETS_SPEF:-}" TARGETS_RENAMED="${TARGETS_RENAMED:-}" TARGETS_REPORT="$folder/targets.txt" \
         timeout $time_limit openroad -no_init -no_splash -exit -threads $threads scripts/check_targets.tcl \
         > "$folder/check_targets.log" 2>&1
     local status=$?
@@ -88,8 +89,50 @@ cases() {
     return $missed
 }
 
+# Bad copies of the ECO mapping's report against the ECO's layout and patched
+# netlist: a renamed register whose frozen name is not in the layout must fail the
+# utilization row, and a count that disagrees with the list must stop the check
+renamed_cases() {
+    local odb=$1 report=$2 missed=0
+    local folder=build/targets/cases/renamed
+    mkdir -p "$folder"
+    if ! grep -Eq '^registers renamed by synthesis +[1-9][0-9]*$' "$report"; then
+        echo "FAIL case renamed: $report names no renamed register to spoil"
+        return 1
+    fi
+    # the first listed pair gets a frozen name that no instance has
+    awk 'f && /^  [^ ]+ [^ ]+$/ && !done { $0 = "  " $1 " no_such_register"; done = 1 }
+         /^registers renamed by synthesis, patched and frozen name$/ { f = 1 } { print }' \
+        "$report" > "$folder/name.txt"
+    # the count one higher than the list
+    awk '/^registers renamed by synthesis +[0-9]+$/ { $0 = sprintf("%-36s %d", "registers renamed by synthesis", $NF + 1) } { print }' \
+        "$report" > "$folder/count.txt"
+    if cmp -s "$report" "$folder/name.txt" || cmp -s "$report" "$folder/count.txt"; then
+        echo "FAIL case renamed: a bad copy equals the report"
+        return 1
+    fi
+    TARGETS_RENAMED="$folder/name.txt" run "$odb" "$folder/name" > "$folder/name_table.txt"
+    if grep -Eq '^utilization at the floorplan +not measured .* FAIL .*not in the layout' "$folder/name_table.txt"; then
+        echo "case renamed name: $(grep -E '^utilization at the floorplan' "$folder/name_table.txt" | tr -s ' ')"
+    else
+        echo "FAIL case renamed name: the utilization row did not fail on the missing register"
+        missed=1
+    fi
+    if TARGETS_RENAMED="$folder/count.txt" run "$odb" "$folder/count" > "$folder/count_table.txt"; then
+        echo "FAIL case renamed count: the check passed"
+        missed=1
+    elif grep -q "lists more renamed registers\|not a pair of register names" "$folder/count/check_targets.log"; then
+        echo "case renamed count: $(grep -o "Error: .*" "$folder/count/check_targets.log" | head -1)"
+    else
+        echo "FAIL case renamed count: the check failed for another reason, see $folder/count/check_targets.log"
+        missed=1
+    fi
+    return $missed
+}
+
 case ${1:-} in
-    run)   run "$2" "$3" ;;
-    cases) cases "$2" ;;
-    *)     echo "usage: $0 run ODB FOLDER | cases SOURCE_ODB"; exit 2 ;;
+    run)     run "$2" "$3" ;;
+    cases)   cases "$2" ;;
+    renamed) renamed_cases "$2" "$3" ;;
+    *)       echo "usage: $0 run ODB FOLDER | cases SOURCE_ODB | renamed ODB ECO_MAP_REPORT"; exit 2 ;;
 esac

@@ -3,8 +3,11 @@
 # ----------------------------------------------------------------------
 
 # Run in openroad with TARGETS_ODB, TARGETS_NETLIST (the synthesized netlist of that
-# layout), TARGETS_REPORT and optionally TARGETS_SPEF. Without a SPEF the parasitics
-# are estimated from placement. A figure that can't be measured fails.
+# layout), TARGETS_REPORT and optionally TARGETS_SPEF and TARGETS_RENAMED. Without a
+# SPEF the parasitics are estimated from placement. TARGETS_RENAMED is the ECO
+# mapping's report (eco_map.txt), whose registers renamed by synthesis stand in the
+# layout under their frozen names; its count line and its list of name pairs must
+# agree. A figure that can't be measured fails.
 
 source $::env(ECS_ROOT)/flow/scripts/setup.tcl
 source $::env(ECS_ROOT)/flow/scripts/corners.tcl
@@ -13,8 +16,31 @@ set odb     $::env(TARGETS_ODB)
 set netlist $::env(TARGETS_NETLIST)
 set output  $::env(TARGETS_REPORT)
 set spef    [expr {[info exists ::env(TARGETS_SPEF)] ? $::env(TARGETS_SPEF) : ""}]
-foreach file [concat $odb $netlist $spef] {
+set renamed_file [expr {[info exists ::env(TARGETS_RENAMED)] ? $::env(TARGETS_RENAMED) : ""}]
+foreach file [concat $odb $netlist $spef $renamed_file] {
     if {![file exists $file]} { error "no file $file" }
+}
+set renamed {}
+if {$renamed_file ne ""} {
+    set channel [open $renamed_file]
+    set lines [split [read $channel] \n]
+    close $channel
+    set count_line [lsearch -regexp -inline $lines {^registers renamed by synthesis\s+\d+$}]
+    if {$count_line eq ""} { error "$renamed_file has no count of registers renamed by synthesis" }
+    set count [lindex $count_line end]
+    set first [expr {[lsearch -exact $lines "registers renamed by synthesis, patched and frozen name"] + 1}]
+    if {$count && $first == 0} { error "$renamed_file counts $count renamed registers and lists none" }
+    if {$count} {
+        foreach line [lrange $lines $first [expr {$first + $count - 1}]] {
+            if {![regexp {^\s+(\S+)\s+(\S+)$} $line -> patched frozen]} {
+                error "$renamed_file: not a pair of register names: $line"
+            }
+            dict set renamed $patched $frozen
+        }
+        if {[regexp {^\s+\S+\s+\S+$} [lindex $lines [expr {$first + $count}]]]} {
+            error "$renamed_file lists more renamed registers than its count of $count"
+        }
+    }
 }
 
 set rows {}
@@ -85,6 +111,22 @@ measure "SLVT share of standard cells" "at most 28 %" {
 # Outline and utilization
 # ----------------------------------------------------------------------
 
+proc in_layout {name} {
+    expr {[$::block findInst $name] ne "NULL" || [$::block findInst [string map {[ \\[ ] \\]} $name]] ne "NULL"}
+}
+
+# Names of the layout's instances without the cell suffix, brackets unescaped
+proc layout_keys {} {
+    if {[info exists ::layout_key_set]} { return $::layout_key_set }
+    set ::layout_key_set {}
+    foreach inst [$::block getInsts] {
+        set name [string map {\\[ [ \\] ]} [$inst getName]]
+        regsub {\$_[A-Z0-9_]+_$} $name {} key
+        dict set ::layout_key_set $key 1
+    }
+    return $::layout_key_set
+}
+
 lassign [box_um [$block getDieArea]] die_x1 die_y1 die_x2 die_y2
 lassign [box_um [$block getCoreArea]] core_x1 core_y1 core_x2 core_y2
 
@@ -114,8 +156,13 @@ measure "utilization at the floorplan" "52 +- 1 %" {
             incr registers
             # The layout keeps the brackets of an escaped name escaped
             set name [string trimleft $name \\]
-            if {[$block findInst $name] eq "NULL" && [$block findInst [string map {[ \\[ ] \\]} $name]] eq "NULL"} {
-                incr missing
+            if {![in_layout $name]} {
+                # a renamed register stands in the layout under its other name, with
+                # the cell suffix that the layout gave it
+                regsub {\$_[A-Z0-9_]+_$} $name {} key
+                if {![dict exists $renamed $key] || ![dict exists [layout_keys] [dict get $renamed $key]]} {
+                    incr missing
+                }
             }
         }
         if {[regexp {^DFF([HL])QNx(\d+)_(ASAP7_\w+)$} $cell -> edge drive kit]} {

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# eco_route.tcl  Detailed route, fill and final views of the ECO
+# eco_route.tcl  Detailed route and fill of the ECO
 # ----------------------------------------------------------------------
 
 source $::env(ECS_ROOT)/flow/scripts/setup.tcl
@@ -92,6 +92,6 @@ add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
-save_stage $build/6_final.odb
-write_def $build/6_final.def
-write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build/6_final.v
+# The repair round (eco_round.tcl) takes the routed database from here and writes
+# the final one
+save_stage $build/6_1_eco_route.odb

@@ -1,0 +1,253 @@
+# ----------------------------------------------------------------------
+# eco_round.tcl  Repair round on the ECO's routed database
+# ----------------------------------------------------------------------
+
+# The mapping repairs on placement estimates for the nets that it touches, and the
+# route then reads otherwise: on run E06 the mapping left +14.1 ps of setup at SS
+# and no slew miss on estimates, and sign-off of its route read -132.4 ps on the
+# S2 decision of port 1 and 181 slew misses on mapped gates. This round repairs on
+# the route's own extraction, as the frozen design's round does (flow/scripts/
+# eco.tcl, without its clock leaf split), and routes the nets that it changes.
+
+source $::env(ECS_ROOT)/flow/scripts/setup.tcl
+source $::env(ECS_ROOT)/flow/scripts/corners.tcl
+load_corner_stage $build/6_1_eco_route.odb
+set_flow_rc
+set_clock_rc
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+set block [ord::get_db_block]
+set corners {slow fast}
+set summary {}
+set round_start [clock seconds]
+
+# One extraction of the route, read at both corners
+remove_fillers
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+file delete $build/6_1_eco_route.spef
+write_spef $build/6_1_eco_route.spef
+if {![file exists $build/6_1_eco_route.spef]} { error "no parasitics extracted" }
+foreach corner $corners { read_spef -corner $corner $build/6_1_eco_route.spef }
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_flow_sdc
+set_false_path -hold -from [get_ports scan_en]
+
+proc hold_line {label} {
+    global corners summary
+    unset_case_analysis [get_ports scan_en]
+    foreach corner $corners {
+        lappend summary [format "%-26s %-5s hold WNS %7.1f TNS %9.1f ps" $label $corner \
+            [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+    }
+    set_case_analysis 0 [get_ports scan_en]
+}
+proc electrical_line {label} {
+    global summary
+    report_check_types -max_slew -max_capacitance -violators > $::reports/6_eco_round_electrical.txt
+    set channel [open $::reports/6_eco_round_electrical.txt]
+    set count [regexp -all -line {VIOLATED} [read $channel]]
+    close $channel
+    lappend summary [format "%-26s slew and capacitance pins over: %d" $label $count]
+}
+
+foreach corner $corners { lappend summary [timing_line "routed, func" $corner] }
+hold_line "routed, scan free"
+electrical_line "routed"
+
+# ----------------------------------------------------------------------
+# Start state
+# ----------------------------------------------------------------------
+
+set start_cells {}
+foreach inst [$block getInsts] {
+    dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] { lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+    foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+    lsort $pins
+}
+set start_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set start_nets [$net getName] [net_pins $net]
+}
+proc estimate_changed_nets {} {
+    global block start_nets
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        if {[dict exists $start_nets $name] && [dict get $start_nets $name] eq [net_pins $net]} continue
+        est::estimate_parasitic_net [sta::find_net $name]
+        incr count
+    }
+    return $count
+}
+
+# ----------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------
+
+# Every change is made inside the incremental global route. The placement
+# estimate sets the estimator up for the nets that the repairs make, and the
+# extraction is read again over it, as in the frozen round.
+global_route -start_incremental
+estimate_parasitics -placement
+foreach corner $corners { read_spef -corner $corner $build/6_1_eco_route.spef }
+
+repair_design -slew_margin 10 -cap_margin 10
+lappend summary "nets estimated after the design repair: [estimate_changed_nets]"
+foreach corner $corners { lappend summary [timing_line "design repair" $corner] }
+
+repair_timing -setup -repair_tns 100 -setup_margin 10 -skip_buffer_removal
+lappend summary "nets estimated after the setup repair: [estimate_changed_nets]"
+foreach corner $corners { lappend summary [timing_line "setup repair" $corner] }
+
+# Hold with scan_en free and the kit's hold buffers freed for this step only, at
+# the frozen round's margin of 20 ps
+unset_case_analysis [get_ports scan_en]
+set ::ecs_scan_free 1
+unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
+repair_timing -hold -hold_margin 20 -max_buffer_percent 2
+set_dont_use [get_lib_cells HB*_ASAP7_75t_L]
+set_case_analysis 0 [get_ports scan_en]
+set ::ecs_scan_free 0
+hold_line "hold repair, scan free"
+
+lappend summary "nets estimated after the hold repair: [estimate_changed_nets]"
+repair_design -slew_margin 10 -cap_margin 10
+foreach corner $corners { lappend summary [timing_line "design repair after hold" $corner] }
+hold_line "design repair after hold, scan free"
+electrical_line "repaired"
+
+# ----------------------------------------------------------------------
+# Legalization of the changed cells
+# ----------------------------------------------------------------------
+
+# Only added cells and resized cells of another width move; each keeps a site
+# clear on both sides, against DRT-1231 on a neighbour's pin
+set changed {}
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_cells $name]} {
+        incr added
+        dict set changed $name 1
+        continue
+    }
+    lassign [dict get $start_cells $name] master location status
+    set now [$inst getMaster]
+    if {[$now getName] ne $master} {
+        incr resized
+        if {[$now getWidth] != [[[ord::get_db] findMaster $master] getWidth]} { dict set changed $name 1; continue }
+    }
+    if {![$inst isFixed]} { $inst setPlacementStatus LOCKED }
+}
+foreach name [dict keys $changed] { dpl::set_padding_inst [$block findInst $name] 1 1 }
+detailed_placement
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_cells $name] && ![dict exists $changed $name]} {
+        $inst setPlacementStatus [lindex [dict get $start_cells $name] 2]
+    }
+}
+check_placement
+
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_cells $name]} continue
+    if {[$inst getLocation] ne [lindex [dict get $start_cells $name] 1]} { incr moved }
+}
+set removed [expr {[dict size $start_cells] + $added - [llength [$block getInsts]]}]
+
+# ----------------------------------------------------------------------
+# Reroute
+# ----------------------------------------------------------------------
+
+# A net whose pins changed, or one of whose cells moved or changed footprint, is
+# taken up afresh. After a stop on a pin without access point (DRT-1231), the make
+# recipe runs the round again with the pin listed, and that attempt takes up every
+# signal net but the untouched clock nets from its guide, as the route stage does.
+set reroute {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    set touched [expr {![dict exists $start_nets $name] || [dict get $start_nets $name] ne [net_pins $net]}]
+    if {!$touched} {
+        foreach iterm [$net getITerms] {
+            if {[dict exists $changed [[$iterm getInst] getName]]} { set touched 1; break }
+        }
+    }
+    if {!$touched} continue
+    lappend reroute $name
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental -allow_congestion
+
+set route_attempt [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 1}]
+set rerouted_all 0
+if {[info exists ::env(ECO_REROUTE_PINS)] && [file exists $::env(ECO_REROUTE_PINS)]
+    && [string trim [exec cat $::env(ECO_REROUTE_PINS)]] ne ""} {
+    puts "earlier attempts stopped on: [string trim [exec cat $::env(ECO_REROUTE_PINS)]]"
+    set unguided 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+        if {[llength [$net getGuides]] == 0} { incr unguided }
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted_all
+    }
+    if {$unguided} { error "$unguided routed nets have no guide to route them again from" }
+}
+
+set route_start [clock seconds]
+detailed_route -output_drc $reports/6_eco_round_drc.rpt -droute_end_iter 64 -verbose 1
+set route_time [expr {[clock seconds] - $route_start}]
+check_antennas -report_file $reports/6_eco_round_antenna.txt
+set violations 0
+if {[file exists $reports/6_eco_round_drc.rpt]} {
+    set channel [open $reports/6_eco_round_drc.rpt]
+    set violations [llength [regexp -all -inline -line {^\s*violation type} [read $channel]]]
+    close $channel
+}
+
+# ----------------------------------------------------------------------
+# Fill and final views
+# ----------------------------------------------------------------------
+
+filler_placement [list FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL]
+check_placement
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set peak "unknown"
+if {![catch {open /proc/self/status} status]} {
+    regexp -line {^VmHWM:\s+(\d+)\s+kB} [read $status] -> peak
+    close $status
+    set peak [format "%.1f GB" [expr {$peak / 1048576.0}]]
+}
+set report [open $reports/6_eco_round.txt w]
+puts $report [join $summary \n]
+puts $report ""
+puts $report [format "%-34s %d" "cells at the start" [dict size $start_cells]]
+puts $report [format "%-34s %d" "cells added" $added]
+puts $report [format "%-34s %d" "cells removed" $removed]
+puts $report [format "%-34s %d" "cells resized or swapped" $resized]
+puts $report [format "%-34s %d" "cells moved" $moved]
+puts $report [format "%-34s %d" "nets rerouted" [llength $reroute]]
+puts $report [format "%-34s %d" "nets rerouted whole after a stop" $rerouted_all]
+puts $report [format "%-34s %d s" "detailed route" $route_time]
+puts $report [format "%-34s %d" "detailed route attempts" $route_attempt]
+puts $report [format "%-34s %d" "router violations left" $violations]
+puts $report [format "%-34s %d s" "whole stage" [expr {[clock seconds] - $round_start}]]
+puts $report [format "%-34s %s" "peak memory" $peak]
+close $report
+
+save_stage $build/6_final.odb
+write_def $build/6_final.def
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build/6_final.v

@@ -187,6 +187,27 @@ foreach net [$block getNets] {
     lappend reroute $name
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
+
+# The nets that the route left with a violation are taken up afresh too, with new
+# guides: E06's route ended with two M2 spacing violations of eco_net_7217 to the
+# routing obstruction of the monitor keep-out, from the 17th iteration to the 64th,
+# and sign-off's routing check fails on them
+set violation_nets {}
+set drc_file $reports/6_eco_route_drc.rpt
+if {![file exists $drc_file]} { error "no violation report $drc_file of the route" }
+set channel [open $drc_file]
+foreach name [regexp -all -inline {net:(\S+)} [read $channel]] {
+    if {[string match net:* $name]} continue
+    dict set violation_nets $name 1
+}
+close $channel
+foreach name [dict keys $violation_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "net $name of the route's violations is not in the database" }
+    if {$name ni $reroute} { lappend reroute $name }
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+lappend summary "nets with a violation of the route, rerouted: [dict size $violation_nets] ([join [dict keys $violation_nets] {, }])"
 global_route -end_incremental -allow_congestion
 
 set route_attempt [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 1}]

@@ -951,6 +951,19 @@ against the 42 logic spares of a port. At least 26 gates per port therefore
 come from added cells, and one of the 10 spare flip-flops is used. This count
 for the layout ECO is an estimate from the RTL, not from a mapped netlist.
 
+The layout ECO on the closure database (run E06) maps far more than that
+estimate, since the flow's synthesis of the patched RTL shapes logic that the
+change does not touch unlike the frozen synthesis. A patched net is taken
+from the frozen netlist only where the mapping proves a frozen net equal to
+it; every other gate is copied from the patched synthesis. Most of the copy
+is the CRC trees of the response checkers, which the two syntheses
+associate differently and which the sign-off equivalence check cannot prove
+equal, so the patched trees replace the frozen ones. The mapping gives
+13,581 cells for 1,876 changed register inputs: 4,752 take the place of
+frozen gates that the change leaves dead, 66 are spares and 8,763 are added,
+and 5,968 frozen gates are removed. No spare flip-flop is used, and 3 frozen
+instances move.
+
 The 80 added flip-flops are the kit's scan flip-flops (``SDFH``), never the
 spare ``DFFHQN`` flops, which have no scan input. Each is stitched into the
 nearest link of a chain of its clock domain, never behind a synchronizer's

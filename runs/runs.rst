@@ -55,6 +55,10 @@ S5      7740ff3  sign-off     +15.4      0.0        +14.6  --         0     14,2
 E04     ECO      ECO mapping  +1.8       0.0        +7.3   --         --    14,552.8     ``e04_eco_map.rst``
 E05     ECO      ECO mapping  +4.5       0.0        +9.7   --         --    not read     ``e05_eco_route.rst``
 E05b    ECO      sign-off     -482.6     -38.76     +0.085 --         0     14,585.8     ``e05_eco_route.rst``
+E06a    ECO      ECO mapping  +10.9      0.0        +9.7   --         --    not kept     ``e06_eco_remap.rst``
+E06b    ECO      ECO mapping  +12.8      0.0        +9.7   --         --    not kept     ``e06_eco_remap.rst``
+E06     ECO      ECO mapping  +14.1      0.0        +9.7   --         --    14,482.7     ``e06_eco_remap.rst``
+E06s    ECO      sign-off     -132.4     -6.994     +3.7   --         2     14,483       ``e06_eco_remap.rst``
 ======= ======== ============ ========== ========== ====== ========== ===== ============ ===================================
 
 The area of S01, S02 and P04 is the synthesized cell area without the
@@ -75,7 +79,11 @@ repair, and S5 the whole run on it, which gave SIGNOFF PASS. E04's and E05's fig
 names the patched copy of the frozen RTL. E04 is the ECO mapped onto R05,
 E05 onto R06; E05's cell area was not read from its mapped database. E05b
 is the whole sign-off run on E05's route, which failed; its DRC column is
-the router's count. The core is 145.26 x 219.51 um from S02 (section 7.1 of the
+the router's count. E06a, E06b and E06 are the ECO mapped onto R06 again
+with the mapping's causes of E05 fixed one after another (E06a and E06b were
+overwritten by the next mapping before their area was read), and E06s is the
+whole sign-off run on E06's route, which failed; its DRC column is the
+router's count, which sign-off's routing check reads too. The core is 145.26 x 219.51 um from S02 (section 7.1 of the
 specification).
 
 The mutant runs of the bench are recorded in ``m01_mutants.rst``. The bench, coverage and mutant runs of the

@@ -106,7 +106,7 @@ eco-map-timing: $(ECO_FLOW)/reports/eco_map_timing.txt
 # ----------------------------------------------------------------------
 
 $(eval $(call eco_stamp,eco_route,flow/scripts/setup.tcl flow/scripts/corners.tcl eco/scripts/eco_route.tcl))
-$(eval $(call eco_stamp,eco_round,flow/scripts/setup.tcl flow/scripts/corners.tcl flow/sdc/func.sdc eco/scripts/eco_round.tcl))
+$(eval $(call eco_stamp,eco_round,flow/scripts/setup.tcl flow/scripts/corners.tcl flow/sdc/func.sdc flow/scripts/route_timing.tcl eco/scripts/eco_round.tcl))
 
 # As in the frozen design's repair round, a detailed route stopped by a pin without
 # access point (DRT-1231) is run again with that pin listed, at most three times.
@@ -132,8 +132,16 @@ endef
 $(ECO_FLOW)/6_1_eco_route.odb: $(ECO_FLOW)/5_1_eco_map.odb $(ECO_HASHES)/eco_route.sha
 	$(call eco_route_attempts,eco_route.tcl,$(ECO_FLOW)/reports/6_eco_reroute_pins.txt,eco_route)
 
-# The repair round on the route's extraction writes the final database, DEF and netlist
+# The repair round on the route's extraction writes the final database, DEF and
+# netlist. The extraction and the route's timing come from the frozen flow's
+# timing stage, in a session of its own.
 $(ECO_FLOW)/6_final.odb: $(ECO_FLOW)/6_1_eco_route.odb $(ECO_HASHES)/eco_round.sha
+	@mkdir -p $(ECO_LOGS) $(ECO_FLOW)/reports
+	@start=$$(date +%s); \
+	$(ECO_ENV) TIMING_STAGE=6_1_eco_route openroad -no_init -no_splash -exit -threads $(ECO_THREADS) \
+		-log $(ECO_LOGS)/eco_route_timing.log flow/scripts/route_timing.tcl > $(ECO_LOGS)/eco_route_timing.out 2>&1 \
+		|| { tail -30 $(ECO_LOGS)/eco_route_timing.out; exit 1; }; \
+	echo "eco_route_timing $$(( $$(date +%s) - start )) s" | tee -a $(ECO_LOGS)/times.txt
 	$(call eco_route_attempts,eco_round.tcl,$(ECO_FLOW)/reports/6_eco_round_pins.txt,eco_round)
 	$(ECO_ENV) klayout -zz -r flow/scripts/layout_image.py \
 		-rd def=$(CURDIR)/$(ECO_FLOW)/6_final.def -rd png=$(CURDIR)/$(ECO_FLOW)/reports/6_final.png

@@ -21,13 +21,16 @@ set corners {slow fast}
 set summary {}
 set round_start [clock seconds]
 
-# One extraction of the route, read at both corners
+# The route's extraction comes from a session of its own (flow/scripts/
+# route_timing.tcl), as in the frozen round: an extraction in this session drops
+# the router's patches, and the first attempt of this round, which extracted here,
+# met 1,525,614 violations 30% into the router's first iteration at 42.7 GB.
 remove_fillers
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-file delete $build/6_1_eco_route.spef
-write_spef $build/6_1_eco_route.spef
-if {![file exists $build/6_1_eco_route.spef]} { error "no parasitics extracted" }
-foreach corner $corners { read_spef -corner $corner $build/6_1_eco_route.spef }
+set spef_file $build/6_1_eco_route.spef
+if {![file exists $spef_file] || [file mtime $spef_file] < [file mtime $build/6_1_eco_route.odb]} {
+    error "no extraction of the route newer than its database: $spef_file"
+}
+foreach corner $corners { read_spef -corner $corner $spef_file }
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_flow_sdc

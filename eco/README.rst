@@ -88,6 +88,12 @@ Target               Function
                      or of every signal net from its guide when the mapping
                      took up more than a tenth of them or an attempt stopped
                      on DRT-1231 (clock nets that the mapping left alone keep
-                     their wires), fill and the final views
+                     their wires), and fill
+``eco-round``        the repair round on the route's extraction (taken by the
+                     frozen flow's timing stage in a session of its own):
+                     slew, setup (10 ps), hold (20 ps) and slew again, the
+                     changed cells legalized, the changed nets and those the
+                     route left with a violation routed again, fill and the
+                     final database, DEF, netlist and picture
 ``eco-gds``          the GDS merge of the ECO's final database
 ==================== =========================================================

@@ -200,3 +200,32 @@ slew misses lie on the mapped gates of the copied CRC trees and on the
 ``QN`` nets of ``u_port1.u_rsp_checker.s0_hdr`` flip-flops, their leaves,
 which an ``SDFHx1`` drives across the copied tree. The frozen design had none
 of these (S5: +15.4 ps, no slew miss).
+
+7 Repair round (E07)
+====================
+
+``make eco-round`` (scripts of commit 7039450) ran at 12 threads on E06's
+route, after the stage had been written from E06s's misses. Its first run
+extracted the database in its own session and met 1,525,614 router
+violations 30% into the first iteration, at 42.7 GB; it was stopped. An
+extraction in the session that then routes drops the router's patches, as
+the frozen round's script already said, so the extraction now comes from
+``flow/scripts/route_timing.tcl`` in a session of its own (152 s). On it the
+route reads as sign-off read it, to the tenth of a picosecond:
+
+::
+
+   routed, func               slow  setup WNS  -132.4 TNS   -6994.1   hold WNS    34.0 TNS       0.0 ps
+   routed, func               fast  setup WNS   160.5 TNS       0.0   hold WNS     3.7 TNS       0.0 ps
+   slew and capacitance pins  181
+
+The round's repairs, on that extraction for the nets that they leave alone
+and placement estimates for the others: slew repair resized 28 cells and
+added 20 buffers on 51 nets; the setup repair took the worst slack from
+-116.7 ps to +11.2 ps with 25 cells resized (8 larger, 17 to a faster
+threshold); the hold repair added 43 hold buffers, from +7.1 ps to +20.0 ps.
+E06's route, which the scripts of commit 5ba6006 wrote as ``6_final.odb``,
+was copied to ``6_1_eco_route.odb``, the name under which the route stage now
+saves it, and the route stage's content stamp was written again, so that the
+route did not run again for a change of file name alone. The round read that
+copy.

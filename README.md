@@ -140,7 +140,8 @@ model target installs.
 | `make scan-shift`, `make check-targets` | the scan shift simulation through every chain, with every sequential cell on a chain or under an exemption of the specification's scan section, and the targets that sign-off does not measure, on the final layout |
 | `make macro-power-view`, `make power-sources` | the run-time macro view without power tables, and the bump feed points from the grid database |
 | `make eco-src`, `make eco-function`, `make eco-cells` | the patched copy of the RTL and bench for the stale-tag ECO (`eco/`), its function checks and its cell count |
-| `make eco-synth`, `make eco-map`, `make eco-route`, `make eco-gds` | the layout ECO on the frozen routed database |
+| `make eco-synth`, `make eco-map`, `make eco-route`, `make eco-round`, `make eco-gds` | the layout ECO on the frozen routed database: synthesis of the patched RTL, its mapping with an incremental repair, the detailed route, a repair round on the route's extraction, and the GDS |
+| `make eco-own-checks`, `make check-targets-renamed-cases` | the scan shift and layout targets of the ECO's final database, and two bad copies of its list of renamed registers that the layout check must fail |
 | `make signoff` | the flow to GDS, the whole `signoff run` and the project's own checks, then the same for the stale-tag ECO on that database |
 | `make signoff-function` | `signoff run` of lock, design and bench |
 | `make mutants` | `signoff run` of the mutant check |

@@ -222,7 +222,11 @@ The findings are given in the following table.
      - medium
      - The stale bit rides on the existing mark select of a not-live entry,
        one gate per entry, so the tag register takes no new load.
-     - setup at SS to ``entry_mark`` before and after, in the ECO's layout run
+     - setup at SS to ``entry_mark`` before and after, in the ECO's layout
+       run: not met. Sign-off run S6 on the ECO's database (run E07) misses
+       setup by 59.0 ps on the S2 decision of port 1 into ``entry_age``,
+       where the layout mapping copies the patched age logic behind the
+       frozen tag decode (frozen database: +15.4 ps, run S5)
    * - E7
      - A ``STALE`` pulse loaded on the port's gated clock could stay high once
        the gate closed, and the bank would count every cycle.
@@ -245,13 +249,14 @@ The findings are given in the following table.
      - low
      - The specification gives the cells the change adds by unit and the
        estimate of cells added beyond the spares.
-     - ``make eco-cells``, and the ECO's layout run
+     - ``make eco-cells``, and the ECO's layout runs E06 and E07: 66
+       spares, 4,752 dead frozen gates and 8,962 added cells in all
    * - E10
      - The specification allowed exactly 2% of the frozen instances to move,
        where the requirement asks for fewer than 2%.
      - low
      - Fewer than 2% of the frozen instances move.
-     - goal in the ECO's sign-off configuration
+     - goal in the ECO's sign-off configuration, met in run S6 (0.0317%)
    * - E11
      - The credit wording left out the header in S2, which a queue that
        counted only S0, S1 and its own entries would overfill.

@@ -229,3 +229,105 @@ was copied to ``6_1_eco_route.odb``, the name under which the route stage now
 saves it, and the route stage's content stamp was written again, so that the
 route did not run again for a change of file name alone. The round read that
 copy.
+
+The round's route stopped in its first attempt with DRT-1231 at the first
+iteration, on the scan enable of ``u_port2.u_req_tracker.forward_word[8]``,
+an untouched flop. The second attempt took up every signal net but the
+untouched clock nets from its guide (108,199 nets besides the round's 377)
+and ended with no violation; ``eco_net_7217`` was among the nets taken up
+afresh.
+
+::
+
+   cells added                        129
+   cells resized or swapped           53
+   cells moved                        31
+   nets rerouted                      377
+   nets rerouted whole after a stop   108199
+   detailed route                     2626 s
+   detailed route attempts            2
+   router violations left             0
+   whole stage                        2950 s
+   peak memory                        37.4 GB
+
+8 Sign-off run S6
+=================
+
+``make eco-gds`` and ``signoff run signoff/ecs_slice_eco.toml -j 8
+--record`` ran on E07's database (commit 7039450 for the scripts), with no
+ECO row in ``signoff/pending``. It took 25 minutes and failed on two checks:
+
+::
+
+   FAIL  electrical   7 of 13 items passed, 448 s
+           fail slew/func/SS: 6 pins over; worst eco_cell_4698/A 0.4478 ns (at most 0.32), eco_cell_4807/A 0.4475 ns (at most 0.32)
+           fail slew/func/TT: 3 pins over; fail slew/func/FF: 3 pins over; shift mode alike
+   FAIL  slack        41 of 42 items passed, 450 s
+           fail setup/func/SS: -0.05899 ns (at least 0), u_port1.u_rsp_checker.lookup_tag[3]$_DFF_P_/QN to
+                u_port1.u_entry_state.g_entry[54].entry_age[0]$_SDFFE_PP0P_/D; 70 of 29344 endpoints miss, by 1.335 ns in all
+   SIGNOFF FAIL ecs_slice_eco (not signed off): 27 passed; failed: slack, electrical;
+   not applicable: antenna, rebuilt, levels, faults, record
+
+Passed: lock, size, placement, structure, design, bench (16 of 16), frozen
+(6 of 6, no name of ``frozen.except`` unmatched), crossings, coverage (391 of
+391 lines, 204 of 205 branches), equiv (6 of 6), grid, lvs (7 of 7),
+parasitics, corners, macros, gatesim (24 of 24), power (51.75 mW, an
+estimate), ir (2.234% VDD, 2.369% VSS, an estimate), drc (258 rules),
+mutants (28 of 30, 20 of 20), rtl (716 of 45,505 points rest on random
+cycles), routing (6 of 6), clocks (16 of 16: worst clock slew 55.6 ps at TT,
+port skew 26.4 ps at SS), exceptions, constrained, sdc and the goals (12 of
+12: 0.0317% of the frozen instances moved, at most 1.99; 8 late responses
+sent, dropped and counted on every stale run; ``STALE`` at 255). Hold is met
+by 10.0 ps at FF, cell area 14,497 um2, wire 791,590 um. ``--record`` wrote
+its 24 figures for ``ecs_slice_eco`` to ``runs/signoff.csv``.
+
+The worst setup path is the S2 decision of port 1 again, now 17 cells from
+the tag register to the age flop's input: the frozen tag decode
+(``_088358_`` to ``_102761_``), then ``eco_cell_352``, an OR5, a frozen OR4,
+``eco_cell_289`` to ``eco_cell_287`` (an AND2x4 with ten loads), a buffer,
+an AND3, another buffer with ten loads, and three cells before the flop. The
+round repaired this path to +11.2 ps on its own figures, but its route took
+up every signal net after DRT-1231, and the extracted result lost 70 ps.
+The review case of the specification's section 12 that the drop select must
+not lengthen this path (E6) is therefore not met by the layout ECO: the
+frozen database closes it at +15.4 ps (S5). The slew misses are the loads of
+``eco_net_7050``, a net of a copied CRC tree whose five pins lie within about
+19 um in the 10 um channel between the die's left edge and the monitor
+keep-out's halo (x from 2.6 to 6.5 um, y from 42.9 to 58.3 um), routed
+221 um in both E06's and E07's routes; the round's slew repair left 4 pins
+over on its own figures. Both misses stand in ``signoff/pending``.
+
+9 Own checks and views
+======================
+
+``make -k eco-own-checks`` on E07's database: the scan shift passed (16
+chains of ``6_final.v``, 129 s; chains of 877 and 873, one lockup latch).
+``check-targets``, with S6's extraction at SS and the mapping's report for
+the 8 registers that synthesis renamed, failed two rows:
+
+::
+
+   SLVT share of standard cells           0.6 %              at most 28 %             PASS   695 of 107068 cells
+   utilization at the floorplan           52.7 %             52 +- 1 %                PASS   cells 12311 um2, macros 4494 um2, core 31886 um2
+   cells over keep-out and 2 um halo      0                  none                     PASS
+   signal nets routed over keep-out       0                  none                     PASS
+   core_clk insertion delay, SS           304.4 ps           under 300 ps             FAIL   latest of 13961 flops, mean 277.8 ps
+   core_clk skew at port registers, SS    46.2 ps            under 40 ps              FAIL   2578 flops, 258.1 to 304.2 ps
+   macro clock advance, SS                17.0 ps            reported                 info   farthest of 16 from 100 ps: u_port6.u_entry_table.u_macro
+   check_targets 6_final.odb: 12 targets, 2 failures
+
+The frozen database reads 295.5 ps and 40.8 ps on the same check. The cause
+of the ECO's 9 ps and 5 ps more was not traced; both rows stand in
+``signoff/pending``. ``make check-targets-renamed-cases`` (on E06's route,
+with E06s's extraction) failed both bad copies of the rename list as it
+must: a frozen name that no instance has fails the utilization row ("1 of
+the netlist's 14066 registers and macros are not in the layout"), and a
+count one over the list stops the check.
+
+``make handoff HANDOFF_DESIGNS=eco HANDOFF_THREADS=2`` built the ECO's views
+from E07's database (one corner a session, 109 to 123 s each), and ``make
+check-views HANDOFF_DESIGNS=eco`` passed all 135 checks: 36 Liberty arcs a
+corner within 0.00 ps of the corner's timing, the earliest output path 247.7,
+188.3 and 155.8 ps below its arc at SS, TT and FF, the LEF's 2,757 pins and
+2,769 shapes, the netlist's 107,084 cells and the 109,121 wired nets of each
+SPEF against the database.

@@ -66,9 +66,11 @@ signoff-early: place-gpl
 own-checks: TARGETS_SPEF = $(BUILD)/signoff/ecs_slice/parasitics/SS.spef
 own-checks: xcheck scan-shift check-targets
 
-# The ECO's own checks: the scan shift of its netlist and its layout targets, with
-# the registers that synthesis renamed found under their frozen names
+# The ECO's own checks: the four-state reset check of the patched RTL, the scan
+# shift of its netlist and its layout targets, with the registers that synthesis
+# renamed found under their frozen names
 eco-own-checks:
+	bash scripts/check_reset_x.sh build/eco/src/rtl
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=build/eco/flow/6_final.v SCAN_SHIFT_DIR=$(BUILD)/eco_scan_shift
 	$(MAKE) --no-print-directory check-targets TARGETS_ODB=build/eco/flow/6_final.odb \
 		TARGETS_NETLIST=build/eco/flow/1_synth.v TARGETS_OUT=$(BUILD)/eco_targets \

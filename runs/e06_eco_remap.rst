@@ -331,3 +331,7 @@ corner within 0.00 ps of the corner's timing, the earliest output path 247.7,
 188.3 and 155.8 ps below its arc at SS, TT and FF, the LEF's 2,757 pins and
 2,769 shapes, the netlist's 107,084 cells and the 109,121 wired nets of each
 SPEF against the database.
+
+``scripts/check_reset_x.sh build/eco/src/rtl``, the four-state reset check
+of the frozen design run on the patched RTL with the frozen bench, passed
+(``XCHECK PASS``, 6 s); it is now the first step of ``make eco-own-checks``.

@@ -80,7 +80,7 @@ estimates.
 | Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 (S5, 309d6c2) | 28 of 30, 20 of 20 (S6, 7039450) |
 | Coverage of lines and branches | 90% | 100% of lines, 197 of 198 branches (S5, 309d6c2) | 100% of lines, 204 of 205 branches (S6, 7039450) |
 | Scan shift through every chain | every chain, every sequential cell accounted for | 16 of 16 chains, 0 mismatches (R06 netlist, `make scan-shift`, 309d6c2) | 16 of 16 chains of 877 and 873 (E07 netlist, `make eco-own-checks`, 7039450) |
-| Reset with unknown start state | no control output unknown | pass (`make xcheck`, 309d6c2) | not run on the patched RTL |
+| Reset with unknown start state | no control output unknown | pass (`make xcheck`, 309d6c2) | pass on the patched RTL (`scripts/check_reset_x.sh build/eco/src/rtl`, ab8c896; now the first step of `make eco-own-checks`) |
 
 ## Status
 
@@ -126,7 +126,6 @@ Open:
   routed 221 um for about 19 um of pin spread.
 - ECO clock targets: port register skew 46.2 ps and latest flop 304.4 ps at
   SS (`make eco-own-checks`); not traced.
-- `make xcheck` has not been run on the patched RTL.
 - Release 1.0: a clean `make signoff` of one commit through both designs and
   its record.
 
@@ -153,7 +152,7 @@ model target installs.
 | `make macro-power-view`, `make power-sources` | the run-time macro view without power tables, and the bump feed points from the grid database |
 | `make eco-src`, `make eco-function`, `make eco-cells` | the patched copy of the RTL and bench for the stale-tag ECO (`eco/`), its function checks and its cell count |
 | `make eco-synth`, `make eco-map`, `make eco-route`, `make eco-round`, `make eco-gds` | the layout ECO on the frozen routed database: synthesis of the patched RTL, its mapping with an incremental repair, the detailed route, a repair round on the route's extraction, and the GDS |
-| `make eco-own-checks`, `make check-targets-renamed-cases` | the scan shift and layout targets of the ECO's final database, and two bad copies of its list of renamed registers that the layout check must fail |
+| `make eco-own-checks`, `make check-targets-renamed-cases` | the four-state reset check of the patched RTL, the scan shift and layout targets of the ECO's final database, and two bad copies of its list of renamed registers that the layout check must fail |
 | `make signoff` | the flow to GDS, the whole `signoff run` and the project's own checks, then the same for the stale-tag ECO on that database |
 | `make signoff-function` | `signoff run` of lock, design and bench |
 | `make mutants` | `signoff run` of the mutant check |

@@ -211,13 +211,50 @@ foreach name [dict keys $violation_nets] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 lappend summary "nets with a violation of the route, rerouted: [dict size $violation_nets] ([join [dict keys $violation_nets] {, }])"
+
+# After a stop on a pin without access point (DRT-1231), the make recipe runs the
+# round again with the pins met so far. The second attempt takes up afresh the
+# nets of each listed pin's cell and of the cells within 2 um of it, inside the
+# incremental global route, as the frozen round does (R06 routed so at its second
+# attempt). The third takes up every signal net but the untouched clock nets from
+# its guide, which E07's second attempt did: it routed clean, but the extraction
+# then read 70 ps less setup than the round's own figures.
+set route_attempt [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 1}]
+set pin_names {}
+if {[info exists ::env(ECO_REROUTE_PINS)] && [file exists $::env(ECO_REROUTE_PINS)]} {
+    set pin_names [lsearch -all -inline -not [split [string trim [exec cat $::env(ECO_REROUTE_PINS)]] \n] {}]
+}
+if {[llength $pin_names]} { puts "earlier attempts stopped on: [join $pin_names {, }]" }
+proc reroute_around_pin {pin_name} {
+    global block reroute
+    set inst [$block findInst [file dirname $pin_name]]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} [file dirname $pin_name]]] }
+    if {$inst eq "NULL"} { error "no cell for the pin $pin_name without access point" }
+    set box [$inst getBBox]
+    set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+    set count 0
+    foreach other [$block getInsts] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] < [$box xMin] - $margin || [$other_box xMin] > [$box xMax] + $margin} continue
+        if {[$other_box yMax] < [$box yMin] - $margin || [$other_box yMin] > [$box yMax] + $margin} continue
+        foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+            odb::dbWire_destroy [$net getWire]
+            lappend reroute [$net getName]
+            incr count
+        }
+    }
+    return $count
+}
+if {$route_attempt == 2} {
+    foreach pin_name $pin_names { puts "reroute around $pin_name: [reroute_around_pin $pin_name] nets" }
+}
+set reroute [lsort -unique $reroute]
 global_route -end_incremental -allow_congestion
 
-set route_attempt [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 1}]
 set rerouted_all 0
-if {[info exists ::env(ECO_REROUTE_PINS)] && [file exists $::env(ECO_REROUTE_PINS)]
-    && [string trim [exec cat $::env(ECO_REROUTE_PINS)]] ne ""} {
-    puts "earlier attempts stopped on: [string trim [exec cat $::env(ECO_REROUTE_PINS)]]"
+if {$route_attempt >= 3 && [llength $pin_names]} {
     set unguided 0
     foreach net [$block getNets] {
         if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getSigType] eq "CLOCK"} continue

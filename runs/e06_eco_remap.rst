@@ -335,3 +335,21 @@ SPEF against the database.
 ``scripts/check_reset_x.sh build/eco/src/rtl``, the four-state reset check
 of the frozen design run on the patched RTL with the frozen bench, passed
 (``XCHECK PASS``, 6 s); it is now the first step of ``make eco-own-checks``.
+
+10 Round with a reroute around the pin (E08, stopped)
+=====================================================
+
+Since E07's whole reroute lost 70 ps against the round's own figures, the
+round's second attempt now takes up only the nets around each pin met, as
+the frozen round does, and the third the whole block. ``make eco-round`` ran
+again with that script (commit 15bc8b4) on E06's route. The repairs were
+E07's, to the figure. The first attempt stopped with DRT-1231 on the same
+pin as E07's (``u_port2.u_req_tracker.forward_word[8]/SE``). The second took
+up 196 nets around it and got past the router's first iteration (2,254
+violations, then 177), and stopped with DRT-1231 in its second iteration on
+``u_reg_bank.counter[248]/D``, another untouched flop. The third attempt,
+the whole reroute that E07 made, was stopped at once: it would have ended
+after the time left for this record. E07's final database was not
+overwritten. As the repairs and the whole reroute are E07's, the stage now
+reaches E07's database by its third attempt, about 25 minutes later than E07
+did.

@@ -61,6 +61,7 @@ E06     ECO      ECO mapping  +14.1      0.0        +9.7   --         --    14,4
 E06s    ECO      sign-off     -132.4     -6.994     +3.7   --         2     14,483       ``e06_eco_remap.rst``
 E07     ECO      repair round +11.2      0.0        +20.0  --         0     14,497       ``e06_eco_remap.rst``
 S6      ECO      sign-off     -59.0      -1.335     +10.0  --         0     14,497       ``e06_eco_remap.rst``
+E08     ECO      repair round +11.2      0.0        +20.0  --         --    not kept     ``e06_eco_remap.rst``
 ======= ======== ============ ========== ========== ====== ========== ===== ============ ===================================
 
 The area of S01, S02 and P04 is the synthesized cell area without the
@@ -89,7 +90,8 @@ router's count, which sign-off's routing check reads too. E07 is the repair
 round on E06's route, whose timing is on the route's extraction for the nets
 it left alone and placement estimates for the others, before its own route;
 S6 is the whole sign-off run on E07's database, which failed on setup and
-slew. The core is 145.26 x 219.51 um from S02 (section 7.1 of the
+slew. E08 is that round again with a reroute around the pin after a
+DRT-1231 stop, stopped in its third attempt before a database was written. The core is 145.26 x 219.51 um from S02 (section 7.1 of the
 specification).
 
 The mutant runs of the bench are recorded in ``m01_mutants.rst``. The bench, coverage and mutant runs of the

@@ -126,6 +126,13 @@ Open:
   routed 221 um for about 19 um of pin spread.
 - ECO clock targets: port register skew 46.2 ps and latest flop 304.4 ps at
   SS (`make eco-own-checks`); not traced.
+- Every incremental detailed route on this block's routed databases meets
+  DRT-1231 on an untouched flop's pin (E05, E07, and twice in E08, whose
+  reroute around the first pin stopped on a second one); only a route of
+  the whole block from its guides has got past it, and that route moves the
+  timing by tens of picoseconds. The round script of 15bc8b4 tries the
+  reroute around the pin before the whole route, so it reaches E07's
+  database one attempt later; that third attempt was not run to its end.
 - Release 1.0: a clean `make signoff` of one commit through both designs and
   its record.
 

@@ -76,7 +76,7 @@ $(ECO_FLOW)/1_synth.v: $(ECO_HASHES)/synth.sha
 # ----------------------------------------------------------------------
 
 ECO_MAP_SCRIPTS = flow/scripts/setup.tcl flow/scripts/corners.tcl flow/scripts/check_scan_chains.tcl flow/sdc/func.sdc \
-	eco/scripts/eco_map.tcl eco/scripts/eco_scan.tcl eco/scripts/eco_repair.tcl
+	eco/scripts/eco_map.tcl eco/scripts/eco_scan.tcl eco/scripts/eco_repair.tcl eco/scripts/eco_place.tcl
 
 $(eval $(call eco_stamp,eco_map,$(ECO_MAP_SCRIPTS),$(ECO_START) $(ECO_SPEF) $(ECO_FROZEN)))
 
@@ -106,17 +106,18 @@ eco-map-timing: $(ECO_FLOW)/reports/eco_map_timing.txt
 # ----------------------------------------------------------------------
 
 $(eval $(call eco_stamp,eco_route,flow/scripts/setup.tcl flow/scripts/corners.tcl eco/scripts/eco_route.tcl))
-$(eval $(call eco_stamp,eco_round,flow/scripts/setup.tcl flow/scripts/corners.tcl flow/sdc/func.sdc flow/scripts/route_timing.tcl eco/scripts/eco_round.tcl))
+$(eval $(call eco_stamp,eco_round,flow/scripts/setup.tcl flow/scripts/corners.tcl flow/sdc/func.sdc flow/scripts/route_timing.tcl eco/scripts/eco_round.tcl eco/scripts/eco_place.tcl))
 
 # As in the frozen design's repair round, a detailed route stopped by a pin without
-# access point (DRT-1231) is run again with that pin listed, at most three times.
-# $(1) stage script, $(2) pin list, $(3) log name
+# access point (DRT-1231) is run again with that pin listed, at most $(4) times in
+# all; the stage script decides what each attempt takes up.
+# $(1) stage script, $(2) pin list, $(3) log name, $(4) attempts
 define eco_route_attempts
 	@mkdir -p $(ECO_LOGS) $(ECO_FLOW)/reports
 	@rm -f $(2) $(ECO_LOGS)/$(3)_attempt_*.log; \
-	for attempt in 1 2 3; do \
+	for attempt in $$(seq 1 $(4)); do \
 		start=$$(date +%s); \
-		if $(ECO_ENV) ECO_ATTEMPT=$$attempt ECO_REROUTE_PINS=$(CURDIR)/$(2) openroad -no_init -no_splash -exit \
+		if $(ECO_ENV) ECO_ATTEMPT=$$attempt ECO_LAST_ATTEMPT=$(4) ECO_REROUTE_PINS=$(CURDIR)/$(2) openroad -no_init -no_splash -exit \
 			-threads $(ECO_ROUTE_THREADS) -log $(ECO_LOGS)/$(3).log eco/scripts/$(1) > $(ECO_LOGS)/$(3).out 2>&1; then \
 			echo "$(3) $$(( $$(date +%s) - start )) s, attempt $$attempt" | tee -a $(ECO_LOGS)/times.txt; exit 0; \
 		fi; \
@@ -126,11 +127,11 @@ define eco_route_attempts
 		echo "$(3): attempt $$attempt stopped with DRT-1231 on $$pin, which the next attempt reroutes around"; \
 		echo "$$pin" >> $(2); \
 	done; \
-	echo "$(3): no route after 3 attempts"; exit 1
+	echo "$(3): no route after $(4) attempts"; exit 1
 endef
 
 $(ECO_FLOW)/6_1_eco_route.odb: $(ECO_FLOW)/5_1_eco_map.odb $(ECO_HASHES)/eco_route.sha
-	$(call eco_route_attempts,eco_route.tcl,$(ECO_FLOW)/reports/6_eco_reroute_pins.txt,eco_route)
+	$(call eco_route_attempts,eco_route.tcl,$(ECO_FLOW)/reports/6_eco_reroute_pins.txt,eco_route,3)
 
 # The repair round on the route's extraction writes the final database, DEF and
 # netlist. The extraction and the route's timing come from the frozen flow's
@@ -142,7 +143,7 @@ $(ECO_FLOW)/6_final.odb: $(ECO_FLOW)/6_1_eco_route.odb $(ECO_HASHES)/eco_round.s
 		-log $(ECO_LOGS)/eco_route_timing.log flow/scripts/route_timing.tcl > $(ECO_LOGS)/eco_route_timing.out 2>&1 \
 		|| { tail -30 $(ECO_LOGS)/eco_route_timing.out; exit 1; }; \
 	echo "eco_route_timing $$(( $$(date +%s) - start )) s" | tee -a $(ECO_LOGS)/times.txt
-	$(call eco_route_attempts,eco_round.tcl,$(ECO_FLOW)/reports/6_eco_round_pins.txt,eco_round)
+	$(call eco_route_attempts,eco_round.tcl,$(ECO_FLOW)/reports/6_eco_round_pins.txt,eco_round,5)
 	$(ECO_ENV) klayout -zz -r flow/scripts/layout_image.py \
 		-rd def=$(CURDIR)/$(ECO_FLOW)/6_final.def -rd png=$(CURDIR)/$(ECO_FLOW)/reports/6_final.png
 

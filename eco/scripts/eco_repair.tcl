@@ -113,7 +113,7 @@ foreach name [dict keys $repair_changed] { dict set placed_at $name [[$block fin
 # Each added or re-footprinted cell keeps a site clear on both sides, as in the
 # mapping's legalization, so that no routed neighbour's pin loses its access points
 foreach name [dict keys $repair_changed] { dpl::set_padding_inst [$block findInst $name] 1 1 }
-detailed_placement
+legalize_outside_channel
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before_repair $name] && ![dict exists $repair_changed $name]} {

@@ -11,6 +11,7 @@
 
 source $::env(ECS_ROOT)/flow/scripts/setup.tcl
 source $::env(ECS_ROOT)/flow/scripts/corners.tcl
+source $::env(ECS_ROOT)/eco/scripts/eco_place.tcl
 load_corner_stage $build/6_1_eco_route.odb
 set_flow_rc
 set_clock_rc
@@ -101,13 +102,40 @@ global_route -start_incremental
 estimate_parasitics -placement
 foreach corner $corners { read_spef -corner $corner $build/6_1_eco_route.spef }
 
-repair_design -slew_margin 10 -cap_margin 10
-lappend summary "nets estimated after the design repair: [estimate_changed_nets]"
-foreach corner $corners { lappend summary [timing_line "design repair" $corner] }
+# The resizer estimates from placement every net that a resize or a buffer
+# touches, and E07's round judged its repairs so: it read +11.2 ps of setup at SS
+# after resizing 53 cells, and sign-off of its route read -59.0 ps, while the same
+# cells and nets timed on sign-off's extraction in OpenROAD read -59.0 ps too.
+# E07's final netlist timed on the route's extraction, with only the 251 nets whose
+# pins changed estimated as the round estimated them, read -48.6 ps; the other 10
+# ps came with the reroute. After each repair the extraction is read again, which
+# gives a resized cell's nets, whose pins stay the same, their extracted parasitics
+# back; only nets whose pins changed keep a placement estimate. The setup repair
+# runs again from those figures, at most four times, until the slow corner meets
+# the 10 ps margin; each pass after the first asks the resizer for the margin plus
+# the gap between its own figure and the extraction's in the pass before.
+proc extraction_again {label} {
+    global corners summary spef_file
+    foreach corner $corners { read_spef -corner $corner $spef_file }
+    set estimated [estimate_changed_nets]
+    lappend summary "$label: extraction read again, $estimated nets with changed pins estimated"
+    foreach corner $corners { lappend summary [timing_line "$label, extracted" $corner] }
+    puts [join [lrange $summary end-2 end] \n]
+}
+set setup_margin 10
+set resizer_margin $setup_margin
 
-repair_timing -setup -repair_tns 100 -setup_margin 10 -skip_buffer_removal
-lappend summary "nets estimated after the setup repair: [estimate_changed_nets]"
-foreach corner $corners { lappend summary [timing_line "setup repair" $corner] }
+repair_design -slew_margin 10 -cap_margin 10
+extraction_again "design repair"
+for {set pass 1} {$pass <= 4} {incr pass} {
+    repair_timing -setup -repair_tns 100 -setup_margin $resizer_margin -skip_buffer_removal
+    set resizer_wns [worst_slack -max -scene slow]
+    lappend summary [format "%s (resizer margin %.1f ps)" [timing_line "setup repair $pass, resizer" slow] $resizer_margin]
+    extraction_again "setup repair $pass"
+    set extracted_wns [worst_slack -max -scene slow]
+    if {$extracted_wns >= $setup_margin} break
+    set resizer_margin [expr {min(80.0, $setup_margin + max(0.0, $resizer_wns - $extracted_wns))}]
+}
 
 # Hold with scan_en free and the kit's hold buffers freed for this step only, at
 # the frozen round's margin of 20 ps
@@ -118,12 +146,16 @@ repair_timing -hold -hold_margin 20 -max_buffer_percent 2
 set_dont_use [get_lib_cells HB*_ASAP7_75t_L]
 set_case_analysis 0 [get_ports scan_en]
 set ::ecs_scan_free 0
+extraction_again "hold repair"
 hold_line "hold repair, scan free"
 
-lappend summary "nets estimated after the hold repair: [estimate_changed_nets]"
 repair_design -slew_margin 10 -cap_margin 10
-foreach corner $corners { lappend summary [timing_line "design repair after hold" $corner] }
-hold_line "design repair after hold, scan free"
+extraction_again "design repair after hold"
+if {[worst_slack -max -scene slow] < $setup_margin} {
+    repair_timing -setup -repair_tns 100 -setup_margin $resizer_margin -skip_buffer_removal
+    extraction_again "setup repair after hold"
+}
+hold_line "repairs done, scan free"
 electrical_line "repaired"
 
 # ----------------------------------------------------------------------
@@ -151,7 +183,7 @@ foreach inst [$block getInsts] {
     if {![$inst isFixed]} { $inst setPlacementStatus LOCKED }
 }
 foreach name [dict keys $changed] { dpl::set_padding_inst [$block findInst $name] 1 1 }
-detailed_placement
+legalize_outside_channel
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $start_cells $name] && ![dict exists $changed $name]} {
@@ -213,18 +245,22 @@ foreach name [dict keys $violation_nets] {
 lappend summary "nets with a violation of the route, rerouted: [dict size $violation_nets] ([join [dict keys $violation_nets] {, }])"
 
 # After a stop on a pin without access point (DRT-1231), the make recipe runs the
-# round again with the pins met so far. The second attempt takes up afresh the
-# nets of each listed pin's cell and of the cells within 2 um of it, inside the
-# incremental global route, as the frozen round does (R06 routed so at its second
-# attempt). The third takes up every signal net but the untouched clock nets from
-# its guide, which E07's second attempt did: it routed clean, but the extraction
-# then read 70 ps less setup than the round's own figures.
+# round again with the pins met so far. From the second attempt on, the nets of
+# each listed pin's cell and of the cells within 2 um of it are taken up afresh,
+# inside the incremental global route, as the frozen round does (R06 routed so at
+# its second attempt). Run E08 met a second such pin in its second attempt, 17
+# minutes into the route, so the pins add up over the attempts. Only the last
+# attempt takes up every signal net but the untouched clock nets from its guide,
+# which E07's second attempt did: it routed clean, but its timing could then no
+# longer be judged from the round's own figures.
 set route_attempt [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 1}]
+set last_attempt [expr {[info exists ::env(ECO_LAST_ATTEMPT)] ? $::env(ECO_LAST_ATTEMPT) : 3}]
 set pin_names {}
 if {[info exists ::env(ECO_REROUTE_PINS)] && [file exists $::env(ECO_REROUTE_PINS)]} {
     set pin_names [lsearch -all -inline -not [split [string trim [exec cat $::env(ECO_REROUTE_PINS)]] \n] {}]
 }
 if {[llength $pin_names]} { puts "earlier attempts stopped on: [join $pin_names {, }]" }
+if {$route_attempt > 1 && ![llength $pin_names]} { error "attempt $route_attempt without the pins of the earlier ones" }
 proc reroute_around_pin {pin_name} {
     global block reroute
     set inst [$block findInst [file dirname $pin_name]]
@@ -247,14 +283,14 @@ proc reroute_around_pin {pin_name} {
     }
     return $count
 }
-if {$route_attempt == 2} {
+if {$route_attempt > 1 && $route_attempt < $last_attempt} {
     foreach pin_name $pin_names { puts "reroute around $pin_name: [reroute_around_pin $pin_name] nets" }
 }
 set reroute [lsort -unique $reroute]
 global_route -end_incremental -allow_congestion
 
 set rerouted_all 0
-if {$route_attempt >= 3 && [llength $pin_names]} {
+if {$route_attempt >= $last_attempt && [llength $pin_names]} {
     set unguided 0
     foreach net [$block getNets] {
         if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getSigType] eq "CLOCK"} continue
@@ -300,6 +336,7 @@ puts $report [format "%-34s %d" "cells added" $added]
 puts $report [format "%-34s %d" "cells removed" $removed]
 puts $report [format "%-34s %d" "cells resized or swapped" $resized]
 puts $report [format "%-34s %d" "cells moved" $moved]
+puts $report [format "%-34s %d" "new cells in the keep-out channel" [cells_in_channel $start_cells]]
 puts $report [format "%-34s %d" "nets rerouted" [llength $reroute]]
 puts $report [format "%-34s %d" "nets rerouted whole after a stop" $rerouted_all]
 puts $report [format "%-34s %d s" "detailed route" $route_time]

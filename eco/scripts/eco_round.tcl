@@ -12,6 +12,17 @@
 source $::env(ECS_ROOT)/flow/scripts/setup.tcl
 source $::env(ECS_ROOT)/flow/scripts/corners.tcl
 source $::env(ECS_ROOT)/eco/scripts/eco_place.tcl
+# After a stop on a pin without access point (DRT-1231), the make recipe runs the
+# round again with the pins met so far (see Reroute below). The first attempt
+# makes the repairs and saves its database after the global route, with its
+# figures; a later attempt starts from there, so that the repairs are made once.
+set route_attempt [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 1}]
+set last_attempt [expr {[info exists ::env(ECO_LAST_ATTEMPT)] ? $::env(ECO_LAST_ATTEMPT) : 3}]
+set repaired_odb $build/6_2_eco_round_groute.odb
+set state_file $reports/6_eco_round_state.tcl
+set round_start [clock seconds]
+if {$route_attempt == 1} {
+file delete -force $repaired_odb $state_file
 load_corner_stage $build/6_1_eco_route.odb
 set_flow_rc
 set_clock_rc
@@ -20,7 +31,6 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 set corners {slow fast}
 set summary {}
-set round_start [clock seconds]
 
 # The route's extraction comes from a session of its own (flow/scripts/
 # route_timing.tcl), as in the frozen round: an extraction in this session drops
@@ -113,29 +123,39 @@ foreach corner $corners { read_spef -corner $corner $build/6_1_eco_route.spef }
 # back; only nets whose pins changed keep a placement estimate. The setup repair
 # runs again from those figures, at most four times, until the slow corner meets
 # the 10 ps margin; each pass after the first asks the resizer for the margin plus
-# the gap between its own figure and the extraction's in the pass before.
+# the largest gap so far between its own figure and the extraction's. In a trial
+# of this round on E06's route, the second pass, at 69.8 ps, left +47.8 ps.
+# Each reading also writes the worst setup paths at SS to a report of its own
+set reading 0
 proc extraction_again {label} {
-    global corners summary spef_file
+    global corners summary spef_file reading
     foreach corner $corners { read_spef -corner $corner $spef_file }
     set estimated [estimate_changed_nets]
     lappend summary "$label: extraction read again, $estimated nets with changed pins estimated"
     foreach corner $corners { lappend summary [timing_line "$label, extracted" $corner] }
     puts [join [lrange $summary end-2 end] \n]
+    incr reading
+    report_checks -path_delay max -scenes slow -group_path_count 3 -endpoint_path_count 1 \
+        -fields {input_pin fanout cap slew} > $::reports/6_eco_round_setup_$reading.txt
 }
 set setup_margin 10
 set resizer_margin $setup_margin
+proc setup_passes {label passes} {
+    global summary setup_margin resizer_margin
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+        if {[worst_slack -max -scene slow] >= $setup_margin} return
+        repair_timing -setup -repair_tns 100 -setup_margin $resizer_margin -skip_buffer_removal
+        set resizer_wns [worst_slack -max -scene slow]
+        lappend summary [format "%s (resizer margin %.1f ps)" [timing_line "$label $pass, resizer" slow] $resizer_margin]
+        extraction_again "$label $pass"
+        set extracted_wns [worst_slack -max -scene slow]
+        set resizer_margin [expr {min(80.0, max($resizer_margin, $setup_margin + $resizer_wns - $extracted_wns))}]
+    }
+}
 
 repair_design -slew_margin 10 -cap_margin 10
 extraction_again "design repair"
-for {set pass 1} {$pass <= 4} {incr pass} {
-    repair_timing -setup -repair_tns 100 -setup_margin $resizer_margin -skip_buffer_removal
-    set resizer_wns [worst_slack -max -scene slow]
-    lappend summary [format "%s (resizer margin %.1f ps)" [timing_line "setup repair $pass, resizer" slow] $resizer_margin]
-    extraction_again "setup repair $pass"
-    set extracted_wns [worst_slack -max -scene slow]
-    if {$extracted_wns >= $setup_margin} break
-    set resizer_margin [expr {min(80.0, $setup_margin + max(0.0, $resizer_wns - $extracted_wns))}]
-}
+setup_passes "setup repair" 4
 
 # Hold with scan_en free and the kit's hold buffers freed for this step only, at
 # the frozen round's margin of 20 ps
@@ -149,12 +169,12 @@ set ::ecs_scan_free 0
 extraction_again "hold repair"
 hold_line "hold repair, scan free"
 
+# The hold repair judges the setup slack that its buffers leave on its own
+# estimates too: in a trial of this round on E06's route, its 45 buffers took the
+# extracted setup from +47.8 to -42.0 ps. The setup repair then runs again.
 repair_design -slew_margin 10 -cap_margin 10
 extraction_again "design repair after hold"
-if {[worst_slack -max -scene slow] < $setup_margin} {
-    repair_timing -setup -repair_tns 100 -setup_margin $resizer_margin -skip_buffer_removal
-    extraction_again "setup repair after hold"
-}
+setup_passes "setup repair after hold" 3
 hold_line "repairs done, scan free"
 electrical_line "repaired"
 
@@ -244,17 +264,39 @@ foreach name [dict keys $violation_nets] {
 }
 lappend summary "nets with a violation of the route, rerouted: [dict size $violation_nets] ([join [dict keys $violation_nets] {, }])"
 
+set reroute [lsort -unique $reroute]
+global_route -end_incremental -allow_congestion
+
+# The globally routed database and the figures so far, for the later attempts
+set channel_cells [cells_in_channel $start_cells]
+set start_count [dict size $start_cells]
+save_stage $repaired_odb
+set state [open $state_file.tmp w]
+foreach name {summary added removed resized moved channel_cells start_count reroute round_start} {
+    puts $state [list set $name [set $name]]
+}
+close $state
+file rename -force $state_file.tmp $state_file
+} else {
+    if {![file exists $repaired_odb] || ![file exists $state_file]} {
+        error "attempt $route_attempt: no database or figures of the first attempt"
+    }
+    load_corner_stage $repaired_odb
+    set block [ord::get_db_block]
+    source $state_file
+}
+
 # After a stop on a pin without access point (DRT-1231), the make recipe runs the
-# round again with the pins met so far. From the second attempt on, the nets of
-# each listed pin's cell and of the cells within 2 um of it are taken up afresh,
-# inside the incremental global route, as the frozen round does (R06 routed so at
-# its second attempt). Run E08 met a second such pin in its second attempt, 17
-# minutes into the route, so the pins add up over the attempts. Only the last
-# attempt takes up every signal net but the untouched clock nets from its guide,
-# which E07's second attempt did: it routed clean, but its timing could then no
-# longer be judged from the round's own figures.
-set route_attempt [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 1}]
-set last_attempt [expr {[info exists ::env(ECO_LAST_ATTEMPT)] ? $::env(ECO_LAST_ATTEMPT) : 3}]
+# round again with the pins met so far. From the second attempt on, the wires of
+# the nets of each listed pin's cell and of the cells within 2 um of it are
+# destroyed, and the detailed route takes them up afresh from their guides, as the
+# closing help of the sign-off command advises for DRT-1231 (the frozen round, R06, routed
+# at its second attempt with those nets in its global route). Run E08 met a second
+# such pin in its second attempt, 17 minutes into the route, so the pins add up
+# over the attempts. Only the last attempt takes up every signal net but the
+# untouched clock nets from its guide, which E07's second attempt did: it routed
+# clean, but its timing could then no longer be judged from the round's own
+# figures.
 set pin_names {}
 if {[info exists ::env(ECO_REROUTE_PINS)] && [file exists $::env(ECO_REROUTE_PINS)]} {
     set pin_names [lsearch -all -inline -not [split [string trim [exec cat $::env(ECO_REROUTE_PINS)]] \n] {}]
@@ -285,9 +327,8 @@ proc reroute_around_pin {pin_name} {
 }
 if {$route_attempt > 1 && $route_attempt < $last_attempt} {
     foreach pin_name $pin_names { puts "reroute around $pin_name: [reroute_around_pin $pin_name] nets" }
+    set reroute [lsort -unique $reroute]
 }
-set reroute [lsort -unique $reroute]
-global_route -end_incremental -allow_congestion
 
 set rerouted_all 0
 if {$route_attempt >= $last_attempt && [llength $pin_names]} {
@@ -331,12 +372,12 @@ if {![catch {open /proc/self/status} status]} {
 set report [open $reports/6_eco_round.txt w]
 puts $report [join $summary \n]
 puts $report ""
-puts $report [format "%-34s %d" "cells at the start" [dict size $start_cells]]
+puts $report [format "%-34s %d" "cells at the start" $start_count]
 puts $report [format "%-34s %d" "cells added" $added]
 puts $report [format "%-34s %d" "cells removed" $removed]
 puts $report [format "%-34s %d" "cells resized or swapped" $resized]
 puts $report [format "%-34s %d" "cells moved" $moved]
-puts $report [format "%-34s %d" "new cells in the keep-out channel" [cells_in_channel $start_cells]]
+puts $report [format "%-34s %d" "new cells in the keep-out channel" $channel_cells]
 puts $report [format "%-34s %d" "nets rerouted" [llength $reroute]]
 puts $report [format "%-34s %d" "nets rerouted whole after a stop" $rerouted_all]
 puts $report [format "%-34s %d s" "detailed route" $route_time]

@@ -56,13 +56,17 @@ proc hold_line {label} {
     }
     set_case_analysis 0 [get_ports scan_en]
 }
-proc electrical_line {label} {
-    global summary
+proc electrical_count {} {
     report_check_types -max_slew -max_capacitance -violators > $::reports/6_eco_round_electrical.txt
     set channel [open $::reports/6_eco_round_electrical.txt]
     set count [regexp -all -line {VIOLATED} [read $channel]]
     close $channel
-    lappend summary [format "%-26s slew and capacitance pins over: %d" $label $count]
+    return $count
+}
+proc electrical_line {label} {
+    global summary
+    lappend summary [format "%-26s slew and capacitance pins over: %d" $label [electrical_count]]
+    puts [lindex $summary end]
 }
 
 foreach corner $corners { lappend summary [timing_line "routed, func" $corner] }
@@ -153,8 +157,23 @@ proc setup_passes {label passes} {
     }
 }
 
-repair_design -slew_margin 10 -cap_margin 10
-extraction_again "design repair"
+# The design repair is judged on the extraction read again too: in run E11 two
+# passes at a margin of 10% left 11 slew pins over on those figures (worst 491 ps
+# at SS on eco_cell_201/B), which the resizer's own estimates had taken as
+# repaired. Each further pass raises the margin by 10 points.
+proc design_passes {label passes} {
+    global summary
+    set margin 10
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+        repair_design -slew_margin $margin -cap_margin $margin
+        extraction_again "$label $pass"
+        electrical_line "$label $pass"
+        if {[electrical_count] == 0} return
+        incr margin 10
+    }
+}
+
+design_passes "design repair" 3
 setup_passes "setup repair" 4
 
 # Hold with scan_en free and the kit's hold buffers freed for this step only, at
@@ -172,9 +191,9 @@ hold_line "hold repair, scan free"
 # The hold repair judges the setup slack that its buffers leave on its own
 # estimates too: in a trial of this round on E06's route, its 45 buffers took the
 # extracted setup from +47.8 to -42.0 ps. The setup repair then runs again.
-repair_design -slew_margin 10 -cap_margin 10
-extraction_again "design repair after hold"
+design_passes "design repair after hold" 3
 setup_passes "setup repair after hold" 3
+if {[electrical_count] > 0} { design_passes "design repair after setup" 2 }
 hold_line "repairs done, scan free"
 electrical_line "repaired"
 

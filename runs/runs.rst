@@ -62,6 +62,9 @@ E06s    ECO      sign-off     -132.4     -6.994     +3.7   --         2     14,4
 E07     ECO      repair round +11.2      0.0        +20.0  --         0     14,497       ``e06_eco_remap.rst``
 S6      ECO      sign-off     -59.0      -1.335     +10.0  --         0     14,497       ``e06_eco_remap.rst``
 E08     ECO      repair round +11.2      0.0        +20.0  --         --    not kept     ``e06_eco_remap.rst``
+E09     ECO      ECO mapping  +12.6      0.0        +15.2  --         --    lost         ``e09_eco_closure.rst``
+E10     ECO      detail route -185.2     lost       +8.4   --         0     lost         ``e09_eco_closure.rst``
+E11     ECO      repair round +32.2      0.0        +16.7  --         0     lost         ``e09_eco_closure.rst``
 ======= ======== ============ ========== ========== ====== ========== ===== ============ ===================================
 
 The area of S01, S02 and P04 is the synthesized cell area without the
@@ -91,7 +94,13 @@ round on E06's route, whose timing is on the route's extraction for the nets
 it left alone and placement estimates for the others, before its own route;
 S6 is the whole sign-off run on E07's database, which failed on setup and
 slew. E08 is that round again with a reroute around the pin after a
-DRT-1231 stop, stopped in its third attempt before a database was written. The core is 145.26 x 219.51 um from S02 (section 7.1 of the
+DRT-1231 stop, stopped in its third attempt before a database was written. E09 is
+the ECO mapped onto R06 again with new cells kept out of the channel beside
+the monitor keep-out, E10 its route and E11 the repair round on E10's
+extraction, with each repair judged on the extraction read again (E11's
+figures are those of that reading, before its own route). Their databases
+were lost with the build folder when the machine was replaced, before
+their cell area or E10's total negative slack had been read. The core is 145.26 x 219.51 um from S02 (section 7.1 of the
 specification).
 
 The mutant runs of the bench are recorded in ``m01_mutants.rst``. The bench, coverage and mutant runs of the

@@ -91,9 +91,16 @@ Target               Function
                      their wires), and fill
 ``eco-round``        the repair round on the route's extraction (taken by the
                      frozen flow's timing stage in a session of its own):
-                     slew, setup (10 ps), hold (20 ps) and slew again, the
-                     changed cells legalized, the changed nets and those the
-                     route left with a violation routed again, fill and the
-                     final database, DEF, netlist and picture
+                     slew and capacitance, setup, hold (20 ps), then slew and
+                     setup again, each pass judged on the extraction read
+                     again with the nets whose pins changed estimated (the
+                     setup margin follows the gap between the resizer's
+                     figure and that reading, 10 to 80 ps; the slew margin
+                     rises by 10 points a pass), the changed cells legalized
+                     outside the keep-out channel, the changed nets routed
+                     again (after a DRT-1231 stop, from the saved global
+                     route with the nets around the pin taken up, and the
+                     whole block at the last attempt), fill and the final
+                     database, DEF, netlist and picture
 ``eco-gds``          the GDS merge of the ECO's final database
 ==================== =========================================================

@@ -111,17 +111,25 @@ $(eval $(call eco_stamp,eco_round,flow/scripts/setup.tcl flow/scripts/corners.tc
 # As in the frozen design's repair round, a detailed route stopped by a pin without
 # access point (DRT-1231) is run again with that pin listed, at most $(4) times in
 # all; the stage script decides what each attempt takes up.
+# A stage script that exits with status 3 after saving its work (the round's
+# repairs) is run again at once as the next attempt, without a pin.
 # $(1) stage script, $(2) pin list, $(3) log name, $(4) attempts
 define eco_route_attempts
 	@mkdir -p $(ECO_LOGS) $(ECO_FLOW)/reports
 	@rm -f $(2) $(ECO_LOGS)/$(3)_attempt_*.log; \
 	for attempt in $$(seq 1 $(4)); do \
 		start=$$(date +%s); \
-		if $(ECO_ENV) ECO_ATTEMPT=$$attempt ECO_LAST_ATTEMPT=$(4) ECO_REROUTE_PINS=$(CURDIR)/$(2) openroad -no_init -no_splash -exit \
-			-threads $(ECO_ROUTE_THREADS) -log $(ECO_LOGS)/$(3).log eco/scripts/$(1) > $(ECO_LOGS)/$(3).out 2>&1; then \
+		$(ECO_ENV) ECO_ATTEMPT=$$attempt ECO_LAST_ATTEMPT=$(4) ECO_REROUTE_PINS=$(CURDIR)/$(2) openroad -no_init -no_splash -exit \
+			-threads $(ECO_ROUTE_THREADS) -log $(ECO_LOGS)/$(3).log eco/scripts/$(1) > $(ECO_LOGS)/$(3).out 2>&1; \
+		status=$$?; \
+		if [ $$status -eq 0 ]; then \
 			echo "$(3) $$(( $$(date +%s) - start )) s, attempt $$attempt" | tee -a $(ECO_LOGS)/times.txt; exit 0; \
 		fi; \
 		cp $(ECO_LOGS)/$(3).log $(ECO_LOGS)/$(3)_attempt_$$attempt.log; \
+		if [ $$status -eq 3 ] && grep -q 'repairs saved in' $(ECO_LOGS)/$(3).out $(ECO_LOGS)/$(3).log; then \
+			echo "$(3) $$(( $$(date +%s) - start )) s, attempt $$attempt: repairs saved, the route runs in a fresh session" | tee -a $(ECO_LOGS)/times.txt; \
+			continue; \
+		fi; \
 		pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(ECO_LOGS)/$(3).log | tail -1); \
 		if [ -z "$$pin" ]; then tail -30 $(ECO_LOGS)/$(3).out; exit 1; fi; \
 		echo "$(3): attempt $$attempt stopped with DRT-1231 on $$pin, which the next attempt reroutes around"; \
@@ -143,7 +151,7 @@ $(ECO_FLOW)/6_final.odb: $(ECO_FLOW)/6_1_eco_route.odb $(ECO_HASHES)/eco_round.s
 		-log $(ECO_LOGS)/eco_route_timing.log flow/scripts/route_timing.tcl > $(ECO_LOGS)/eco_route_timing.out 2>&1 \
 		|| { tail -30 $(ECO_LOGS)/eco_route_timing.out; exit 1; }; \
 	echo "eco_route_timing $$(( $$(date +%s) - start )) s" | tee -a $(ECO_LOGS)/times.txt
-	$(call eco_route_attempts,eco_round.tcl,$(ECO_FLOW)/reports/6_eco_round_pins.txt,eco_round,5)
+	$(call eco_route_attempts,eco_round.tcl,$(ECO_FLOW)/reports/6_eco_round_pins.txt,eco_round,6)
 	$(ECO_ENV) klayout -zz -r flow/scripts/layout_image.py \
 		-rd def=$(CURDIR)/$(ECO_FLOW)/6_final.def -rd png=$(CURDIR)/$(ECO_FLOW)/reports/6_final.png
 

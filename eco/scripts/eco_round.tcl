@@ -194,6 +194,78 @@ hold_line "hold repair, scan free"
 design_passes "design repair after hold" 3
 setup_passes "setup repair after hold" 3
 if {[electrical_count] > 0} { design_passes "design repair after setup" 2 }
+
+# The design repair does not see every pin that the extraction puts over its slew
+# limit: in the round of 91ffc55 on the route of the release run, the same 7 pins
+# (worst eco_cell_201/B at 491 ps) stayed over after seven passes at margins of
+# 10% to 30%, at the same slews each time, so the resizer's own view of their
+# nets never had them over. Each net that still has a pin over on the extraction
+# gets its driver swapped to the next drive strength of the same cell and
+# threshold, at most three times, judged on the extraction read again; its wires
+# are taken up afresh at the reroute. Sequential drivers, ports and cells with no
+# stronger twin are left and listed.
+set slew_nets {}
+proc stronger_master {master} {
+    if {[$master isSequential]} { return "" }
+    if {![regexp {^([A-Za-z0-9]+)x([0-9]+)(_ASAP7_75t_[A-Z]+)$} [$master getName] -> base drive suffix]} { return "" }
+    set best ""
+    set best_drive 0
+    foreach lib [[ord::get_db] getLibs] {
+        foreach other [$lib getMasters] {
+            if {![regexp "^${base}x(\[0-9\]+)${suffix}\$" [$other getName] -> other_drive]} continue
+            if {$other_drive <= $drive} continue
+            if {$best eq "" || $other_drive < $best_drive} {
+                set best $other
+                set best_drive $other_drive
+            }
+        }
+    }
+    return $best
+}
+proc slew_pins_over {} {
+    electrical_count
+    set channel [open $::reports/6_eco_round_electrical.txt]
+    set pins {}
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} { lappend pins $pin }
+    }
+    close $channel
+    return [lsort -unique $pins]
+}
+proc slew_by_drive {label steps} {
+    global block summary slew_nets
+    for {set step 1} {$step <= $steps} {incr step} {
+        set pins [slew_pins_over]
+        if {![llength $pins]} return
+        set swapped 0
+        set left {}
+        set drivers {}
+        foreach pin_name $pins {
+            set pin_name [string map {\\ {}} $pin_name]
+            set inst [$block findInst [file dirname $pin_name]]
+            set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $pin_name]]}]
+            if {$iterm eq "NULL"} { error "$label: no pin $pin_name in the database" }
+            set net [$iterm getNet]
+            set driver ""
+            foreach other [$net getITerms] { if {[$other isOutputSignal]} { set driver [$other getInst] } }
+            if {$driver eq ""} { lappend left "$pin_name (port driven)"; continue }
+            if {[dict exists $drivers [$driver getName]]} continue
+            dict set drivers [$driver getName] 1
+            dict set slew_nets [$net getName] 1
+            set master [stronger_master [$driver getMaster]]
+            if {$master eq ""} { lappend left "$pin_name ([[$driver getMaster] getName] has no stronger twin)"; continue }
+            $driver swapMaster $master
+            incr swapped
+        }
+        lappend summary "$label $step: [llength $pins] pins over, $swapped drivers swapped to a stronger drive"
+        if {[llength $left]} { lappend summary "$label $step: left: [join $left {, }]" }
+        if {!$swapped} return
+        extraction_again "$label $step"
+        electrical_line "$label $step"
+    }
+}
+slew_by_drive "slew by drive" 3
+if {[worst_slack -max -scene slow] < $setup_margin} { setup_passes "setup repair after slew" 2 }
 hold_line "repairs done, scan free"
 electrical_line "repaired"
 
@@ -262,6 +334,15 @@ foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 
+# The nets whose drivers were swapped for slew are taken up afresh, so that the
+# router can find them a shorter path than the one that the extraction read
+foreach name [dict keys $slew_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    if {$name ni $reroute} { lappend reroute $name }
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+
 # The nets that the route left with a violation are taken up afresh too, with new
 # guides: E06's route ended with two M2 spacing violations of eco_net_7217 to the
 # routing obstruction of the monitor keep-out, from the 17th iteration to the 64th,
@@ -296,6 +377,12 @@ foreach name {summary added removed resized moved channel_cells start_count rero
 }
 close $state
 file rename -force $state_file.tmp $state_file
+# The detailed route runs in a fresh session from the saved database: in the
+# release run the repairs' session held 19.3 GB when the router began (fourteen
+# readings of the extraction at two corners), and the router took it past the
+# machine's 47 GB. The make recipe runs the next attempt on exit status 3.
+puts "ECO round: repairs saved in $repaired_odb, the route runs in a fresh session"
+exit 3
 } else {
     if {![file exists $repaired_odb] || ![file exists $state_file]} {
         error "attempt $route_attempt: no database or figures of the first attempt"
@@ -321,7 +408,7 @@ if {[info exists ::env(ECO_REROUTE_PINS)] && [file exists $::env(ECO_REROUTE_PIN
     set pin_names [lsearch -all -inline -not [split [string trim [exec cat $::env(ECO_REROUTE_PINS)]] \n] {}]
 }
 if {[llength $pin_names]} { puts "earlier attempts stopped on: [join $pin_names {, }]" }
-if {$route_attempt > 1 && ![llength $pin_names]} { error "attempt $route_attempt without the pins of the earlier ones" }
+if {$route_attempt > 2 && ![llength $pin_names]} { error "attempt $route_attempt without the pins of the earlier ones" }
 proc reroute_around_pin {pin_name} {
     global block reroute
     set inst [$block findInst [file dirname $pin_name]]
@@ -400,7 +487,7 @@ puts $report [format "%-34s %d" "new cells in the keep-out channel" $channel_cel
 puts $report [format "%-34s %d" "nets rerouted" [llength $reroute]]
 puts $report [format "%-34s %d" "nets rerouted whole after a stop" $rerouted_all]
 puts $report [format "%-34s %d s" "detailed route" $route_time]
-puts $report [format "%-34s %d" "detailed route attempts" $route_attempt]
+puts $report [format "%-34s %d" "detailed route attempts" [expr {$route_attempt - 1}]]
 puts $report [format "%-34s %d" "router violations left" $violations]
 puts $report [format "%-34s %d s" "whole stage" [expr {[clock seconds] - $round_start}]]
 puts $report [format "%-34s %s" "peak memory" $peak]

@@ -199,11 +199,14 @@ if {[electrical_count] > 0} { design_passes "design repair after setup" 2 }
 # limit: in the round of 91ffc55 on the route of the release run, the same 7 pins
 # (worst eco_cell_201/B at 491 ps) stayed over after seven passes at margins of
 # 10% to 30%, at the same slews each time, so the resizer's own view of their
-# nets never had them over. Each net that still has a pin over on the extraction
-# gets its driver swapped to the next drive strength of the same cell and
-# threshold, at most three times, judged on the extraction read again; its wires
-# are taken up afresh at the reroute. Sequential drivers, ports and cells with no
-# stronger twin are left and listed.
+# nets never had them over. Four of the seven are driven by scan flops (SDFHx1,
+# s0_hdr of the response checkers) and the others by XNOR2x2, which has no
+# stronger twin. Each net that still has a pin over on the extraction gets its
+# driver swapped to the next drive strength of the same cell and threshold, or,
+# for a flop or a cell with no stronger twin, a BUFx4 beside the driver that
+# takes over all its loads; at most three steps, each judged on the extraction
+# read again. The nets are taken up afresh at the reroute. A net driven by a port
+# is left and listed.
 set slew_nets {}
 proc stronger_master {master} {
     if {[$master isSequential]} { return "" }
@@ -238,6 +241,7 @@ proc slew_by_drive {label steps} {
         set pins [slew_pins_over]
         if {![llength $pins]} return
         set swapped 0
+        set buffered 0
         set left {}
         set drivers {}
         foreach pin_name $pins {
@@ -253,17 +257,29 @@ proc slew_by_drive {label steps} {
             dict set drivers [$driver getName] 1
             dict set slew_nets [$net getName] 1
             set master [stronger_master [$driver getMaster]]
-            if {$master eq ""} { lappend left "$pin_name ([[$driver getMaster] getName] has no stronger twin)"; continue }
-            $driver swapMaster $master
-            incr swapped
+            if {$master ne ""} {
+                $driver swapMaster $master
+                incr swapped
+                continue
+            }
+            # A buffer beside the driver, which takes every load of the net
+            set box [$driver getBBox]
+            set units [$block getDbUnitsPerMicron]
+            set location [list [expr {double([$box xMax]) / $units}] [expr {double([$box yMin]) / $units}]]
+            incr ::slew_buffer_count
+            insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [sta::find_net [$net getName]] \
+                -location $location -buffer_name eco_slew_buf_$::slew_buffer_count -net_name eco_slew_net_$::slew_buffer_count
+            dict set slew_nets eco_slew_net_$::slew_buffer_count 1
+            incr buffered
         }
-        lappend summary "$label $step: [llength $pins] pins over, $swapped drivers swapped to a stronger drive"
+        lappend summary "$label $step: [llength $pins] pins over, $swapped drivers swapped to a stronger drive, $buffered nets buffered"
         if {[llength $left]} { lappend summary "$label $step: left: [join $left {, }]" }
-        if {!$swapped} return
+        if {!$swapped && !$buffered} return
         extraction_again "$label $step"
         electrical_line "$label $step"
     }
 }
+set slew_buffer_count 0
 slew_by_drive "slew by drive" 3
 if {[worst_slack -max -scene slow] < $setup_margin} { setup_passes "setup repair after slew" 2 }
 hold_line "repairs done, scan free"

@@ -245,8 +245,10 @@ proc slew_by_drive {label steps} {
         set left {}
         set drivers {}
         foreach pin_name $pins {
-            set pin_name [string map {\\ {}} $pin_name]
-            set inst [$block findInst [file dirname $pin_name]]
+            # The report writes bus brackets without the database's escapes
+            set inst_name [string map {\\ {}} [file dirname $pin_name]]
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]] }
             set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $pin_name]]}]
             if {$iterm eq "NULL"} { error "$label: no pin $pin_name in the database" }
             set net [$iterm getNet]

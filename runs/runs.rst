@@ -65,6 +65,11 @@ E08     ECO      repair round +11.2      0.0        +20.0  --         --    not 
 E09     ECO      ECO mapping  +12.6      0.0        +15.2  --         --    lost         ``e09_eco_closure.rst``
 E10     ECO      detail route -185.2     lost       +8.4   --         0     lost         ``e09_eco_closure.rst``
 E11     ECO      repair round +32.2      0.0        +16.7  --         0     lost         ``e09_eco_closure.rst``
+R07     7740ff3  repair round +15.3      0.0        +14.6  --         0     14,201.0     ``v01_clean_signoff.rst``
+S7      7740ff3  sign-off     +15.4      0.0        +14.6  --         0     14,201       ``v01_clean_signoff.rst``
+E12     ECO      ECO mapping  +12.6      0.0        +15.2  --         --    14,482.7     ``v01_clean_signoff.rst``
+E13     ECO      detail route -185.2     -10.10     +8.4   --         0     14,482.7     ``v01_clean_signoff.rst``
+E14     ECO      repair round +32.3      0.0        +16.7  --         --    not written  ``v01_clean_signoff.rst``
 ======= ======== ============ ========== ========== ====== ========== ===== ============ ===================================
 
 The area of S01, S02 and P04 is the synthesized cell area without the
@@ -100,7 +105,15 @@ the monitor keep-out, E10 its route and E11 the repair round on E10's
 extraction, with each repair judged on the extraction read again (E11's
 figures are those of that reading, before its own route). Their databases
 were lost with the build folder when the machine was replaced, before
-their cell area or E10's total negative slack had been read. The core is 145.26 x 219.51 um from S02 (section 7.1 of the
+their cell area or E10's total negative slack had been read. R07 is the
+frozen database built again by ``make signoff`` from a clean checkout of
+91ffc55 (run V01): every stage from synthesis to the repair round gave the
+figures of P07 to R06, and R07's row is R06's. S7 is that run's whole
+sign-off of R07, which gave SIGNOFF PASS with S5's figures. E12 and E13 are
+the same run's ECO mapping and route, which gave E09's and E10's figures,
+and E14 its repair round, which made E11's repairs and was stopped for
+memory in its detailed route before it wrote a database (its figures are
+the round's own, on the extraction read again). The core is 145.26 x 219.51 um from S02 (section 7.1 of the
 specification).
 
 The mutant runs of the bench are recorded in ``m01_mutants.rst``. The bench, coverage and mutant runs of the

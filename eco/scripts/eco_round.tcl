@@ -199,7 +199,7 @@ if {[electrical_count] > 0} { design_passes "design repair after setup" 2 }
 # limit: in the round of 91ffc55 on the route of the release run, the same 7 pins
 # (worst eco_cell_201/B at 491 ps) stayed over after seven passes at margins of
 # 10% to 30%, at the same slews each time, so the resizer's own view of their
-# nets never had them over. Four of the seven are driven by scan flops (SDFHx1,
+# nets never had them over. Five of the seven are driven by scan flops (SDFHx1,
 # s0_hdr of the response checkers) and the others by XNOR2x2, which has no
 # stronger twin. Each net that still has a pin over on the extraction gets its
 # driver swapped to the next drive strength of the same cell and threshold, or,

@@ -70,6 +70,8 @@ S7      7740ff3  sign-off     +15.4      0.0        +14.6  --         0     14,2
 E12     ECO      ECO mapping  +12.6      0.0        +15.2  --         --    14,482.7     ``v01_clean_signoff.rst``
 E13     ECO      detail route -185.2     -10.10     +8.4   --         0     14,482.7     ``v01_clean_signoff.rst``
 E14     ECO      repair round +32.3      0.0        +16.7  --         --    not written  ``v01_clean_signoff.rst``
+E15     ECO      repair round +32.3      0.0        +16.7  --         0     14,535       ``v01_clean_signoff.rst``
+S8      ECO      sign-off     +58.8      0.0        +15.7  --         0     14,535       ``v01_clean_signoff.rst``
 ======= ======== ============ ========== ========== ====== ========== ===== ============ ===================================
 
 The area of S01, S02 and P04 is the synthesized cell area without the
@@ -113,7 +115,12 @@ sign-off of R07, which gave SIGNOFF PASS with S5's figures. E12 and E13 are
 the same run's ECO mapping and route, which gave E09's and E10's figures,
 and E14 its repair round, which made E11's repairs and was stopped for
 memory in its detailed route before it wrote a database (its figures are
-the round's own, on the extraction read again). The core is 145.26 x 219.51 um from S02 (section 7.1 of the
+the round's own, on the extraction read again). E15 is the round again with
+the route in a fresh session and the slew step for the pins that the
+design repair leaves (commit 1e12b63), on E13's route in the same build
+folder, and S8 the whole sign-off run on its database, which failed on
+slew alone (its slack check failed only on a pending row under which
+nothing fails any more); E15's area is sign-off's. The core is 145.26 x 219.51 um from S02 (section 7.1 of the
 specification).
 
 The mutant runs of the bench are recorded in ``m01_mutants.rst``. The bench, coverage and mutant runs of the

@@ -131,3 +131,111 @@ Two changes to the round followed (commits ced8ef7, f3dc524 and 1e12b63):
   other repair, swapped 36 drivers and buffered 37 nets for its 217 pins
   over, and read 0 pins over after one step, with the new and changed nets
   on placement estimates.
+
+5 ECO: the round again (E15) and its sign-off run (S8)
+======================================================
+
+In the same clone, moved to commit 1e12b63, ``make eco-gds`` redid only the
+round, whose inputs had changed, on E13's route, then ``signoff run
+signoff/ecs_slice_eco.toml -j 8 --record`` and ``make -k eco-own-checks``
+ran. This is not a clean ``make signoff``: its frozen database and ECO route
+are V01's. Two earlier starts of this round, at ced8ef7 and f3dc524, were
+stopped within its repairs, the first because its slew step would have left
+the flops' nets alone, the second because it could not find a cell whose
+name has bus brackets; neither wrote a database.
+
+The round's own figures (``reports/6_eco_round.txt``), each on the
+extraction read again unless the resizer is named:
+
+::
+
+   routed                             setup at SS -185.2 ps; slew and capacitance pins over: 218
+   design repair 1, 2, 3              pins over: 11, 11, 7
+   setup repair 1 to 4, resizer       +11.3, +66.5, +69.3, +69.3 ps (margins 10, 80, 80, 80 ps)
+   setup repair 1 to 4, extracted     -95.7, -24.5, +6.8, +16.3 ps
+   hold repair, extracted             setup -5.4 ps, hold at FF +18.0 ps
+   design repair after hold 1 to 3    pins over: 7, 7, 7
+   setup repair after hold, extracted +32.3 ps, hold at FF +16.7 ps
+   design repair after setup 1, 2     pins over: 7, 7
+   slew by drive 1                    7 pins over, 0 drivers swapped, 7 nets buffered; pins over: 0
+   cells added 400, resized or swapped 718, moved 166; new cells in the keep-out channel 0
+   nets rerouted 1,480; none whole
+   attempt 1 (repairs, saved)         1,332 s
+   attempt 2                          DRT-1231 on u_port2.u_req_tracker.forward_word[8]/SE
+   attempt 3                          the nets within 2 um of that pin taken up too; routed in
+                                      1,475 s, 0 router violations; 1,512 s for the attempt
+   peak memory                        34.2 GB (attempt 3)
+
+``runs/e15_final.png`` is the final layout, drawn by
+``flow/scripts/layout_image.py`` from the final DEF.
+
+S8 took 1,547 s at 8 jobs. Its verdict, and the items that did not pass:
+
+::
+
+   SIGNOFF FAIL ecs_slice_eco (not signed off): 26 passed; failed: slack; open: electrical;
+   not applicable: lock, antenna, rebuilt, levels, faults, record
+
+   FAIL  slack        42 of 43 items passed
+           fail pending/setup/*: nothing fails under the pending row ecs_slice_eco:slack:setup/*: remove the row
+   OPEN  electrical   7 of 13 items passed
+           fail slew/func/SS: 2 pins over; worst u_port1.u_rsp_checker.s0_hdr[72]/D 0.4069 ns (at most 0.32),
+                hold6274/Y 0.401 ns
+           fail slew/func/TT: 3 pins over; worst u_port1.u_rsp_checker.s0_hdr[77]/SE 0.3226 ns, s0_hdr[74]/SE 0.3222 ns
+           fail slew/func/FF: 7 pins over; worst u_port1.u_rsp_checker.s0_hdr[77]/SE 0.3378 ns, s0_hdr[74]/SE 0.3373 ns
+           (shift mode alike)
+
+Every timing item of the slack check passed, so its only failure is the
+pending row of S6's setup miss, under which nothing fails any more; that
+row is removed. The slew row stays, with S8's figures: the round read no
+pin over before its route, with the nets it had changed on placement
+estimates, and it repairs nothing after the route.
+
+::
+
+   setup/func/SS   +58.763 ps  chk6_ready to u_port6.u_rsp_checker.chk_hdr[109]/D
+   setup/shift/SS  +85.97 ps   u_ring_node.address[0] to u_reg_bank.read_data[7]/D
+   hold/func/FF    +15.698 ps  u_port5.u_rsp_checker.s2_hdr[79] to u_port5.u_req_tracker.forward_word[62]/SI
+   hold/func/SS    +31.96 ps   u_epoch_timer.epoch_tick[0] to u_port0.tick/D
+   clocks          slew at TT 58.9 ps (at most 60), 0 of 14,051 pins over; port skew 31.2 ps at SS
+   ir              drop/VDD 2.4316 % (at most 3); drop/VSS 2.1349 % (at most 3)
+   goals           12 of 12; frozen_moved_pct 0.15085 (at most 1.99); 8 late responses sent,
+                   dropped and counted on every stale run; STALE at 255
+   power           51.97 mW (an estimate on the abstract SRAM model)
+
+The worst setup path is now a ``chk6_ready`` input path, not the S2
+decision: the review case E6 (the drop select must not lengthen the S2
+decision path) is met on this database. Passed besides: size, structure,
+placement, design, bench (16 of 16), crossings, frozen (6 of 6), grid,
+parasitics, corners, coverage (391 of 391 lines, 204 of 205 branches),
+equiv (6 of 6, against the resynthesized patched RTL), lvs (7 of 7),
+macros, gatesim (24 of 24), drc (3 of 3), mutants (28 of 30, 20 of 20),
+routing (6 of 6), rtl (692 of 45,505 compare points rest on 20,000 random
+cycles), clocks (16 of 16), constrained, exceptions and sdc. Cell area
+14,535 um2, wire 800,280 um. ``--record`` rewrote the ECO's figures in
+``runs/signoff.csv``.
+
+``make handoff HANDOFF_DESIGNS=eco`` and ``make check-views
+HANDOFF_DESIGNS=eco`` ran from the working checkout on E15's database, as
+for the frozen views: 135 checks, 0 failures (the earliest output path
+171.3 ps below its arc at FF, ``reroute_mask[7]``).
+
+``make -k eco-own-checks`` on E15's database: the four-state reset check of
+the patched RTL passed, the scan shift passed (16 chains of ``6_final.v``,
+chains of 877 and 873, 0 mismatches, 170 s), and ``check-targets`` with
+S8's extraction at SS failed two rows:
+
+::
+
+   SLVT share of standard cells           1.2 %       at most 28 %     PASS   1291 of 107339 cells
+   utilization at the floorplan           52.7 %      52 +- 1 %        PASS
+   cells over keep-out and 2 um halo      0           none             PASS
+   core_clk insertion delay, SS           309.3 ps    under 300 ps     FAIL   latest of 13961 flops, mean 278.1 ps
+   core_clk skew at port registers, SS    50.6 ps     under 40 ps      FAIL   2578 flops, 258.7 to 309.3 ps
+   macro clock advance, SS                17.1 ps     reported         info
+   check_targets 6_final.odb: 12 targets, 2 failures
+
+Both rows stay in ``signoff/pending`` with these figures (E07: 304.4 and
+46.2 ps), under the cause traced on E07 (``runs/e09_eco_closure.rst``,
+section 2). The slew row stays with S8's figures, and the setup row is
+removed.

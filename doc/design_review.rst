@@ -223,10 +223,11 @@ The findings are given in the following table.
      - The stale bit rides on the existing mark select of a not-live entry,
        one gate per entry, so the tag register takes no new load.
      - setup at SS to ``entry_mark`` before and after, in the ECO's layout
-       run: not met. Sign-off run S6 on the ECO's database (run E07) misses
-       setup by 59.0 ps on the S2 decision of port 1 into ``entry_age``,
-       where the layout mapping copies the patched age logic behind the
-       frozen tag decode (frozen database: +15.4 ps, run S5)
+       run: met. Sign-off run S8 on the ECO's database (run E15) meets setup
+       by +58.8 ps at SS, and its worst path is a ``chk6_ready`` input path,
+       not the S2 decision (frozen database: +15.4 ps, runs S5 and S7). S6
+       on the earlier database of run E07 had missed by 59.0 ps on the S2
+       decision of port 1 into ``entry_age``
    * - E7
      - A ``STALE`` pulse loaded on the port's gated clock could stay high once
        the gate closed, and the bank would count every cycle.

@@ -151,12 +151,13 @@ The following items are not checked:
   ``scan_en`` ports, which have no register check in functional mode
 
 The ECO's views were built by ``make handoff HANDOFF_DESIGNS=eco`` on the
-final database of run E07 (the database of sign-off run S6, which fails on
-setup and slew; see section 9), and ``make check-views`` passed all 135
-checks on them: 36 arcs a corner within 0.00 ps, the earliest output path
-247.7, 188.3 and 155.8 ps below its arc at SS, TT and FF, the LEF's 2,757
-pins with 2,769 shapes, the netlist's 107,084 cells and the 109,121 wired
-nets of each SPEF against the database. The same items are left unchecked.
+final database of run E15 (the database of sign-off run S8, which fails on
+slew; see section 9), and ``make check-views`` passed all 135 checks on
+them: 36 arcs a corner within 0.00 ps of the corner's timing and the
+earliest output path 171.3 ps below its arc at FF, with the LEF, GDS,
+netlist and SPEF against the database. The frozen views were built again on
+the database of run R07 (sign-off run S7), and passed all 135 checks too.
+The same items are left unchecked.
 
 3 Outline and pins
 ==================
@@ -349,10 +350,10 @@ UNEXPECTED error. The differences that the die sees are the following.
   to 12) and 873 (chains 13 to 15) in place of 871 and 872. Test patterns
   must be made from the ECO's netlist.
 - Timing and views: the ECO has its own views in ``build/handoff/eco``,
-  made from the final database of run E07. Its sign-off run S6 fails setup
-  at SS by 59.0 ps on the S2 decision of port 1 and slew on 6 pins at SS,
-  so the ECO is not signed off, and its views carry those misses; S6's
-  other checks pass, among them hold (+10.0 ps at FF), IR (2.234% VDD,
-  2.369% VSS, an estimate), power (51.75 mW, an estimate) and the [frozen]
+  made from the final database of run E15. Its sign-off run S8 fails on
+  slew alone (2 pins at SS, 3 at TT and 7 at FF over 320 ps), so the ECO is
+  not signed off, and its views carry that miss; S8's other checks pass,
+  among them setup (+58.8 ps at SS), hold (+15.7 ps at FF), IR (2.43% VDD,
+  2.13% VSS, an estimate), power (51.97 mW, an estimate) and the [frozen]
   table. The port budgets and the SDC are those of the frozen design.
 

@@ -959,11 +959,11 @@ it; every other gate is copied from the patched synthesis. Most of the copy
 is the CRC trees of the response checkers, which the two syntheses
 associate differently and which the sign-off equivalence check cannot prove
 equal, so the patched trees replace the frozen ones. The mapping gives
-13,581 cells for 1,876 changed register inputs: 4,752 take the place of
-frozen gates that the change leaves dead, 66 are spares and 8,763 are added,
-and 5,968 frozen gates are removed. No spare flip-flop is used, and 3 frozen
+13,581 cells for 1,876 changed register inputs: 4,626 take the place of
+frozen gates that the change leaves dead, 66 are spares and 8,889 are added,
+and 6,094 frozen gates are removed (runs E09 and E12). No spare flip-flop is used, and 3 frozen
 instances move in the mapping; with the repair round that follows the route
-(run E07), 0.0317% of the frozen instances have moved (sign-off run S6).
+(run E15), 0.151% of the frozen instances have moved (sign-off run S8).
 
 The 80 added flip-flops are the kit's scan flip-flops (``SDFH``), never the
 spare ``DFFHQN`` flops, which have no scan input. Each is stitched into the

@@ -100,7 +100,14 @@ Target               Function
                      outside the keep-out channel, the changed nets routed
                      again (after a DRT-1231 stop, from the saved global
                      route with the nets around the pin taken up, and the
-                     whole block at the last attempt), fill and the final
+                     whole block at the last attempt) and fill, into
+                     ``6_2_eco_round.odb``; then two touch-up rounds, each
+                     on the extraction of the database before it, repair by
+                     drive alone each net with a pin over 304 ps (5% below
+                     the Liberty's slew limit at SS and FF), legalize and
+                     route what they change, or write their input again
+                     when no pin is over; the second writes the final
                      database, DEF, netlist and picture
+``eco-round-only``   the repair round alone, without the touch-up rounds
 ``eco-gds``          the GDS merge of the ECO's final database
 ==================== =========================================================

@@ -17,7 +17,7 @@ ECO_ENV    := FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(CURDIR)/$(ECO_FLOW) ECS_ROOT=$
 ECO_ORFS    = $(ORFS_MAKE) DESIGN_CONFIG=$(CURDIR)/eco/config.mk ECO_SRC=$(CURDIR)/$(ECO_SRC) \
 	WORK_HOME=$(CURDIR)/$(ECO_FLOW)/orfs
 
-.PHONY: eco-synth eco-map eco-map-cases eco-map-timing eco-route eco-round eco-gds
+.PHONY: eco-synth eco-map eco-map-cases eco-map-timing eco-route eco-round eco-round-only eco-gds
 
 # Content stamps of the ECO's inputs, as for the frozen stages
 define eco_stamp
@@ -113,13 +113,14 @@ $(eval $(call eco_stamp,eco_round,flow/scripts/setup.tcl flow/scripts/corners.tc
 # all; the stage script decides what each attempt takes up.
 # A stage script that exits with status 3 after saving its work (the round's
 # repairs) is run again at once as the next attempt, without a pin.
-# $(1) stage script, $(2) pin list, $(3) log name, $(4) attempts
+# $(1) stage script, $(2) pin list, $(3) log name, $(4) attempts, $(5) settings
+# of the stage script
 define eco_route_attempts
 	@mkdir -p $(ECO_LOGS) $(ECO_FLOW)/reports
 	@rm -f $(2) $(ECO_LOGS)/$(3)_attempt_*.log; \
 	for attempt in $$(seq 1 $(4)); do \
 		start=$$(date +%s); \
-		$(ECO_ENV) ECO_ATTEMPT=$$attempt ECO_LAST_ATTEMPT=$(4) ECO_REROUTE_PINS=$(CURDIR)/$(2) openroad -no_init -no_splash -exit \
+		$(ECO_ENV) $(5) ECO_ATTEMPT=$$attempt ECO_LAST_ATTEMPT=$(4) ECO_REROUTE_PINS=$(CURDIR)/$(2) openroad -no_init -no_splash -exit \
 			-threads $(ECO_ROUTE_THREADS) -log $(ECO_LOGS)/$(3).log eco/scripts/$(1) > $(ECO_LOGS)/$(3).out 2>&1; \
 		status=$$?; \
 		if [ $$status -eq 0 ]; then \
@@ -141,17 +142,38 @@ endef
 $(ECO_FLOW)/6_1_eco_route.odb: $(ECO_FLOW)/5_1_eco_map.odb $(ECO_HASHES)/eco_route.sha
 	$(call eco_route_attempts,eco_route.tcl,$(ECO_FLOW)/reports/6_eco_reroute_pins.txt,eco_route,3)
 
-# The repair round on the route's extraction writes the final database, DEF and
-# netlist. The extraction and the route's timing come from the frozen flow's
-# timing stage, in a session of its own.
-$(ECO_FLOW)/6_final.odb: $(ECO_FLOW)/6_1_eco_route.odb $(ECO_HASHES)/eco_round.sha
+# Extraction and timing of a routed database in a session of its own, from the
+# frozen flow's timing stage: $(1) the database's stage name
+define eco_route_timing
 	@mkdir -p $(ECO_LOGS) $(ECO_FLOW)/reports
 	@start=$$(date +%s); \
-	$(ECO_ENV) TIMING_STAGE=6_1_eco_route openroad -no_init -no_splash -exit -threads $(ECO_THREADS) \
-		-log $(ECO_LOGS)/eco_route_timing.log flow/scripts/route_timing.tcl > $(ECO_LOGS)/eco_route_timing.out 2>&1 \
-		|| { tail -30 $(ECO_LOGS)/eco_route_timing.out; exit 1; }; \
-	echo "eco_route_timing $$(( $$(date +%s) - start )) s" | tee -a $(ECO_LOGS)/times.txt
+	$(ECO_ENV) TIMING_STAGE=$(1) openroad -no_init -no_splash -exit -threads $(ECO_THREADS) \
+		-log $(ECO_LOGS)/$(1)_timing.log flow/scripts/route_timing.tcl > $(ECO_LOGS)/$(1)_timing.out 2>&1 \
+		|| { tail -30 $(ECO_LOGS)/$(1)_timing.out; exit 1; }; \
+	echo "$(1)_timing $$(( $$(date +%s) - start )) s" | tee -a $(ECO_LOGS)/times.txt
+endef
+
+# The repair round on the route's extraction (eco/scripts/eco_round.tcl)
+$(ECO_FLOW)/6_2_eco_round.odb: $(ECO_FLOW)/6_1_eco_route.odb $(ECO_HASHES)/eco_round.sha
+	$(call eco_route_timing,6_1_eco_route)
 	$(call eco_route_attempts,eco_round.tcl,$(ECO_FLOW)/reports/6_eco_round_pins.txt,eco_round,6)
+
+# Two touch-up rounds, each on the extraction of the database before it, repair
+# the pins that the route put over the slew limit; one that finds no pin over
+# writes its input again unchanged. The second writes the final database, DEF and
+# netlist.
+ECO_TOUCH = ECO_ROUND_MODE=touch ECO_ROUND_IN=$(1) ECO_ROUND_OUT=$(2) ECO_ROUND_NAME=6_eco_touch_$(3) \
+	ECO_ROUND_DRC_IN=$(4) ECO_ROUND_BUFFER_BASE=$(3)000 ECO_ROUND_VIEWS=$(5)
+
+$(ECO_FLOW)/6_3_eco_touch_1.odb: $(ECO_FLOW)/6_2_eco_round.odb
+	$(call eco_route_timing,6_2_eco_round)
+	$(call eco_route_attempts,eco_round.tcl,$(ECO_FLOW)/reports/6_eco_touch_1_pins.txt,eco_touch_1,4,\
+		$(call ECO_TOUCH,6_2_eco_round,6_3_eco_touch_1,1,6_eco_round_drc.rpt,0))
+
+$(ECO_FLOW)/6_final.odb: $(ECO_FLOW)/6_3_eco_touch_1.odb
+	$(call eco_route_timing,6_3_eco_touch_1)
+	$(call eco_route_attempts,eco_round.tcl,$(ECO_FLOW)/reports/6_eco_touch_2_pins.txt,eco_touch_2,4,\
+		$(call ECO_TOUCH,6_3_eco_touch_1,6_final,2,6_eco_touch_1_drc.rpt,1))
 	$(ECO_ENV) klayout -zz -r flow/scripts/layout_image.py \
 		-rd def=$(CURDIR)/$(ECO_FLOW)/6_final.def -rd png=$(CURDIR)/$(ECO_FLOW)/reports/6_final.png
 
@@ -167,4 +189,5 @@ $(ECO_FLOW)/6_final.gds: $(ECO_FLOW)/6_final.odb
 
 eco-route: $(ECO_FLOW)/6_1_eco_route.odb
 eco-round: $(ECO_FLOW)/6_final.odb
+eco-round-only: $(ECO_FLOW)/6_2_eco_round.odb
 eco-gds:   $(ECO_FLOW)/6_final.gds

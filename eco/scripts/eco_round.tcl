@@ -12,18 +12,43 @@
 source $::env(ECS_ROOT)/flow/scripts/setup.tcl
 source $::env(ECS_ROOT)/flow/scripts/corners.tcl
 source $::env(ECS_ROOT)/eco/scripts/eco_place.tcl
+
+# The same script makes the touch-up rounds that follow (ECO_ROUND_MODE touch).
+# The round's own slew steps judge the nets that it changes on placement
+# estimates, and their route reads otherwise: the round of run E15 read no pin
+# over before its route, and sign-off run S8 of its database read 2 pins over
+# 320 ps at SS (401.0 ps behind the hold buffer hold6274, which drives
+# u_port1.u_rsp_checker.s0_hdr[72]/D) and 7 at FF (the SE pins of port 1's
+# s0_hdr flops on net4177, 76 loads behind a BUFx24, rerouted by the round
+# because one of its flops was resized). A touch-up round reads the extraction
+# of the routed database that the round wrote, repairs each net with a pin over
+# a limit 5% below the Liberty's by drive alone, and routes the nets that it
+# changes; it writes its input again unchanged when no pin is over. Modes,
+# databases and report names come from the make recipe (eco/layout.mk).
+proc round_setting {name default} {
+    expr {[info exists ::env($name)] ? $::env($name) : $default}
+}
+set round_mode   [round_setting ECO_ROUND_MODE round]
+set round_in     [round_setting ECO_ROUND_IN 6_1_eco_route]
+set round_out    [round_setting ECO_ROUND_OUT 6_2_eco_round]
+set round_name   [round_setting ECO_ROUND_NAME 6_eco_round]
+set round_drc_in [round_setting ECO_ROUND_DRC_IN 6_eco_route_drc.rpt]
+set round_views  [round_setting ECO_ROUND_VIEWS 0]
+if {$round_mode ni {round touch}} { error "unknown round mode $round_mode" }
+# The touch-up limit, 5% below the Liberty's 320 ps (SDC units are ps)
+set touch_limit 304
 # After a stop on a pin without access point (DRT-1231), the make recipe runs the
 # round again with the pins met so far (see Reroute below). The first attempt
 # makes the repairs and saves its database after the global route, with its
 # figures; a later attempt starts from there, so that the repairs are made once.
 set route_attempt [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 1}]
 set last_attempt [expr {[info exists ::env(ECO_LAST_ATTEMPT)] ? $::env(ECO_LAST_ATTEMPT) : 3}]
-set repaired_odb $build/6_2_eco_round_groute.odb
-set state_file $reports/6_eco_round_state.tcl
+set repaired_odb $build/${round_out}_groute.odb
+set state_file $reports/${round_name}_state.tcl
 set round_start [clock seconds]
 if {$route_attempt == 1} {
 file delete -force $repaired_odb $state_file
-load_corner_stage $build/6_1_eco_route.odb
+load_corner_stage $build/$round_in.odb
 set_flow_rc
 set_clock_rc
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -36,9 +61,9 @@ set summary {}
 # route_timing.tcl), as in the frozen round: an extraction in this session drops
 # the router's patches, and the first attempt of this round, which extracted here,
 # met 1,525,614 violations 30% into the router's first iteration at 42.7 GB.
-remove_fillers
-set spef_file $build/6_1_eco_route.spef
-if {![file exists $spef_file] || [file mtime $spef_file] < [file mtime $build/6_1_eco_route.odb]} {
+if {$round_mode eq "round"} { remove_fillers }
+set spef_file $build/$round_in.spef
+if {![file exists $spef_file] || [file mtime $spef_file] < [file mtime $build/$round_in.odb]} {
     error "no extraction of the route newer than its database: $spef_file"
 }
 foreach corner $corners { read_spef -corner $corner $spef_file }
@@ -57,8 +82,8 @@ proc hold_line {label} {
     set_case_analysis 0 [get_ports scan_en]
 }
 proc electrical_count {} {
-    report_check_types -max_slew -max_capacitance -violators > $::reports/6_eco_round_electrical.txt
-    set channel [open $::reports/6_eco_round_electrical.txt]
+    report_check_types -max_slew -max_capacitance -violators > $::reports/${::round_name}_electrical.txt
+    set channel [open $::reports/${::round_name}_electrical.txt]
     set count [regexp -all -line {VIOLATED} [read $channel]]
     close $channel
     return $count
@@ -69,9 +94,35 @@ proc electrical_line {label} {
     puts [lindex $summary end]
 }
 
+proc write_round_output {} {
+    global build round_out round_views
+    save_stage $build/$round_out.odb
+    if {$round_views} {
+        write_def $build/$round_out.def
+        write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build/$round_out.v
+    }
+}
+
 foreach corner $corners { lappend summary [timing_line "routed, func" $corner] }
 hold_line "routed, scan free"
 electrical_line "routed"
+
+# A touch-up round judges its input against the lower limit, which stays set for
+# its repairs, and writes the input again when no pin is over it
+if {$round_mode eq "touch"} {
+    set_max_transition $touch_limit [current_design]
+    electrical_line "routed, limit $touch_limit ps"
+    if {[electrical_count] == 0} {
+        lappend summary "no pin over $touch_limit ps: the routed database is written again unchanged"
+        file copy -force $reports/$round_drc_in $reports/${round_name}_drc.rpt
+        set report [open $reports/$round_name.txt w]
+        puts $report [join $summary \n]
+        close $report
+        write_round_output
+        exit 0
+    }
+    remove_fillers
+}
 
 # ----------------------------------------------------------------------
 # Start state
@@ -114,7 +165,7 @@ proc estimate_changed_nets {} {
 # extraction is read again over it, as in the frozen round.
 global_route -start_incremental
 estimate_parasitics -placement
-foreach corner $corners { read_spef -corner $corner $build/6_1_eco_route.spef }
+foreach corner $corners { read_spef -corner $corner $spef_file }
 
 # The resizer estimates from placement every net that a resize or a buffer
 # touches, and E07's round judged its repairs so: it read +11.2 ps of setup at SS
@@ -140,7 +191,7 @@ proc extraction_again {label} {
     puts [join [lrange $summary end-2 end] \n]
     incr reading
     report_checks -path_delay max -scenes slow -group_path_count 3 -endpoint_path_count 1 \
-        -fields {input_pin fanout cap slew} > $::reports/6_eco_round_setup_$reading.txt
+        -fields {input_pin fanout cap slew} > $::reports/${::round_name}_setup_$reading.txt
 }
 set setup_margin 10
 set resizer_margin $setup_margin
@@ -173,6 +224,7 @@ proc design_passes {label passes} {
     }
 }
 
+if {$round_mode eq "round"} {
 design_passes "design repair" 3
 setup_passes "setup repair" 4
 
@@ -194,6 +246,7 @@ hold_line "hold repair, scan free"
 design_passes "design repair after hold" 3
 setup_passes "setup repair after hold" 3
 if {[electrical_count] > 0} { design_passes "design repair after setup" 2 }
+}
 
 # The design repair does not see every pin that the extraction puts over its slew
 # limit: in the round of 91ffc55 on the route of the release run, the same 7 pins
@@ -206,7 +259,10 @@ if {[electrical_count] > 0} { design_passes "design repair after setup" 2 }
 # for a flop or a cell with no stronger twin, a BUFx4 beside the driver that
 # takes over all its loads; at most three steps, each judged on the extraction
 # read again. The nets are taken up afresh at the reroute. A net driven by a port
-# is left and listed.
+# is left and listed. A combinational driver with no stronger twin and 16 loads or
+# more, such as the BUFx24 of net4177 in S8 with 76 scan-enable pins, would only
+# be made weaker by one BUFx4 for all its loads: a BUFx12 placed at the centre of
+# the farther half of its loads takes that half over instead.
 set slew_nets {}
 proc stronger_master {master} {
     if {[$master isSequential]} { return "" }
@@ -227,13 +283,50 @@ proc stronger_master {master} {
 }
 proc slew_pins_over {} {
     electrical_count
-    set channel [open $::reports/6_eco_round_electrical.txt]
+    set channel [open $::reports/${::round_name}_electrical.txt]
     set pins {}
     foreach line [split [read $channel] \n] {
         if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} { lappend pins $pin }
     }
     close $channel
     return [lsort -unique $pins]
+}
+proc inst_centre {inst} {
+    set box [$inst getBBox]
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    list [expr {([$box xMin] + [$box xMax]) / (2.0 * $units)}] [expr {([$box yMin] + [$box yMax]) / (2.0 * $units)}]
+}
+proc split_far_loads {driver net loads} {
+    global slew_nets
+    lassign [inst_centre $driver] driver_x driver_y
+    set ranked {}
+    foreach iterm $loads {
+        lassign [inst_centre [$iterm getInst]] x y
+        set name [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        lappend ranked [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $name]
+    }
+    set far [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr {([llength $ranked] + 1) / 2 - 1}]]
+    set sum_x 0.0
+    set sum_y 0.0
+    set far_names {}
+    foreach item $far {
+        set sum_x [expr {$sum_x + [lindex $item 1]}]
+        set sum_y [expr {$sum_y + [lindex $item 2]}]
+        dict set far_names [lindex $item 3] 1
+    }
+    set sta_net [sta::find_net [$net getName]]
+    set far_pins {}
+    foreach pin [get_pins -of_objects $sta_net] {
+        if {[dict exists $far_names [string map {\\ {}} [get_full_name $pin]]]} { lappend far_pins $pin }
+    }
+    if {[llength $far_pins] != [llength $far]} {
+        error "split of [$net getName]: [llength $far_pins] of [llength $far] far loads found by name"
+    }
+    incr ::slew_buffer_count
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net $sta_net -load_pins $far_pins \
+        -location [list [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]] \
+        -buffer_name eco_slew_buf_$::slew_buffer_count -net_name eco_slew_net_$::slew_buffer_count
+    dict set slew_nets eco_slew_net_$::slew_buffer_count 1
 }
 proc slew_by_drive {label steps} {
     global block summary slew_nets
@@ -242,7 +335,10 @@ proc slew_by_drive {label steps} {
         if {![llength $pins]} return
         set swapped 0
         set buffered 0
+        set split 0
         set left {}
+        # Each pin's driver is found before any change, since a split or a buffer
+        # puts later pins of the same net behind a new cell
         set drivers {}
         foreach pin_name $pins {
             # The report writes bus brackets without the database's escapes
@@ -255,13 +351,22 @@ proc slew_by_drive {label steps} {
             set driver ""
             foreach other [$net getITerms] { if {[$other isOutputSignal]} { set driver [$other getInst] } }
             if {$driver eq ""} { lappend left "$pin_name (port driven)"; continue }
-            if {[dict exists $drivers [$driver getName]]} continue
-            dict set drivers [$driver getName] 1
+            if {![dict exists $drivers [$driver getName]]} { dict set drivers [$driver getName] [list $driver $net] }
+        }
+        dict for {driver_name driven} $drivers {
+            lassign $driven driver net
             dict set slew_nets [$net getName] 1
             set master [stronger_master [$driver getMaster]]
             if {$master ne ""} {
                 $driver swapMaster $master
                 incr swapped
+                continue
+            }
+            set loads {}
+            foreach other [$net getITerms] { if {[$other isInputSignal]} { lappend loads $other } }
+            if {![[$driver getMaster] isSequential] && [llength $loads] >= 16} {
+                split_far_loads $driver $net $loads
+                incr split
                 continue
             }
             # A buffer beside the driver, which takes every load of the net
@@ -274,15 +379,22 @@ proc slew_by_drive {label steps} {
             dict set slew_nets eco_slew_net_$::slew_buffer_count 1
             incr buffered
         }
-        lappend summary "$label $step: [llength $pins] pins over, $swapped drivers swapped to a stronger drive, $buffered nets buffered"
+        lappend summary "$label $step: [llength $pins] pins over, $swapped drivers swapped to a stronger drive, $buffered nets buffered, $split nets split"
         if {[llength $left]} { lappend summary "$label $step: left: [join $left {, }]" }
-        if {!$swapped && !$buffered} return
+        if {!$swapped && !$buffered && !$split} return
         extraction_again "$label $step"
         electrical_line "$label $step"
     }
 }
 set slew_buffer_count 0
-slew_by_drive "slew by drive" 3
+if {$round_mode eq "round"} {
+    slew_by_drive "slew by drive" 3
+} else {
+    # A touch-up round repairs by drive alone, against its lower limit. Its cells
+    # take names of their own, apart from the round's.
+    set slew_buffer_count [round_setting ECO_ROUND_BUFFER_BASE 1000]
+    slew_by_drive "touch-up slew by drive" 3
+}
 if {[worst_slack -max -scene slow] < $setup_margin} { setup_passes "setup repair after slew" 2 }
 hold_line "repairs done, scan free"
 electrical_line "repaired"
@@ -329,6 +441,12 @@ foreach inst [$block getInsts] {
 }
 set removed [expr {[dict size $start_cells] + $added - [llength [$block getInsts]]}]
 
+# The repairs were judged before the legalization moved their cells: the nets
+# with changed pins are estimated again from the legal places, for the record.
+# The touch-up round that follows judges the route itself.
+extraction_again "legalized"
+electrical_line "legalized"
+
 # ----------------------------------------------------------------------
 # Reroute
 # ----------------------------------------------------------------------
@@ -366,7 +484,7 @@ foreach name [dict keys $slew_nets] {
 # routing obstruction of the monitor keep-out, from the 17th iteration to the 64th,
 # and sign-off's routing check fails on them
 set violation_nets {}
-set drc_file $reports/6_eco_route_drc.rpt
+set drc_file $reports/$round_drc_in
 if {![file exists $drc_file]} { error "no violation report $drc_file of the route" }
 set channel [open $drc_file]
 foreach name [regexp -all -inline {net:(\S+)} [read $channel]] {
@@ -467,12 +585,12 @@ if {$route_attempt >= $last_attempt && [llength $pin_names]} {
 }
 
 set route_start [clock seconds]
-detailed_route -output_drc $reports/6_eco_round_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $reports/${round_name}_drc.rpt -droute_end_iter 64 -verbose 1
 set route_time [expr {[clock seconds] - $route_start}]
-check_antennas -report_file $reports/6_eco_round_antenna.txt
+check_antennas -report_file $reports/${round_name}_antenna.txt
 set violations 0
-if {[file exists $reports/6_eco_round_drc.rpt]} {
-    set channel [open $reports/6_eco_round_drc.rpt]
+if {[file exists $reports/${round_name}_drc.rpt]} {
+    set channel [open $reports/${round_name}_drc.rpt]
     set violations [llength [regexp -all -inline -line {^\s*violation type} [read $channel]]]
     close $channel
 }
@@ -493,7 +611,7 @@ if {![catch {open /proc/self/status} status]} {
     close $status
     set peak [format "%.1f GB" [expr {$peak / 1048576.0}]]
 }
-set report [open $reports/6_eco_round.txt w]
+set report [open $reports/$round_name.txt w]
 puts $report [join $summary \n]
 puts $report ""
 puts $report [format "%-34s %d" "cells at the start" $start_count]
@@ -511,6 +629,4 @@ puts $report [format "%-34s %d s" "whole stage" [expr {[clock seconds] - $round_
 puts $report [format "%-34s %s" "peak memory" $peak]
 close $report
 
-save_stage $build/6_final.odb
-write_def $build/6_final.def
-write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build/6_final.v
+write_round_output

@@ -165,12 +165,12 @@ $(ECO_FLOW)/6_2_eco_round.odb: $(ECO_FLOW)/6_1_eco_route.odb $(ECO_HASHES)/eco_r
 ECO_TOUCH = ECO_ROUND_MODE=touch ECO_ROUND_IN=$(1) ECO_ROUND_OUT=$(2) ECO_ROUND_NAME=6_eco_touch_$(3) \
 	ECO_ROUND_DRC_IN=$(4) ECO_ROUND_BUFFER_BASE=$(3)000 ECO_ROUND_VIEWS=$(5)
 
-$(ECO_FLOW)/6_3_eco_touch_1.odb: $(ECO_FLOW)/6_2_eco_round.odb
+$(ECO_FLOW)/6_3_eco_touch_1.odb: $(ECO_FLOW)/6_2_eco_round.odb $(ECO_HASHES)/eco_round.sha
 	$(call eco_route_timing,6_2_eco_round)
 	$(call eco_route_attempts,eco_round.tcl,$(ECO_FLOW)/reports/6_eco_touch_1_pins.txt,eco_touch_1,4,\
 		$(call ECO_TOUCH,6_2_eco_round,6_3_eco_touch_1,1,6_eco_round_drc.rpt,0))
 
-$(ECO_FLOW)/6_final.odb: $(ECO_FLOW)/6_3_eco_touch_1.odb
+$(ECO_FLOW)/6_final.odb: $(ECO_FLOW)/6_3_eco_touch_1.odb $(ECO_HASHES)/eco_round.sha
 	$(call eco_route_timing,6_3_eco_touch_1)
 	$(call eco_route_attempts,eco_round.tcl,$(ECO_FLOW)/reports/6_eco_touch_2_pins.txt,eco_touch_2,4,\
 		$(call ECO_TOUCH,6_3_eco_touch_1,6_final,2,6_eco_touch_1_drc.rpt,1))

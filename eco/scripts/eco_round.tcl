@@ -37,6 +37,16 @@ set round_views  [round_setting ECO_ROUND_VIEWS 0]
 if {$round_mode ni {round touch}} { error "unknown round mode $round_mode" }
 # The touch-up limit, 5% below the Liberty's 320 ps (SDC units are ps)
 set touch_limit 304
+# The round's output, written by the route's session or, in a touch-up round
+# with nothing to repair, by the first
+proc write_round_output {} {
+    global build round_out round_views
+    save_stage $build/$round_out.odb
+    if {$round_views} {
+        write_def $build/$round_out.def
+        write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build/$round_out.v
+    }
+}
 # After a stop on a pin without access point (DRT-1231), the make recipe runs the
 # round again with the pins met so far (see Reroute below). The first attempt
 # makes the repairs and saves its database after the global route, with its
@@ -92,15 +102,6 @@ proc electrical_line {label} {
     global summary
     lappend summary [format "%-26s slew and capacitance pins over: %d" $label [electrical_count]]
     puts [lindex $summary end]
-}
-
-proc write_round_output {} {
-    global build round_out round_views
-    save_stage $build/$round_out.odb
-    if {$round_views} {
-        write_def $build/$round_out.def
-        write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build/$round_out.v
-    }
 }
 
 foreach corner $corners { lappend summary [timing_line "routed, func" $corner] }

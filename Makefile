@@ -77,11 +77,20 @@ eco-own-checks:
 		TARGETS_SPEF=$(BUILD)/signoff/ecs_slice_eco/parasitics/SS.spef \
 		TARGETS_RENAMED=build/eco/flow/reports/eco_map.txt
 
+# The frozen sign-off and its own checks need only the frozen layout, and run
+# beside the ECO's synthesis and mapping (8 and at most 4 threads); the ECO's
+# route waits for them, so that no proof of the sign-off run shares the machine
+# with the router's 12 threads. Their output follows once they end.
 signoff: gds macro-power-view
-	@status=0; \
-	signoff run $(CONFIG) -j $(THREADS) --record || status=1; \
-	$(MAKE) --no-print-directory -k own-checks || status=1; \
-	{ $(MAKE) --no-print-directory eco-synth && $(MAKE) --no-print-directory eco-gds; } || status=1; \
+	@status=0; mkdir -p $(BUILD); \
+	( frozen=0; signoff run $(CONFIG) -j $(THREADS) --record || frozen=1; \
+	  $(MAKE) --no-print-directory -k own-checks || frozen=1; exit $$frozen ) > $(BUILD)/signoff_frozen.log 2>&1 & \
+	frozen_job=$$!; \
+	eco=0; { $(MAKE) --no-print-directory eco-synth && $(MAKE) --no-print-directory eco-map; } || eco=1; \
+	wait $$frozen_job || status=1; \
+	cat $(BUILD)/signoff_frozen.log; \
+	[ $$eco -eq 0 ] && $(MAKE) --no-print-directory eco-gds || eco=1; \
+	[ $$eco -eq 0 ] || status=1; \
 	signoff run $(ECO_CONFIG) -j $(THREADS) --record || status=1; \
 	$(MAKE) --no-print-directory -k eco-own-checks || status=1; \
 	exit $$status

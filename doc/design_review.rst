@@ -223,9 +223,10 @@ The findings are given in the following table.
      - The stale bit rides on the existing mark select of a not-live entry,
        one gate per entry, so the tag register takes no new load.
      - setup at SS to ``entry_mark`` before and after, in the ECO's layout
-       run: met. Sign-off run S8 on the ECO's database (run E15) meets setup
-       by +58.8 ps at SS, and its worst path is a ``chk6_ready`` input path,
-       not the S2 decision (frozen database: +15.4 ps, runs S5 and S7). S6
+       run: met. Sign-off run S11 on the ECO's database (run E16) meets
+       setup by +58.7 ps at SS, and its worst paths are an east output path
+       and a ``chk6_ready`` input path (+58.9 ps), not the S2 decision (S8 on
+       E15: +58.8 ps; frozen database: +15.4 ps, runs S5, S7 and S9). S6
        on the earlier database of run E07 had missed by 59.0 ps on the S2
        decision of port 1 into ``entry_age``
    * - E7

@@ -151,9 +151,8 @@ The following items are not checked:
   ``scan_en`` ports, which have no register check in functional mode
 
 The ECO's views were built by ``make handoff HANDOFF_DESIGNS=eco`` on the
-final database of run E15 (the database of sign-off run S8, which fails on
-slew; see section 9), and ``make check-views`` passed all 135 checks on
-them: 36 arcs a corner within 0.00 ps of the corner's timing and the
+final database of run E16 (the database of sign-off run S11, which passes;
+see section 9), and ``make check-views`` passed all 135 checks on them: 36 arcs a corner within 0.00 ps of the corner's timing and the
 earliest output path 171.3 ps below its arc at FF, with the LEF, GDS,
 netlist and SPEF against the database. The frozen views were built again on
 the database of run R07 (sign-off run S7), and passed all 135 checks too.
@@ -350,10 +349,13 @@ UNEXPECTED error. The differences that the die sees are the following.
   to 12) and 873 (chains 13 to 15) in place of 871 and 872. Test patterns
   must be made from the ECO's netlist.
 - Timing and views: the ECO has its own views in ``build/handoff/eco``,
-  made from the final database of run E15. Its sign-off run S8 fails on
-  slew alone (2 pins at SS, 3 at TT and 7 at FF over 320 ps), so the ECO is
-  not signed off, and its views carry that miss; S8's other checks pass,
-  among them setup (+58.8 ps at SS), hold (+15.7 ps at FF), IR (2.43% VDD,
-  2.13% VSS, an estimate), power (51.97 mW, an estimate) and the [frozen]
-  table. The port budgets and the SDC are those of the frozen design.
+  made from the final database of run E16. Its sign-off run S11 gives
+  SIGNOFF PASS: setup +58.7 ps at SS, hold +15.7 ps at FF, no slew or
+  capacitance pin over at any corner, IR 2.43% VDD and 2.13% VSS (an
+  estimate), power 51.97 mW (an estimate), and its [frozen] table passes.
+  Two own targets are missed: port register skew 50.7 ps and the latest
+  flop's clock arrival 309.4 ps at SS (``make eco-own-checks``; 40.8 and
+  295.5 ps on the frozen design), so a top that balances its clock to the
+  ECO's views takes about 9 ps more mean latency. The port budgets and the
+  SDC are those of the frozen design.
 

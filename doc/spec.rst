@@ -962,8 +962,9 @@ equal, so the patched trees replace the frozen ones. The mapping gives
 13,581 cells for 1,876 changed register inputs: 4,626 take the place of
 frozen gates that the change leaves dead, 66 are spares and 8,889 are added,
 and 6,094 frozen gates are removed (runs E09 and E12). No spare flip-flop is used, and 3 frozen
-instances move in the mapping; with the repair round that follows the route
-(run E15), 0.151% of the frozen instances have moved (sign-off run S8).
+instances move in the mapping; with the repair round and the touch-up
+rounds that follow the route (run E16), 0.151% of the frozen instances have
+moved (sign-off run S11).
 
 The 80 added flip-flops are the kit's scan flip-flops (``SDFH``), never the
 spare ``DFFHQN`` flops, which have no scan input. Each is stitched into the

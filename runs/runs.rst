@@ -72,6 +72,10 @@ E13     ECO      detail route -185.2     -10.10     +8.4   --         0     14,4
 E14     ECO      repair round +32.3      0.0        +16.7  --         --    not written  ``v01_clean_signoff.rst``
 E15     ECO      repair round +32.3      0.0        +16.7  --         0     14,535       ``v01_clean_signoff.rst``
 S8      ECO      sign-off     +58.8      0.0        +15.7  --         0     14,535       ``v01_clean_signoff.rst``
+E16     ECO      touch-up     +58.8      0.0        +15.7  --         0     14,536       ``e16_touch_up.rst``
+S9      7740ff3  sign-off     +15.4      0.0        +14.6  --         0     14,201       ``e16_touch_up.rst``
+S10     ECO      sign-off     +58.7      0.0        +15.7  --         0     14,536       ``e16_touch_up.rst``
+S11     ECO      sign-off     +58.7      0.0        +15.7  --         0     14,536       ``e16_touch_up.rst``
 ======= ======== ============ ========== ========== ====== ========== ===== ============ ===================================
 
 The area of S01, S02 and P04 is the synthesized cell area without the
@@ -120,7 +124,16 @@ the route in a fresh session and the slew step for the pins that the
 design repair leaves (commit 1e12b63), on E13's route in the same build
 folder, and S8 the whole sign-off run on its database, which failed on
 slew alone (its slack check failed only on a pending row under which
-nothing fails any more); E15's area is sign-off's. The core is 145.26 x 219.51 um from S02 (section 7.1 of the
+nothing fails any more); E15's area is sign-off's. E16 is ``make
+eco-round`` with the two touch-up rounds (commits 29f2094 and cc437fd) on
+E13's route in a copy of V01's build folder: its repair round wrote E15's
+database again, byte for byte, and the first touch-up round repaired E15's
+two slew nets with 2 cells and routed them (its figures are the frozen
+flow's timing stage on the touch-up's route). S9 and S10 are the sign-off
+runs of ``make signoff`` at e8c7352 in that build folder, on R07 and on
+E16's database; S10 failed only on the pending row of S8's slew miss, which
+was then removed, and S11 is the ECO's sign-off run again. E16's area is
+sign-off's. The core is 145.26 x 219.51 um from S02 (section 7.1 of the
 specification).
 
 The mutant runs of the bench are recorded in ``m01_mutants.rst``. The bench, coverage and mutant runs of the

@@ -2,7 +2,7 @@
 # corners.tcl  Slow and fast corner views for repair
 # ----------------------------------------------------------------------
 
-# Slow is SS at 0.63 V and 100 C, fast is FF at 0.77 V and 25 C. The macro has a
+# Slow is SS at 0.63 V and 100 C, fast is FF at 0.77 V and 0 C. The macro has a
 # typical view only, read at both, and the SDC derates it.
 proc read_corner_views {{corners {slow fast}}} {
     global platform thresholds macro_master

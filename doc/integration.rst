@@ -120,10 +120,11 @@ group's largest, and a slow model written with the SDC's driving cells.
 2.3 Check results
 -----------------
 
-The frozen views were built by ``make handoff HANDOFF_DESIGNS=frozen`` on
-the final database of run R06 (the database of sign-off run S5), and
-``make check-views`` passed all 135 checks on them. The results are given in
-the following table.
+The frozen views of release 1.0 were built by ``make handoff
+HANDOFF_DESIGNS=frozen`` on the final database of run R08 (the database of
+sign-off run S12, byte-identical to R06's, on which the views were first
+built and checked to the same figures), and ``make check-views`` passed all
+135 checks on them. The results are given in the following table.
 
 =========== ======== ============== ================== =====================
 Corner      Arcs     Largest        Earliest output    Output tables at
@@ -150,13 +151,14 @@ The following items are not checked:
   tree arcs of the clock ports, the input pin capacitance, and the reset and
   ``scan_en`` ports, which have no register check in functional mode
 
-The ECO's views were built by ``make handoff HANDOFF_DESIGNS=eco`` on the
-final database of run E16 (the database of sign-off run S11, which passes;
-see section 9), and ``make check-views`` passed all 135 checks on them: 36 arcs a corner within 0.00 ps of the corner's timing and the
-earliest output path 171.3 ps below its arc at FF, with the LEF, GDS,
-netlist and SPEF against the database. The frozen views were built again on
-the database of run R07 (sign-off run S7), and passed all 135 checks too.
-The same items are left unchecked.
+The ECO's views of release 1.0 were built by ``make handoff
+HANDOFF_DESIGNS=eco`` on the final database of run E19 (the database of
+sign-off run S13, which passes; see section 9), and ``make check-views``
+passed all 135 checks on them: 36 arcs a corner within 0.00 ps of the
+corner's timing and the earliest output path 171.3 ps below its arc at FF,
+with the LEF, GDS, netlist and SPEF against the database. The same items
+are left unchecked. Both designs' views were built in release run V02's
+build folder.
 
 3 Outline and pins
 ==================
@@ -318,9 +320,9 @@ Supply                       0.63 V at SS
 Macros                       1.2 mW each, 19.2 mW for 16
 Logic                        from the sign-off power check, with the activity
                              of the workload run
-Whole slice on the workload  51.8 mW (sign-off run S5, frozen design)
+Whole slice on the workload  51.8 mW (sign-off runs S5 and S12, frozen)
 Static IR drop in the slice  at most 3% per rail (18.9 mV); 2.22% on VDD
-                             and 2.29% on VSS in run S5
+                             and 2.29% on VSS in runs S5 and S12
 ============================ ================================================
 
 The macro figure is the requirement's figure, not a result of the abstract
@@ -349,7 +351,7 @@ UNEXPECTED error. The differences that the die sees are the following.
   to 12) and 873 (chains 13 to 15) in place of 871 and 872. Test patterns
   must be made from the ECO's netlist.
 - Timing and views: the ECO has its own views in ``build/handoff/eco``,
-  made from the final database of run E16. Its sign-off run S11 gives
+  made from the final database of run E19. Its sign-off run S13 gives
   SIGNOFF PASS: setup +58.7 ps at SS, hold +15.7 ps at FF, no slew or
   capacitance pin over at any corner, IR 2.43% VDD and 2.13% VSS (an
   estimate), power 51.97 mW (an estimate), and its [frozen] table passes.

@@ -76,6 +76,12 @@ E16     ECO      touch-up     +58.8      0.0        +15.7  --         0     14,5
 S9      7740ff3  sign-off     +15.4      0.0        +14.6  --         0     14,201       ``e16_touch_up.rst``
 S10     ECO      sign-off     +58.7      0.0        +15.7  --         0     14,536       ``e16_touch_up.rst``
 S11     ECO      sign-off     +58.7      0.0        +15.7  --         0     14,536       ``e16_touch_up.rst``
+R08     7740ff3  repair round +15.3      0.0        +14.6  --         0     14,201.0     ``v02_release.rst``
+S12     7740ff3  sign-off     +15.4      0.0        +14.6  --         0     14,201       ``v02_release.rst``
+E17     ECO      ECO mapping  +12.6      0.0        +15.2  --         --    14,482.7     ``v02_release.rst``
+E18     ECO      detail route -185.2     -10.10     +8.4   --         0     14,482.7     ``v02_release.rst``
+E19     ECO      touch-up     +58.8      0.0        +15.7  --         0     14,536       ``v02_release.rst``
+S13     ECO      sign-off     +58.7      0.0        +15.7  --         0     14,536       ``v02_release.rst``
 ======= ======== ============ ========== ========== ====== ========== ===== ============ ===================================
 
 The area of S01, S02 and P04 is the synthesized cell area without the
@@ -133,7 +139,13 @@ flow's timing stage on the touch-up's route). S9 and S10 are the sign-off
 runs of ``make signoff`` at e8c7352 in that build folder, on R07 and on
 E16's database; S10 failed only on the pending row of S8's slew miss, which
 was then removed, and S11 is the ECO's sign-off run again. E16's area is
-sign-off's. The core is 145.26 x 219.51 um from S02 (section 7.1 of the
+sign-off's. V02 is ``make signoff`` from a clean checkout of
+8ca691f, the run of release 1.0: R08 is its frozen database, byte-identical
+to R07's, and S12 that database's sign-off run, which gave SIGNOFF PASS with
+S7's figures; E17 and E18 are its ECO mapping and route, byte-identical to
+E12's and E13's databases; E19 is its repair round and two touch-up rounds,
+and S13 the ECO's sign-off run on E19's database.E19's final database is byte-identical to E16's, S13 gave SIGNOFF PASS with
+S11's figures, and E19's area is sign-off's. The core is 145.26 x 219.51 um from S02 (section 7.1 of the
 specification).
 
 The mutant runs of the bench are recorded in ``m01_mutants.rst``. The bench, coverage and mutant runs of the

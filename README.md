@@ -10,147 +10,130 @@ the read's own source. It is one flat ASAP7 block with 16
 
 <img src="runs/r06_final.png" width="240" alt="Final layout of the slice">
 
-The picture is the final layout of run R06 (`runs/r06_closure_signoff.rst`):
-each port's flip-flops in its own colour, the 16 macros in dark grey, the
+The picture is the final layout of the frozen design, drawn by the flow from
+the final DEF of release run V02 (`runs/v02_release.rst`), which is
+byte-identical to that of run R06 (`runs/r06_closure_signoff.rst`): each
+port's flip-flops in its own colour, the 16 macros in dark grey, the
 monitor keep-out in red and the soft blockages for macro delay cells and ECO
 spare cells in orange.
 
 ## Targets
 
-The frozen slice: `signoff run signoff/ecs_slice.toml` gives **SIGNOFF
-PASS** on the final database of run R06 (run S5, with `--record`), and again
-on the same database built by `make signoff` from a clean checkout of commit
-91ffc55 (runs R07 and S7, `runs/v01_clean_signoff.rst`), with S5's figures.
-One target of the specification that sign-off does not measure is missed:
-the port register skew is 40.8 ps against 40 ps after three attempts at the
-clock tree, and stands in `signoff/pending`. The slice is therefore not
-signed off against every target of its specification.
+Release 1.0 is commit 8ca691f. `make signoff` from a clean checkout of it,
+with an empty build folder (run V02, `runs/v02_release.rst`), built the
+frozen database and the stale-tag ECO on it, and ran both sign-off
+configurations and the project's own checks on them:
 
-The stale-tag ECO on that database: `signoff run signoff/ecs_slice_eco.toml`
-gives **SIGNOFF PASS** on the final database of run E16 (run S11, with
-`--record`): setup is met by +58.7 ps at SS and hold by +15.7 ps at FF, no
-pin is over a slew or capacitance limit at any corner, and the equivalence
-with the resynthesized patched RTL and the [frozen] table pass among the
-other checks. Two targets of the specification that sign-off does not
-measure are missed: `make eco-own-checks` gives a port register skew of
-50.7 ps and a latest flop at 309.4 ps, which stand in `signoff/pending`.
-The ECO is therefore not signed off against every target of its
-specification.
+- The frozen slice: `signoff run signoff/ecs_slice.toml` gives **SIGNOFF
+  PASS** on the final database of run R08 (run S12, with `--record`). R08
+  is byte-identical to the database of R06 and R07, and S12 gives the
+  figures of S5 and S7. One target of the specification that sign-off does
+  not measure is missed: the port register skew is 40.8 ps against 40 ps
+  after three attempts at the clock tree, and stands in `signoff/pending`.
+- The stale-tag ECO on that database: `signoff run
+  signoff/ecs_slice_eco.toml` gives **SIGNOFF PASS** on the final database
+  of run E19 (run S13, with `--record`): setup is met by +58.7 ps at SS
+  and hold by +15.7 ps at FF, no pin is over a slew or capacitance limit at
+  any corner, and the equivalence with the resynthesized patched RTL and
+  the [frozen] table pass among the other checks. Two targets of the
+  specification that sign-off does not measure are missed: `make
+  eco-own-checks` gives a port register skew of 50.7 ps and a latest flop
+  at 309.4 ps, which stand in `signoff/pending`.
 
-Release 1.0 is not made. The clean `make signoff` of 91ffc55 (run V01)
-rebuilt and signed off the frozen design, but its ECO round was stopped for
-memory in its route. E16, S9, S10 and S11 ran with the present scripts in a
-copy of V01's build folder (`runs/e16_touch_up.rst`), not as a clean run
-through both designs.
+Neither design is therefore signed off against every target of its
+specification: the three clock figures above are the release's open items.
+The hand-off views of both designs were built on V02's databases, and `make
+check-views` passes all 135 checks on each (`doc/integration.rst`, section
+2.3).
 
 The targets of the specification against the measured results are given in
 the following table. Each figure names its run (`runs/`) and the commit of
-the scripts that made it. The RTL is frozen at 7740ff3, and the ECO's RTL is
-that RTL with `eco/rtl.patch`. The frozen database was built by `make gds`
-with the stage scripts of 309d6c2 (runs P07 to R06), and again, to the same
-figures, by `make signoff` at 91ffc55 (runs R07 and S7). The ECO's database
-was built on R07 by `make eco-map` and `eco-route` at 91ffc55 (runs E12 and
-E13) and by `make eco-round` at 29f2094 and cc437fd (run E16: its repair
-round wrote E15's database again, and its first touch-up round repaired the
-two slew nets that S8 found); the figures of the ECO column come from S11
-and E16 unless another run is named. Figures that rest
-on the abstract SRAM model are estimates.
+the scripts that made it; figures after a semicolon are earlier runs, given
+for comparison. The RTL is frozen at 7740ff3, and the ECO's RTL is that RTL
+with `eco/rtl.patch`. Runs R08 and S12 (frozen design) and E17 to E19 and
+S13 (ECO) are the stages of V02 at 8ca691f. Figures that rest on the
+abstract SRAM model are estimates.
 
 | Target | Specification | Frozen: measured (run, commit) | ECO: measured (run, commit) |
 |---|---|---|---|
-| Requests per cycle, 8 ports | at least 8 | 8.000 (S5 bench `test=workload`, 309d6c2) | 8 (S11 bench, 6ad9be8) |
-| Responses per cycle, 8 ports | at least 8 | 8.000 (S5 bench, 309d6c2) | 8 (S11 bench, 6ad9be8) |
-| Response latency without contention | at most 6 cycles | 4 cycles (S5 bench, 309d6c2) | 4 cycles (S11 bench, 6ad9be8) |
-| Late responses to stale tags (ECO) | dropped and counted, none east | | 8 sent, dropped and counted on every stale run, no miss (S11 goals, 6ad9be8) |
-| `STALE` counter limit (ECO) | saturates at 255 | | 255 (S11 goals, 6ad9be8) |
-| Setup at SS, func, 5% OCV, 30 ps uncertainty | slack not negative | +15.4 ps (S5, 309d6c2; S1: +2.8 ps after 11 SLVT swaps) | +58.7 ps (S11, 6ad9be8; S8: +58.8 ps; S6: -59.0 ps) |
-| Setup in shift mode | slack not negative | +179.0 ps at SS (S5, 309d6c2) | +86.0 ps at SS (S11, 6ad9be8) |
-| Hold at FF, both modes | slack not negative | +14.6 ps func, +14.7 ps shift (S5, 309d6c2; S1: -0.034 ps) | +15.7 ps func, +15.7 ps shift (S11, 6ad9be8) |
-| Slew, capacitance and fanout at every corner | no pin over | none over (S5, 309d6c2; S1: 258 slew pins) | none over, worst slew 293.1 ps at FF (S11, 6ad9be8; S8: 2 pins over at SS, 3 at TT, 7 at FF; S6: 6 at SS) |
-| Clock slew at TT, limit 60 ps | no pin over | none over, worst 54.7 ps (S5, 309d6c2) | none over, worst 58.9 ps (S11, 6ad9be8; E05b: 33 pins) |
-| Port buffers | every digital port | every port (S5, 309d6c2; S1: 84 without) | every port (S11, 6ad9be8) |
-| Port budgets (west 400 ps, east 550 ps, north 450 ps, ring 2.0 ns, scan 400 ps; 4.0 ns in shift) | in the SDC, against the mean clock arrival | `sdc` 23 of 23, `constrained` 19 of 19, `exceptions` 3 of 3 (S5, 309d6c2) | the same SDC; 23 of 23, 19 of 19, 3 of 3 (S11, 6ad9be8) |
-| Equivalence with the synthesized netlist | proved | every register (S5, 309d6c2) | every register, against the resynthesized patched RTL (S11, 6ad9be8; E05b: 365 undecided) |
-| Frozen instances moved (ECO) | fewer than 2% | | 0.151% (S11 goals, 6ad9be8; S6: 0.0317%) |
-| Ports, pins, pin order, outline and clock tree kept (ECO) | unchanged but for listed new flops | | unchanged (S11 `frozen`, 6ad9be8) |
-| SLVT share | at most 28% of cells | 0.6% (664 of 104,074; R06, `make check-targets`, 309d6c2) | 1.2% (1,291 of 107,341; E16, `make eco-own-checks`, e8c7352) |
-| Static IR drop (estimate) | at most 3% per rail | 2.22% VDD, 2.29% VSS (S5, 309d6c2; S1: 12.8%, 10.0%) | 2.43% VDD, 2.13% VSS (S11, 6ad9be8) |
-| Power on the workload (estimate, 1.2 mW a macro) | | 51.8 mW (S5, 309d6c2) | 52.0 mW (S11, 6ad9be8) |
-| Die area and aspect (from freeze) | 32,000 to 32,300 um2, 1.45 to 1.55 | 32,155 um2, 1.506 (S5, 309d6c2) | the same (S11, 6ad9be8) |
-| DRC (kit deck) | no class beyond a stock block's | none beyond (S5, 309d6c2; S1: 199 markers) | none beyond (S11, 6ad9be8) |
-| LVS (metal traced to every pin) | clean | 7 of 7 items (S5, 309d6c2) | 7 of 7 items (S11, 6ad9be8) |
-| Port register skew at SS | under 40 ps | **40.8 ps** (R06, `make check-targets` with the round's SPEF, 309d6c2; S1: 54.1 ps) | **50.7 ps** (E16, `make eco-own-checks` with S10's SPEF, e8c7352; E15: 50.6 ps; E07: 46.2 ps) |
-| Clock insertion, latest flop at SS | under 300 ps | 295.5 ps, mean 268.9 ps (R06, 309d6c2; S1: 347.4 ps) | **309.4 ps**, mean 278.1 ps (E16, e8c7352; E15: 309.3 ps; E07: 304.4 ps) |
-| Macro clock advance at SS (reported) | | 16.3 ps for the farthest macro (R06, 309d6c2) | 17.1 ps (E16, e8c7352) |
-| Utilization at the floorplan | 52% | 52.1% (P07, 3fa5fa4) | 52.7% of the same core (E16, e8c7352) |
+| Requests per cycle, 8 ports | at least 8 | 8.000 (S12 bench `test=workload`, 8ca691f) | 8 (S13 bench, 8ca691f) |
+| Responses per cycle, 8 ports | at least 8 | 8.000 (S12 bench, 8ca691f) | 8 (S13 bench, 8ca691f) |
+| Response latency without contention | at most 6 cycles | 4 cycles (S12 bench, 8ca691f) | 4 cycles (S13 bench, 8ca691f) |
+| Late responses to stale tags (ECO) | dropped and counted, none east | | 8 sent, dropped and counted on every stale run, no miss (S13 goals, 8ca691f) |
+| `STALE` counter limit (ECO) | saturates at 255 | | 255 (S13 goals, 8ca691f) |
+| Setup at SS, func, 5% OCV, 30 ps uncertainty | slack not negative | +15.4 ps (S12, 8ca691f; S1: +2.8 ps after 11 SLVT swaps) | +58.7 ps (S13, 8ca691f; S8: +58.8 ps; S6: -59.0 ps) |
+| Setup in shift mode | slack not negative | +179.0 ps at SS (S12, 8ca691f) | +86.0 ps at SS (S13, 8ca691f) |
+| Hold at FF, both modes | slack not negative | +14.6 ps func, +14.7 ps shift (S12, 8ca691f; S1: -0.034 ps) | +15.7 ps func, +15.7 ps shift (S13, 8ca691f) |
+| Slew, capacitance and fanout at every corner | no pin over | none over (S12, 8ca691f; S1: 258 slew pins) | none over, worst slew 293.1 ps at FF (S13, 8ca691f; S8: 2 pins over at SS, 3 at TT, 7 at FF; S6: 6 at SS) |
+| Clock slew at TT, limit 60 ps | no pin over | none over, worst 54.7 ps (S12, 8ca691f) | none over, worst 58.9 ps (S13, 8ca691f; E05b: 33 pins) |
+| Port buffers | every digital port | every port (S12, 8ca691f; S1: 84 without) | every port (S13, 8ca691f) |
+| Port budgets (west 400 ps, east 550 ps, north 450 ps, ring 2.0 ns, scan 400 ps; 4.0 ns in shift) | in the SDC, against the mean clock arrival | `sdc` 23 of 23, `constrained` 19 of 19, `exceptions` 3 of 3 (S12, 8ca691f) | the same SDC; 23 of 23, 19 of 19, 3 of 3 (S13, 8ca691f) |
+| Equivalence with the synthesized netlist | proved | every register (S12, 8ca691f) | every register, against the resynthesized patched RTL (S13, 8ca691f; E05b: 365 undecided) |
+| Frozen instances moved (ECO) | fewer than 2% | | 0.151% (S13 goals, 8ca691f; S6: 0.0317%) |
+| Ports, pins, pin order, outline and clock tree kept (ECO) | unchanged but for listed new flops | | unchanged (S13 `frozen`, 8ca691f) |
+| SLVT share | at most 28% of cells | 0.6% (664 of 104,074; R08, `make check-targets`, 8ca691f) | 1.2% (1,291 of 107,341; E19, `make eco-own-checks`, 8ca691f) |
+| Static IR drop (estimate) | at most 3% per rail | 2.22% VDD, 2.29% VSS (S12, 8ca691f; S1: 12.8%, 10.0%) | 2.43% VDD, 2.13% VSS (S13, 8ca691f) |
+| Power on the workload (estimate, 1.2 mW a macro) | | 51.8 mW (S12, 8ca691f) | 52.0 mW (S13, 8ca691f) |
+| Die area and aspect (from freeze) | 32,000 to 32,300 um2, 1.45 to 1.55 | 32,155 um2, 1.506 (S12, 8ca691f) | the same (S13, 8ca691f) |
+| DRC (kit deck) | no class beyond a stock block's | none beyond (S12, 8ca691f; S1: 199 markers) | none beyond (S13, 8ca691f) |
+| LVS (metal traced to every pin) | clean | 7 of 7 items (S12, 8ca691f) | 7 of 7 items (S13, 8ca691f) |
+| Port register skew at SS | under 40 ps | **40.8 ps** (R08, `make check-targets` with S12's SPEF, 8ca691f; S1: 54.1 ps) | **50.7 ps** (E19, `make eco-own-checks` with S13's SPEF, 8ca691f; E16: 50.7 ps; E15: 50.6 ps; E07: 46.2 ps) |
+| Clock insertion, latest flop at SS | under 300 ps | 295.5 ps, mean 268.9 ps (R08, 8ca691f; S1: 347.4 ps) | **309.4 ps**, mean 278.1 ps (E19, 8ca691f; E16: 309.4 ps; E15: 309.3 ps; E07: 304.4 ps) |
+| Macro clock advance at SS (reported) | | 16.3 ps for the farthest macro (R08, 8ca691f) | 17.1 ps (E19, 8ca691f) |
+| Utilization at the floorplan | 52% | 52.1% (R08, `make check-targets`, 8ca691f) | 52.7% of the same core (E19, 8ca691f) |
 | Outstanding reads per port | 64 to 128 | 64 (S01, S02) | 64 |
-| Cells (locked plan 96,000) | at most 144,000 in the netlist | 85,297 synthesized, 104,074 in the final database (P07, 3fa5fa4; S5, 309d6c2) | 87,091 synthesized, 107,341 in the final database (S11, E16, 6ad9be8) |
-| Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 (S5, 309d6c2) | 28 of 30, 20 of 20 (S11, 6ad9be8) |
-| Coverage of lines and branches | 90% | 100% of lines, 197 of 198 branches (S5, 309d6c2) | 100% of lines, 204 of 205 branches (S11, 6ad9be8) |
-| Scan shift through every chain | every chain, every sequential cell accounted for | 16 of 16 chains, 0 mismatches (R06 netlist, `make scan-shift`, 309d6c2) | 16 of 16 chains of 877 and 873, 0 mismatches (E16 netlist, `make eco-own-checks`, e8c7352) |
-| Reset with unknown start state | no control output unknown | pass (`make xcheck`, 309d6c2) | pass on the patched RTL (first step of `make eco-own-checks`, e8c7352) |
+| Cells (locked plan 96,000) | at most 144,000 in the netlist | 85,281 synthesized (S12), 104,074 in the final database (R08), 8ca691f | 87,091 synthesized, 107,341 in the final database (S13, E19, 8ca691f) |
+| Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 (S12, 8ca691f) | 28 of 30, 20 of 20 (S13, 8ca691f) |
+| Coverage of lines and branches | 90% | 100% of lines, 197 of 198 branches (S12, 8ca691f) | 100% of lines, 204 of 205 branches (S13, 8ca691f) |
+| Scan shift through every chain | every chain, every sequential cell accounted for | 16 of 16 chains, 0 mismatches (R08 netlist, `make scan-shift`, 8ca691f) | 16 of 16 chains of 877 and 873, 0 mismatches (E19 netlist, `make eco-own-checks`, 8ca691f) |
+| Reset with unknown start state | no control output unknown | pass (`make xcheck` in V02, 8ca691f) | pass on the patched RTL (first step of `make eco-own-checks` in V02, 8ca691f) |
 
 ## Status
 
-The RTL is frozen at commit 7740ff3 (specification, section 13.5). After
-freeze an RTL change needs a reason from a report, the review table or a
-failing test.
+Release 1.0 is commit 8ca691f (run V02). The RTL is frozen at commit
+7740ff3 (specification, section 13.5). After freeze an RTL change needs a
+reason from a report, the review table or a failing test.
 
-The closure pass was built again from synthesis in an empty build folder
-(runs P07, C04, G06 and R04, `runs/r04_closure_rebuild.rst`), and its repair
-round was made again in run R06 (`runs/r06_closure_signoff.rst`). Run S5,
-`signoff run signoff/ecs_slice.toml -j 8 --record`, gave SIGNOFF PASS on it,
-28 checks passed. `make signoff` from a clean checkout of 91ffc55 (run V01,
-`runs/v01_clean_signoff.rst`) built the same database again, to the same
-figures, and its sign-off run S7 gave SIGNOFF PASS; `make scan-shift` and
-`make xcheck` pass on it, and `make check-targets` fails on the skew row
-alone. The frozen hand-off views were built on V01's database and `make
-check-views` passes all 135 checks on them (`doc/integration.rst`, section
-2.3).
+The closure pass was built from synthesis in an empty build folder (runs P07,
+C04, G06 and R04, `runs/r04_closure_rebuild.rst`) and its repair round made
+in run R06 (`runs/r06_closure_signoff.rst`), which sign-off run S5 passed.
+The clean runs V01 (`runs/v01_clean_signoff.rst`) and V02 built the same
+database again, byte for byte, and their sign-off runs S7 and S12 pass with
+S5's figures; `make scan-shift` and `make xcheck` pass on it, and `make
+check-targets` fails on the skew row alone.
 
 The stale-tag ECO is specified (specification, section 12), reviewed
 (findings E1 to E11 in `doc/design_review.rst`) and written as patches in
 `eco/`. Its bench passes all 12 runs on the patched copy with 8 requests and
-8 responses a cycle and a latency of 4 (run E02, and again in S11). On the
+8 responses a cycle and a latency of 4 (run E02, and again in S13). On the
 frozen database, `make eco-map` copies the patched logic that its proof does
 not find in the frozen netlist, the CRC trees of the response checkers among
 them, which makes the equivalence check pass: 13,581 cells for 1,876 changed
 register inputs, 4,626 onto dead frozen gates, 66 onto spares, 8,889 added
-and 6,094 removed, none in the channel beside the monitor keep-out (runs E09
-and E12). The route takes up every signal net from its guide (E13: setup
--185.2 ps at SS, 218 slew pins). The repair round E15 judges each repair on
-the route's extraction read again, adds 400 cells, resizes 718, moves 166,
-reroutes 1,480 nets and routes clean at its second route attempt; its
-sign-off run S8 met setup (+58.8 ps at SS) and hold (+15.7 ps at FF) and
-missed slew on two nets that the round had rerouted. Two touch-up rounds
-now follow the repair round, each on the extraction of the route before it
-(run E16): the first buffered one net and split the other (2 cells added,
-202 nets rerouted), the second found no pin over 304 ps, and sign-off run
-S11 passes. The ECO's hand-off views are built on E16's database and pass
-all 135 checks.
+and 6,094 removed, none in the channel beside the monitor keep-out (runs E09,
+E12 and E17). The route takes up every signal net from its guide (E13 and
+E18: setup -185.2 ps at SS, 218 slew pins). The repair round judges each
+repair on the route's extraction read again, adds 400 cells, resizes 718,
+moves 166 and reroutes 1,480 nets (E15, E16, E19); two touch-up rounds then
+repair by drive the slew that its route leaves (E16 and E19: 2 cells added,
+202 nets rerouted, then no pin over). In all, 0.151% of the frozen
+instances moved (S13's goals).
 
 Open:
 
 - Port register skew of the frozen design: 40.8 ps at SS against 40 ps
   (`make check-targets` fails on this row alone), after three attempts at
   the tree (C01, C02 and C03, whose scripts built C04).
-- ECO clock targets: port register skew 50.7 ps and latest flop 309.4 ps at
-  SS (`make eco-own-checks` on E16; 50.6 and 309.3 ps on E15). Every flop
-  arrives later than on the
+- ECO clock targets: port register skew 50.7 ps and latest flop 309.4 ps
+  at SS (`make eco-own-checks` on E19). Every flop arrives later than on the
   frozen database, on leaves with and without new flops alike, with all
   clock wires kept: more capacitance on those wires from the denser signal
   routing beside them (traced on E07, not wire by wire).
 - Every incremental detailed route on this block's routed databases meets
   DRT-1231 on an untouched flop's pin; the round routes the nets around it
-  again at its next attempt, which has served in E11, E15 and E16 (the
-  same pin, `u_port2.u_req_tracker.forward_word[8]/SE`, in E15 and in both
-  routes of E16).
-- Release 1.0: a clean `make signoff` of one commit through both designs
-  and its record. V01 was that run for 91ffc55, and its ECO round was
-  stopped for memory (its repairs' session took the router past 47 GB); the
-  round now routes in a fresh session and is followed by the touch-up
-  rounds, and E16 to S11 ran those scripts, but in a copy of V01's build
-  folder and not from a clean checkout.
+  again at its next attempt, which has served in E11, E15, E16 and E19 (the
+  same pin, `u_port2.u_req_tracker.forward_word[8]/SE`, in every ECO route
+  since E15), at about 5 minutes an attempt.
 
 ## Building
 

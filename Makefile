@@ -67,18 +67,17 @@ own-checks: TARGETS_SPEF = $(BUILD)/signoff/ecs_slice/parasitics/SS.spef
 own-checks: xcheck scan-shift check-targets
 
 # The ECO's own checks: the four-state reset check of the patched RTL, the scan
-# shift of its netlist and its layout targets, with the registers that synthesis
-# renamed found under their frozen names
+# shift of its netlist and its layout targets. The patch keeps every frozen
+# register's name, so no register needs its frozen name looked up.
 eco-own-checks:
 	bash scripts/check_reset_x.sh build/eco/src/rtl
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=build/eco/flow/6_final.v SCAN_SHIFT_DIR=$(BUILD)/eco_scan_shift
 	$(MAKE) --no-print-directory check-targets TARGETS_ODB=build/eco/flow/6_final.odb \
 		TARGETS_NETLIST=build/eco/flow/1_synth.v TARGETS_OUT=$(BUILD)/eco_targets \
-		TARGETS_SPEF=$(BUILD)/signoff/ecs_slice_eco/parasitics/SS.spef \
-		TARGETS_RENAMED=build/eco/flow/reports/eco_map.txt
+		TARGETS_SPEF=$(BUILD)/signoff/ecs_slice_eco/parasitics/SS.spef
 
 # The frozen sign-off and its own checks need only the frozen layout, and run
-# beside the ECO's synthesis and mapping (8 and at most 4 threads); the ECO's
+# beside the ECO's patch and its mapping (8 and at most 4 threads); the ECO's
 # route waits for them, so that no proof of the sign-off run shares the machine
 # with the router's 12 threads. Their output follows once they end.
 signoff: gds macro-power-view

@@ -8,8 +8,8 @@ ECO_START  ?= build/flow/6_final.odb
 ECO_SPEF   ?= $(dir $(ECO_START))5_4_eco.spef
 ECO_FROZEN ?= build/flow/1_synth.v
 ECO_THREADS ?= 4
-# The detailed route takes up the whole block, as in the frozen repair round
-ECO_ROUTE_THREADS ?= 12
+# The detailed routes take up only the nets that the patch and its repairs touch
+ECO_ROUTE_THREADS ?= 8
 
 ECO_HASHES := $(ECO_FLOW)/hash
 ECO_LOGS   := $(ECO_FLOW)/logs
@@ -17,7 +17,7 @@ ECO_ENV    := FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(CURDIR)/$(ECO_FLOW) ECS_ROOT=$
 ECO_ORFS    = $(ORFS_MAKE) DESIGN_CONFIG=$(CURDIR)/eco/config.mk ECO_SRC=$(CURDIR)/$(ECO_SRC) \
 	WORK_HOME=$(CURDIR)/$(ECO_FLOW)/orfs
 
-.PHONY: eco-synth eco-map eco-map-cases eco-map-timing eco-route eco-round eco-round-only eco-gds
+.PHONY: eco-synth eco-map eco-map-cases eco-route eco-round eco-round-only eco-gds
 
 # Content stamps of the ECO's inputs, as for the frozen stages
 define eco_stamp
@@ -36,70 +36,78 @@ define run_eco_stage
 endef
 
 # ----------------------------------------------------------------------
-# Synthesis of the patched RTL
+# Logic patch
 # ----------------------------------------------------------------------
 
-# The sources exist only once eco-src has run, so the netlist is made by a second
-# make that sees them.
+# eco/patch holds the patch as derived from the frozen synthesized netlist by
+# eco/scripts/derive_patch.py. The build derives it again and stops when the copy
+# differs, since the frozen netlist must not have moved under the patch.
+ECO_PATCH_DIR   := eco/patch
+ECO_PATCH_FILES := $(ECO_PATCH_DIR)/ecs_eco_patch.sv $(ECO_PATCH_DIR)/bindings.tsv
+ECO_NLDM        := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ECO_PATCH_SEQ   := $(ECO_NLDM)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+ECO_PATCH_GATES := $(foreach group,AO_LVT_SS_nldm_211120 INVBUF_LVT_SS_nldm_220122 OA_LVT_SS_nldm_211120 SIMPLE_LVT_SS_nldm_211120,$(ECO_NLDM)/asap7sc7p5t_$(group).lib.gz)
+
+.PHONY: eco-patch-derive eco-patch
+
+eco-patch-derive:
+	python3 eco/scripts/derive_patch.py $(ECO_FROZEN) $(ECO_NLDM) $(ECO_PATCH_DIR)
+
+$(eval $(call eco_stamp,patch,$(ECO_FROZEN) $(ECO_PATCH_FILES) eco/scripts/derive_patch.py eco/scripts/apply_patch.py eco/scripts/patch_synth.ys))
+
+# The patch is mapped by yosys alone with the frozen synthesis's cell choices,
+# and the mapped cells join the frozen netlist, which is files.synth of the ECO's
+# sign-off. The same cells and rewired pins go to the layout as a plan.
+$(ECO_FLOW)/1_synth.v: $(ECO_FROZEN) $(ECO_HASHES)/patch.sha
+	@mkdir -p $(ECO_LOGS) $(ECO_FLOW)/reports $(ECO_FLOW)/patch
+	python3 eco/scripts/derive_patch.py $(ECO_FROZEN) $(ECO_NLDM) $(ECO_FLOW)/patch > $(ECO_LOGS)/patch_derive.log 2>&1 \
+		|| { cat $(ECO_LOGS)/patch_derive.log; exit 1; }
+	@for file in $(notdir $(ECO_PATCH_FILES)); do \
+		cmp -s $(ECO_FLOW)/patch/$$file $(ECO_PATCH_DIR)/$$file \
+			|| { echo "eco patch: $(ECO_PATCH_DIR)/$$file differs from its derivation on $(ECO_FROZEN)"; exit 1; }; \
+	done
+	sed -e 's#{seq}#$(ECO_PATCH_SEQ)#g' \
+		-e 's#{gate_reads}#$(foreach lib,$(ECO_PATCH_GATES),read_liberty -lib $(lib);)#' \
+		-e 's#{source}#$(ECO_PATCH_DIR)/ecs_eco_patch.sv#' \
+		-e 's#{gates}#$(addprefix -liberty ,$(ECO_PATCH_GATES))#' \
+		-e 's#{liberties}#$(addprefix -liberty ,$(ECO_PATCH_SEQ) $(ECO_PATCH_GATES))#' \
+		-e 's#{stat}#$(ECO_FLOW)/reports/patch_stat.txt#' \
+		-e 's#{netlist}#$(ECO_FLOW)/patch/patch_gates.v#' eco/scripts/patch_synth.ys > $(ECO_FLOW)/patch/patch_synth.ys
+	yosys -q -l $(ECO_LOGS)/patch_synth.log -s $(ECO_FLOW)/patch/patch_synth.ys > /dev/null \
+		|| { tail -30 $(ECO_LOGS)/patch_synth.log; exit 1; }
+	python3 eco/scripts/apply_patch.py $(ECO_FROZEN) $(ECO_FLOW)/patch/patch_gates.v $(ECO_PATCH_DIR)/bindings.tsv \
+		$@.new $(ECO_FLOW)/patch/patch_plan.tsv | tee $(ECO_FLOW)/reports/patch_apply.txt
+	mv $@.new $@
+
+$(ECO_FLOW)/patch/patch_plan.tsv: $(ECO_FLOW)/1_synth.v
+
+# The patched netlist exists only once eco-src has made the patched sources for
+# the sign-off's RTL comparison, so both come from one target
 eco-synth:
 	$(MAKE) --no-print-directory eco-src
 	$(MAKE) --no-print-directory $(ECO_FLOW)/1_synth.v
 
-ECO_SYNTH_INPUTS = $(sort $(wildcard $(ECO_SRC)/rtl/*.sv)) eco/config.mk flow/config.mk flow/sdc/func.sdc
-
-$(eval $(call eco_stamp,synth,$(ECO_SYNTH_INPUTS),$(SYNTH_DONT_USE)))
-
-# The canonical read runs at full log level, with slang naming each file it parses,
-# so that the log shows the patched sources and no frozen one. Besides them only
-# the platform's clock gate model is read.
-$(ECO_FLOW)/1_synth.v: $(ECO_HASHES)/synth.sha
-	@test -n "$(wildcard $(ECO_SRC)/rtl/*.sv)" || { echo "eco synth: no sources in $(ECO_SRC)/rtl"; exit 1; }
-	rm -rf $(ECO_FLOW)/orfs
-	@mkdir -p $(ECO_LOGS) $(ECO_FLOW)/reports
-	@start=$$(date +%s); \
-	$(ECO_ORFS) YOSYS_FLAGS= VERILOG_DEFINES=--show-parsed-files do-yosys-canonicalize > $(ECO_LOGS)/1_synth_read.log 2>&1 \
-		|| { tail -30 $(ECO_LOGS)/1_synth_read.log; exit 1; }; \
-	$(ECO_ORFS) do-yosys > $(ECO_LOGS)/1_synth.log 2>&1 \
-		|| { tail -30 $(ECO_LOGS)/1_synth.log; exit 1; }; \
-	echo "synth $$(( $$(date +%s) - start )) s" | tee -a $(ECO_LOGS)/times.txt
-	@parsed=$$(grep -o "^Parsing design file '[^']*'" $(ECO_LOGS)/1_synth_read.log | sed "s/^Parsing design file '//; s/'$$//" \
-		| grep -v "^$(FLOW_HOME)/platforms/" | sort); \
-	expected=$$(realpath $(filter %.sv,$(ECO_SYNTH_INPUTS)) | sort); \
-	if [ -z "$$parsed" ] || [ "$$parsed" != "$$expected" ]; then \
-		echo "eco synth: the parsed files are not the patched sources"; echo "$$parsed" | head; exit 1; fi; \
-	echo "eco synth: $$(echo "$$parsed" | wc -l) files parsed from $(ECO_SRC)/rtl"
-	cp $(call ORFS_RESULTS,$(ECO_FLOW)/orfs)/1_2_yosys.v $@
-	cp $(ECO_FLOW)/orfs/reports/asap7/ecs_slice/base/synth_stat.txt $(ECO_FLOW)/reports/1_synth_stat.txt
+eco-patch: eco-synth
 
 # ----------------------------------------------------------------------
-# Mapping onto the frozen database
+# Patch on the frozen database
 # ----------------------------------------------------------------------
 
 ECO_MAP_SCRIPTS = flow/scripts/setup.tcl flow/scripts/corners.tcl flow/scripts/check_scan_chains.tcl flow/sdc/func.sdc \
-	eco/scripts/eco_map.tcl eco/scripts/eco_scan.tcl eco/scripts/eco_repair.tcl eco/scripts/eco_place.tcl
+	eco/scripts/eco_patch.tcl eco/scripts/eco_scan.tcl eco/scripts/eco_repair.tcl eco/scripts/eco_place.tcl
 
-$(eval $(call eco_stamp,eco_map,$(ECO_MAP_SCRIPTS),$(ECO_START) $(ECO_SPEF) $(ECO_FROZEN)))
+$(eval $(call eco_stamp,eco_map,$(ECO_MAP_SCRIPTS),$(ECO_START) $(ECO_SPEF)))
 
-# The mapping, the scan insertion and the repair share one incremental global route
-$(ECO_FLOW)/5_1_eco_map.odb: $(ECO_START) $(ECO_SPEF) $(ECO_FROZEN) $(ECO_FLOW)/1_synth.v $(ECO_HASHES)/eco_map.sha
-	$(call run_eco_stage,eco_map,ECO_START=$(CURDIR)/$(ECO_START) ECO_SPEF=$(CURDIR)/$(ECO_SPEF) ECO_FROZEN=$(CURDIR)/$(ECO_FROZEN))
+# The patch, the scan insertion and the repair share one incremental global route
+$(ECO_FLOW)/5_1_eco_map.odb: $(ECO_START) $(ECO_SPEF) $(ECO_FLOW)/1_synth.v $(ECO_HASHES)/eco_map.sha
+	$(call run_eco_stage,eco_patch,ECO_START=$(CURDIR)/$(ECO_START) ECO_SPEF=$(CURDIR)/$(ECO_SPEF) \
+		ECO_PLAN=$(CURDIR)/$(ECO_FLOW)/patch/patch_plan.tsv)
 
 eco-map: $(ECO_FLOW)/5_1_eco_map.odb
 
-# An extraction one net short, which the mapping must refuse
+# An extraction one net short, which the patch stage must refuse
 eco-map-cases:
 	bash tests/cases/eco_spef_mismatch.sh $(ECO_START) $(ECO_SPEF) $(ECO_FLOW)/cases
-
-# The mapped database and its start, timed alike on estimated parasitics
-$(ECO_FLOW)/reports/eco_map_timing.txt: $(ECO_FLOW)/5_1_eco_map.odb eco/scripts/eco_timing.tcl
-	@for stage in eco_start:$(ECO_START) eco_map:$(ECO_FLOW)/5_1_eco_map.odb; do \
-		$(ECO_ENV) ECO_TIMING_NAME=$${stage%%:*} ECO_TIMING_ODB=$(CURDIR)/$${stage#*:} \
-		openroad -no_init -no_splash -exit -threads $(ECO_THREADS) -log $(ECO_LOGS)/$${stage%%:*}_timing.log \
-			eco/scripts/eco_timing.tcl > $(ECO_LOGS)/$${stage%%:*}_timing.out 2>&1 || { tail -30 $(ECO_LOGS)/$${stage%%:*}_timing.out; exit 1; }; \
-	done
-	@cat $(ECO_FLOW)/reports/eco_start_timing.txt $@
-
-eco-map-timing: $(ECO_FLOW)/reports/eco_map_timing.txt
 
 # ----------------------------------------------------------------------
 # Detailed route, fill and GDS
@@ -120,7 +128,7 @@ define eco_route_attempts
 	@rm -f $(2) $(ECO_LOGS)/$(3)_attempt_*.log; \
 	for attempt in $$(seq 1 $(4)); do \
 		start=$$(date +%s); \
-		$(ECO_ENV) $(5) ECO_ATTEMPT=$$attempt ECO_LAST_ATTEMPT=$(4) ECO_REROUTE_PINS=$(CURDIR)/$(2) openroad -no_init -no_splash -exit \
+		$(ECO_ENV) $(5) ECO_ATTEMPT=$$attempt ECO_REROUTE_PINS=$(CURDIR)/$(2) openroad -no_init -no_splash -exit \
 			-threads $(ECO_ROUTE_THREADS) -log $(ECO_LOGS)/$(3).log eco/scripts/$(1) > $(ECO_LOGS)/$(3).out 2>&1; \
 		status=$$?; \
 		if [ $$status -eq 0 ]; then \

@@ -21,17 +21,40 @@ keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 except = ["u_port*.u_rsp_checker.stale_event*",
           "u_reg_bank.stale_seen*",
           "u_reg_bank.stale_counter*"]
-reason = "the STALE registers are new flops, each hung on the nearest leaf clock net"
+reason = "the STALE registers are new flops, each hung on the nearest leaf clock net of its reference register's clock gate"
 
 # ----------------------------------------------------------------------
 # Goals
 # ----------------------------------------------------------------------
 
-# Fewer than 2% may move, and a bound holds at its own value
+# Fewer than 2% of the frozen instances may move, and a removed instance
+# disturbs the frozen layout as a moved one does, so both count. A bound holds
+# at its own value.
 [[goal]]
 figure = "frozen_moved_pct"
 value  = "100 * cells_moved / (placed_cells - cells_added + cells_removed)"
 max    = 1.99
+
+[[goal]]
+figure = "frozen_displaced_pct"
+value  = "100 * (cells_moved + cells_removed) / (placed_cells - cells_added + cells_removed)"
+max    = 1.99
+
+# The patch alone takes up about 6,000 nets: its own 2,600 and the frozen nets
+# whose pins it changes (the QN nets of the entry flops it reads, the data nets
+# of the registers it rewires and the select pins). The repair rounds add a few
+# hundred. The bound is 8% of the frozen database's 106,061 wired nets (sign-off
+# run S12's parasitics), against every net in the whole-block route of release 1.0.
+[[goal]]
+figure = "nets_rerouted_pct"
+value  = "100 * nets_rerouted / 106061"
+max    = 8
+
+# Routed wire within 2% of the frozen database's 667,833 um (sign-off run S12)
+[[goal]]
+figure = "wire_growth_pct"
+value  = "100 * (wire_length_um - 667832.636) / 667832.636"
+max    = 2
 
 # On every port of every stale run, the drops seen and the STALE count read
 # back equal the late responses sent to stale tags

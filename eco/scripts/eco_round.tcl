@@ -52,7 +52,6 @@ proc write_round_output {} {
 # makes the repairs and saves its database after the global route, with its
 # figures; a later attempt starts from there, so that the repairs are made once.
 set route_attempt [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 1}]
-set last_attempt [expr {[info exists ::env(ECO_LAST_ATTEMPT)] ? $::env(ECO_LAST_ATTEMPT) : 3}]
 set repaired_odb $build/${round_out}_groute.odb
 set state_file $reports/${round_name}_state.tcl
 set round_start [clock seconds]
@@ -536,10 +535,7 @@ exit 3
 # closing help of the sign-off command advises for DRT-1231 (the frozen round, R06, routed
 # at its second attempt with those nets in its global route). Run E08 met a second
 # such pin in its second attempt, 17 minutes into the route, so the pins add up
-# over the attempts. Only the last attempt takes up every signal net but the
-# untouched clock nets from its guide, which E07's second attempt did: it routed
-# clean, but its timing could then no longer be judged from the round's own
-# figures.
+# over the attempts. The block is never routed whole from its guides.
 set pin_names {}
 if {[info exists ::env(ECO_REROUTE_PINS)] && [file exists $::env(ECO_REROUTE_PINS)]} {
     set pin_names [lsearch -all -inline -not [split [string trim [exec cat $::env(ECO_REROUTE_PINS)]] \n] {}]
@@ -568,21 +564,9 @@ proc reroute_around_pin {pin_name} {
     }
     return $count
 }
-if {$route_attempt > 1 && $route_attempt < $last_attempt} {
+if {$route_attempt > 1} {
     foreach pin_name $pin_names { puts "reroute around $pin_name: [reroute_around_pin $pin_name] nets" }
     set reroute [lsort -unique $reroute]
-}
-
-set rerouted_all 0
-if {$route_attempt >= $last_attempt && [llength $pin_names]} {
-    set unguided 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getSigType] eq "CLOCK"} continue
-        if {[llength [$net getGuides]] == 0} { incr unguided }
-        odb::dbWire_destroy [$net getWire]
-        incr rerouted_all
-    }
-    if {$unguided} { error "$unguided routed nets have no guide to route them again from" }
 }
 
 set route_start [clock seconds]
@@ -622,7 +606,6 @@ puts $report [format "%-34s %d" "cells resized or swapped" $resized]
 puts $report [format "%-34s %d" "cells moved" $moved]
 puts $report [format "%-34s %d" "new cells in the keep-out channel" $channel_cells]
 puts $report [format "%-34s %d" "nets rerouted" [llength $reroute]]
-puts $report [format "%-34s %d" "nets rerouted whole after a stop" $rerouted_all]
 puts $report [format "%-34s %d s" "detailed route" $route_time]
 puts $report [format "%-34s %d" "detailed route attempts" [expr {$route_attempt - 1}]]
 puts $report [format "%-34s %d" "router violations left" $violations]

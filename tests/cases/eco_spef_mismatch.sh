@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ----------------------------------------------------------------------
-# eco_spef_mismatch.sh  Extraction that the ECO mapping must refuse
+# eco_spef_mismatch.sh  Extraction that the ECO patch stage must refuse
 # ----------------------------------------------------------------------
 # Usage: tests/cases/eco_spef_mismatch.sh START_ODB START_SPEF OUT_DIR
 set -euo pipefail
@@ -27,12 +27,12 @@ awk '/^\*D_NET/ && !done { skip = 1 } !skip { print } skip && /^\*END/ { skip = 
 
 status=0
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow} FLOW_BUILD=$out ECS_ROOT=$PWD ECO_START=$start \
-  ECO_SPEF=$out/short.spef ECO_FROZEN=/dev/null \
-  timeout 900 openroad -no_init -no_splash -exit -threads 2 -log "$out/eco_map.log" eco/scripts/eco_map.tcl \
-  > "$out/eco_map.out" 2>&1 || status=$?
+  ECO_SPEF=$out/short.spef ECO_PLAN=/dev/null \
+  timeout 900 openroad -no_init -no_splash -exit -threads 2 -log "$out/eco_patch.log" eco/scripts/eco_patch.tcl \
+  > "$out/eco_patch.out" 2>&1 || status=$?
 rm -f "$out/short.spef"
 
-[ $status -ne 0 ] || fail "the mapping accepted an extraction one net short"
-grep -q "holds [0-9]* nets, the start database [0-9]* routed nets" "$out/eco_map.out" \
-  || fail "the mapping stopped for another reason (see $out/eco_map.out)"
-echo "eco_spef_mismatch: PASS, the mapping refused an extraction one net short"
+[ $status -ne 0 ] || fail "the patch stage accepted an extraction one net short"
+grep -q "holds [0-9]* nets, the start database [0-9]* routed nets" "$out/eco_patch.out" \
+  || fail "the patch stage stopped for another reason (see $out/eco_patch.out)"
+echo "eco_spef_mismatch: PASS, the patch stage refused an extraction one net short"

@@ -639,6 +639,17 @@ module ecs_slice_tb;
     return c >= core_assert_edge && (core_rel1 < 0 || c <= core_rel1 + 1);
   endfunction
 
+  // Junk on rspN_hdr between responses, with its CRC inverted so that a header
+  // taken without rspN_valid shows as a CRC failure. It is made from the edge
+  // and port, to leave the random stream of every run as it was.
+  function automatic logic [127:0] idle_header(int p, longint edge_n);
+    logic [63:0]  x;
+    logic [111:0] body;
+    x    = 64'(edge_n) * 64'h9E37_79B9_7F4A_7C15 + 64'(p + 1) * 64'hBF58_476D_1CE4_E5B9;
+    body = {x[47:0], x ^ {x[31:0], x[63:32]}};
+    return {~crc16(body), body};
+  endfunction
+
   always @(posedge core_clk) begin
     cyc <= cyc + 1;
     if (core_rel_pending && core_rst_n) begin
@@ -811,6 +822,7 @@ module ecs_slice_tb;
           if (r.live() && r.snoop_edge >= late_bound_from && e - r.snoop_edge == late_bound)
             fail($sformatf("read %s without a response still unanswered after %0d cycles", r.text(), late_bound));
         end
+      if (!lk.rsp_valid) lk.rsp_hdr = idle_header(p, e);
       if (active) lk.pick_response(e);
       rsp_go = lk.rsp_valid && (e != core_assert_edge) && rsp_ready[p] === 1'b1 && core_rst_n;
       rsp_valid[p] = lk.rsp_valid && (e != core_assert_edge);
@@ -1854,6 +1866,7 @@ module ecs_slice_tb;
                                RM_DUP};
     ecs_directed ds [PORTS][$];
     ecs_directed fenced [PORTS];
+    ecs_directed idle [PORTS];
 
     if (!$value$plusargs("sram_parity_fault=%d", word) || word < 0 || word >= OUTSTANDING) begin
       fail("the parity run needs +sram_parity_fault=W with W below OUTSTANDING");
@@ -1898,6 +1911,16 @@ module ecs_slice_tb;
     for (int p = 0; p < PORTS; p++) wait_answered(fenced[p], 1000);
     cycles(100);
     write_ok(ADDR_FENCE, 16'h0000);
+
+    // Timeout on the faulty word with every link idle, so that each answer is
+    // injected behind junk on rspN_hdr
+    quiesce(5000);
+    for (int p = 0; p < PORTS; p++) idle[p] = direct(p, word, RM_DROP);
+    for (int p = 0; p < PORTS; p++) begin
+      wait_answered(idle[p], 4 * 64 + 1000);
+      expect_code(idle[p], CODE_PARITY, 1, "parity word on an idle link");
+    end
+    all_knobs(0, 1);
 
     for (int p = 0; p < PORTS; p++) begin
       foreach (ds[p][m])

@@ -22,24 +22,28 @@ builds, and the target fails without it. ``make handoff
 HANDOFF_DESIGNS=frozen`` builds the frozen views alone. The views of each
 design are given in the following table.
 
-================ ============================ ===============================================
-View             File                         Contents
-================ ============================ ===============================================
-GDS              ``ecs_slice.gds``            layout of ``ecs_slice`` with the macros' layout
-                                              merged
-LEF              ``ecs_slice.lef``            abstract with outline, pins, blockages and
-                                              power pins
-Liberty          ``ecs_slice_<corner>.lib``   timing model of the ports in functional mode
-SPEF             ``ecs_slice_<corner>.spef``  extracted parasitics of the routed database
-Netlist          ``ecs_slice.v``              flat Verilog netlist of the routed database
-SDC              ``func.sdc``, ``shift.sdc``  constraints of the functional and scan shift
-                                              modes
-================ ============================ ===============================================
+==================== ==================================== =============================================
+View                 File                                 Contents
+==================== ==================================== =============================================
+GDS                  ``ecs_slice.gds``                    layout of ``ecs_slice`` with the macros'
+                                                          layout merged
+LEF                  ``ecs_slice.lef``                    abstract with outline, pins, blockages and
+                                                          power pins
+Liberty              ``ecs_slice_<corner>.lib``           timing model of the ports in functional
+                                                          mode, latest arrivals
+Liberty, early       ``ecs_slice_<corner>_early.lib``     the same model with the earliest
+                                                          clock-to-output arrivals, for hold
+SPEF                 ``ecs_slice_<corner>.spef``          extracted parasitics of the routed database
+Netlist              ``ecs_slice.v``                      flat Verilog netlist of the routed database
+SDC                  ``func_<corner>.sdc``,               constraints of the functional and scan
+                     ``shift_<corner>.sdc``               shift modes, for the netlist
+==================== ==================================== =============================================
 
-The Liberty and SPEF views are written at the corners given in the following
-table. Each corner is written in an openroad session of its own, so no view
-takes another corner's delays. The kit's extraction rules have a single
-process corner, and the three SPEF files therefore hold the same parasitics.
+The Liberty, SPEF and SDC views are written at the corners given in the
+following table. Each step of a corner is an openroad session that loads
+that corner alone, so no view takes another corner's delays. The kit's
+extraction rules have a single process corner, and the three SPEF files
+therefore hold the same parasitics.
 
 =========== ======= ======== ============
 Corner      Process Supply   Temperature
@@ -52,15 +56,47 @@ Corner      Process Supply   Temperature
 Timing figures that involve the macros rest on a typical-only macro view with
 a 10% derate, and they are estimates.
 
+Every port budget in the SDC counts from the mean clock arrival at the
+registers of its clock. The flow's SDC files find that point with
+``at_mean_arrival`` of the sign-off installation, which names as reference
+pin the clock pin of the register whose arrival, midway between early and
+late, is nearest the mean of all the clock's registers. ``make handoff``
+reads each mode's SDC in this way on the design's final database, with the
+corner's SPEF and the kit's Liberty, and writes the chosen pin into the
+hand-off SDC as a plain ``-reference_pin [get_pins {...}]``. A comment above
+it gives the clock's mean arrival at that corner. The hand-off SDC sources no
+file and needs no command beyond OpenSTA's. Because the register nearest the
+mean differs between corners and between designs, each corner has its own
+SDC, which must be read with the SPEF and Liberty of the same corner.
+
+OpenSTA starts a ``-max`` input delay at the reference pin's late clock
+arrival and a ``-min`` input delay at its early arrival, and an output delay
+counts back from the same arrivals. The reference pins are inside
+``ecs_slice``, so the SDC serves the netlist with its SPEF, and the names
+take the block's instance path at the die. The Liberty models carry no port
+budget.
+
+The reference registers are chosen on the kit's Liberty, which is the
+integrator's. With it, OpenSTA disables the ``CLK`` to ``GCLK`` arc of the
+clock gates while ``scan_en`` is 1, so in scan shift mode the registers
+behind the eight port clock gates have no clock and the ``core_clk`` mean
+covers the other registers only. Sign-off's own sessions read a copy of the
+sequential Liberty without that arc's ``when`` condition and choose other
+registers, so the shift mode's ``core_clk`` budgets differ from sign-off's by
+a few ps. The functional mode is not affected. A scan shift analysis at the
+die needs the same change to the clock gates' Liberty, or the registers
+behind them are not timed.
+
 2.1 Timing model
 ----------------
 
-The model is written by OpenSTA from the functional SDC, with ``scan_en`` held
-at 0, on the corner's SPEF. Each data input has setup and hold checks
-against the rising edge of its clock, and each output a clock-to-output
-delay from that edge as a table over the load. The checks are single values
-that do not depend on the input slew. Derates, uncertainty and port delays
-are not in the model, and the die's constraints must supply them.
+The model is written by OpenSTA from the corner's functional SDC, with
+``scan_en`` held at 0, on the corner's SPEF. Each data input has setup and
+hold checks against the rising edge of its clock, and each output a
+clock-to-output delay from that edge as a table over the load. The checks are
+single values that do not depend on the input slew. Derates, uncertainty,
+port delays and port loads are not in the model, and the die's constraints
+must supply them.
 
 The SDC's ``set_driving_cell`` lines are left out when the model is written,
 because OpenSTA counts a port's driving cell into the model. The clock port's
@@ -68,18 +104,27 @@ buffer then enters every arc, and the die's own driver is counted a second
 time. On the slow views of section 2.3 the drivers moved the clock-to-output
 arcs by 38 ps and the checks by up to 25 ps.
 
-The model has the following limits:
+OpenSTA writes the latest arrival at each output and has no option for the
+earliest. The early model is therefore made from the model. In the same
+session the latest and earliest arrival of each output, clock edge and
+transition are timed as the model is, and ``scripts/hold_model.py`` lowers
+each clock-to-output table of the model by their difference. The early model
+keeps the model's ports and checks, and its library is named
+``ecs_slice_<corner>_early``. It must be read as the early library beside the
+model (``read_liberty -min`` in OpenSTA), so that hold at the die is checked
+against the earliest arrival at each output. Against the latest arcs alone
+such a check is optimistic by the spread of the paths to the pin, which was
+up to 243 ps at SS and 157 ps at FF on the release 1.0 views
+(``reroute_mask``, driven from its register and from a reset synchronizer).
 
-- The output arcs hold the latest arrival only. A hold check at the die
-  against these arcs is optimistic by the spread of the paths to the pin,
-  which was up to 243 ps at SS and 157 ps at FF on the checked outputs
-  (``reroute_mask``, driven from its register and from a reset
-  synchronizer). Hold across the slice's boundary must be checked with the
-  netlist and the SPEF.
-- An output table holds the block's arrival with the SDC's 4 fF load at the
-  pin's own capacitance, which is the wiring inside the slice. At a load of
-  4 fF the tables of the frozen views of run R06 read from 1.5 to 11.2 ps
-  above the arrival with that load.
+The models have the following limits:
+
+- An output table holds at the pin's own capacitance, which is the wiring
+  inside the slice, the arrival with no load outside. At the die it is read
+  at the die's load alone, which leaves that wiring out, so it reads slightly
+  below the block's timing with the same load.
+- The early model's tables are the latest tables moved down, so their slope
+  over the load and their transition tables are those of the latest path.
 - ``VDD`` and ``VSS`` appear as plain input pins.
 
 2.2 View checks
@@ -89,33 +134,55 @@ The model has the following limits:
 fails on a mismatch and on a missing file. The checks are given in the
 following table.
 
-========= ========================================= ==========================================
-View      Source                                    Rule
-========= ========================================= ==========================================
-GDS       die area of the database                  one top cell ``ecs_slice``, extent equal
-                                                    to the die
-LEF       pins and die area of the database         same pin names, directions, uses, layers
-                                                    and rectangles, size equal to the die
-Liberty   OpenSTA on the database with the          same ports, and the selected arcs within
-          corner's SPEF                             1 ps
-SPEF      signal nets of the database               same names as the nets with wiring
-Netlist   cells of the database                     same number of each cell with a signal pin
-SDC       ``flow/sdc``                              equal byte for byte
-========= ========================================= ==========================================
+=============== ========================================= ==========================================
+View            Source                                    Rule
+=============== ========================================= ==========================================
+GDS             die area of the database                  one top cell ``ecs_slice``, extent equal
+                                                          to the die
+LEF             pins and die area of the database         same pin names, directions, uses, layers
+                                                          and rectangles, size equal to the die
+Liberty         OpenSTA on the database with the          same ports, and the selected arcs within
+                corner's SPEF                             1 ps
+Liberty, early  the corner's model, and OpenSTA as        same ports and checks, no output arc
+                above                                     above the model's, and the selected
+                                                          earliest arcs within 1 ps
+SPEF            signal nets of the database               same names as the nets with wiring
+Netlist         cells of the database                     same number of each cell with a signal pin
+SDC             the flow's SDC read through the helper    read alone without a message, and each
+                on the database                           port delay within 0.5 ps
+=============== ========================================= ==========================================
+
+Each hand-off SDC is read once by ``sta`` (``openroad`` where ``sta`` is
+missing) with the netlist, the kit's Liberty of its corner and its SPEF, and
+nothing else. A warning or error while it is read fails the check, and so
+does a ``source`` of any file. The flow's SDC of the same mode is read through
+the helper on the final database with the same Liberty and SPEF, as sign-off
+reads it. In both sessions each port delay is referred to the source edge of
+its clock, with the reference pin's clock arrival added to an input delay
+and subtracted from an output delay. Both must hold the same delays, port by
+port, for each clock, edge, ``-max`` and ``-min``. The check reports these
+figures for each group of ports, and each clock's reference pin with its late
+and early arrival.
 
 The ports are grouped by interface and direction, such as the inputs of
-``snpN``. For each group, check (setup, hold or clock to output) and edge,
-the arc with the largest value in the model is selected, together with the
-arc of the group's worst port in OpenSTA. Each selected port is timed alone
-from an input delay of 0, or to an output delay of 0, on its clock. The SDC's
-clocks, mode, exceptions and loads are kept, and its derates, uncertainty,
-port delays and drivers are left out, as in the model. An output table is
-read at the pin's own capacitance. ``make check-views-cases`` runs the check
-on bad copies of the views and requires each to fail. The copies have a
-missing Liberty file, an edited SDC, a LEF pin moved by one track, a LEF
+``snpN``. For each group, check (setup, hold, clock to output or earliest
+clock to output) and edge, the arc with the largest value in the model, or
+the smallest in the early model, is selected, together with the arc of the
+group's worst port in OpenSTA. Each selected port is timed alone from an
+input delay of 0, or to an output delay of 0, on its clock. The SDC's clocks,
+mode and exceptions are kept, and its derates, uncertainty, port delays,
+loads and drivers are left out, as in the model. An output table is read at
+the pin's own capacitance. The outputs are timed again with the SDC's output
+load, and the model's tables at that load are reported against them.
+
+``make check-views-cases`` runs the check on bad copies of the views and
+requires each to fail. The copies have a missing Liberty file, the flow's SDC
+in place of a hand-off SDC, a reference pin on a register that the netlist
+lacks, one input budget moved by 5 ps, a LEF pin moved by one track, a LEF
 size changed, a renamed GDS top cell, a GDS shape beyond the die, a netlist
-cell removed, a SPEF net removed, one setup arc raised 5 ps above its
-group's largest, and a slow model written with the SDC's driving cells.
+cell removed, a SPEF net removed, one setup arc raised 5 ps above its group's
+largest, a slow model written with the SDC's driving cells, and an early
+model that holds the latest arrivals.
 
 2.3 Check results
 -----------------

@@ -12,7 +12,7 @@ HANDOFF_SOURCE_frozen ?= $(FLOW_BUILD)
 HANDOFF_SOURCE_eco    ?= build/eco/flow
 
 HANDOFF_INPUTS := flow/scripts/handoff.tcl flow/scripts/setup.tcl flow/scripts/corners.tcl \
-	flow/sdc/func.sdc flow/sdc/shift.sdc
+	flow/sdc/func.sdc flow/sdc/shift.sdc /opt/signoff/sdc.tcl scripts/hold_model.py
 HANDOFF_ENV     = FLOW_HOME=$(FLOW_HOME) ECS_ROOT=$(CURDIR)
 VIEWS_PYTHON   ?= $(or $(PYTHON_EXE),python3)
 
@@ -22,20 +22,26 @@ VIEWS_PYTHON   ?= $(or $(PYTHON_EXE),python3)
 # Views
 # ----------------------------------------------------------------------
 
-# GDS, abstract LEF, Liberty and SPEF at each corner, netlist and the SDC of both
-# modes. The SPEF and Liberty of a corner come from one openroad session, and the
-# slow session writes the LEF. The netlist is copied last and stands for the set.
+# GDS, abstract LEF and netlist, and at each corner the SPEF, the SDC of both
+# modes, the timing model and its earliest-arrival copy. Each step of a corner
+# is an openroad session of its own: the SPEF (and at slow the LEF), the
+# functional SDC, the shift SDC and the model. The netlist is copied last and
+# stands for the set.
 define handoff_views
 $(HANDOFF_BUILD)/$(1)/ecs_slice.v: $(HANDOFF_SOURCE_$(1))/6_final.odb $(HANDOFF_SOURCE_$(1))/6_final.gds $(HANDOFF_INPUTS)
 	rm -rf $(HANDOFF_BUILD)/$(1) $(HANDOFF_BUILD)/logs/$(1)
 	@mkdir -p $(HANDOFF_BUILD)/$(1) $(HANDOFF_BUILD)/logs/$(1)
-	cp flow/sdc/func.sdc flow/sdc/shift.sdc $(HANDOFF_BUILD)/$(1)/
 	@for corner in $(HANDOFF_CORNERS); do \
 		start=$$$$(date +%s); \
-		$(HANDOFF_ENV) FLOW_BUILD=$(CURDIR)/$(HANDOFF_SOURCE_$(1)) HANDOFF_CORNER=$$$$corner \
-		HANDOFF_OUT=$(CURDIR)/$(HANDOFF_BUILD)/$(1) HANDOFF_WORK=$(CURDIR)/$(HANDOFF_BUILD)/logs/$(1) \
-		openroad -no_init -no_splash -exit -threads $(HANDOFF_THREADS) -log $(HANDOFF_BUILD)/logs/$(1)/handoff_$$$$corner.log \
-			flow/scripts/handoff.tcl > /dev/null || { tail -30 $(HANDOFF_BUILD)/logs/$(1)/handoff_$$$$corner.log; exit 1; }; \
+		for step in parasitics func shift model; do \
+			log=$(HANDOFF_BUILD)/logs/$(1)/handoff_$$$${corner}_$$$$step.log; \
+			$(HANDOFF_ENV) FLOW_BUILD=$(CURDIR)/$(HANDOFF_SOURCE_$(1)) HANDOFF_CORNER=$$$$corner HANDOFF_STEP=$$$$step \
+			HANDOFF_OUT=$(CURDIR)/$(HANDOFF_BUILD)/$(1) HANDOFF_WORK=$(CURDIR)/$(HANDOFF_BUILD)/logs/$(1) \
+			openroad -no_init -no_splash -exit -threads $(HANDOFF_THREADS) -log $$$$log \
+				flow/scripts/handoff.tcl > /dev/null || { tail -30 $$$$log; exit 1; }; \
+		done; \
+		$(VIEWS_PYTHON) scripts/hold_model.py $(HANDOFF_BUILD)/$(1)/ecs_slice_$$$$corner.lib \
+			$(HANDOFF_BUILD)/logs/$(1)/arrivals_$$$$corner.txt $(HANDOFF_BUILD)/$(1)/ecs_slice_$$$${corner}_early.lib || exit 1; \
 		echo "handoff $(1) $$$$corner $$$$(( $$$$(date +%s) - start )) s"; \
 	done
 	cp $(HANDOFF_SOURCE_$(1))/6_final.gds $(HANDOFF_BUILD)/$(1)/ecs_slice.gds

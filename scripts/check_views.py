@@ -4,13 +4,17 @@
 # ----------------------------------------------------------------------
 
 import argparse
+import concurrent.futures
+import glob
 import os
 import re
+import shutil
 import subprocess
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CORNERS = ("slow", "typical", "fast")
+MODES = ("func", "shift")
 PARTS = ("files", "sdc", "lef", "gds", "netlist", "spef", "liberty")
 TIME_LIMIT = 1800
 
@@ -23,8 +27,12 @@ TOLERANCE_PS = 1.0
 # exception, no register check) and scan_en (held by case analysis)
 UNTIMED_PORTS = re.compile(r"^(core_clk|ring_clk|core_rst_n|ring_rst_n|scan_en)$")
 
+# A hand-off SDC's port delay, referred to the clock's source edge, and the
+# same delay read through the sign-off helper may differ by this much
+BUDGET_TOLERANCE_PS = 0.5
+
 # Lines of the SDC that the model leaves to the integrator
-MODEL_FREE = re.compile(r"^\s*(set_driving_cell|set_input_transition|set_input_delay|set_output_delay"
+MODEL_FREE = re.compile(r"^\s*(set_driving_cell|set_input_transition|set_input_delay|set_output_delay|set_load"
                         r"|set_timing_derate|set_clock_uncertainty)\b")
 OUTPUT_LOAD = re.compile(r"^\s*set_load\s+([\d.]+)\s+\[all_outputs\]\s*$")
 
@@ -54,10 +62,27 @@ class Report:
 
 
 def views_files():
-    names = ["ecs_slice.gds", "ecs_slice.lef", "ecs_slice.v", "func.sdc", "shift.sdc"]
+    names = ["ecs_slice.gds", "ecs_slice.lef", "ecs_slice.v"]
     for corner in CORNERS:
-        names += [f"ecs_slice_{corner}.lib", f"ecs_slice_{corner}.spef"]
+        names += [f"ecs_slice_{corner}.lib", f"ecs_slice_{corner}_early.lib", f"ecs_slice_{corner}.spef"]
+        names += [f"{mode}_{corner}.sdc" for mode in MODES]
     return names
+
+
+def kit_libraries(corner):
+    platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lib/NLDM")
+    process = {"slow": "SS", "typical": "TT", "fast": "FF"}[corner]
+    files = []
+    for vt in ("L", "SL"):
+        for group in ("AO", "INVBUF", "OA", "SEQ", "SIMPLE"):
+            found = sorted(glob.glob(f"{platform}/asap7sc7p5t_{group}_{vt}VT_{process}_nldm_*.lib*"))
+            if not found:
+                raise RuntimeError(f"no {group} {vt}VT {process} Liberty in {platform}")
+            files += found
+    macro = os.path.join(platform, "fakeregfile_128x64.lib")
+    if not os.path.isfile(macro):
+        raise RuntimeError(f"no {macro}")
+    return files + [macro]
 
 
 def run_openroad(script_env, log, threads):
@@ -123,13 +148,127 @@ class Database:
 # SDC
 # ----------------------------------------------------------------------
 
-def check_sdc(views, report):
-    for mode in ("func", "shift"):
-        item = f"SDC {mode}.sdc"
-        with open(os.path.join(views, f"{mode}.sdc"), "rb") as view, \
-                open(os.path.join(ROOT, "flow/sdc", f"{mode}.sdc"), "rb") as source:
-            same = view.read() == source.read()
-        report.row(item, "equal" if same else "differs", same, "against flow/sdc")
+# The hand-off SDC is read in a plain sta session with the netlist, the kit's
+# Liberty and the corner's SPEF, and the flow's SDC through the sign-off helper
+# on the database. Every port delay of both is referred to its clock's source
+# edge with its reference pin's arrival, an input's added and an output's
+# subtracted, and the two are compared port by port.
+def sdc_session(reader, mode, corner, views, source, work):
+    output = os.path.join(work, f"sdc_{reader}_{mode}_{corner}.txt")
+    log = os.path.join(work, f"sdc_{reader}_{mode}_{corner}.log")
+    for path in (output, log):
+        if os.path.exists(path):
+            os.remove(path)
+    env = dict(os.environ, VIEWS_READER=reader, VIEWS_OUTPUT=output, VIEWS_LIBS=" ".join(kit_libraries(corner)),
+               VIEWS_SPEF=os.path.join(views, f"ecs_slice_{corner}.spef"))
+    script = os.path.join(ROOT, "scripts/check_sdc.tcl")
+    if reader == "plain":
+        env.update(VIEWS_SDC=os.path.join(views, f"{mode}_{corner}.sdc"), VIEWS_NETLIST=os.path.join(views, "ecs_slice.v"))
+        tool = shutil.which("sta")
+        command = [tool, "-no_init", "-no_splash", "-exit", script] if tool else \
+            ["openroad", "-no_init", "-no_splash", "-exit", "-threads", "1", script]
+    else:
+        env.update(VIEWS_SDC=os.path.join(ROOT, "flow/sdc", f"{mode}.sdc"), VIEWS_ODB=os.path.join(source, "6_final.odb"))
+        command = ["openroad", "-no_init", "-no_splash", "-exit", "-threads", "1", script]
+    with open(log, "w") as sink:
+        try:
+            result = subprocess.run(command, env=env, stdout=sink, stderr=subprocess.STDOUT, timeout=TIME_LIMIT)
+        except subprocess.TimeoutExpired:
+            return os.path.basename(command[0]), f"ran past {TIME_LIMIT} s, see {log}", None, None
+        except OSError as error:
+            return os.path.basename(command[0]), f"did not start: {error}", None, None
+    text = open(log, errors="replace").read()
+    inside = text.split("views-sdc begin", 1)[-1].split("views-sdc end", 1)[0] if "views-sdc begin" in text else ""
+    messages = [line.strip() for line in inside.splitlines() if re.match(r"\s*\[?(warning|error)\b", line, re.I)]
+    messages += [line.strip() for line in text.splitlines() if line.startswith("views-sdc error")]
+    if result.returncode != 0 and not messages:
+        messages.append(f"stopped (exit {result.returncode}), see {log}")
+    if "views-sdc end" not in text and not messages:
+        messages.append(f"the SDC was not read, see {log}")
+    return os.path.basename(command[0]), None, messages, output if os.path.isfile(output) else None
+
+
+def read_budgets(path):
+    """{(direction, port, clock, clock edge, side, edge, flags): ps}, {clock: {(pin, side, ps)}}"""
+    budgets = {}
+    references = {}
+    with open(path) as source:
+        for line in source:
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] != "delay" or len(fields) != 11:
+                raise ValueError(f"unread line in {path}: {line.strip()}")
+            direction, port, clock, clock_edge, side, edge, value, reference, arrival, flags = fields[1:]
+            value, arrival = float(value), float(arrival)
+            figure = value + arrival if direction == "input" else value - arrival
+            key = (direction, port, clock, clock_edge, side, edge, flags)
+            if key in budgets and abs(budgets[key] - figure) > 1e-6:
+                raise ValueError(f"{path} holds two {side} {direction} delays of {port} on {clock}")
+            budgets[key] = figure
+            if reference != "-":
+                references.setdefault(clock, set()).add((reference, side, arrival))
+    return budgets, references
+
+
+def figure_range(values):
+    low, high = min(values), max(values)
+    return f"{low:.1f}" if high - low < 0.05 else f"{low:.1f} to {high:.1f}"
+
+
+def check_sdc(views, source, corners, work, threads, report):
+    jobs = [(reader, mode, corner) for mode in MODES for corner in corners for reader in ("plain", "helper")]
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, threads)) as pool:
+        results = dict(zip(jobs, pool.map(lambda job: sdc_session(*job, views, source, work), jobs)))
+
+    for mode in MODES:
+        for corner in corners:
+            label = f"SDC {mode} {corner}"
+            tool, problem, messages, output = results[("plain", mode, corner)]
+            if problem:
+                report.fail(f"{label} read alone", f"{tool} {problem}")
+                continue
+            report.row(f"{label} read alone", f"{tool}, {len(messages)} messages", not messages and output is not None,
+                       messages[0] if messages else "netlist, kit Liberty and SPEF only")
+            if output is None:
+                continue
+
+            _, problem, _, helper_output = results[("helper", mode, corner)]
+            if problem or helper_output is None:
+                report.fail(f"{label} sign-off view", problem or "the helper session wrote no port delays")
+                continue
+            handed, references = read_budgets(output)
+            signed, _ = read_budgets(helper_output)
+
+            for clock, pins in sorted(references.items()):
+                names = sorted({pin for pin, side, arrival in pins})
+                late = [arrival for pin, side, arrival in pins if side == "max"]
+                early = [arrival for pin, side, arrival in pins if side == "min"]
+                report.info(f"{label} {clock} reference", f"late {figure_range(late)} early {figure_range(early)} ps",
+                            " ".join(names))
+
+            groups = {}
+            for key in set(handed) | set(signed):
+                direction, port, clock = key[:3]
+                groups.setdefault((clock, port_group(port), direction), []).append(key)
+            for (clock, group, direction), keys in sorted(groups.items()):
+                missing = sorted(key for key in keys if key not in handed)
+                extra = sorted(key for key in keys if key not in signed)
+                both = [key for key in keys if key in handed and key in signed]
+                off = sorted(((abs(handed[key] - signed[key]), key) for key in both), reverse=True)
+                largest = off[0][0] if off else 0.0
+                passed = bool(not missing and not extra and both and largest <= BUDGET_TOLERANCE_PS)
+                figure = " ".join(f"{side} {figure_range([signed[key] for key in both if key[4] == side])}"
+                                  for side in ("max", "min") if any(key[4] == side for key in both)) + " ps"
+                ports = len({key[1] for key in keys})
+                if missing:
+                    note = f"{missing[0][1]} {missing[0][4]} {missing[0][5]} missing, {len(missing)} in all"
+                elif extra:
+                    note = f"{extra[0][1]} {extra[0][4]} {extra[0][5]} not in the helper's reading, {len(extra)} in all"
+                elif not passed and off:
+                    key = off[0][1]
+                    note = f"{key[1]} {key[4]} {key[5]} {handed[key]:.1f} for {signed[key]:.1f} ps"
+                else:
+                    note = f"{ports} ports, within {largest:.2f} ps of the helper's reading"
+                report.row(f"{label} {clock} {group} {direction}", figure, passed, note)
 
 
 # ----------------------------------------------------------------------
@@ -440,9 +579,9 @@ def table_value(table, load):
     return y0 + (y1 - y0) * (load - x0) / (x1 - x0)
 
 
-# An output table is anchored at the pin's own capacitance (its net inside the
-# block), where it holds the arrival that write_timing_model timed with the SDC's
-# output load. The table is read there and at the SDC's load.
+# An output table holds at the pin's own capacitance (its net inside the block)
+# the arrival that write_timing_model timed without the SDC's output load. The
+# table is read there and at the SDC's load.
 def model_arcs(cell, load):
     """{port: (direction, {(clock, check, edge): ps})}, check setup, hold, output (own capacitance) or loaded."""
     ports = {}
@@ -478,27 +617,38 @@ def port_clock(name):
     return "ring_clk" if name.startswith("ring_") else "core_clk"
 
 
-def check_liberty(views, source, corner, database, work, threads, report):
-    library = read_liberty(os.path.join(views, f"ecs_slice_{corner}.lib"))
-    name = library.args[0] if library.args else ""
-    report.row(f"Liberty {corner} library", name, name == f"ecs_slice_{corner}")
+def model_cell(path, name, label, report):
+    library = read_liberty(path)
+    found = library.args[0] if library.args else ""
+    report.row(f"{label} library", found, found == name)
     units = (library.attributes.get("time_unit"), library.attributes.get("capacitive_load_unit"))
     if units != ("1ps", ["1", "fF"]):
-        report.fail(f"Liberty {corner} units", f"time {units[0]}, load {units[1]}, not ps and fF")
-        return
+        report.fail(f"{label} units", f"time {units[0]}, load {units[1]}, not ps and fF")
+        return None
     cells = library.find("cell")
     if [cell.args[0] for cell in cells] != ["ecs_slice"]:
-        report.fail(f"Liberty {corner} cell", "not exactly one cell ecs_slice")
+        report.fail(f"{label} cell", "not exactly one cell ecs_slice")
+        return None
+    return cells[0]
+
+
+def check_liberty(views, source, corner, database, work, threads, report):
+    latest_cell = model_cell(os.path.join(views, f"ecs_slice_{corner}.lib"), f"ecs_slice_{corner}",
+                             f"Liberty {corner}", report)
+    early_cell = model_cell(os.path.join(views, f"ecs_slice_{corner}_early.lib"), f"ecs_slice_{corner}_early",
+                            f"Liberty {corner} early", report)
+    if latest_cell is None or early_cell is None:
         return
 
-    sdc_text = open(os.path.join(views, "func.sdc")).read().splitlines()
+    sdc_text = open(os.path.join(views, f"func_{corner}.sdc")).read().splitlines()
     loads = [float(found.group(1)) for found in map(OUTPUT_LOAD.match, sdc_text) if found]
     if len(loads) != 1:
         report.fail(f"Liberty {corner} output load", "the SDC has no single set_load on all_outputs")
         return
 
     # Supply pins stand in the model as plain inputs
-    ports = model_arcs(cells[0], loads[0])
+    ports = model_arcs(latest_cell, loads[0])
+    early = model_arcs(early_cell, loads[0])
     expected = database.signal_ports()
     found = {port: direction.upper() for port, (direction, arcs) in ports.items() if port not in database.pins
              or database.pins[port]["use"] not in ("POWER", "GROUND")}
@@ -506,8 +656,31 @@ def check_liberty(views, source, corner, database, work, threads, report):
     report.row(f"Liberty {corner} ports against database", f"{len(ports)} of {len(database.pins)}",
                passed, first_differences(set(expected.items()), set(found.items())))
 
+    # The earliest-arrival model keeps the latest one's ports and checks, and
+    # has an output arc at or below each of its arcs
+    differ = []
+    outputs = 0
+    for port in sorted(set(ports) | set(early)):
+        latest_arcs, early_arcs = ports.get(port, (None, {}))[1], early.get(port, (None, {}))[1]
+        for key in sorted(set(latest_arcs) | set(early_arcs)):
+            clock, check, edge = key
+            latest, earliest = latest_arcs.get(key), early_arcs.get(key)
+            if check == "loaded":
+                continue
+            if latest is None or earliest is None:
+                differ.append(f"{port} {check} {edge} {'missing' if earliest is None else 'extra'}")
+            elif check == "output":
+                outputs += 1
+                if earliest > latest + 0.001:
+                    differ.append(f"{port} {edge} {earliest:.1f} above {latest:.1f} ps")
+            elif abs(earliest - latest) > 0.001:
+                differ.append(f"{port} {check} {edge} {earliest:.1f} for {latest:.1f} ps")
+    report.row(f"Liberty {corner} early arcs against model", f"{outputs} outputs, {len(differ)} differ",
+               outputs > 0 and not differ, "; ".join(differ[:2]))
+
     # Ports timed: per group, clock, check and edge, the port with the largest
-    # value in the model. OpenSTA adds the worst port of each group.
+    # value in the model, or for the earliest arrival the smallest in the early
+    # model. OpenSTA adds the worst port of each group.
     groups = {}
     for port, direction in sorted(expected.items()):
         if UNTIMED_PORTS.match(port):
@@ -516,27 +689,29 @@ def check_liberty(views, source, corner, database, work, threads, report):
         groups.setdefault((kind, port_group(port), port_clock(port)), []).append(port)
     chosen = {}
     for (kind, group, clock), members in groups.items():
-        checks = ("setup", "hold") if kind == "input" else ("output",)
-        for check in checks:
+        checks = (("setup", ports, max), ("hold", ports, max)) if kind == "input" else \
+            (("output", ports, max), ("earliest", early, min))
+        for check, model, pick in checks:
             for edge in ("rise", "fall"):
-                valued = [(ports.get(port, (None, {}))[1].get((clock, check, edge)), port) for port in members]
+                arc = (clock, "output" if check == "earliest" else check, edge)
+                valued = [(model.get(port, (None, {}))[1].get(arc), port) for port in members]
                 valued = [item for item in valued if item[0] is not None]
                 if valued:
-                    chosen[(group, clock, check, edge)] = max(valued)[1]
+                    chosen[(group, clock, check, edge)] = pick(valued)[1]
 
     request = os.path.join(work, f"request_{corner}.txt")
     with open(request, "w") as sink:
         for (kind, group, clock), members in sorted(groups.items()):
             picked = sorted({port for key, port in chosen.items() if key[:2] == (group, clock)
-                             and (key[2] == "output") == (kind == "output")})
+                             and (key[2] in ("output", "earliest")) == (kind == "output")})
             sink.write("\t".join([kind, group, clock, " ".join(picked), " ".join(members)]) + "\n")
 
-    sdc = os.path.join(work, "func_check.sdc")
+    sdc = os.path.join(work, f"func_check_{corner}.sdc")
     with open(sdc, "w") as sink:
         for line in sdc_text:
             if MODEL_FREE.match(line):
                 if line.rstrip().endswith("\\"):
-                    raise ValueError("the SDC continues a port or derate command on the next line")
+                    raise ValueError("the SDC continues a port, load or derate command on the next line")
                 continue
             sink.write(line + "\n")
 
@@ -544,7 +719,8 @@ def check_liberty(views, source, corner, database, work, threads, report):
     if os.path.exists(output):
         os.remove(output)
     run_openroad({"VIEWS_MODE": "timing", "VIEWS_ODB": os.path.join(source, "6_final.odb"), "VIEWS_OUTPUT": output,
-                  "VIEWS_CORNER": corner, "VIEWS_FOLDER": views, "VIEWS_REQUEST": request, "VIEWS_SDC": sdc},
+                  "VIEWS_CORNER": corner, "VIEWS_FOLDER": views, "VIEWS_REQUEST": request, "VIEWS_SDC": sdc,
+                  "VIEWS_LOAD": f"{loads[0]:g}"},
                  os.path.join(work, f"timing_{corner}.log"), threads)
 
     measured = {}
@@ -559,24 +735,26 @@ def check_liberty(views, source, corner, database, work, threads, report):
             else:
                 raise ValueError(f"unread line in {output}: {line.strip()}")
 
-    largest = 0.0
-    compared = 0
+    largest = {False: 0.0, True: 0.0}
+    compared = {False: 0, True: 0}
     for key in sorted(set(chosen) | set(worst)):
         group, clock, check, edge = key
+        is_early = check == "earliest"
+        model_ports = early if is_early else ports
         label = f"Liberty {corner} {group} {check} {edge}"
         ports_to_compare = sorted({port for port in (chosen.get(key), worst.get(key)) if port})
         notes = []
         passed = True
         for port in ports_to_compare:
-            model = ports.get(port, (None, {}))[1].get((clock, check, edge))
+            model = model_ports.get(port, (None, {}))[1].get((clock, "output" if is_early else check, edge))
             timed = measured.get((port, clock, check, edge))
             if model is None or timed is None:
                 passed = False
                 notes.append(f"{port} {'no model arc' if model is None else 'no timed path'}")
                 continue
             difference = model - timed[0]
-            compared += 1
-            largest = max(largest, abs(difference))
+            compared[is_early] += 1
+            largest[is_early] = max(largest[is_early], abs(difference))
             if abs(difference) > TOLERANCE_PS:
                 passed = False
             notes.append(f"{port} model {model:.1f} timed {timed[0]:.1f} ps")
@@ -585,24 +763,26 @@ def check_liberty(views, source, corner, database, work, threads, report):
             notes.append("no port timed")
         count = len(ports_to_compare)
         report.row(label, f"{count} port{'s' if count != 1 else ''}", passed, ", ".join(notes))
-    report.row(f"Liberty {corner} largest difference", f"{largest:.2f} ps in {compared} arcs",
-               compared > 0 and largest <= TOLERANCE_PS, f"tolerance {TOLERANCE_PS:g} ps")
+    for is_early, label in ((False, f"Liberty {corner} largest difference"),
+                            (True, f"Liberty {corner} early largest difference")):
+        report.row(label, f"{largest[is_early]:.2f} ps in {compared[is_early]} arcs",
+                   compared[is_early] > 0 and largest[is_early] <= TOLERANCE_PS, f"tolerance {TOLERANCE_PS:g} ps")
 
-    # The SDC's load counted twice, and the earliest output path, which the
-    # latest-only output arcs hide
-    early = []
+    # The latest model at the SDC's load, and the spread that the latest-only
+    # output arcs hide
+    spread = []
     loaded = []
     for (port, clock, check, edge), (value, start) in measured.items():
         arcs = ports.get(port, (None, {}))[1]
         if check == "earliest" and (clock, "output", edge) in arcs:
-            early.append((arcs[(clock, "output", edge)] - value, port, start))
-        if check == "output" and (clock, "loaded", edge) in arcs:
+            spread.append((arcs[(clock, "output", edge)] - value, port, start))
+        if check == "loaded" and (clock, "loaded", edge) in arcs:
             loaded.append(arcs[(clock, "loaded", edge)] - value)
     if loaded:
         report.info(f"Liberty {corner} outputs at {loads[0]:g} fF", f"{min(loaded):+.1f} to {max(loaded):+.1f} ps",
                     f"model less timing at that load, {len(loaded)} arcs")
-    if early:
-        gap, port, start = max(early)
+    if spread:
+        gap, port, start = max(spread)
         report.info(f"Liberty {corner} earliest output path", f"{gap:.1f} ps below the arc", f"{port} from {start}")
 
 
@@ -650,7 +830,9 @@ def main():
             report.fail(item, f"{type(error).__name__}: {error}")
 
     if "sdc" in options.only:
-        guarded("SDC", ["func.sdc", "shift.sdc"], check_sdc, views, report)
+        needed = ["ecs_slice.v"] + [f"{name}_{corner}.{kind}" for corner in options.corners
+                                    for name, kind in (("ecs_slice", "spef"), ("func", "sdc"), ("shift", "sdc"))]
+        guarded("SDC", needed, check_sdc, views, source, options.corners, work, options.threads, report)
 
     needs_database = set(options.only) & {"lef", "gds", "netlist", "spef", "liberty"}
     database = None
@@ -677,7 +859,8 @@ def main():
             guarded(f"SPEF {corner}", [f"ecs_slice_{corner}.spef"], check_spef, views, corner, database, report)
     if "liberty" in options.only:
         for corner in options.corners:
-            guarded(f"Liberty {corner}", [f"ecs_slice_{corner}.lib", f"ecs_slice_{corner}.spef", "func.sdc"],
+            guarded(f"Liberty {corner}", [f"ecs_slice_{corner}.lib", f"ecs_slice_{corner}_early.lib",
+                                          f"ecs_slice_{corner}.spef", f"func_{corner}.sdc"],
                     check_liberty, views, source, corner, database, work, options.threads, report)
     return finish(report)
 

@@ -84,9 +84,9 @@ read_spef -corner $corner $views/ecs_slice_$corner.spef
 # Constraints
 # ----------------------------------------------------------------------
 
-# Clocks, mode, loads and exceptions of the hand-off SDC. VIEWS_SDC is that SDC
-# without the port delays, drivers, derates and uncertainty, which the model
-# leaves to the integrator. Each port is timed from or to a delay of 0.
+# Clocks, mode and exceptions of the hand-off SDC. VIEWS_SDC is that SDC
+# without the port delays, loads, drivers, derates and uncertainty, which the
+# model leaves to the integrator. Each port is timed from or to a delay of 0.
 set ::ecs_scan_free 0
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
@@ -128,6 +128,7 @@ proc output_paths {to clock side} {
     find_timing_paths -rise_from [get_clocks $clock] {*}$to -path_delay $side -group_path_count 1
 }
 
+set loaded {}
 foreach line $lines {
     lassign [split $line \t] kind group clock names members
     set ports [get_ports $members]
@@ -155,10 +156,13 @@ foreach line $lines {
     } else {
         set_output_delay 0 -clock $clock $ports
         foreach edge {rise fall} {
-            set worst [end_of [output_paths [list -${edge}_to $ports] $clock max]]
-            record worst $group $clock output $edge $worst
-            if {$worst ne "" && $worst ni $names} { lappend names $worst }
+            foreach {check side} {output max earliest min} {
+                set worst [end_of [output_paths [list -${edge}_to $ports] $clock $side]]
+                record worst $group $clock $check $edge $worst
+                if {$worst ne "" && $worst ni $names} { lappend names $worst }
+            }
         }
+        lappend loaded $clock $members $names
 
         # Latest arrival, as the model's arc, and the earliest
         foreach name $names {
@@ -168,6 +172,29 @@ foreach line $lines {
                 if {[llength $paths]} { record arc $name $clock output $edge [expr {$period - [slack_of $paths]}] [start_of $paths] }
                 set paths [output_paths $to $clock min]
                 if {[llength $paths]} { record arc $name $clock earliest $edge [slack_of $paths] [start_of $paths] }
+            }
+        }
+        unset_output_delay -clock $clock $ports
+    }
+}
+
+# ----------------------------------------------------------------------
+# Outputs at the SDC's load
+# ----------------------------------------------------------------------
+
+# The SPEF is read again because the timer keeps each net's reduced model from
+# the last arrival search, which a later set_load does not reach.
+if {$::env(VIEWS_LOAD) ne ""} {
+    set_load $::env(VIEWS_LOAD) [all_outputs]
+    read_spef -corner $corner $views/ecs_slice_$corner.spef
+    foreach {clock members names} $loaded {
+        set ports [get_ports $members]
+        set period [get_property [get_clocks $clock] period]
+        set_output_delay 0 -clock $clock $ports
+        foreach name $names {
+            foreach edge {rise fall} {
+                set paths [output_paths [list -${edge}_to [get_ports $name]] $clock max]
+                if {[llength $paths]} { record arc $name $clock loaded $edge [expr {$period - [slack_of $paths]}] [start_of $paths] }
             }
         }
         unset_output_delay -clock $clock $ports

@@ -33,11 +33,30 @@ def missing_lib(good, views):
     os.remove(os.path.join(views, "ecs_slice_typical.lib"))
 
 
-def sdc_edited(good, views):
-    path = os.path.join(views, "func.sdc")
-    text = open(os.path.join(good, "func.sdc")).read()
+def sdc_helper(good, views):
+    # The flow's SDC, which sources the sign-off helper, in place of the slow one
+    path = os.path.join(views, "func_slow.sdc")
     os.remove(path)
-    open(path, "w").write(text.replace("-max 550", "-max 500", 1))
+    shutil.copyfile(os.path.join(ROOT, "flow/sdc/func.sdc"), path)
+
+
+def sdc_pin(good, views):
+    # A reference pin on a register that the netlist does not have
+    path = os.path.join(views, "func_slow.sdc")
+    text = open(os.path.join(good, "func_slow.sdc")).read()
+    os.remove(path)
+    text = replace_once(text, r"(-reference_pin \[get_pins \{)([^}]+)(/CLK\})",
+                        lambda found: f"{found.group(1)}{found.group(2)}_missing{found.group(3)}")
+    open(path, "w").write(text)
+
+
+def sdc_budget(good, views):
+    # The bprN input budget 5 ps late
+    path = os.path.join(views, "func_slow.sdc")
+    text = open(os.path.join(good, "func_slow.sdc")).read()
+    os.remove(path)
+    text = replace_once(text, r"-max 450(\s+\[get_ports bpr\*_ready\])", lambda found: f"-max 455{found.group(1)}")
+    open(path, "w").write(text)
 
 
 def lef_pin_moved(good, views):
@@ -89,6 +108,15 @@ def liberty_driving_cell(good, views, source, folder, threads):
                             env=env, stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT, timeout=TIME_LIMIT)
     if result.returncode != 0 or not os.path.isfile(path):
         raise RuntimeError(f"no model with driving cells, see {folder}/model.log")
+
+
+def liberty_early_latest(good, views):
+    # The latest-arrival model under the earliest-arrival model's name
+    path = os.path.join(views, "ecs_slice_slow_early.lib")
+    text = open(os.path.join(good, "ecs_slice_slow.lib")).read()
+    os.remove(path)
+    text = replace_once(text, r"library\s*\(\s*ecs_slice_slow\s*\)", lambda found: "library (ecs_slice_slow_early)")
+    open(path, "w").write(text)
 
 
 def spef_net_dropped(good, views):
@@ -147,7 +175,9 @@ def gds_extent(good, views):
 CASES = [
     ("missing_lib",          missing_lib,          ["files", "liberty"], ["typical"],
      r"^view files .* FAIL .*ecs_slice_typical\.lib"),
-    ("sdc_edited",           sdc_edited,           ["sdc"],     [],         r"^SDC func\.sdc .* FAIL"),
+    ("sdc_helper",           sdc_helper,           ["sdc"],     ["slow"],   r"^SDC func slow read alone .* FAIL .*sources"),
+    ("sdc_pin",              sdc_pin,              ["sdc"],     ["slow"],   r"^SDC func slow read alone .* FAIL"),
+    ("sdc_budget",           sdc_budget,           ["sdc"],     ["slow"],   r"^SDC func slow core_clk bprN input .* FAIL .*bpr\d_ready max"),
     ("lef_pin_moved",        lef_pin_moved,        ["lef"],     [],         r"^LEF pin layers and rectangles .* FAIL .*chk3_valid"),
     ("lef_size",             lef_size,             ["lef"],     [],         r"^LEF size against die .* FAIL"),
     ("gds_renamed",          gds_renamed,          ["gds"],     [],         r"^GDS top cell .* FAIL"),
@@ -156,6 +186,7 @@ CASES = [
     ("spef_net_dropped",     spef_net_dropped,     ["spef"],    ["slow"],   r"^SPEF slow nets against database .* FAIL .*missing"),
     ("liberty_arc",          liberty_arc,          ["liberty"], ["slow"],   r"^Liberty slow rspN setup rise .* FAIL .*rsp5_valid"),
     ("liberty_driving_cell", liberty_driving_cell, ["liberty"], ["slow"],   r"^Liberty slow largest difference .* FAIL"),
+    ("liberty_early_latest", liberty_early_latest, ["liberty"], ["slow"],   r"^Liberty slow \S+ earliest (rise|fall) .* FAIL"),
 ]
 
 

@@ -10,6 +10,6 @@ load_corner_stage $::env(CASE_SOURCE) slow
 read_spef $::env(CASE_VIEWS)/ecs_slice_slow.spef
 set ::ecs_scan_free 0
 set ::clock_tree_built 1
-read_sdc $::env(CASE_VIEWS)/func.sdc
+read_sdc $::env(CASE_VIEWS)/func_slow.sdc
 set_propagated_clock [all_clocks]
 write_timing_model -library_name ecs_slice_slow -scene slow $::env(CASE_OUTPUT)

@@ -187,6 +187,38 @@ model that holds the latest arrivals.
 2.3 Check results
 -----------------
 
+The views with the stand-alone SDCs and the earliest-arrival models were
+built by ``make handoff`` (commit a934464) on the frozen database of run R08
+and on release 1.0's ECO database of run E19, and ``make check-views``
+passed all 259 checks on each (run H01). Every port budget of each SDC, read
+alone, matched the flow's SDC read through the sign-off helper within
+0.00 ps, and every selected arc of the earliest-arrival model lay within
+0.00 ps of the corner's earliest path. The gap between the latest-arrival
+arc and the earliest path at the worst output (``reroute_mask``), which the
+earliest-arrival model now covers, is given in the following table with the
+mean ``core_clk`` arrival at the registers that the budgets count from.
+
+=========== =================== ================= =================
+Corner      ``core_clk`` mean   Latest arc over   Latest arc over
+            arrival, late and   earliest path,    earliest path,
+            early (frozen)      frozen            ECO (E19)
+=========== =================== ================= =================
+``slow``    288.7 and 249.1 ps  247.0 ps          251.8 ps
+``typical`` 222.4 and 192.0 ps  189.4 ps          198.6 ps
+``fast``    186.4 and 162.3 ps  158.4 ps          171.3 ps
+=========== =================== ================= =================
+
+In shift mode the reference register of ``core_clk`` differs from the one
+that sign-off chooses. With the kit's Liberty, OpenSTA disables the arc
+through each port's clock gate while ``scan_en`` is high, so the mean covers
+the ungated registers only. Against sign-off's choice the reference arrival
+differs by -7.3 (late) and -2.8 ps (early) at SS, -2.4 and +0.3 ps at TT and
++0.8 and +1.4 ps at FF on the frozen design. The functional SDCs take the
+registers that sign-off takes at every corner of both designs.
+
+The earlier figures of this section are those of release 1.0, whose views
+held one SDC of each mode and the latest-arrival model alone.
+
 The frozen views of release 1.0 were built by ``make handoff
 HANDOFF_DESIGNS=frozen`` on the final database of run R08 (the database of
 sign-off run S12, byte-identical to R06's, on which the views were first

@@ -857,15 +857,17 @@ added gate lies on the path from the entry's flip-flops through the mark
 select to the retirement of an injected answer. That path runs beside the S1
 tag's path into the select, and no load is added to the S1 tag register.
 
-The age clear of section 12.2 is one gate per port on ``retire_keep_age``,
-fed by the S1 injected flag and the port's fence register (``fence_set``).
-Both are flip-flops, and the gate lies ahead of the fan-out to the age
-flip-flops, away from the compare. The change adds one gate input of load to
-each entry's live and age flip-flops and to ``fence_set``. The live
-flip-flops and ``fence_set`` also start paths to ``entry_mark``, so the ECO's
-run record gives the worst setup slack to ``entry_mark`` from ``s1_seq``,
-``s1_tag``, the live flip-flops and ``fence_set``, before and after the
-change.
+The age clear of section 12.2 comes after the frozen logic of each age
+register. The frozen synthesis merged the kept age into each entry's
+retirement logic, so the injected flag has no gate input that stands for the
+kept age alone. The layout patch therefore clears the age at each age
+register's data pin when a fenced injected answer retires the entry. The
+signal is formed from the S1 valid, injected and clobber flags, the port's
+fence register (``fence_set``), the looked-up live bit and mark and a
+predecode of the S1 tag, and the gate at the data pin adds one level to the
+paths into ``entry_age``. The S1 tag register takes one inverter of load on
+each bit. The ECO's run record gives the worst setup slack to ``entry_mark``
+and to ``entry_age`` from ``s1_seq``, before and after the change.
 
 12.6 Counters
 -------------
@@ -898,11 +900,10 @@ The ports and their pin positions, the outline of section 7.1, the macros
 and their places, the other registers with their addresses and reset values,
 the codes and header formats, the latency and order of answers, the ready
 rule and the clock gating stay as in the frozen design. Fewer than 2% of the
-frozen instances move, and the same limits apply. The stale bit needs one
-gate per entry, 64 in each port, and the checker about 4 more. That is more
-than the 42 logic cells among the 52 spare cells of a port, so new cells are
-placed in the spare area beside each outstanding-read table, and the counters
-are placed beside the register bank (section 12.8).
+frozen instances move, and the same limits apply. The change needs more
+logic cells than the 42 among the 52 spare cells of a port, so new cells are
+placed beside the logic that they read and feed, and spares of the same
+master serve where they lie within 10 um (section 12.8).
 
 12.8 Added logic
 ----------------
@@ -945,26 +946,44 @@ register bank adds 606 cells (534 gates and 72 flip-flops, 70.1 um2). The
 120 um2 in all is 0.4% of the frozen core, so its utilization rises from
 52.1% to about 52.5%. A fresh mapping folds part of each entry's gate into the
 leaves of the mark select, which is why a port adds 49 cells in the entry
-state rather than 64. The layout ECO keeps the frozen select, so it needs a
-gate for each entry, 64 in the entry state and about 4 in the checker,
-against the 42 logic spares of a port. At least 26 gates per port therefore
-come from added cells, and one of the 10 spare flip-flops is used. This count
-for the layout ECO is an estimate from the RTL, not from a mapped netlist.
+state rather than 64. These figures come from a synthesis of the
+patched RTL and are not those of the layout ECO.
 
-The layout ECO on the closure database (run E06) maps far more than that
-estimate, since the flow's synthesis of the patched RTL shapes logic that the
-change does not touch unlike the frozen synthesis. A patched net is taken
-from the frozen netlist only where the mapping proves a frozen net equal to
-it; every other gate is copied from the patched synthesis. Most of the copy
-is the CRC trees of the response checkers, which the two syntheses
-associate differently and which the sign-off equivalence check cannot prove
-equal, so the patched trees replace the frozen ones. The mapping gives
-13,581 cells for 1,876 changed register inputs: 4,626 take the place of
-frozen gates that the change leaves dead, 66 are spares and 8,889 are added,
-and 6,094 frozen gates are removed (runs E09 and E12). No spare flip-flop is used, and 3 frozen
-instances move in the mapping; with the repair round and the touch-up
-rounds that follow the route (run E16), 0.151% of the frozen instances have
-moved (sign-off run S11).
+The layout ECO is a logic patch of the frozen synthesized netlist. It keeps
+every frozen cell and net and adds only the changed logic, written against
+the frozen netlist's registers, nets and pins by name. The patch is derived
+from the frozen netlist by a script, which finds each entry's pins on the
+mark select, the gates that form the mark and live lookups of each port and
+the registers by their synthesized names, and checks each find by simulating
+the frozen gates on random register states. The patch is then mapped with
+the frozen synthesis's cell choices. Its cells are given in the following
+table (make eco-synth of commit f7f3a16).
+
+======================================== ======= ===============================
+Function                                 Cells   Count
+======================================== ======= ===============================
+stale bit on the select pins (``OA31``)  512     one an entry
+inverters of the live bit                251     one an entry without a frozen
+                                                 inverter of its live bit
+inverters for inverted select pins       61      one for each such pin
+age clear at the data pins (``OA21``)    1,024   two an entry
+tag inverters and predecode              240     30 a port
+drop, counters, clear and read logic     391     mapped by ABC
+``STALE`` flip-flops                     80      one a port and 72 in the bank
+Total                                    2,559
+======================================== ======= ===============================
+
+The patch is 1,521 cells more than the estimate of 1,038. The stale bit takes
+the one gate an entry that the estimate counted, but 312 inverters come with
+it, because the entry flip-flops give only their inverted outputs. The rest
+is the age clear. The frozen synthesis merged the kept age into each entry's
+retirement logic, so the age clear takes a gate at each of the 1,024 age data
+pins, with a tag predecode in each port, where a synthesis of the patched RTL
+needs a gate a port. The frozen netlist with the patch applied is the
+netlist that the ECO's equivalence check proves the final netlist against.
+Its unchanged logic keeps its frozen structure, so that proof is as strong as
+the frozen design's, and the RTL check compares it with the patched RTL as it
+compares the frozen netlist with the frozen RTL.
 
 The 80 added flip-flops are the kit's scan flip-flops (``SDFH``), never the
 spare ``DFFHQN`` flops, which have no scan input. Each is stitched into the

@@ -117,7 +117,7 @@ $(eval $(call eco_stamp,eco_route,flow/scripts/setup.tcl flow/scripts/corners.tc
 $(eval $(call eco_stamp,eco_round,flow/scripts/setup.tcl flow/scripts/corners.tcl flow/sdc/func.sdc flow/scripts/route_timing.tcl eco/scripts/eco_round.tcl eco/scripts/eco_place.tcl))
 
 # As in the frozen design's repair round, a detailed route stopped by a pin without
-# access point (DRT-1231) is run again with that pin listed, at most $(4) times in
+# access point (DRT-1231) is run again with the pins of that stop listed, at most $(4) times in
 # all; the stage script decides what each attempt takes up.
 # A stage script that exits with status 3 after saving its work (the round's
 # repairs) is run again at once as the next attempt, without a pin.
@@ -139,16 +139,16 @@ define eco_route_attempts
 			echo "$(3) $$(( $$(date +%s) - start )) s, attempt $$attempt: repairs saved, the route runs in a fresh session" | tee -a $(ECO_LOGS)/times.txt; \
 			continue; \
 		fi; \
-		pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(ECO_LOGS)/$(3).log | tail -1); \
-		if [ -z "$$pin" ]; then tail -30 $(ECO_LOGS)/$(3).out; exit 1; fi; \
-		echo "$(3): attempt $$attempt stopped with DRT-1231 on $$pin, which the next attempt reroutes around"; \
-		echo "$$pin" >> $(2); \
+		pins=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(ECO_LOGS)/$(3).log | sort -u); \
+		if [ -z "$$pins" ]; then tail -30 $(ECO_LOGS)/$(3).out; exit 1; fi; \
+		echo "$(3): attempt $$attempt stopped with DRT-1231 on $$(echo $$pins), which the next attempt reroutes around"; \
+		echo "$$pins" >> $(2); \
 	done; \
 	echo "$(3): no route after $(4) attempts"; exit 1
 endef
 
 $(ECO_FLOW)/6_1_eco_route.odb: $(ECO_FLOW)/5_1_eco_map.odb $(ECO_HASHES)/eco_route.sha
-	$(call eco_route_attempts,eco_route.tcl,$(ECO_FLOW)/reports/6_eco_reroute_pins.txt,eco_route,3)
+	$(call eco_route_attempts,eco_route.tcl,$(ECO_FLOW)/reports/6_eco_reroute_pins.txt,eco_route,4)
 
 # Extraction and timing of a routed database in a session of its own, from the
 # frozen flow's timing stage: $(1) the database's stage name

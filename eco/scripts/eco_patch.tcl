@@ -734,9 +734,25 @@ foreach inst [$block getInsts] {
         dict set moved_cells $name 1
     }
 }
+#
+# Every signal net on a cell whose pin was rewired is taken up too. In run E21,
+# which routed only the touched nets, the detailed route stopped three times on
+# DRT-1231 in its second rip-up iteration, on pins left with their frozen wires:
+# the SE pin of a rewired age flop and the SE and D pins of flops beside new
+# cells. Clock nets keep their wires, as the clock tree is kept.
 set reroute {}
-foreach net [touched_nets] {
-    lappend reroute [$net getName]
+set taken {}
+foreach net [touched_nets] { dict set taken [$net getName] $net }
+foreach rewire $rewires {
+    lassign $rewire iterm source
+    foreach other [[$iterm getInst] getITerms] {
+        set net [$other getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [[$other getMTerm] getName] in {CLK rclk wclk}} continue
+        dict set taken [$net getName] $net
+    }
+}
+dict for {name net} $taken {
+    lappend reroute $name
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 global_route -end_incremental -allow_congestion

@@ -43,8 +43,9 @@ configurations and the project's own checks on them:
 Neither design is therefore signed off against every target of its
 specification: the three clock figures above are the release's open items.
 The hand-off views of both designs were built on V02's databases, and `make
-check-views` passes all 135 checks on each (`doc/integration.rst`, section
-2.3).
+check-views` passed all 135 checks on each. With the stand-alone SDCs and the
+earliest-arrival models that followed, it passes all 259 checks on the same
+databases (run H01, `doc/integration.rst`, section 2.3).
 
 The targets of the specification against the measured results are given in
 the following table. Each figure names its run (`runs/`) and the commit of
@@ -151,13 +152,14 @@ model target installs.
 | `make synth`, `make synth-units` | ORFS synthesis, flat and by unit |
 | `make floorplan scan pdn place-gpl place stitch cts groute groute-repair` | the project's own layout stages, each saving a database in `build/flow/` |
 | `make route route-timing eco final gds` | detailed route, timing on extracted parasitics, the ECO repair stage, fill and the GDS |
-| `make handoff` | the views for chip integration of the frozen design and the ECO: GDS, abstract LEF, Liberty and SPEF at SS, TT and FF, netlist and the SDC of both modes |
+| `make handoff` | the views for chip integration of the frozen design and the ECO: GDS, abstract LEF, a Liberty model of latest and one of earliest arrivals and SPEF at SS, TT and FF, netlist, and a stand-alone SDC of both modes at each corner |
 | `make check-views`, `make check-views-cases` | each hand-off view against its source, and ten bad copies that the check must fail |
 | `make flow-ci` | synthesis and the flow through global placement, with the constraint, macro, supply and floorplan checks |
 | `make scan-shift`, `make check-targets` | the scan shift simulation through every chain, with every sequential cell on a chain or under an exemption of the specification's scan section, and the targets that sign-off does not measure, on the final layout |
 | `make macro-power-view`, `make power-sources` | the run-time macro view without power tables, and the bump feed points from the grid database |
 | `make eco-src`, `make eco-function`, `make eco-cells` | the patched copy of the RTL and bench for the stale-tag ECO (`eco/`), its function checks and its cell count |
-| `make eco-synth`, `make eco-map`, `make eco-route`, `make eco-round`, `make eco-gds` | the layout ECO on the frozen routed database: synthesis of the patched RTL, its mapping with an incremental repair, the detailed route, a repair round on the route's extraction followed by two touch-up rounds for the slew that its route leaves, and the GDS |
+| `make eco-patch-derive` | the stale-tag logic patch (`eco/patch/`) derived again from the frozen synthesized netlist |
+| `make eco-synth`, `make eco-map`, `make eco-route`, `make eco-round`, `make eco-gds` | the layout ECO on the frozen routed database: the logic patch checked against its derivation, mapped and joined to the frozen netlist, applied to the database with an incremental repair, the detailed route of the nets that it touched, a repair round on the route's extraction followed by two touch-up rounds for the slew that its route leaves, and the GDS |
 | `make eco-own-checks`, `make check-targets-renamed-cases` | the four-state reset check of the patched RTL, the scan shift and layout targets of the ECO's final database, and two bad copies of its list of renamed registers that the layout check must fail |
 | `make signoff` | the flow to GDS, the whole `signoff run` and the project's own checks, then the same for the stale-tag ECO on that database |
 | `make signoff-function` | `signoff run` of lock, design and bench |

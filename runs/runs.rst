@@ -82,6 +82,10 @@ E17     ECO      ECO mapping  +12.6      0.0        +15.2  --         --    14,4
 E18     ECO      detail route -185.2     -10.10     +8.4   --         0     14,482.7     ``v02_release.rst``
 E19     ECO      touch-up     +58.8      0.0        +15.7  --         0     14,536       ``v02_release.rst``
 S13     ECO      sign-off     +58.7      0.0        +15.7  --         0     14,536       ``v02_release.rst``
+E20     ECO      ECO patch    +14.1      0.0        +15.3  --         --    not kept     ``e20_patch_eco.rst``
+E21     ECO      ECO patch    +12.6      0.0        +15.1  --         --    not kept     ``e20_patch_eco.rst``
+E22     ECO      ECO patch    +12.6      0.0        +15.1  --         --    14,518.4     ``e20_patch_eco.rst``
+E22r    ECO      detail route +10.9      0.0        +0.4   --         0     14,518.4     ``e20_patch_eco.rst``
 ======= ======== ============ ========== ========== ====== ========== ===== ============ ===================================
 
 The area of S01, S02 and P04 is the synthesized cell area without the
@@ -148,7 +152,16 @@ and S13 the ECO's sign-off run on E19's database.E19's final database is byte-id
 S11's figures, and E19's area is sign-off's. The core is 145.26 x 219.51 um from S02 (section 7.1 of the
 specification).
 
-The mutant runs of the bench are recorded in ``m01_mutants.rst``. The bench, coverage and mutant runs of the
+E20 to E22 are the stale-tag ECO as a logic patch of the frozen netlist on
+R08's database, in the working build folder: E20 and E21 are trials of the
+patch stage (E21's routes stopped three times on DRT-1231 and left no
+database), E22 the patch stage of commit 08a737f, and E22r its detailed
+route, timed by the frozen flow's timing stage on its own extraction. Their
+databases were overwritten by the later runs where marked not kept.
+
+The mutant runs of the bench are recorded in ``m01_mutants.rst``, with M02
+the run that caught survivor 23. The hand-off view checks of run H01 are
+given in section 2.3 of "Error containment slice: integration". The bench, coverage and mutant runs of the
 stale-tag ECO on its patched copy are recorded in ``e02_eco_function.rst``.
 The IR study of the die edges on copies of R02's routed database, with the
 grid change proposed for the next pass, is recorded in ``i01_grid_edges.rst``.

@@ -161,7 +161,7 @@ databases were overwritten by the later runs where marked not kept.
 
 The mutant runs of the bench are recorded in ``m01_mutants.rst``, with M02
 the run that caught survivor 23. The hand-off view checks of run H01 are
-given in section 2.3 of "Error containment slice: integration". The bench, coverage and mutant runs of the
+given in section 2.3 of "Error containment slice: integration notes". The bench, coverage and mutant runs of the
 stale-tag ECO on its patched copy are recorded in ``e02_eco_function.rst``.
 The IR study of the die edges on copies of R02's routed database, with the
 grid change proposed for the next pass, is recorded in ``i01_grid_edges.rst``.

@@ -146,10 +146,37 @@ age register. A patch that reaches the 2% goal would need the age clear
 nearer the select or no predecode of its own, and none was found in this
 session. The goal stands in ``signoff/pending`` with this figure.
 
+5 Repair rounds
+===============
+
+E23 is ``make eco-round`` on E22's route: the repair round and the two
+touch-up rounds, each on the extraction of the database before it. The
+round added 73 hold buffers and rerouted their 144 nets, the first touch-up
+split one net for 11 pins over 304 ps and rerouted 2 nets, and the second
+found no pin over and wrote its input again. No frozen cell was moved,
+resized or removed by them. The figures are given in the following table.
+
+====================== ============ ============ ============ ============
+Figure                 E22 route    Repair round Touch-up 1   Touch-up 2
+====================== ============ ============ ============ ============
+setup WNS at SS        +10.9 ps     +10.7 ps     +10.7 ps     +10.7 ps
+hold WNS at FF         +0.4 ps      +18.2 ps     +18.2 ps     +18.2 ps
+pins over slew or cap  0            0            0            0
+cells added            --           73           1            0
+nets rerouted          7,578        144          2            0
+detailed route         2,464 s      1,715 s      1,564 s      --
+stage time             --           2,243 s      1,930 s      112 s
+peak memory            32.5 GB      32.1 GB      31.7 GB      --
+====================== ============ ============ ============ ============
+
+Each detailed route of a few nets still took about 26 minutes, most of it
+in the router's pass over the whole design. E23's final database has
+701,970 um of wire, +5.1% over the frozen database's. Its layout picture is
+``e22_final.png``.
+
 5 Not run
 =========
 
-The repair round, the touch-up rounds, the GDS and the ECO's sign-off run
-on E22's route had not ended when this record was written, and the ECO's
-hand-off views were not built on it. Release 1.1, a clean ``make signoff``,
-has not been run.
+The ECO's sign-off run and hand-off views on E23's database had not ended
+when this record was written. Release 1.1, a clean ``make signoff``, has
+not been run.

@@ -172,7 +172,7 @@ peak memory            32.5 GB      32.1 GB      31.7 GB      --
 Each detailed route of a few nets still took about 26 minutes, most of it
 in the router's pass over the whole design. E23's final database has
 701,970 um of wire, +5.1% over the frozen database's. Its layout picture is
-``e22_final.png``.
+``e23_final.png``.
 
 5 Not run
 =========

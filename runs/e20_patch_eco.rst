@@ -174,9 +174,44 @@ in the router's pass over the whole design. E23's final database has
 701,970 um of wire, +5.1% over the frozen database's. Its layout picture is
 ``e23_final.png``.
 
-5 Not run
+6 Sign-off
+==========
+
+S14 is ``signoff run signoff/ecs_slice_eco.toml --record`` on E23's
+database and GDS (8 threads, 1,541 s), with ``build/eco/flow`` linked to
+the build folder of E20 to E23. It gave SIGNOFF FAIL on one check. The
+clock slew at TT is 72.4 ps against 60 ps on 21 of 14,051 clock pins, the
+worst ``u_reg_bank.stale_seen[1]/CLK``: the register bank's new flops were
+placed among their own logic, away from the drivers of the leaf nets that
+they join. Every other check passed, among them ``equiv`` against the
+patched frozen netlist, ``rtl`` against the patched RTL, ``frozen`` and
+``slack``, and the goals passed but for the wire, which stands in
+``signoff/pending``. The main figures are given in the following table.
+
+================================= ============ ============ ============
+Figure                            S12 (frozen) S13 (1.0)    S14 (1.1)
+================================= ============ ============ ============
+setup WNS at SS                   +15.4 ps     +58.7 ps     +10.7 ps
+setup WNS at SS, shift            +179.0 ps    +86.0 ps     +136.2 ps
+hold WNS at FF                    +14.6 ps     +15.7 ps     +18.2 ps
+clock slew at TT (limit 60 ps)    54.7 ps      58.9 ps      **72.4 ps**
+cells added                       --           9,361        2,657
+cells removed                     --           6,094        0
+cells resized                     --           632          3
+cells moved                       --           157          1
+nets rerouted                     --           97,253       8,181 (7.71%)
+routed wire                       667,833 um   800,282 um   701,971 um
+cell area                         14,201 um2   14,536 um2   14,526 um2
+IR drop, worst rail (estimate)    2.29%        2.43%        2.38%
+power on the workload (estimate)  51.8 mW      52.0 mW      51.3 mW
+================================= ============ ============ ============
+
+The ECO's hand-off views were built on E23's database (``make handoff
+HANDOFF_DESIGNS=eco``), and ``make check-views`` passed all 259 checks on
+them.
+
+7 Not run
 =========
 
-The ECO's sign-off run and hand-off views on E23's database had not ended
-when this record was written. Release 1.1, a clean ``make signoff``, has
-not been run.
+The slew row of S14 is not repaired, and release 1.1, a clean ``make
+signoff``, has not been run.

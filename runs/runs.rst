@@ -86,7 +86,8 @@ E20     ECO      ECO patch    +14.1      0.0        +15.3  --         --    not 
 E21     ECO      ECO patch    +12.6      0.0        +15.1  --         --    not kept     ``e20_patch_eco.rst``
 E22     ECO      ECO patch    +12.6      0.0        +15.1  --         --    14,518.4     ``e20_patch_eco.rst``
 E22r    ECO      detail route +10.9      0.0        +0.4   --         0     14,518.4     ``e20_patch_eco.rst``
-E23     ECO      touch-up     +10.7      0.0        +18.2  --         0     not read     ``e20_patch_eco.rst``
+E23     ECO      touch-up     +10.7      0.0        +18.2  --         0     14,526       ``e20_patch_eco.rst``
+S14     ECO      sign-off     +10.7      0.0        +18.2  --         0     14,526       ``e20_patch_eco.rst``
 ======= ======== ============ ========== ========== ====== ========== ===== ============ ===================================
 
 The area of S01, S02 and P04 is the synthesized cell area without the
@@ -158,7 +159,9 @@ R08's database, in the working build folder: E20 and E21 are trials of the
 patch stage (E21's routes stopped three times on DRT-1231 and left no
 database), E22 the patch stage of commit 08a737f, and E22r its detailed
 route, timed by the frozen flow's timing stage on its own extraction, and
-E23 the repair round and two touch-up rounds on that route. Their
+E23 the repair round and two touch-up rounds on that route, whose area is
+sign-off's. S14 is the ECO's sign-off run on E23's database, which failed
+on the clock slew at TT alone. Their
 databases were overwritten by the later runs where marked not kept.
 
 The mutant runs of the bench are recorded in ``m01_mutants.rst``, with M02

@@ -50,15 +50,17 @@ databases (run H01, `doc/integration.rst`, section 2.3).
 Release 1.1 redoes the stale-tag ECO as a logic patch of the frozen
 synthesized netlist (`eco/README.rst`, specification section 12.8) and adds
 stand-alone hand-off SDCs, earliest-arrival models for hold and a bench test
-that catches mutant survivor 23. It has not been released: at commit
-f4937d3 the patch (2,559 cells, against 13,581 mapped cells in release 1.0)
-is applied to R08's database with no frozen cell removed and one moved, and
-its route (run E22, `runs/e20_patch_eco.rst`) takes up 7,578 nets against
-every net, with 701,780 um of wire (+5.1% over the frozen database, against
-+19.8%). The ECO's repair rounds, its sign-off run, its hand-off views and a
-clean `make signoff` of release 1.1 have not been run at that commit. The
-wire goal of 2% is missed and stands in `signoff/pending`. The table below
-gives release 1.0's figures.
+that catches mutant survivor 23. It has not been released. On R08's database
+the patch and its repair rounds (runs E22 and E23, `runs/e20_patch_eco.rst`)
+add 2,657 cells, against 9,361 in release 1.0, remove none, move one frozen
+cell and route 8,181 nets again (7.7%), against every net, with 701,971 um
+of wire (+5.1% over the frozen database, against +19.8%). Its sign-off run
+S14 passes every check, equivalence, RTL comparison and the [frozen] table
+among them, but the clock slew at TT: 72.4 ps against 60 ps on 21 clock pins
+at the register bank's new flops. That row and the wire goal of 2% stand in
+`signoff/pending`. The ECO's hand-off views pass all 259 checks. A clean
+`make signoff` of release 1.1 has not been run. The table below gives
+release 1.0's figures.
 
 The targets of the specification against the measured results are given in
 the following table. Each figure names its run (`runs/`) and the commit of

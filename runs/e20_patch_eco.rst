@@ -206,6 +206,17 @@ IR drop, worst rail (estimate)    2.29%        2.43%        2.38%
 power on the workload (estimate)  51.8 mW      52.0 mW      51.3 mW
 ================================= ============ ============ ============
 
+``make eco-own-checks`` on E23's database with S14's extraction passed the
+four-state reset check of the patched RTL and the scan shift of all 16
+chains (873 to 877 flops), and ``check-targets`` failed 2 of its 12 rows.
+The latest ``core_clk`` flop arrives at 298.5 ps at SS (mean 272.0 ps),
+under 300 ps, against 309.4 ps in release 1.0's ECO and 295.5 ps on the
+frozen database. The port register skew is 41.7 ps against 40 ps (50.7 ps
+in release 1.0, 40.8 ps frozen), and the utilization of the patched netlist
+at the floorplan is 53.1% against 52 +- 1%, since the patch's 308 um2 of
+synthesized cells enter the fixed core. Both rows stand in
+``signoff/pending``.
+
 The ECO's hand-off views were built on E23's database (``make handoff
 HANDOFF_DESIGNS=eco``), and ``make check-views`` passed all 259 checks on
 them.

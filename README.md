@@ -58,7 +58,10 @@ of wire (+5.1% over the frozen database, against +19.8%). Its sign-off run
 S14 passes every check, equivalence, RTL comparison and the [frozen] table
 among them, but the clock slew at TT: 72.4 ps against 60 ps on 21 clock pins
 at the register bank's new flops. That row and the wire goal of 2% stand in
-`signoff/pending`. The ECO's hand-off views pass all 259 checks. A clean
+`signoff/pending`. Of the own checks, the latest flop now arrives at
+298.5 ps (under 300 ps), while the port register skew is 41.7 ps against
+40 ps and the utilization of the patched netlist 53.1% against 53%; both
+stand in `signoff/pending`. The ECO's hand-off views pass all 259 checks. A clean
 `make signoff` of release 1.1 has not been run. The table below gives
 release 1.0's figures.
 

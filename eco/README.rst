@@ -76,10 +76,17 @@ Layout
 
 ``eco/scripts/eco_patch.tcl`` applies the plan to the frozen routed database.
 A new cell is placed at the mean of the frozen cells that it reads and feeds,
-and takes a spare of its master within 10 um. A new register takes the
-nearest leaf clock net of the clock gate of a frozen register named in the
-patch (``push`` of its port, or ``error`` of the register bank) and is
-stitched into the nearest chain link of its domain. The new cells are legalized with the frozen cells locked, and the
+and takes a spare of its master within 10 um. A new register takes a leaf
+clock net of the clock gate or clock port of a frozen register named in the
+patch (``push`` of its port, or ``error`` of the register bank): of the
+leaves whose frozen slew at TT (``eco/scripts/eco_leaves.tcl`` on the start's
+extraction) is at most 53 ps and that hold fewer than 4 new registers, the one
+with a pin nearest the register's place. The register then moves to within
+2 um of that pin, the new logic around it is placed again, and it is stitched
+into the nearest chain link of its domain. Once the patch is mapped, the same
+script predicts the TT slew of each leaf that took a register (the start's
+extraction without the new clock pins, plus the gain of a placement estimate
+with them), and the map fails if one is over 56 ps. The new cells are legalized with the frozen cells locked, and the
 design is repaired on the frozen extraction with the touched nets estimated.
 Only the nets whose pins changed are routed again. After a stop on a pin
 without access point (DRT-1231), a route is run again with the nets around
@@ -141,7 +148,9 @@ Target               Function
                      one incremental global route, reported in
                      ``eco_patch.txt``
 ``eco-map-cases``    an extraction one net short of the start, which
-                     ``eco-map`` must refuse
+                     ``eco-map`` must refuse, and a limit 20 ps under the
+                     mapped leaves' worst prediction, which the leaf check
+                     must refuse
 ``eco-route``        detailed route of the nets that the patch took up, and
                      fill
 ``eco-round``        the repair round on the route's extraction, then two

@@ -94,20 +94,44 @@ eco-patch: eco-synth
 # ----------------------------------------------------------------------
 
 ECO_MAP_SCRIPTS = flow/scripts/setup.tcl flow/scripts/corners.tcl flow/scripts/check_scan_chains.tcl flow/sdc/func.sdc \
-	eco/scripts/eco_patch.tcl eco/scripts/eco_scan.tcl eco/scripts/eco_repair.tcl eco/scripts/eco_place.tcl
+	eco/scripts/eco_patch.tcl eco/scripts/eco_scan.tcl eco/scripts/eco_repair.tcl eco/scripts/eco_place.tcl \
+	eco/scripts/eco_leaves.tcl
 
-$(eval $(call eco_stamp,eco_map,$(ECO_MAP_SCRIPTS),$(ECO_START) $(ECO_SPEF)))
+# Clock slew at TT, the corner of the specification's clock slew limit, which the
+# repair stages do not load: the start's leaf nets for the choice of a new
+# register's leaf, and after the patch the prediction for each leaf that took
+# one, which must be at most ECO_LEAF_LIMIT: the 60 ps limit less 4 ps for the
+# prediction's error. On the frozen tree, the flow's extraction and sign-off's
+# give the same worst leaf, 54.7 ps (table of this stage, sign-off run S12).
+ECO_LEAF_LIMIT ?= 56
+ECO_LEAF_TABLE := $(ECO_FLOW)/reports/eco_leaves_start.tsv
+ECO_LEAF_CHECK := $(ECO_FLOW)/reports/eco_leaves_mapped.txt
 
-# The patch, the scan insertion and the repair share one incremental global route
-$(ECO_FLOW)/5_1_eco_map.odb: $(ECO_START) $(ECO_SPEF) $(ECO_FLOW)/1_synth.v $(ECO_HASHES)/eco_map.sha
+$(eval $(call eco_stamp,eco_map,$(ECO_MAP_SCRIPTS),$(ECO_START) $(ECO_SPEF) $(ECO_LEAF_LIMIT)))
+
+$(ECO_LEAF_TABLE): $(ECO_START) $(ECO_SPEF) $(ECO_HASHES)/eco_map.sha
+	$(call run_eco_stage,eco_leaves,LEAF_MODE=table LEAF_ODB=$(CURDIR)/$(ECO_START) LEAF_SPEF=$(CURDIR)/$(ECO_SPEF) \
+		LEAF_OUT=$(CURDIR)/$@)
+
+# The patch, the scan insertion and the repair share one incremental global route.
+# The database is kept under another name until its leaves pass the check.
+$(ECO_FLOW)/5_1_eco_map.odb: $(ECO_START) $(ECO_SPEF) $(ECO_FLOW)/1_synth.v $(ECO_HASHES)/eco_map.sha $(ECO_LEAF_TABLE)
 	$(call run_eco_stage,eco_patch,ECO_START=$(CURDIR)/$(ECO_START) ECO_SPEF=$(CURDIR)/$(ECO_SPEF) \
-		ECO_PLAN=$(CURDIR)/$(ECO_FLOW)/patch/patch_plan.tsv)
+		ECO_PLAN=$(CURDIR)/$(ECO_FLOW)/patch/patch_plan.tsv ECO_LEAVES=$(CURDIR)/$(ECO_LEAF_TABLE) \
+		ECO_MAP_OUT=$(CURDIR)/$(ECO_FLOW)/5_1_eco_map_unchecked.odb)
+	$(call run_eco_stage,eco_leaves,LEAF_MODE=check LEAF_ODB=$(CURDIR)/$(ECO_FLOW)/5_1_eco_map_unchecked.odb \
+		LEAF_SPEF=$(CURDIR)/$(ECO_SPEF) ECO_PLAN=$(CURDIR)/$(ECO_FLOW)/patch/patch_plan.tsv \
+		LEAF_LIMIT=$(ECO_LEAF_LIMIT) LEAF_OUT=$(CURDIR)/$(ECO_LEAF_CHECK))
+	mv $(ECO_FLOW)/5_1_eco_map_unchecked.odb $@
 
 eco-map: $(ECO_FLOW)/5_1_eco_map.odb
 
-# An extraction one net short, which the patch stage must refuse
+# An extraction one net short, which the patch stage must refuse, and a limit
+# under the mapped leaves' predictions, which the leaf check must refuse
 eco-map-cases:
 	bash tests/cases/eco_spef_mismatch.sh $(ECO_START) $(ECO_SPEF) $(ECO_FLOW)/cases
+	bash tests/cases/eco_leaf_over.sh $(ECO_FLOW)/5_1_eco_map.odb $(ECO_SPEF) $(ECO_FLOW)/patch/patch_plan.tsv \
+		$(ECO_FLOW)/cases
 
 # ----------------------------------------------------------------------
 # Detailed route, fill and GDS

@@ -138,6 +138,10 @@ proc inst_center {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+proc distance {first second} {
+    expr {abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])}
+}
+
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return $iterm }
@@ -407,21 +411,26 @@ foreach rewire $rewires {
 set core [$block getCoreArea]
 set middle [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
 set positions {}
-for {set pass 0} {$pass < 60} {incr pass} {
-    dict for {inst entry} $plan {
-        set points {}
-        if {[dict exists $anchors $inst]} { set points [dict get $anchors $inst] }
-        if {[llength $points] < 2 && [dict exists $neighbours $inst]} {
-            foreach other [dict get $neighbours $inst] {
-                if {[dict exists $positions $other]} { lappend points [dict get $positions $other] }
+proc settle_positions {pinned} {
+    global plan anchors neighbours positions
+    for {set pass 0} {$pass < 60} {incr pass} {
+        dict for {inst entry} $plan {
+            if {[dict exists $pinned $inst]} continue
+            set points {}
+            if {[dict exists $anchors $inst]} { set points [dict get $anchors $inst] }
+            if {[llength $points] < 2 && [dict exists $neighbours $inst]} {
+                foreach other [dict get $neighbours $inst] {
+                    if {[dict exists $positions $other]} { lappend points [dict get $positions $other] }
+                }
             }
+            if {![llength $points]} continue
+            set x 0; set y 0
+            foreach point $points { set x [expr {$x + [lindex $point 0]}]; set y [expr {$y + [lindex $point 1]}] }
+            dict set positions $inst [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
         }
-        if {![llength $points]} continue
-        set x 0; set y 0
-        foreach point $points { set x [expr {$x + [lindex $point 0]}]; set y [expr {$y + [lindex $point 1]}] }
-        dict set positions $inst [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
     }
 }
+settle_positions {}
 dict for {inst entry} $plan {
     if {![dict exists $positions $inst]} { dict set positions $inst $middle }
 }
@@ -447,12 +456,143 @@ proc out_of_shadow {point} {
                     [list [expr {$x2 - $x}] [list $x2 $y]]]
     return [lindex [lsort -integer -index 0 $exits] 0 1]
 }
-set shadow_moved 0
-dict for {inst position} $positions {
-    set outside [out_of_shadow $position]
-    if {$outside ne $position} { dict set positions $inst $outside; incr shadow_moved }
+proc leave_shadow {} {
+    global positions
+    set moved 0
+    dict for {inst position} $positions {
+        set outside [out_of_shadow $position]
+        if {$outside ne $position} { dict set positions $inst $outside; incr moved }
+    }
+    return $moved
 }
+set shadow_moved [leave_shadow]
 progress "places: $shadow_moved moved out of the keep-out and the channel beside it"
+
+progress "clocks"
+
+# ----------------------------------------------------------------------
+# Clocks of the new registers
+# ----------------------------------------------------------------------
+
+# A new register joins a leaf net that clocks frozen registers from the clock
+# gate or clock port of its reference register. The clock slew limit is judged
+# at TT on every leaf, and the frozen tree's worst leaf was 54.7 ps against 60
+# (sign-off run S12). In run S14 the register bank's new flops, placed among
+# their own logic, joined leaves up to 37 um of half-perimeter away and took
+# them to 72.4 ps. So a register takes only a leaf whose frozen slew at TT
+# (ECO_LEAVES, the start's extraction) is at most ECO_LEAF_ROOM ps, at most
+# ECO_LEAF_TAKE registers a leaf, the leaf with the nearest pin (its driver,
+# a frozen sink or a register that it took before); and the register then
+# moves to within ECO_LEAF_REACH um of that pin, so that the leaf gains a
+# short branch and the register's data and output nets take the distance.
+# The new logic around the registers is placed again after them.
+set leaf_room  [expr {[info exists ::env(ECO_LEAF_ROOM)] ? $::env(ECO_LEAF_ROOM) : 53.0}]
+set leaf_take  [expr {[info exists ::env(ECO_LEAF_TAKE)] ? $::env(ECO_LEAF_TAKE) : 4}]
+set leaf_reach [ord::microns_to_dbu [expr {[info exists ::env(ECO_LEAF_REACH)] ? $::env(ECO_LEAF_REACH) : 2.0}]]
+set leaf_slew {}
+set table [open $::env(ECO_LEAVES)]
+foreach line [split [read $table] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    lassign [split $line \t] name sinks slew
+    if {![string is double -strict $slew]} { error "unparsed line in $::env(ECO_LEAVES): $line" }
+    dict set leaf_slew $name $slew
+}
+close $table
+if {![dict size $leaf_slew]} { error "no leaf in $::env(ECO_LEAVES)" }
+
+array set root_of {}
+proc clock_root {net} {
+    global root_of
+    set start [$net getName]
+    if {[info exists root_of($start)]} { return $root_of($start) }
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] { return [set root_of($start) [$bterm getName]] }
+        set driver [net_driver $net]
+        if {$driver eq ""} { return [set root_of($start) ""] }
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} { return [set root_of($start) [$inst getName]] }
+        set input [$inst findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} { return [set root_of($start) ""] }
+        set net [$input getNet]
+    }
+    error "clock tree over 64 deep behind $start"
+}
+# Leaves by root, each with the places of its driver and frozen sinks
+set root_leaves {}
+set leaf_points {}
+set not_leaf {}
+foreach inst [$block getInsts] {
+    if {![is_sequential [[$inst getMaster] getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    set leaf [$clock_pin getNet]
+    # Spare registers hang their clock pins on a tie net
+    if {[$leaf getSigType] ne "CLOCK"} continue
+    set driver [net_driver $leaf]
+    if {$driver eq ""} continue
+    set name [$leaf getName]
+    if {[dict exists $not_leaf $name]} continue
+    if {![dict exists $leaf_points $name]} {
+        # A leaf clocks flops only: a net into clock gates, macros or buffers is
+        # part of the tree above the leaves (run E24's first map hung 8 registers
+        # on the nets into two ports' clock gates)
+        foreach iterm [$leaf getITerms] {
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[$iterm isInputSignal] && ![string match DFF* $master] && ![string match SDF* $master]} {
+                dict set not_leaf $name 1
+            }
+        }
+        if {[dict exists $not_leaf $name]} continue
+        if {![dict exists $leaf_slew $name]} { error "leaf $name is not in $::env(ECO_LEAVES)" }
+        dict lappend root_leaves [clock_root $leaf] $name
+        dict set leaf_points $name [list [inst_center [$driver getInst]]]
+    }
+    dict lappend leaf_points $name [inst_center $inst]
+}
+proc toward {from to reach} {
+    set gap [distance $from $to]
+    if {$gap <= $reach} { return $from }
+    lassign $from x1 y1
+    lassign $to x2 y2
+    set share [expr {double($gap - $reach) / $gap}]
+    list [expr {round($x1 + ($x2 - $x1) * $share)}] [expr {round($y1 + ($y2 - $y1) * $share)}]
+}
+set clocked {}
+set leaf_added {}
+set leaf_moves {}
+set pinned {}
+dict for {inst entry} $plan {
+    if {![is_sequential [dict get $entry master]]} continue
+    if {![dict exists $clock_reference $inst]} { error "new register $inst has no reference register" }
+    set source [clock_root [pin_net [dict get $clock_reference $inst]]]
+    if {$source eq "" || ![dict exists $root_leaves $source]} { error "no leaf clock net for $inst" }
+    set position [dict get $positions $inst]
+    set best ""
+    foreach leaf [dict get $root_leaves $source] {
+        set points [dict get $leaf_points $leaf]
+        if {[dict get $leaf_slew $leaf] > $leaf_room} continue
+        if {[dict exists $leaf_added $leaf] && [dict get $leaf_added $leaf] >= $leaf_take} continue
+        foreach point $points {
+            set gap [distance $position $point]
+            if {$best eq "" || $gap < [lindex $best 1]} { set best [list $leaf $gap $point] }
+        }
+    }
+    if {$best eq ""} { error "no leaf clock net with room for $inst" }
+    lassign $best leaf gap point
+    dict incr leaf_added $leaf
+    set placed [toward $position $point $leaf_reach]
+    dict set positions $inst $placed
+    dict set pinned $inst 1
+    dict lappend leaf_points $leaf $placed
+    dict set clocked $inst $leaf
+    dict set leaf_moves $inst [expr {[distance $position $placed] / double([$block getDbUnitsPerMicron])}]
+}
+settle_positions $pinned
+set shadow_moved [expr {$shadow_moved + [leave_shadow]}]
+set leaf_moved_total 0.0
+dict for {inst moved} $leaf_moves { set leaf_moved_total [expr {$leaf_moved_total + $moved}] }
+progress [format "clocks: %d registers on %d leaves, moved %.0f um in all towards them" \
+    [dict size $clocked] [dict size $leaf_added] $leaf_moved_total]
 
 progress "spares"
 
@@ -474,9 +614,6 @@ for {set port 0} {$port < 8} {incr port} {
     }
 }
 
-proc distance {first second} {
-    expr {abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])}
-}
 
 # ----------------------------------------------------------------------
 
@@ -582,63 +719,11 @@ foreach rewire $rewires {
 
 progress "clocks"
 
-# ----------------------------------------------------------------------
-# Clocks of the new registers
-# ----------------------------------------------------------------------
-
-# A new register takes the leaf net, nearest its place, that clocks frozen
-# registers from the clock gate or clock port of its reference register. Each new
-# register on a leaf counts as 4 um further off, and a leaf takes at most 6: run
-# E05 hung 47 of them on one leaf of the register bank.
-array set root_of {}
-proc clock_root {net} {
-    global root_of
-    set start [$net getName]
-    if {[info exists root_of($start)]} { return $root_of($start) }
-    for {set depth 0} {$depth < 64} {incr depth} {
-        foreach bterm [$net getBTerms] { return [set root_of($start) [$bterm getName]] }
-        set driver [net_driver $net]
-        if {$driver eq ""} { return [set root_of($start) ""] }
-        set inst [$driver getInst]
-        if {[string match ICG* [[$inst getMaster] getName]]} { return [set root_of($start) [$inst getName]] }
-        set input [$inst findITerm A]
-        if {$input eq "NULL" || [$input getNet] eq "NULL"} { return [set root_of($start) ""] }
-        set net [$input getNet]
-    }
-    error "clock tree over 64 deep behind $start"
-}
-set clock_leaves {}
-foreach inst [$block getInsts] {
-    if {![is_sequential [[$inst getMaster] getName]] || [dict exists $added_cells [$inst getName]]} continue
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
-    set leaf [$clock_pin getNet]
-    set driver [net_driver $leaf]
-    if {$driver eq ""} continue
-    dict set clock_leaves [clock_root $leaf] [$leaf getName] [inst_center [$driver getInst]]
-}
-set clocked {}
-set leaf_added {}
-dict for {inst entry} $plan {
-    if {![is_sequential [dict get $entry master]]} continue
-    if {![dict exists $clock_reference $inst]} { error "new register $inst has no reference register" }
-    set source [clock_root [pin_net [dict get $clock_reference $inst]]]
-    if {$source eq "" || ![dict exists $clock_leaves $source]} { error "no leaf clock net for $inst" }
-    set cell [dict get $db_cells $inst]
-    set position [inst_center $cell]
-    set best ""
-    dict for {leaf center} [dict get $clock_leaves $source] {
-        set taken [expr {[dict exists $leaf_added $leaf] ? [dict get $leaf_added $leaf] : 0}]
-        if {$taken >= 6} continue
-        set gap [expr {[distance $position $center] + $taken * [ord::microns_to_dbu 4.0]}]
-        if {$best eq "" || $gap < [lindex $best 1]} { set best [list $leaf $gap] }
-    }
-    if {$best eq ""} { error "no leaf clock net with room for $inst" }
-    dict incr leaf_added [lindex $best 0]
-    set clock_pin [$cell findITerm CLK]
+# Each new register joins the leaf chosen for it with its place
+dict for {inst leaf} $clocked {
+    set clock_pin [[dict get $db_cells $inst] findITerm CLK]
     if {[$clock_pin getNet] ne "NULL"} { $clock_pin disconnect }
-    $clock_pin connect [$block findNet [lindex $best 0]]
-    dict set clocked $inst [lindex $best 0]
+    $clock_pin connect [$block findNet $leaf]
 }
 
 progress "scan"
@@ -835,11 +920,18 @@ puts $report "Scan chains after the insertion"
 puts $report "chain  flops  latches  domain changes  unloads"
 puts $report [join $::scan_check_summary \n]
 puts $report ""
-puts $report "new registers, leaf clock net, chain, position and the stage after it, added scan wire"
+puts $report [format "new registers on leaf clock nets: %d on %d leaves (frozen slew at TT at most %.1f ps, at most %d a leaf)" \
+    [dict size $clocked] [dict size $leaf_added] $leaf_room $leaf_take]
+puts $report [format "moved towards their leaves: %.1f um in all (to within %.1f um of a leaf pin)" \
+    $leaf_moved_total [expr {$leaf_reach / double([$block getDbUnitsPerMicron])}]]
+puts $report ""
+puts $report "new registers, leaf clock net and its frozen slew at TT, move towards the leaf, chain, position and the stage after it, added scan wire"
 foreach entry [lsort -index 0 $scan_inserted] {
     lassign $entry name chain position after detour
-    puts $report [format "  %-50s %-34s %2d %4d  %-50s %6.1f um" $name [dict get $clocked $name] $chain $position $after $detour]
+    set leaf [dict get $clocked $name]
+    puts $report [format "  %-50s %-34s %5.1f ps %5.1f um %2d %4d  %-50s %6.1f um" $name $leaf [dict get $leaf_slew $leaf] \
+        [dict get $leaf_moves $name] $chain $position $after $detour]
 }
 close $report
 
-save_stage $build/5_1_eco_map.odb
+save_stage $::env(ECO_MAP_OUT)

@@ -88,6 +88,13 @@ E22     ECO      ECO patch    +12.6      0.0        +15.1  --         --    14,5
 E22r    ECO      detail route +10.9      0.0        +0.4   --         0     14,518.4     ``e20_patch_eco.rst``
 E23     ECO      touch-up     +10.7      0.0        +18.2  --         0     14,526       ``e20_patch_eco.rst``
 S14     ECO      sign-off     +10.7      0.0        +18.2  --         0     14,526       ``e20_patch_eco.rst``
+R09     7740ff3  repair round +15.3      0.0        +14.6  --         0     14,201.0     ``e24_leaf_eco.rst``
+E24     ECO      ECO patch    +12.6      0.0        +15.0  --         --    not kept     ``e24_leaf_eco.rst``
+E25     ECO      ECO patch    +12.6      0.0        +15.1  --         --    not kept     ``e24_leaf_eco.rst``
+E26     ECO      ECO patch    +12.6      0.0        +15.4  --         --    14,515.6     ``e24_leaf_eco.rst``
+E26r    ECO      detail route +6.9       0.0        +2.6   --         0     14,515.6     ``e24_leaf_eco.rst``
+E27     ECO      touch-up     +14.6      0.0        +17.9  --         0     14,555       ``e24_leaf_eco.rst``
+S15     ECO      sign-off     +15.5      0.0        +17.9  --         0     14,555       ``e24_leaf_eco.rst``
 ======= ======== ============ ========== ========== ====== ========== ===== ============ ===================================
 
 The area of S01, S02 and P04 is the synthesized cell area without the
@@ -163,6 +170,14 @@ E23 the repair round and two touch-up rounds on that route, whose area is
 sign-off's. S14 is the ECO's sign-off run on E23's database, which failed
 on the clock slew at TT alone. Their
 databases were overwritten by the later runs where marked not kept.
+
+R09 is the frozen database rebuilt by ``make gds`` of commit 52ca1ae from an
+empty build folder on a new machine, with R08's timing figures, and E24 to
+E27 and S15 are the logic-patch ECO with its registers hung on leaves with
+room, on R09: E24 and E25 are trials of the patch stage, E26 the patch stage
+of commit fb2544f, E26r its detailed route, E27 the repair round and two
+touch-up rounds, and S15 the ECO's sign-off run, which passed the clock
+slew and failed on the stale slew row and the rerouted-net goal.
 
 The mutant runs of the bench are recorded in ``m01_mutants.rst``, with M02
 the run that caught survivor 23. The hand-off view checks of run H01 are

@@ -50,19 +50,22 @@ databases (run H01, `doc/integration.rst`, section 2.3).
 Release 1.1 redoes the stale-tag ECO as a logic patch of the frozen
 synthesized netlist (`eco/README.rst`, specification section 12.8) and adds
 stand-alone hand-off SDCs, earliest-arrival models for hold and a bench test
-that catches mutant survivor 23. It has not been released. On R08's database
-the patch and its repair rounds (runs E22 and E23, `runs/e20_patch_eco.rst`)
-add 2,657 cells, against 9,361 in release 1.0, remove none, move one frozen
-cell and route 8,181 nets again (7.7%), against every net, with 701,971 um
-of wire (+5.1% over the frozen database, against +19.8%). Its sign-off run
-S14 passes every check, equivalence, RTL comparison and the [frozen] table
-among them, but the clock slew at TT: 72.4 ps against 60 ps on 21 clock pins
-at the register bank's new flops. That row and the wire goal of 2% stand in
-`signoff/pending`. Of the own checks, the latest flop now arrives at
-298.5 ps (under 300 ps), while the port register skew is 41.7 ps against
-40 ps and the utilization of the patched netlist 53.1% against 53%; both
-stand in `signoff/pending`. The ECO's hand-off views pass all 259 checks. A clean
-`make signoff` of release 1.1 has not been run. The table below gives
+that catches mutant survivor 23. It has not been released. The latest runs
+of it (R09 and E24 to E27, `runs/e24_leaf_eco.rst`) rebuilt the frozen
+database with R08's figures and patched it with the new registers hung on
+clock leaves that have room: 2,552 cells added by the patch stage and 349 by
+its repair round, against 9,361 in release 1.0, no frozen cell removed,
+3 moved, and 702,027 um of wire (+5.1% over the frozen database, against
++19.8%). Its sign-off run S15 passes every check but two: the pending row of
+S14's clock slew had nothing left under it (the clock slew at TT is now
+55.0 ps, against 72.4 ps in S14) and is removed, and the goals miss the
+wire growth of 2% and, at 8.14%, the bound of 8% on rerouted nets, since
+the repair round buffered 147 nets for six scan-enable pins over the slew
+limit. Both goals stand in `signoff/pending`. Of the own checks, the latest
+flop arrives at 296.6 ps (under 300 ps), while the port register skew is
+40.7 ps against 40 ps and the utilization of the patched netlist 53.1%
+against 53%; both stand in `signoff/pending`. A clean `make signoff` of
+release 1.1 has not been run. The table below gives
 release 1.0's figures.
 
 The targets of the specification against the measured results are given in

@@ -183,3 +183,22 @@ register skew is 40.7 ps against 40 ps (E23: 41.7 ps, frozen 40.8 ps), and
 the utilization of the patched netlist is 53.1% against 52 +- 1%, as
 before. The skew and utilization rows stand in ``signoff/pending`` with
 E27's figures.
+
+After the pending rows were changed (S14's slew row removed, the rerouted
+nets added), ``signoff run signoff/ecs_slice_eco.toml --only goals,clocks``
+on the same database, in a folder of its own, passed ``clocks``. Its
+``goals`` could not be judged, since a run of those two checks measures no
+bench, size or route figure, so the goals stand as S15 gave them.
+
+The ECO's hand-off views were built on E27's database (``make handoff
+HANDOFF_DESIGNS=eco``, 4 threads, 410 s), and ``make check-views`` passed
+all 259 checks on them. ``.ci/run`` passed 8 of 8 steps on clean clones of
+fb2544f and 4ca1444 with an empty HOME.
+
+7 Not run
+=========
+
+A repair round that splits only the pins over the slew limit, which would
+keep the rerouted nets near E23's count, was not tried, and neither goal
+that S15 missed has a fix in this record. Release 1.1, a clean ``make
+signoff``, has not been run.

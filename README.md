@@ -64,8 +64,9 @@ the repair round buffered 147 nets for six scan-enable pins over the slew
 limit. Both goals stand in `signoff/pending`. Of the own checks, the latest
 flop arrives at 296.6 ps (under 300 ps), while the port register skew is
 40.7 ps against 40 ps and the utilization of the patched netlist 53.1%
-against 53%; both stand in `signoff/pending`. A clean `make signoff` of
-release 1.1 has not been run. The table below gives
+against 53%; both stand in `signoff/pending`. The ECO's hand-off views of
+E27 pass all 259 checks. A clean `make signoff` of release 1.1 has not been
+run. The table below gives
 release 1.0's figures.
 
 The targets of the specification against the measured results are given in

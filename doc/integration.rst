@@ -315,7 +315,8 @@ Reset          Effect at the ports
 ``core_rst_n`` ``rspN_ready``, ``chkN_valid``, ``bprL_valid`` and
                ``reroute_mask`` go low at once and stay low until the core
                domain is active. No snooped read is recorded until then.
-               Every ring access is answered with an error response.
+               Every access that the core domain has not captured when
+               the pin falls is answered with an error response.
                Responses to reads snooped before the reset leave on ``chkN``
                as unexpected tags to source port 127. The ring keeps running.
 ``ring_rst_n`` ``ring_out_valid`` is low and no flit is taken or forwarded until

@@ -318,11 +318,18 @@ edge 2 after the response transfer.
     same port                                     read after it takes the loaded number.
 12  ring access during a core reset               Answered with the error command. Nothing is
                                                   written.
-13  ring access in the first ring cycle after a   Executed normally.
-    reset ends
+13  ring access after a reset ends               After a core reset, a request flit sampled at the
+                                                  third ``ring_clk`` edge after ``core_rst_n`` rises,
+                                                  or earlier, is answered with the error command, and
+                                                  one sampled at the fourth edge or later is executed
+                                                  normally. After a ring reset, an access in the first
+                                                  active ring cycle is executed normally.
 14  ring reset with an access in flight           No response flit is sent. A write whose request had
                                                   reached the core domain may or may not take effect.
-15  core reset with an access in flight           Answered with the error command.
+15  core reset with an access in flight           Answered with the error command, unless the core
+                                                  domain captured the access before the reset. Such
+                                                  an access may be answered normally, a read with
+                                                  the value at its capture.
 16  request flit for this slice while an access   Dropped without a response.
     is in progress
 17  response to an entry retired by a FENCE       UNEXPECTED, as case 4. In the stale-tag ECO it is

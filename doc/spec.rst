@@ -111,10 +111,13 @@ domain's reset at once through a two-flop reset synchronizer, which releases
 it on the domain's own clock. Everything else in the domain is reset
 synchronously, since the kit's scan flip-flops have no asynchronous reset.
 Each reset is also synchronized into the other domain, so the register
-handshake is held idle while either side is in reset. A reset pulse of any
-width that meets the synchronizer's minimum pulse width is enough, because
-the synchronizer holds the reset for two edges after the pin rises and the
-logic is cleared at those edges.
+handshake is held idle while either side is in reset. There the reset
+synchronizer holds the pulse and a two-flop synchronizer after it takes the
+assertion as well as the release, because the handshake reads the other
+domain's reset as data. A reset pulse of any width that meets the
+synchronizer's minimum pulse width is enough, because the synchronizer holds
+the reset for two edges after the pin rises and the logic is cleared at
+those edges.
 
 Counting the first rising edge of a domain's clock after its reset pin rises
 as edge 1, the domain is active from the cycle that begins at edge 3.
@@ -140,10 +143,16 @@ A core reset alone does the following:
   transmit number reads as 0 afterwards.
 * It records no snooped read until the domain is active. A read transferred
   at edge 4 or later is recorded.
-* It makes the ring node answer every access with an error response,
-  including an access that was in flight when the reset came. The ring
-  node's copy of the core reset is released at the second ``ring_clk`` edge
-  after the pin rises, which is always after the core domain is active.
+* It makes the ring node answer with an error response every access that
+  the core domain has not captured when the pin falls, and nothing of such
+  an access is written. The ring node's copy of the core reset is released
+  at the fourth ``ring_clk`` edge after the pin rises, which is always after
+  the core domain is active. A request flit sampled at the third
+  ``ring_clk`` edge after the pin rises, or earlier, is answered with the
+  error command, and one sampled at the fourth edge or later is executed
+  normally. The register bank takes no access until it has seen the ring
+  node's copy asserted and released, so a request that the ring node raised
+  before its copy was asserted is never executed after the reset.
 
 In the first active cycle every ``rspN_ready`` is high and the epoch timer
 starts a new epoch. Responses to reads snooped before the reset are answered
@@ -411,7 +420,16 @@ An access passes to the core domain by a four-phase request and acknowledge
 through two-flop synchronizers. The address and data are held stable until the
 acknowledge, and the core captures the access on the request. Both sides
 reset to idle, so a reset of either domain alone can neither start nor repeat
-an access.
+an access. The ring node holds its request high only while it waits for the
+acknowledge, so the handshake returns to idle from every state. After either
+reset the core side takes a request only once it has seen the request low,
+and after a core reset only once it has also seen the ring node's copy of the
+core reset asserted and released (section 3.2). The ring node raises its next
+request a ring cycle after its copy is released at the earliest, and the core
+side sees the release within four core cycles, so this needs a ``ring_clk``
+period longer than three ``core_clk`` periods. At 200 MHz against 1 GHz the
+margin is 2 ns. A faster ring clock could leave the request high before the
+core side takes it, and the handshake would wait for the next reset.
 
 The core side holds ``EPOCH``, ``FENCE``, ``DRAIN``, the transmit-number load
 registers and six 16-bit saturating error counters per port. Each port sends

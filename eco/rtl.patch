@@ -50,7 +50,7 @@ diff -ruN a/rtl/ecs_port.sv b/rtl/ecs_port.sv
 diff -ruN a/rtl/ecs_reg_bank.sv b/rtl/ecs_reg_bank.sv
 --- a/rtl/ecs_reg_bank.sv
 +++ b/rtl/ecs_reg_bank.sv
-@@ -23,7 +23,8 @@
+@@ -24,7 +24,8 @@
    output logic [7:0]  seq_load_endpoint,
    output logic [31:0] seq_load_value,
    input  logic [7:0]  seq_load_done,
@@ -60,15 +60,15 @@ diff -ruN a/rtl/ecs_reg_bank.sv b/rtl/ecs_reg_bank.sv
  );
  
    localparam logic [9:0]  EPOCH_ADDRESS    = 10'h000;
-@@ -35,6 +36,7 @@
+@@ -36,6 +37,7 @@
    localparam logic [9:0]  SEQ_BUSY_ADDRESS = 10'h006;
    localparam logic [15:0] EPOCH_RESET      = 16'h0400;
    localparam int          COUNTERS         = 6;
 +  localparam logic [3:0]  STALE_INDEX      = 4'd6;
  
    logic                     request_sync;
-   logic                     armed;
-@@ -55,6 +57,10 @@
+   logic                     core_reset_return;
+@@ -58,6 +60,10 @@
    logic [15:0]              counter_value;
    logic [8*COUNTERS-1:0]    event_seen;
    logic [8*COUNTERS-1:0]    counter_clear;
@@ -79,7 +79,7 @@ diff -ruN a/rtl/ecs_reg_bank.sv b/rtl/ecs_reg_bank.sv
  
    // ----------------------------------------------------------------------
    // Handshake, core side
-@@ -85,7 +91,8 @@
+@@ -116,7 +122,8 @@
  
    // Address decode
    assign counter_space = address[9:7] == 3'b010 && address[3:0] < 4'(COUNTERS);
@@ -89,7 +89,7 @@ diff -ruN a/rtl/ecs_reg_bank.sv b/rtl/ecs_reg_bank.sv
    assign seq_busy      = |seq_load;
    assign refused       = !valid_address || (write && address == SEQ_HI_ADDRESS && seq_busy);
    assign seq_start     = capture && write && address == SEQ_HI_ADDRESS && !seq_busy;
-@@ -102,7 +109,9 @@
+@@ -133,7 +140,9 @@
        SEQ_LO_ADDRESS:   register_value = seq_low;
        SEQ_HI_ADDRESS:   register_value = seq_high;
        SEQ_BUSY_ADDRESS: register_value = {15'd0, seq_busy};
@@ -100,7 +100,7 @@ diff -ruN a/rtl/ecs_reg_bank.sv b/rtl/ecs_reg_bank.sv
      endcase
    end
  
-@@ -198,4 +207,23 @@
+@@ -229,4 +238,23 @@
      end
    end
  
@@ -188,7 +188,7 @@ diff -ruN a/rtl/ecs_rsp_checker.sv b/rtl/ecs_rsp_checker.sv
 diff -ruN a/rtl/ecs_slice.sv b/rtl/ecs_slice.sv
 --- a/rtl/ecs_slice.sv
 +++ b/rtl/ecs_slice.sv
-@@ -124,6 +124,7 @@
+@@ -126,6 +126,7 @@
    logic [31:0]  seq_load_value;
    logic [7:0]   seq_load_done;
    logic [47:0]  count_event;
@@ -196,7 +196,7 @@ diff -ruN a/rtl/ecs_slice.sv b/rtl/ecs_slice.sv
    logic         access_request;
    logic [9:0]   access_address;
    logic         access_write;
-@@ -231,6 +232,7 @@
+@@ -256,6 +257,7 @@
      .seq_load_value    (seq_load_value),
      .seq_load_done     (seq_load_done[0]),
      .count_event       (count_event[5:0]),
@@ -204,7 +204,7 @@ diff -ruN a/rtl/ecs_slice.sv b/rtl/ecs_slice.sv
      .drained           (drained[0])
    );
  
-@@ -261,6 +263,7 @@
+@@ -286,6 +288,7 @@
      .seq_load_value    (seq_load_value),
      .seq_load_done     (seq_load_done[1]),
      .count_event       (count_event[11:6]),
@@ -212,7 +212,7 @@ diff -ruN a/rtl/ecs_slice.sv b/rtl/ecs_slice.sv
      .drained           (drained[1])
    );
  
-@@ -291,6 +294,7 @@
+@@ -316,6 +319,7 @@
      .seq_load_value    (seq_load_value),
      .seq_load_done     (seq_load_done[2]),
      .count_event       (count_event[17:12]),
@@ -220,7 +220,7 @@ diff -ruN a/rtl/ecs_slice.sv b/rtl/ecs_slice.sv
      .drained           (drained[2])
    );
  
-@@ -321,6 +325,7 @@
+@@ -346,6 +350,7 @@
      .seq_load_value    (seq_load_value),
      .seq_load_done     (seq_load_done[3]),
      .count_event       (count_event[23:18]),
@@ -228,7 +228,7 @@ diff -ruN a/rtl/ecs_slice.sv b/rtl/ecs_slice.sv
      .drained           (drained[3])
    );
  
-@@ -351,6 +356,7 @@
+@@ -376,6 +381,7 @@
      .seq_load_value    (seq_load_value),
      .seq_load_done     (seq_load_done[4]),
      .count_event       (count_event[29:24]),
@@ -236,7 +236,7 @@ diff -ruN a/rtl/ecs_slice.sv b/rtl/ecs_slice.sv
      .drained           (drained[4])
    );
  
-@@ -381,6 +387,7 @@
+@@ -406,6 +412,7 @@
      .seq_load_value    (seq_load_value),
      .seq_load_done     (seq_load_done[5]),
      .count_event       (count_event[35:30]),
@@ -244,7 +244,7 @@ diff -ruN a/rtl/ecs_slice.sv b/rtl/ecs_slice.sv
      .drained           (drained[5])
    );
  
-@@ -411,6 +418,7 @@
+@@ -436,6 +443,7 @@
      .seq_load_value    (seq_load_value),
      .seq_load_done     (seq_load_done[6]),
      .count_event       (count_event[41:36]),
@@ -252,7 +252,7 @@ diff -ruN a/rtl/ecs_slice.sv b/rtl/ecs_slice.sv
      .drained           (drained[6])
    );
  
-@@ -441,6 +449,7 @@
+@@ -466,6 +474,7 @@
      .seq_load_value    (seq_load_value),
      .seq_load_done     (seq_load_done[7]),
      .count_event       (count_event[47:42]),
@@ -260,7 +260,7 @@ diff -ruN a/rtl/ecs_slice.sv b/rtl/ecs_slice.sv
      .drained           (drained[7])
    );
  
-@@ -488,7 +497,8 @@
+@@ -514,7 +523,8 @@
      .seq_load_endpoint (seq_load_endpoint),
      .seq_load_value    (seq_load_value),
      .seq_load_done     (seq_load_done),

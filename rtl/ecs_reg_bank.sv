@@ -7,6 +7,7 @@ module ecs_reg_bank (
   input  logic        core_reset,
   input  logic        output_reset,
   input  logic        ring_reset,
+  input  logic        ring_core_reset,
   input  logic        request,
   input  logic [9:0]  address,
   input  logic        write,
@@ -37,6 +38,8 @@ module ecs_reg_bank (
   localparam int          COUNTERS         = 6;
 
   logic                     request_sync;
+  logic                     core_reset_return;
+  logic                     reset_returned;
   logic                     armed;
   logic                     capture;
   logic                     counter_space;
@@ -59,21 +62,49 @@ module ecs_reg_bank (
   // ----------------------------------------------------------------------
   // Handshake, core side
   // ----------------------------------------------------------------------
-  ecs_sync u_request_sync (
+  // ring_reset is the ring reset and ring_core_reset the ring node's copy of
+  // the core reset, each already through a synchronizer into its reader's
+  // domain. The request synchronizer has no reset, so after a core reset it
+  // shows the ring side's request as it is, not a low of its own.
+  ecs_sync #(
+    .RESET (1'b0)
+  ) u_request_sync (
     .clk      (core_clk),
-    .reset    (core_reset),
+    .reset    (1'b0),
     .async_in (request),
     .sync_out (request_sync)
   );
 
-  // After either reset the request must be seen low once before a new one
-  // is taken, so a request left high across the reset is never replayed.
+  ecs_sync #(
+    .RESET (1'b0)
+  ) u_core_reset_return_sync (
+    .clk      (core_clk),
+    .reset    (1'b0),
+    .async_in (ring_core_reset),
+    .sync_out (core_reset_return)
+  );
+
+  // The ring node sees a core reset some ring cycles after this domain, and
+  // until then can still raise a request that it will answer with the error
+  // command. So after a core reset no access is taken before the ring node's
+  // copy of the reset has been seen high and then low again. The ring node
+  // lowers its request at the latest at the edge where its copy falls, and
+  // raises the next one a ring cycle later at the earliest.
   always_ff @(posedge core_clk) begin
-    if (core_reset || ring_reset) begin
+    if (core_reset)
+      reset_returned <= 1'b0;
+    else if (core_reset_return)
+      reset_returned <= 1'b1;
+  end
+
+  // After either reset the request must also be seen low once before a new
+  // one is taken, so a request left high across the reset is never taken.
+  always_ff @(posedge core_clk) begin
+    if (core_reset || ring_reset || core_reset_return) begin
       armed       <= 1'b0;
       acknowledge <= 1'b0;
     end else if (!armed) begin
-      armed <= !request_sync;
+      armed <= reset_returned && !request_sync;
     end else if (acknowledge) begin
       acknowledge <= request_sync;
     end else if (request_sync) begin

@@ -70,15 +70,19 @@ module ecs_ring_node (
   // ----------------------------------------------------------------------
   // Access state machine
   // ----------------------------------------------------------------------
-  // The core reset is judged one cycle after the request is taken, because
-  // its synchronizer releases up to two ring cycles after the core domain
-  // is active. An access that follows the core reset closely then runs.
-  // WAIT also lets the acknowledge of the previous access fall first.
+  // core_in_reset is the core reset through a synchronizer into this
+  // domain. It is judged one cycle after the request is taken, and it
+  // releases two ring cycles after the core reset's own synchronizer, so an
+  // access that follows the core reset closely is answered with the error
+  // command. WAIT also lets the acknowledge of the previous access fall
+  // first. The request is high only in REQUEST: every other state clears
+  // it, so the handshake returns to idle from any state.
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
       state   <= IDLE;
       request <= 1'b0;
     end else begin
+      request <= 1'b0;
       case (state)
         IDLE: begin
           if (for_node)
@@ -93,10 +97,10 @@ module ecs_ring_node (
           end
         end
         REQUEST: begin
-          if (core_in_reset || acknowledge_sync) begin
-            state   <= RESPOND;
-            request <= 1'b0;
-          end
+          if (core_in_reset || acknowledge_sync)
+            state <= RESPOND;
+          else
+            request <= 1'b1;
         end
         RESPOND: begin
           if (!forward)

@@ -110,7 +110,9 @@ module ecs_slice #(
   logic         north_output_reset;
   logic         ring_reset;
   logic         ring_reset_core;
+  logic         ring_reset_core_sync;
   logic         core_reset_ring;
+  logic         core_reset_ring_sync;
   logic [7:0]   epoch_tick;
   logic         epoch_restart;
   logic [15:0]  epoch;
@@ -199,6 +201,29 @@ module ecs_slice #(
     .clk   (ring_clk),
     .rst_n (core_rst_n),
     .reset (core_reset_ring)
+  );
+
+  // The register bank reads the ring reset, and the ring node the core
+  // reset, as data in the access handshake. The reset synchronizer above
+  // each holds a pulse of any width until the reader's clock has seen it,
+  // and the two-flop synchronizer after it gives every flip-flop of the
+  // reader one decision at each edge, on assertion as on release.
+  ecs_sync #(
+    .RESET (1'b0)
+  ) u_ring_reset_core_data_sync (
+    .clk      (core_clk),
+    .reset    (1'b0),
+    .async_in (ring_reset_core),
+    .sync_out (ring_reset_core_sync)
+  );
+
+  ecs_sync #(
+    .RESET (1'b0)
+  ) u_core_reset_ring_data_sync (
+    .clk      (ring_clk),
+    .reset    (1'b0),
+    .async_in (core_reset_ring),
+    .sync_out (core_reset_ring_sync)
   );
 
   // ----------------------------------------------------------------------
@@ -471,7 +496,8 @@ module ecs_slice #(
     .core_clk          (core_clk),
     .core_reset        (core_reset),
     .output_reset      (east_output_reset),
-    .ring_reset        (ring_reset_core),
+    .ring_reset        (ring_reset_core_sync),
+    .ring_core_reset   (core_reset_ring_sync),
     .request           (access_request),
     .address           (access_address),
     .write             (access_write),
@@ -494,7 +520,7 @@ module ecs_slice #(
   ecs_ring_node u_ring_node (
     .ring_clk       (ring_clk),
     .ring_reset     (ring_reset),
-    .core_in_reset  (core_reset_ring),
+    .core_in_reset  (core_reset_ring_sync),
     .ring_in_valid  (ring_in_valid),
     .ring_in_hop    (ring_in_hop),
     .ring_in_cmd    (ring_in_cmd),

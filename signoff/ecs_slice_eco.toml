@@ -137,8 +137,8 @@ reason = "descriptor bits 63 to 39 are not used by the slice (interface, read de
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_reg_bank.acknowledge", "u_ring_node.request"]
-reason = "four-phase handshake of a ring access to the core registers; each side takes the other's level through a two-flop synchronizer"
+from   = ["u_reg_bank.acknowledge", "u_ring_node.request", "u_core_reset_ring_data_sync.sync_out"]
+reason = "four-phase handshake of a ring access to the core registers; each side takes the other's level through a two-flop synchronizer, and the register bank takes the ring node's synchronized copy of the core reset through one more"
 
 [[crossing]]
 scheme = "qualified"
@@ -154,4 +154,4 @@ reason = "held by the register bank from its acknowledge until the request falls
 scheme = "reset"
 from   = ["core_rst_n", "ring_rst_n"]
 modes  = ["func"]
-reason = "asynchronous reset pins, each released through a two-flop reset synchronizer in every domain that uses it"
+reason = "asynchronous reset pins, each released through a two-flop reset synchronizer in every domain that uses it; where one domain reads the other's reset as data in the access handshake, the reset synchronizer holds the pulse and a two-flop synchronizer after it takes its assertion and its release, so no flip-flop of the reader takes the reset's assertion except through a synchronizer"

@@ -568,6 +568,10 @@ module ecs_slice_tb;
   bit     ring_reset_req = 0;
   bit     ring_release_req = 0;
 
+  // Core reset as the ring node sees it, in ring edges
+  longint core_release_ring_edge = -1;   // ring edge 1 after core_rst_n rises, -1 from its fall
+  bit     core_release_ring_pending = 0;
+
   // East and north
   bit           chk_hold [PORTS];
   logic [127:0] chk_last [PORTS];
@@ -664,6 +668,10 @@ module ecs_slice_tb;
       ring_rel1 <= rcyc + 1;
       ring_rel_pending <= 0;
     end
+    if (core_release_ring_pending && core_rst_n) begin
+      core_release_ring_edge <= rcyc + 1;
+      core_release_ring_pending <= 0;
+    end
   end
 
   // ----------------------------------------------------------------------
@@ -721,6 +729,8 @@ module ecs_slice_tb;
       core_rst_n = 0;
       core_assert_edge = e;
       core_rel1 = -1;
+      core_release_ring_edge = -1;
+      core_release_ring_pending = 0;
       model.core_reset();
       epoch_shadow = EPOCH_RESET;
       fence_shadow = 8'h00;
@@ -730,6 +740,7 @@ module ecs_slice_tb;
       core_release_req = 0;
       core_rst_n = 1;
       core_rel_pending = 1;
+      core_release_ring_pending = 1;
     end
 
     quiet_now = core_quiet_cycle(cyc);
@@ -916,6 +927,8 @@ module ecs_slice_tb;
   bit          req_got = 0;
   bit          req_busy = 0;
   bit          req_cancelled = 0;
+  bit          req_test_refusal = 0;   // send while the core reset refuses the access
+  longint      req_due_edge = -1;      // ring edge at which the request flit is sampled, -1 for any
   logic [1:0]  req_cmd;
   logic [9:0]  req_addr;
   logic [15:0] req_data;
@@ -932,6 +945,13 @@ module ecs_slice_tb;
 
   function automatic bit ring_quiet_cycle(longint c);
     return c >= ring_assert_edge && (ring_rel1 < 0 || c <= ring_rel1 + 1);
+  endfunction
+
+  // The ring node's copy of the core reset is released at ring edge 4 after
+  // core_rst_n rises. A request flit sampled at that edge or later is executed,
+  // and one sampled earlier is answered with the error command.
+  function automatic bit ring_core_ready(longint edge_n);
+    return core_rst_n && core_release_ring_edge >= 0 && edge_n >= core_release_ring_edge + 3;
   endfunction
 
   always @(negedge ring_clk) ring_step();
@@ -1002,7 +1022,8 @@ module ecs_slice_tb;
       extra_go = 0;
       f = extra_flit;
       sent = 1;
-    end else if (req_go && ring_active(e)) begin
+    end else if (req_go && ring_active(e) &&
+                 (req_due_edge >= 0 ? e >= req_due_edge : req_test_refusal || ring_core_ready(e))) begin
       req_go      = 0;
       req_edge    = e;
       req_pending = 1;
@@ -1065,6 +1086,23 @@ module ecs_slice_tb;
     rcmd  = req_got ? rsp_cmd_seen : 2'd0;
     rdata = rsp_data_seen;
     req_busy = 0;
+  endtask
+
+  // One access sampled at the given ring edge after core_rst_n rises, counting
+  // the first rising edge of ring_clk as edge 1. Call it between the fall of
+  // core_rst_n and ring edge 2 after its rise.
+  task automatic ring_access_after_core_reset(input int ring_edge, input logic [1:0] cmd, input logic [9:0] addr,
+                                              input logic [15:0] data, output logic [1:0] rcmd,
+                                              output logic [15:0] rdata);
+    longint due;
+    while (core_release_ring_edge < 0) @(negedge ring_clk);
+    due = core_release_ring_edge + ring_edge - 1;
+    req_due_edge = due;
+    ring_access(cmd, addr, data, rcmd, rdata);
+    req_due_edge = -1;
+    if (req_edge != due)
+      fail($sformatf("access due at ring edge %0d after the core reset sampled at ring edge %0d", ring_edge,
+                     req_edge - core_release_ring_edge + 1));
   endtask
 
   task automatic reg_read(input logic [9:0] addr, output logic [15:0] value, output bit ok);
@@ -1940,8 +1978,6 @@ module ecs_slice_tb;
   task automatic run_reset_core();
     logic [1:0]  rcmd;
     logic [15:0] rdata;
-    logic [15:0] seq_lo_before;
-    bit          ok;
     for (int p = 0; p < PORTS; p++) begin
       link[p].knobs.ep_set = '{8 * p, 8 * p + 1, 100 + 2 * p, 101 + 2 * p};
       link[p].knobs.snoop_pct = 70;
@@ -1951,7 +1987,6 @@ module ecs_slice_tb;
     end
     foreign_pct = 10;
     write_ok(ADDR_SEQ_LO, 16'h5A5A);
-    seq_lo_before = 16'h5A5A;
     cycles(1000);
 
     // Core reset with a ring write in flight, then accesses during the reset
@@ -1964,23 +1999,36 @@ module ecs_slice_tb;
     join
     if (rcmd != CMD_ERROR)
       fail($sformatf("ring write in flight at a core reset answered with cmd %0d, expected an error response", rcmd));
+    req_test_refusal = 1;
     expect_error(CMD_WRITE, ADDR_FENCE, 16'h00FF);
     expect_error(CMD_READ, ADDR_EPOCH, 16'h0);
+    req_test_refusal = 0;
 
-    // Release, with a ring access sent as the domain becomes active
+    // Release, with a write sampled at ring edge 3: refused, nothing written
     core_release_req = 1;
-    while (!(core_rel1 >= 0 && cyc >= core_rel1 + 1)) @(posedge core_clk);
-    ring_access(CMD_WRITE, ADDR_SEQ_LO, 16'h1234, rcmd, rdata);
+    ring_access_after_core_reset(3, CMD_WRITE, ADDR_SEQ_LO, 16'h1234, rcmd, rdata);
+    if (rcmd != CMD_ERROR || rdata !== 16'h0000)
+      fail($sformatf("write sampled at ring edge 3 after a core reset answered with cmd %0d data %04h, expected an error response",
+                     rcmd, rdata));
     wait_core_active();
-    $display("core reset released: edge 1 at cycle %0d, ring access answered with cmd %0d, %0d responses taken in the first active cycle",
-             core_rel1, rcmd, first_active_responses);
-    reg_read(ADDR_SEQ_LO, rdata, ok);
-    if (rcmd == CMD_RESPONSE && rdata !== 16'h1234)
-      fail($sformatf("SEQ_LO reads %04h after an accepted write of 1234 at the end of a core reset", rdata));
-    if (rcmd == CMD_ERROR && rdata !== seq_lo_before && rdata !== 16'h0000)
-      fail($sformatf("SEQ_LO reads %04h after a refused write at the end of a core reset", rdata));
+    $display("core reset released: edge 1 at cycle %0d and ring edge %0d, ring access at ring edge %0d answered with cmd %0d, %0d responses taken in the first active cycle",
+             core_rel1, core_release_ring_edge, req_edge, rcmd, first_active_responses);
+    expect_read(ADDR_SEQ_LO, 16'h0000, "SEQ_LO after a write refused at the end of a core reset");
     expect_read(ADDR_EPOCH, EPOCH_RESET, "EPOCH after core reset");
     expect_read(ADDR_FENCE, 16'h0000, "FENCE after core reset");
+    cycles(200);
+
+    // Second core reset, with a write sampled at ring edge 4: executed
+    core_reset_pulse(10);
+    ring_access_after_core_reset(4, CMD_WRITE, ADDR_SEQ_LO, 16'h1234, rcmd, rdata);
+    if (rcmd != CMD_RESPONSE || rdata !== 16'h1234)
+      fail($sformatf("write sampled at ring edge 4 after a core reset answered with cmd %0d data %04h, expected a response",
+                     rcmd, rdata));
+    $display("core reset released: edge 1 at cycle %0d and ring edge %0d, ring access at ring edge %0d answered with cmd %0d",
+             core_rel1, core_release_ring_edge, req_edge, rcmd);
+    expect_read(ADDR_SEQ_LO, 16'h1234, "SEQ_LO after a write at the end of a core reset");
+    expect_read(ADDR_EPOCH, EPOCH_RESET, "EPOCH after the second core reset");
+    expect_read(ADDR_FENCE, 16'h0000, "FENCE after the second core reset");
     cycles(600);
 
     // Reload the transmit numbers from the far end, which kept counting
@@ -2042,6 +2090,8 @@ module ecs_slice_tb;
   endtask
 
   task automatic run_after_reset();
+    logic [1:0]  rcmd;
+    logic [15:0] rdata;
     snoop_active_only = 1;
     for (int p = 0; p < PORTS; p++) begin
       link[p].knobs.sweep = 1;
@@ -2049,6 +2099,12 @@ module ecs_slice_tb;
       link[p].knobs.delay_min = 3;
       link[p].knobs.delay_max = 30;
     end
+
+    // EPOCH read sampled at ring edge 3 after the power-on core reset: refused
+    ring_access_after_core_reset(3, CMD_READ, ADDR_EPOCH, 16'h0, rcmd, rdata);
+    if (rcmd != CMD_ERROR || rdata !== 16'h0000)
+      fail($sformatf("read sampled at ring edge 3 after the power-on reset answered with cmd %0d data %04h, expected an error response",
+                     rcmd, rdata));
     cycles(600);
     drain(5000);
 
@@ -2060,6 +2116,12 @@ module ecs_slice_tb;
       link[p].sweep_next = 255 - 32 * p;
     end
     all_knobs(0, 1);
+
+    // EPOCH read sampled at ring edge 4: executed
+    ring_access_after_core_reset(4, CMD_READ, ADDR_EPOCH, 16'h0, rcmd, rdata);
+    if (rcmd != CMD_RESPONSE || rdata !== EPOCH_RESET)
+      fail($sformatf("read of EPOCH sampled at ring edge 4 after a core reset answered with cmd %0d data %04h, expected a response with %04h",
+                     rcmd, rdata, EPOCH_RESET));
     cycles(600);
     final_checks();
   endtask

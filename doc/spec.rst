@@ -503,8 +503,8 @@ every 130 nm of its 25.4 um eighth.
 
 The process and thermal monitor keep-out is 24 x 24 um, with its lower-left
 corner at (12.0, 36.0) um from the lower-left corner of the slice's die
-area, snapped to the row and track grid. It has a 2 um halo and blocks placement and every signal
-layer. It lies across the paths of ports 1 and 2, whose nets route around
+area, snapped to the row and track grid. It has a 2 um halo, and the
+keep-out with its halo blocks placement and every signal layer (M1 to M7). It lies across the paths of ports 1 and 2, whose nets route around
 it.
 
 7.4 Macros

@@ -73,17 +73,18 @@ if {abs([lindex $keepout_halo 0] - $x1 + 2.0) > 1e-6 || abs([lindex $keepout_hal
     fail "keep-out halo $keepout_halo is not 2 um"
 }
 
-# No routing layer is open over it, and nothing is placed in it or its halo
+# No routing layer is open over it or its halo, and nothing is placed in either
+lassign $keepout_halo hx1 hy1 hx2 hy2
 set blocked {}
 foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
     set covered [box_um $box]
-    if {[lindex $covered 0] <= $x1 + 1e-6 && [lindex $covered 1] <= $y1 + 1e-6 && [lindex $covered 2] >= $x2 - 1e-6 && [lindex $covered 3] >= $y2 - 1e-6} {
+    if {[lindex $covered 0] <= $hx1 + 1e-6 && [lindex $covered 1] <= $hy1 + 1e-6 && [lindex $covered 2] >= $hx2 - 1e-6 && [lindex $covered 3] >= $hy2 - 1e-6} {
         lappend blocked [[$box getTechLayer] getName]
     }
 }
 foreach layer {M1 M2 M3 M4 M5 M6 M7} {
-    if {$layer ni $blocked} { fail "$layer is open over the keep-out" }
+    if {$layer ni $blocked} { fail "$layer is open over the keep-out or its halo" }
 }
 proc same {a b} {
     foreach x $a y $b { if {abs($x - $y) > 1e-3} { return 0 } }
@@ -98,6 +99,27 @@ foreach inst [$block getInsts] {
     if {[$inst isPlaced] && [overlap [box_um [$inst getBBox]] $keepout_halo]} {
         fail "[$inst getName] is placed in the keep-out or its halo"
     }
+}
+
+# No signal wire over the keep-out or its halo, on a routed database
+set paths [odb::new_dbWirePathItr]
+set path  [odb::new_dbWirePath]
+set shape [odb::new_dbWirePathShape]
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    odb::dbWirePathItr_begin $paths $wire
+    set hit 0
+    while {!$hit && [odb::dbWirePathItr_getNextPath $paths $path]} {
+        while {[odb::dbWirePathItr_getNextShape $paths $shape]} {
+            if {[overlap [box_um [odb::dbWirePathShape_shape_get $shape]] $keepout_halo]} {
+                set hit 1
+                break
+            }
+        }
+    }
+    if {$hit} { fail "net [$net getName] is routed over the keep-out or its halo" }
 }
 foreach row [$block getRows] {
     if {[overlap [box_um [$row getBBox]] $keepout_halo]} { fail "row [$row getName] runs into the keep-out" }

@@ -49,7 +49,8 @@ declare -A expected=(
     [utilization]='^utilization at the floorplan .* FAIL'
     [outline]='^outline height to width .* FAIL'
     [keepout_box]='^keep-out box .* FAIL'
-    [keepout]='^cells over keep-out and 2 um halo +1 .* FAIL;^signal nets routed over keep-out +1 .* FAIL'
+    [keepout]='^cells over keep-out and 2 um halo +1 .* FAIL;^signal nets routed over keep-out and 2 um halo +1 .* FAIL'
+    [keepout_halo]='^signal nets routed over keep-out and 2 um halo +1 .* FAIL'
     [clock]='^ring_clk insertion delay, SS .* FAIL;^ring_clk skew at port registers, SS .* FAIL;^macro clock advance, SS .* info .*u_port0\.u_entry_table'
 )
 
@@ -59,7 +60,7 @@ cases() {
         echo "FAIL no database $source"
         return 1
     fi
-    for name in slvt utilization outline keepout_box keepout clock; do
+    for name in slvt utilization outline keepout_box keepout keepout_halo clock; do
         local folder=build/targets/cases/$name
         mkdir -p "$folder"
         if ! CASE_SOURCE="$source" CASE_OUTPUT="$folder/bad.odb" timeout $time_limit \

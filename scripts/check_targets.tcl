@@ -213,13 +213,15 @@ measure "cells over keep-out and 2 um halo" "none" {
     list [llength $names] [expr {![llength $names]}] [join [lrange $names 0 2] ", "]
 }
 
-# Every shape of every signal wire. A database without detailed routing fails, since
-# its wires can't be judged.
-measure "signal nets routed over keep-out" "none" {
+# Every shape of every signal wire, against the keep-out with its 2 um halo. A database
+# without detailed routing fails, since its wires can't be judged.
+measure "signal nets routed over keep-out and 2 um halo" "none" {
     if {[llength $keepout] != 4} { error "no keep-out property in the database" }
     set crossing {}
     set unrouted 0
-    lassign [lmap value $keepout { expr {round($value * $dbu)} }] x1 y1 x2 y2
+    lassign $keepout kx1 ky1 kx2 ky2
+    lassign [lmap value [list [expr {$kx1 - 2.0}] [expr {$ky1 - 2.0}] [expr {$kx2 + 2.0}] [expr {$ky2 + 2.0}]] \
+                 { expr {round($value * $dbu)} }] x1 y1 x2 y2
     set paths [odb::new_dbWirePathItr]
     set path  [odb::new_dbWirePath]
     set shape [odb::new_dbWirePathShape]

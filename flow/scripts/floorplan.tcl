@@ -82,8 +82,10 @@ set keepout [lmap value [list $keepout_x1 $keepout_y1 $keepout_x2 $keepout_y2] {
 set keepout_halo [lmap value [list [expr {$keepout_x1 - $halo}] [expr {$keepout_y1 - $halo}] \
                                    [expr {$keepout_x2 + $halo}] [expr {$keepout_y2 + $halo}]] { format %.3f $value }]
 
+# Routing obstructions on M1 to M7 and a placement blockage over the keep-out with its
+# halo, so no cell and no signal wire comes within 2 um of the monitor
 foreach layer {M1 M2 M3 M4 M5 M6 M7} {
-    odb::dbObstruction_create $block [$tech findLayer $layer] {*}[lmap value $keepout { to_dbu $value }]
+    odb::dbObstruction_create $block [$tech findLayer $layer] {*}[lmap value $keepout_halo { to_dbu $value }]
 }
 odb::dbBlockage_create $block {*}[lmap value $keepout_halo { to_dbu $value }]
 odb::dbStringProperty_create $block keepout $keepout

@@ -348,6 +348,10 @@ checked with ``SEQ_BUSY``.
 6.1 After a core reset alone
 ----------------------------
 
+Software learns of a core reset alone from the die's reset control, which
+drives ``core_rst_n``. The slice shows it only by the error responses to
+ring accesses that it refuses.
+
 The far end keeps its own sequence count for each endpoint, and a core reset
 of the slice sets every transmit number to 0. The die must therefore hold
 new reads on the slice's ports until the numbers are loaded again:
@@ -363,8 +367,9 @@ new reads on the slice's ports until the numbers are loaded again:
    reset values.
 5. Let reads resume.
 
-A load completes only in a cycle without a read in the port's request
-pipeline, which is why reads are held during the sequence.
+A load enters the port's request pipeline in a cycle in which no tracked
+read is snooped on the port, so under a read in every cycle it does not
+complete. Reads are held during the sequence for that reason.
 
 6.2 Fence
 ---------

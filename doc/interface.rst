@@ -440,9 +440,10 @@ Address         Access Reset    Function
 A write to ``SEQ_HI`` while ``SEQ_BUSY`` is 1 is answered with an error
 response and starts nothing. The load uses the values of ``SEQ_SEL`` and
 ``SEQ_LO`` held when ``SEQ_HI`` was written, so both may be written again
-during a load. A load waits for a cycle in which it cannot meet
-a read in the port's request pipeline, so under a read in every cycle it does
-not complete. It is meant for a port without traffic.
+during a load. A load enters the port's request pipeline in a cycle in
+which no tracked read is snooped on the port, and takes effect between the
+reads around it (case 11), so under a read in every cycle it does not
+complete. It is meant for a port without traffic.
 
 The error counters of each port are given in the following table. Each
 saturates at its largest value, and a write of any value clears it.

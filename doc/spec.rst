@@ -272,10 +272,13 @@ response is counted and discarded, and its read is left to its timeout. A
 corrupted tag therefore cannot retire another read or send poison to another
 source.
 
-``rspN_ready`` comes from a register fed by the queue's next free count. It
-is high when the queue can hold every header already in S0, S1 and S2 plus
-one more, so no header is ever dropped and the rate stays at one per cycle
-while the crossbar is ready. The depth is derived in section 10.1.
+``rspN_ready`` comes from a register fed by the queue's next free count.
+``rspN_ready`` at edge t is set at edge t-1 from the state after edge t-2.
+It is high when the headers in the output queue and in S2, each response or
+injected answer in S0 and S1 or entering S1 at edge t-1, and the slot of
+edge t-1, used or not, come to fewer than 5, or to 5 when the head is
+transferred at edge t-1. No header is therefore ever dropped, and the rate
+stays at one per cycle while the crossbar is ready. The depth is derived in section 10.1.
 
 4.4 Entry state
 ---------------

@@ -25,6 +25,9 @@ xcheck:
 # Scan shift through every chain of the final netlist
 -include scripts/scan_shift.mk
 
+# Directed bench of the ring handshake and the reset copies' structural check
+-include scripts/handshake.mk
+
 # ----------------------------------------------------------------------
 # Protocol models (outside CI)
 # ----------------------------------------------------------------------

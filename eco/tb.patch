@@ -169,7 +169,7 @@
    // Ambiguous reads of a transmit-number load
    bit      amb_on = 0;
    int      amb_port = -1;
-@@ -722,6 +793,7 @@
+@@ -742,6 +813,7 @@
      bit     quiet_now;
      bit     first_active;
      bit     active;
@@ -177,7 +177,7 @@
      e = cyc + 1;
  
      if (core_reset_req) begin
-@@ -752,8 +824,10 @@
+@@ -761,8 +833,10 @@
      if (!quiet_now && core_rst_n && !fence_inflight && cyc > fence_settle && reroute_mask !== fence_shadow)
        fail($sformatf("reroute_mask %02h, FENCE is %02h", reroute_mask, fence_shadow));
  
@@ -188,7 +188,7 @@
        bit ready;
        bit rsp_go;
        bit snp_go;
-@@ -838,10 +912,20 @@
+@@ -847,10 +921,20 @@
        rsp_go = lk.rsp_valid && (e != core_assert_edge) && rsp_ready[p] === 1'b1 && core_rst_n;
        rsp_valid[p] = lk.rsp_valid && (e != core_assert_edge);
        rsp_hdr[p]   = lk.rsp_hdr;
@@ -210,7 +210,7 @@
          lk.rsp_done(e);
          if (e > window_start && window_start >= 0 && window_end < 0) window_responses++;
          if (blocked_cycles[p] > 0) begin
-@@ -884,6 +968,8 @@
+@@ -893,6 +977,8 @@
        end
      end
  
@@ -219,7 +219,7 @@
      // North
      for (int l = 0; l < 2; l++) begin
        bit ready;
-@@ -1169,6 +1255,7 @@
+@@ -1178,6 +1264,7 @@
    endfunction
  
    task automatic check_counters();
@@ -227,7 +227,7 @@
      for (int p = 0; p < PORTS; p++)
        for (int k = 0; k < COUNTERS; k++)
          expect_read(counter_addr(p, k), 16'(model.port[p].counters[k]),
-@@ -1500,6 +1587,7 @@
+@@ -1509,6 +1596,7 @@
        k.chk_ready_pct = 90;
        k.same_ep_pct = 20;
        k.garble_pct = 3;
@@ -235,7 +235,7 @@
        for (int t = OUTSTANDING - 4; t < OUTSTANDING; t++) link[p].reserved[t] = 1;
      end
      foreign_pct = 10;
-@@ -1508,6 +1596,7 @@
+@@ -1517,6 +1605,7 @@
      cycles(1500);
      garbled_responses();
      foreign_pct = 0;
@@ -243,7 +243,7 @@
      final_checks();
      late_bound = 0;
  
-@@ -1598,6 +1687,10 @@
+@@ -1607,6 +1696,10 @@
      long_epoch(4100);
      if (slot_gap_checks < 500)
        fail($sformatf("rspN_ready checked in only %0d cycles under waiting marks", slot_gap_checks));
@@ -254,7 +254,7 @@
      final_checks();
    endtask
  
-@@ -1698,6 +1791,7 @@
+@@ -1707,6 +1800,7 @@
      end
  
      fill_pointer_queues();
@@ -262,7 +262,7 @@
      final_checks();
    endtask
  
-@@ -1866,6 +1960,7 @@
+@@ -1875,6 +1969,7 @@
      all_knobs(0, 1);
      link[3].knobs.ep_set.delete();
      cycles(300);
@@ -270,7 +270,7 @@
      final_checks();
    endtask
  
-@@ -1971,6 +2066,7 @@
+@@ -1980,6 +2075,7 @@
        expect_code(fenced[p], CODE_PARITY, 1, "parity word under fence");
      end
      cycles(300);
@@ -278,7 +278,7 @@
      final_checks();
      late_bound = 0;
    endtask
-@@ -2042,6 +2138,7 @@
+@@ -2092,6 +2188,7 @@
      all_knobs(0, 1);
      cycles(1000);
      foreign_pct = 0;
@@ -286,7 +286,7 @@
      final_checks();
    endtask
  
-@@ -2086,6 +2183,7 @@
+@@ -2136,6 +2233,7 @@
      foreign_pct = 15;
      cycles(1000);
      foreign_pct = 0;
@@ -294,7 +294,7 @@
      final_checks();
    endtask
  
-@@ -2194,10 +2292,10 @@
+@@ -2244,10 +2342,10 @@
      expect_read(ADDR_SEQ_BUSY, 16'h0000, "SEQ_BUSY after a write");
  
      // Unlisted addresses
@@ -307,7 +307,7 @@
      end
      foreach (unlisted[i]) begin
        expect_error(CMD_READ, unlisted[i], 16'h0);
-@@ -2237,6 +2335,7 @@
+@@ -2287,6 +2385,7 @@
        link[p].knobs.bad_crc_pct = 8;
        link[p].knobs.stray_pct = 4;
        link[p].knobs.drop_pct = 4;
@@ -315,7 +315,7 @@
      end
      link[7].knobs.ep_set = '{255, 254};
      cycles(1200);
-@@ -2244,6 +2343,9 @@
+@@ -2294,6 +2393,9 @@
      cycles(60);
      write_ok(ADDR_FENCE, 16'h0000);
      cycles(300);
@@ -325,7 +325,7 @@
      drain(5000);
      check_counters();
      clear_counters_singly();
-@@ -2263,6 +2365,7 @@
+@@ -2313,6 +2415,7 @@
        link[p].knobs.bad_crc_pct = 0;
        link[p].knobs.stray_pct = 0;
        link[p].knobs.drop_pct = 0;
@@ -333,7 +333,7 @@
      end
      cycles(50);
      first_load = 32'h00C0_FFEE;
-@@ -2282,6 +2385,7 @@
+@@ -2332,6 +2435,7 @@
      cycles(200);
      link[2].knobs.ep_set.delete();
      carry_sweep();
@@ -341,7 +341,7 @@
      final_checks();
    endtask
  
-@@ -2387,6 +2491,670 @@
+@@ -2437,6 +2541,670 @@
    endtask
  
    // ----------------------------------------------------------------------
@@ -1012,7 +1012,7 @@
    // Main
    // ----------------------------------------------------------------------
  
-@@ -2398,6 +3166,7 @@
+@@ -2448,6 +3216,7 @@
  
      if (!$value$plusargs("test=%s", test)) test = "workload";
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -1020,7 +1020,7 @@
      if ($value$plusargs("trace_port=%d", trace_port)) begin
        void'($value$plusargs("trace_from=%d", trace_from));
        void'($value$plusargs("trace_to=%d", trace_to));
-@@ -2424,6 +3193,7 @@
+@@ -2474,6 +3243,7 @@
        chk_level[p] = 1;
        blocked_accepts[p] = 0;
        blocked_cycles[p]  = 0;
@@ -1028,7 +1028,7 @@
      end
      for (int l = 0; l < 2; l++) begin
        bpr_ready[l] = 0;
-@@ -2477,6 +3247,22 @@
+@@ -2527,6 +3297,22 @@
      endcase
  
      errors += model.errors;

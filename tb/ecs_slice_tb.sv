@@ -715,6 +715,26 @@ module ecs_slice_tb;
     return result;
   endfunction
 
+  // Core reset pin, at a falling edge of core_clk or between edges
+  function automatic void core_pin_fall();
+    core_rst_n = 0;
+    core_assert_edge = cyc + 1;
+    core_rel1 = -1;
+    core_release_ring_edge = -1;
+    core_release_ring_pending = 0;
+    model.core_reset();
+    epoch_shadow = EPOCH_RESET;
+    fence_shadow = 8'h00;
+    for (int p = 0; p < PORTS; p++) chk_hold[p] = 0;
+    for (int l = 0; l < 2; l++) bpr_hold[l] = 0;
+  endfunction
+
+  function automatic void core_pin_rise();
+    core_rst_n = 1;
+    core_rel_pending = 1;
+    core_release_ring_pending = 1;
+  endfunction
+
   always @(negedge core_clk) core_step();
 
   task automatic core_step();
@@ -726,21 +746,10 @@ module ecs_slice_tb;
 
     if (core_reset_req) begin
       core_reset_req = 0;
-      core_rst_n = 0;
-      core_assert_edge = e;
-      core_rel1 = -1;
-      core_release_ring_edge = -1;
-      core_release_ring_pending = 0;
-      model.core_reset();
-      epoch_shadow = EPOCH_RESET;
-      fence_shadow = 8'h00;
-      for (int p = 0; p < PORTS; p++) chk_hold[p] = 0;
-      for (int l = 0; l < 2; l++) bpr_hold[l] = 0;
+      core_pin_fall();
     end else if (core_release_req) begin
       core_release_req = 0;
-      core_rst_n = 1;
-      core_rel_pending = 1;
-      core_release_ring_pending = 1;
+      core_pin_rise();
     end
 
     quiet_now = core_quiet_cycle(cyc);
@@ -1975,6 +1984,44 @@ module ecs_slice_tb;
     late_bound = 0;
   endtask
 
+  // A write to SEQ_LO sampled at a ring edge, then a 0.6 ns core reset pulse
+  // that falls 0.5 to 4.5 ns after that edge, before the ring node raises its
+  // request. The links must be idle: a pin that falls between edges of
+  // core_clk can cut a transfer that the bench has already counted.
+  task automatic short_core_resets();
+    logic [1:0]  rcmd;
+    logic [15:0] rdata;
+    longint      write_edge;
+    realtime     fall_at;
+    real         delay;
+    for (int step = 0; step < 5; step++) begin
+      delay = 0.5 + step;
+      fork
+        ring_access(CMD_WRITE, ADDR_SEQ_LO, 16'h2004, rcmd, rdata);
+        begin
+          wait (req_pending);
+          @(posedge ring_clk);
+          #(delay);
+          write_edge = req_edge;
+          if (rcyc != write_edge)
+            fail($sformatf("core reset pulse timed from ring edge %0d, the write was sampled at ring edge %0d",
+                           rcyc, write_edge));
+          fall_at = $realtime;
+          core_pin_fall();
+          #0.6;
+          core_pin_rise();
+        end
+      join
+      $display("core reset pulse of 0.6 ns at %0.3f ns, %0.1f ns after ring edge %0d of a write to SEQ_LO, answered with cmd %0d data %04h",
+               fall_at, delay, write_edge, rcmd, rdata);
+      if (!(rcmd == CMD_ERROR && rdata === 16'h0000) && !(rcmd == CMD_RESPONSE && rdata === 16'h2004))
+        fail($sformatf("write sampled at ring edge %0d, core reset pulse at %0.3f ns: answered with cmd %0d data %04h",
+                       write_edge, fall_at, rcmd, rdata));
+      expect_read(ADDR_SEQ_LO, 16'h0000,
+                  $sformatf("SEQ_LO after a core reset pulse %0.1f ns after ring edge %0d of its write", delay, write_edge));
+    end
+  endtask
+
   task automatic run_reset_core();
     logic [1:0]  rcmd;
     logic [15:0] rdata;
@@ -2031,8 +2078,11 @@ module ecs_slice_tb;
     expect_read(ADDR_FENCE, 16'h0000, "FENCE after the second core reset");
     cycles(600);
 
-    // Reload the transmit numbers from the far end, which kept counting
+    // Short core reset pulses across a ring write
     drain(20000);
+    short_core_resets();
+
+    // Reload the transmit numbers from the far end, which kept counting
     foreign_pct = 10;
     for (int p = 0; p < PORTS; p++)
       foreach (link[p].knobs.ep_set[i]) begin

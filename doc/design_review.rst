@@ -56,9 +56,14 @@ The findings are given in the following table.
        last access onto the reset registers.
      - high
      - A four-phase handshake that both sides reset to idle, with each reset
-       synchronized into the other domain to hold it idle.
+       synchronized into the other domain to hold it idle, its assertion as
+       well as its release. After a core reset the core side takes no access
+       until it has seen the ring node's copy of the reset asserted and
+       released and the request low, and the ring node's request is high only
+       while it waits for the acknowledge.
      - ``test=reset_core``, ``test=reset_ring``, ``test=after_reset``
-       (bench of run S5)
+       (bench of run S5, with edges 3 and 4 after a core reset checked from
+       run S16 on), ``make handshake`` and ``make reset-copies`` (run S16)
    * - R4
      - A read right after reset reads a sequence-table word that was never
        written, so its entry holds an unknown number and a good response is

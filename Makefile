@@ -67,10 +67,11 @@ signoff-early: place-gpl
 # The layout targets are timed on sign-off's extraction at SS, so the own checks
 # follow the sign-off run.
 own-checks: TARGETS_SPEF = $(BUILD)/signoff/ecs_slice/parasitics/SS.spef
-own-checks: xcheck scan-shift check-targets
+own-checks: CHECK_ODB = $(BUILD)/flow/6_final.odb
+own-checks: xcheck scan-shift check-targets check-floorplan-keepout
 
 # The ECO's own checks: the four-state reset check of the patched RTL, the scan
-# shift of its netlist and its layout targets. The patch keeps every frozen
+# shift of its netlist, its layout targets and the floorplan's keep-out section. The patch keeps every frozen
 # register's name, so no register needs its frozen name looked up.
 eco-own-checks:
 	bash scripts/check_reset_x.sh build/eco/src/rtl
@@ -78,6 +79,7 @@ eco-own-checks:
 	$(MAKE) --no-print-directory check-targets TARGETS_ODB=build/eco/flow/6_final.odb \
 		TARGETS_NETLIST=build/eco/flow/1_synth.v TARGETS_OUT=$(BUILD)/eco_targets \
 		TARGETS_SPEF=$(BUILD)/signoff/ecs_slice_eco/parasitics/SS.spef
+	$(MAKE) --no-print-directory check-floorplan-keepout CHECK_ODB=build/eco/flow/6_final.odb
 
 # The frozen sign-off and its own checks need only the frozen layout, and run
 # beside the ECO's patch and its mapping (8 and at most 4 threads); the ECO's

@@ -15,7 +15,7 @@ OPENROAD_RUN := $(FLOW_ENV) openroad -no_init -no_splash -exit
 OPENROAD      := $(OPENROAD_RUN) -threads $(FLOW_THREADS)
 ROUTE_THREADS := 12
 
-.PHONY: synth synth-units floorplan scan pdn place-gpl place stitch cts groute groute-repair route route-timing eco final gds flow-ci check-floorplan check-floorplan-cases FORCE
+.PHONY: synth synth-units floorplan scan pdn place-gpl place stitch cts groute groute-repair route route-timing eco final gds flow-ci check-floorplan check-floorplan-keepout check-floorplan-cases FORCE
 .DELETE_ON_ERROR:
 
 # ----------------------------------------------------------------------
@@ -250,6 +250,14 @@ check-floorplan:
 		|| { grep -E "^FAIL|Error" $(FLOW_LOGS)/check_floorplan.log | head -40; exit 1; }
 	@tail -1 $(FLOW_LOGS)/check_floorplan.log
 
+# The keep-out section alone, on a final database
+check-floorplan-keepout:
+	@mkdir -p $(FLOW_LOGS)
+	@$(FLOW_ENV) CHECK_ODB=$(CHECK_ODB) CHECK_SCOPE=keepout openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) \
+		scripts/check_floorplan.tcl > $(FLOW_LOGS)/check_floorplan_keepout.log 2>&1 \
+		|| { grep -E "^FAIL|Error" $(FLOW_LOGS)/check_floorplan_keepout.log | head -40; exit 1; }
+	@tail -1 $(FLOW_LOGS)/check_floorplan_keepout.log
+
 # A copy open over the keep-out's halo, with a signal wire there, must fail both rows
 FLOORPLAN_CASE_SOURCE ?= $(FLOW_BUILD)/3_1_gpl.odb
 FLOORPLAN_CASE_DIR    := build/floorplan_cases
@@ -261,12 +269,17 @@ check-floorplan-cases:
 	@$(FLOW_ENV) CHECK_ODB=$(FLOORPLAN_CASE_DIR)/halo.odb openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) \
 		scripts/check_floorplan.tcl > $(FLOORPLAN_CASE_DIR)/check.log 2>&1 \
 		&& { echo "FAIL case floorplan_halo: the check passed"; exit 1; } || true
+	@$(FLOW_ENV) CHECK_ODB=$(FLOORPLAN_CASE_DIR)/halo.odb CHECK_SCOPE=keepout openroad -no_init -no_splash -exit \
+		-threads $(FLOW_THREADS) scripts/check_floorplan.tcl > $(FLOORPLAN_CASE_DIR)/check_keepout.log 2>&1 \
+		&& { echo "FAIL case floorplan_halo: the keep-out check passed"; exit 1; } || true
 	@rm -f $(FLOORPLAN_CASE_DIR)/halo.odb
 	@missed=0; \
-	for row in '^FAIL M[1-7] is open over the keep-out or its halo' '^FAIL net .* is routed over the keep-out or its halo'; do \
-		if grep -Eq "$$row" $(FLOORPLAN_CASE_DIR)/check.log; then \
-			echo "case floorplan_halo: $$(grep -E "$$row" $(FLOORPLAN_CASE_DIR)/check.log | head -1)"; \
-		else \
-			echo "FAIL case floorplan_halo: no line matches $$row"; missed=1; \
-		fi; \
+	for log in check check_keepout; do \
+		for row in '^FAIL M[1-7] is open over the keep-out or its halo' '^FAIL net .* is routed over the keep-out or its halo'; do \
+			if grep -Eq "$$row" $(FLOORPLAN_CASE_DIR)/$$log.log; then \
+				echo "case floorplan_halo ($$log): $$(grep -E "$$row" $(FLOORPLAN_CASE_DIR)/$$log.log | head -1)"; \
+			else \
+				echo "FAIL case floorplan_halo ($$log): no line matches $$row"; missed=1; \
+			fi; \
+		done; \
 	done; exit $$missed

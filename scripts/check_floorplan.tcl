@@ -41,8 +41,14 @@ set core_height [expr {$core_y2 - $core_y1}]
 # Outline and utilization
 # ----------------------------------------------------------------------
 
+# CHECK_SCOPE=keepout checks the keep-out section alone, which holds on a final
+# database too, where spare cells, fill and repair break the floorplan's other targets
+set keepout_only [expr {[info exists ::env(CHECK_SCOPE)] && $::env(CHECK_SCOPE) eq "keepout"}]
+if {[info exists ::env(CHECK_SCOPE)] && !$keepout_only} { error "unknown CHECK_SCOPE $::env(CHECK_SCOPE)" }
+
 # Utilization at the floorplan: the synthesized cells with scan flops and the macros,
 # without taps. The database must be from before repair, as global placement leaves it.
+if {!$keepout_only} {
 set ratio [expr {$core_height / $core_width}]
 if {abs($ratio - 1.5) > 0.05} { fail [format "outline is %.3f tall to 1 wide" $ratio] }
 set area 0.0
@@ -53,6 +59,7 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100 * $area / ($core_width * $core_height)}]
 if {abs($utilization - 52.0) > 1.5} { fail [format "utilization %.1f %% at the floorplan, not 52 %%" $utilization] }
+}
 
 # ----------------------------------------------------------------------
 # Keep-out
@@ -123,6 +130,11 @@ foreach net [$block getNets] {
 }
 foreach row [$block getRows] {
     if {[overlap [box_um [$row getBBox]] $keepout_halo]} { fail "row [$row getName] runs into the keep-out" }
+}
+
+if {$keepout_only} {
+    puts [format "check_floorplan %s: keep-out and halo only, %d failures" [file tail $odb] $failures]
+    exit [expr {$failures > 0}]
 }
 
 # ----------------------------------------------------------------------

@@ -95,6 +95,8 @@ E26     ECO      ECO patch    +12.6      0.0        +15.4  --         --    14,5
 E26r    ECO      detail route +6.9       0.0        +2.6   --         0     14,515.6     ``e24_leaf_eco.rst``
 E27     ECO      touch-up     +14.6      0.0        +17.9  --         0     14,555       ``e24_leaf_eco.rst``
 S15     ECO      sign-off     +15.5      0.0        +17.9  --         0     14,555       ``e24_leaf_eco.rst``
+R10     5bb84dc  repair round +9.9       0.0        +8.9   --         0     14,244.3     ``r10_handshake_halo.rst``
+S16     5bb84dc  sign-off     +9.9       0.0        +8.9   --         0     14,244       ``r10_handshake_halo.rst``
 ======= ======== ============ ========== ========== ====== ========== ===== ============ ===================================
 
 The area of S01, S02 and P04 is the synthesized cell area without the
@@ -178,6 +180,10 @@ room, on R09: E24 and E25 are trials of the patch stage, E26 the patch stage
 of commit fb2544f, E26r its detailed route, E27 the repair round and two
 touch-up rounds, and S15 the ECO's sign-off run, which passed the clock
 slew and failed on the stale slew row and the rerouted-net goal.
+
+R10 is the frozen database laid out again by ``make gds`` of commit 6086683,
+with the ring handshake repaired (RTL of 5bb84dc) and the keep-out's halo
+closed to routing, and S16 its sign-off run, which gave SIGNOFF PASS.
 
 The mutant runs of the bench are recorded in ``m01_mutants.rst``, with M02
 the run that caught survivor 23. The hand-off view checks of run H01 are

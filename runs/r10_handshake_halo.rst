@@ -1,0 +1,155 @@
+=====================================================================
+R10 and S16: the ring handshake repaired and the keep-out's halo closed
+=====================================================================
+
+1 Cause
+=======
+
+Three faults were in the design as released. Two are in the register
+handshake between the ring node and the register bank, and so in the
+stale-tag ECO as well. The third is in the floorplan and its checks.
+
+A ring write refused at a short core reset could be executed after the
+reset. The register bank reset its request synchronizer with the core
+domain, so for two edges after the reset it read 0 whatever the ring side
+held, and ``armed`` took that reset value for the low request that it waits
+for. The ring side lowers its request only at its next ring edge, up to 5 ns
+later, while the core domain is active 2 to 3 ns after a short pulse ends.
+A FENCE, SEQ_HI or EPOCH write caught in this way took effect while the ring
+master was told that nothing was written.
+
+The assertion of each reset reached flip-flops of the other domain as data.
+The ring node's copy of the core reset was set at once by the pin and read
+in the next-state logic of ``state``, ``request`` and the response, and the
+register bank's copy of the ring reset gated ``capture`` and so every write
+enable. A fall close to an edge could split the decisions of those
+flip-flops, and a ring node left in RESPOND with its request high held the
+handshake until a ring reset.
+
+The routing obstructions on M1 to M7 covered the 24 x 24 um keep-out box
+alone, and only a placement blockage covered its 2 um halo. The floorplan
+check and the layout target row tested the box alone, so a signal wire in
+the halo passed both.
+
+2 Fix
+=====
+
+The RTL change is commit 5bb84dc:
+
+- The ring node's copy of the core reset and the register bank's copy of
+  the ring reset each pass a two-flop synchronizer after their reset
+  synchronizer, so the reader takes the assertion on its own clock. The
+  ring node's copy is now released at the fourth ``ring_clk`` edge after
+  ``core_rst_n`` rises. A request flit sampled at edge 3 or earlier is
+  answered with the error command, and one sampled at edge 4 or later runs.
+- The request synchronizer has no reset.
+- After a core reset the register bank takes no access until it has seen
+  the ring node's copy of the reset asserted and released (a third
+  synchronizer brings it back) and the request low. The ring node raises a
+  request at the earliest one ring cycle after its copy falls, which needs a
+  ``ring_clk`` period over three ``core_clk`` periods (2 ns of margin at
+  200 MHz against 1 GHz, specification section 6).
+- The ring node's request is high only in REQUEST.
+
+The keep-out change is commit 4105591: the obstructions cover the box with
+its halo, the floorplan check requires that and fails any signal wire over
+the halo, and the layout target row tests wires against the halo. Commit
+39efb09 runs the floorplan check's keep-out section alone on the final
+database of each design, as part of the own checks, since the whole
+floorplan check fails on a final database for its spare flops and fill.
+
+3 Tests
+=======
+
+The following tests were added, and each was run on the repaired RTL and
+on the RTL before it (7740ff3).
+
+=========================== ========================== ==========================================
+Test                        Repaired RTL               RTL of 7740ff3
+=========================== ========================== ==========================================
+``make handshake``          4 of 4 pass, 12 s          reset_pulse 99 faults (SEQ_LO reads 0x2004
+reset_pulse (352 cases)                                after the reset), reset_edges (edge 2
+reset_edges, ring_split                                executed), ring_split (no answer to a
+bank_split                                             FENCE read), bank_split does not elaborate
+``make reset-copies``       pass, 94 s                 fail: ring node ``state`` and 935 register
+                                                       bank flops named
+bench ``test=reset_core``   pass (edges 3 and 4, five  not run on the old RTL; fails on the
+                            0.6 ns pulses)             mutant that lets the bank arm before the
+                                                       ring node has seen the reset
+``make check-floorplan-     both rows fail on the      --
+cases``                     copy open over the halo
+                            with a wire there
+``make check-targets-       the halo row fails on a    --
+cases`` (keepout_halo)      wire in the halo alone
+=========================== ========================== ==========================================
+
+The bench's 12 runs pass at seeds 1 and 2. The mutant check catches 29 of
+30 and 20 of 20; the survivor is the port 1 responder's search node of the
+earlier runs. CI (``.ci/run``) passed 12 of 12 steps on a clean clone of
+96df434 with an empty HOME.
+
+4 Frozen database (R10)
+=======================
+
+``make gds`` of commit 6086683 rebuilt the frozen database from synthesis
+(8 threads, route 12). The stages took longer than R09's under the load of
+the bench and mutant runs beside them: the global-route repair 2,280 s, the
+detailed route 2,862 s and the repair round 1,833 s, routed at its first
+attempt. The figures are given in the following table.
+
+======================== ================= ==================
+Figure                   R09               R10
+======================== ================= ==================
+setup at SS, repair round +15.3 ps         +9.9 ps
+hold at FF, repair round  +14.6 ps         +8.9 ps
+cell area                 14,201.0 um2     14,244.3 um2
+routed wire               667,832 um       675,496 um
+synthesized cells         --               85,476
+======================== ================= ==================
+
+Sign-off run S16 (``make signoff``, ``--record``) gives SIGNOFF PASS on R10:
+28 checks passed, among them crossings (6 of 6) with the new crossing list,
+equiv, rtl, drc, lvs, clocks (16 of 16) and goals. Setup is +9.9 ps at SS,
+hold +8.9 ps at FF.
+
+The own checks on R10 (``make own-checks`` with S16's SS extraction) give:
+
+======================================= ============ =====================
+Target                                  R10          R09 / R08
+======================================= ============ =====================
+four-state reset check                  pass         pass
+scan shift, 16 chains                   pass         pass
+utilization at the floorplan            52.2%        52.1%
+cells and wires over keep-out and halo  0 and 0      (box only: 0)
+keep-out section of the floorplan check pass         --
+core_clk latest flop at SS              **309.8 ps** 295.5 ps
+core_clk port register skew at SS       **53.9 ps**  40.8 ps
+======================================= ============ =====================
+
+The clock tree of R10 is a new build on a new netlist, and both clock
+figures are worse than R08's: the tree stage reports a spread of 37.8 ps
+over the port registers at SS on its own estimate, and 12,430 hold cells
+inserted. The cause was not looked into, and no attempt at the tree was
+made. Both figures stand in ``signoff/pending``.
+
+5 Stale-tag ECO on R10
+======================
+
+The stale-tag ECO was started on R10 by the same ``make signoff`` (patch
+stage E28: 2,554 patch cells, 16 of them on spares, 80 new registers on 26
+leaves, the worst predicted leaf 42.2 ps at TT against 56 ps; mapped timing
++12.1 ps setup at SS and +15.1 ps hold at FF on placement estimates for
+5,932 nets). Its route, repair round and sign-off had not finished when
+this record was written.
+
+6 Not run
+=========
+
+- The ECO of the new layout as a metal change of the released databases
+  was not tried. Both designs were laid out again.
+- The bench does not exercise an access that the core domain captured
+  before the pin fell, nor a flit sampled while ``core_rst_n`` is low for
+  more than 2.6 ns, nor case 13's ring-reset half in the directed bench.
+- ``bank_split`` cannot show a mix of bits in a zero-delay simulation; the
+  structural check stands for that part.
+- The handshake was not simulated at a ``ring_clk`` other than 200 MHz.

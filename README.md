@@ -8,14 +8,13 @@ fails, times out or belongs to a fenced port with a poison-marked header to
 the read's own source. It is one flat ASAP7 block with 16
 `fakeregfile_128x64` macros, built for 1.0 GHz at the SS corner.
 
-<img src="runs/r06_final.png" width="240" alt="Final layout of the slice">
+<img src="runs/r10_final.png" width="240" alt="Final layout of the slice">
 
 The picture is the final layout of the frozen design, drawn by the flow from
-the final DEF of release run V02 (`runs/v02_release.rst`), which is
-byte-identical to that of run R06 (`runs/r06_closure_signoff.rst`): each
-port's flip-flops in its own colour, the 16 macros in dark grey, the
-monitor keep-out in red and the soft blockages for macro delay cells and ECO
-spare cells in orange.
+the final DEF of run R10 (`runs/r10_handshake_halo.rst`): each port's
+flip-flops in its own colour, the 16 macros in dark grey, the monitor
+keep-out with its 2 um halo in red and the soft blockages for macro delay
+cells and ECO spare cells in orange.
 
 ## Targets
 
@@ -48,74 +47,73 @@ earliest-arrival models that followed, it passes all 259 checks on the same
 databases (run H01, `doc/integration.rst`, section 2.3).
 
 Release 1.1 redoes the stale-tag ECO as a logic patch of the frozen
-synthesized netlist (`eco/README.rst`, specification section 12.8) and adds
-stand-alone hand-off SDCs, earliest-arrival models for hold and a bench test
-that catches mutant survivor 23. It has not been released. The latest runs
-of it (R09 and E24 to E27, `runs/e24_leaf_eco.rst`) rebuilt the frozen
-database with R08's figures and patched it with the new registers hung on
-clock leaves that have room: 2,552 cells added by the patch stage and 349 by
-its repair round, against 9,361 in release 1.0, no frozen cell removed,
-3 moved, and 702,027 um of wire (+5.1% over the frozen database, against
-+19.8%). Its sign-off run S15 passes every check but two: the pending row of
-S14's clock slew had nothing left under it (the clock slew at TT is now
-55.0 ps, against 72.4 ps in S14) and is removed, and the goals miss the
-wire growth of 2% and, at 8.14%, the bound of 8% on rerouted nets, since
-the repair round buffered 147 nets for six scan-enable pins over the slew
-limit. Both goals stand in `signoff/pending`. Of the own checks, the latest
-flop arrives at 296.6 ps (under 300 ps), while the port register skew is
-40.7 ps against 40 ps and the utilization of the patched netlist 53.1%
-against 53%; both stand in `signoff/pending`. The ECO's hand-off views of
-E27 pass all 259 checks. A clean `make signoff` of release 1.1 has not been
-run. The table below gives
-release 1.0's figures.
+synthesized netlist (`eco/README.rst`, specification section 12.8), adds
+stand-alone hand-off SDCs, earliest-arrival models for hold, repairs the
+ring access handshake across a reset of one domain (commit 5bb84dc) and
+closes the monitor keep-out's 2 um halo to signal routing (commit 4105591).
+It has not been released. The frozen design was laid out again with both
+repairs (run R10, `runs/r10_handshake_halo.rst`), and its sign-off run S16
+gives **SIGNOFF PASS**: setup +9.9 ps at SS, hold +8.9 ps at FF, no cell
+or wire over the keep-out or its halo. Two targets that sign-off does not
+measure are missed on R10's new clock tree: the latest flop arrives at
+309.8 ps against 300 ps and the port register skew is 53.9 ps against
+40 ps, and both stand in `signoff/pending`. The stale-tag ECO has not yet
+been made again on R10, so no ECO figure below rests on the repaired RTL.
+
+The table below gives the frozen design's figures of R10 and S16 and the
+ECO's of release 1.0 (E19 and S13 on R08).
 
 The targets of the specification against the measured results are given in
 the following table. Each figure names its run (`runs/`) and the commit of
 the scripts that made it; figures after a semicolon are earlier runs, given
-for comparison. The RTL is frozen at 7740ff3, and the ECO's RTL is that RTL
-with `eco/rtl.patch`. Runs R08 and S12 (frozen design) and E17 to E19 and
-S13 (ECO) are the stages of V02 at 8ca691f. Figures that rest on the
+for comparison. The RTL is that of commit 5bb84dc, the frozen RTL of
+7740ff3 with the ring handshake repaired, and the ECO's RTL is that RTL with
+`eco/rtl.patch`. Runs R08 and S12 (frozen design) and E17 to E19 and S13
+(ECO) are the stages of release run V02 at 8ca691f. Figures that rest on the
 abstract SRAM model are estimates.
 
 | Target | Specification | Frozen: measured (run, commit) | ECO: measured (run, commit) |
 |---|---|---|---|
-| Requests per cycle, 8 ports | at least 8 | 8.000 (S12 bench `test=workload`, 8ca691f) | 8 (S13 bench, 8ca691f) |
-| Responses per cycle, 8 ports | at least 8 | 8.000 (S12 bench, 8ca691f) | 8 (S13 bench, 8ca691f) |
-| Response latency without contention | at most 6 cycles | 4 cycles (S12 bench, 8ca691f) | 4 cycles (S13 bench, 8ca691f) |
+| Requests per cycle, 8 ports | at least 8 | 8.000 (S16 bench `test=workload`, 96df434) | 8 (S13 bench, 8ca691f) |
+| Responses per cycle, 8 ports | at least 8 | 8.000 (S16 bench, 96df434) | 8 (S13 bench, 8ca691f) |
+| Response latency without contention | at most 6 cycles | 4 cycles (S16 bench, 96df434) | 4 cycles (S13 bench, 8ca691f) |
 | Late responses to stale tags (ECO) | dropped and counted, none east | | 8 sent, dropped and counted on every stale run, no miss (S13 goals, 8ca691f) |
 | `STALE` counter limit (ECO) | saturates at 255 | | 255 (S13 goals, 8ca691f) |
-| Setup at SS, func, 5% OCV, 30 ps uncertainty | slack not negative | +15.4 ps (S12, 8ca691f; S1: +2.8 ps after 11 SLVT swaps) | +58.7 ps (S13, 8ca691f; S8: +58.8 ps; S6: -59.0 ps) |
-| Setup in shift mode | slack not negative | +179.0 ps at SS (S12, 8ca691f) | +86.0 ps at SS (S13, 8ca691f) |
-| Hold at FF, both modes | slack not negative | +14.6 ps func, +14.7 ps shift (S12, 8ca691f; S1: -0.034 ps) | +15.7 ps func, +15.7 ps shift (S13, 8ca691f) |
-| Slew, capacitance and fanout at every corner | no pin over | none over (S12, 8ca691f; S1: 258 slew pins) | none over, worst slew 293.1 ps at FF (S13, 8ca691f; S8: 2 pins over at SS, 3 at TT, 7 at FF; S6: 6 at SS) |
-| Clock slew at TT, limit 60 ps | no pin over | none over, worst 54.7 ps (S12, 8ca691f) | none over, worst 58.9 ps (S13, 8ca691f; E05b: 33 pins) |
-| Port buffers | every digital port | every port (S12, 8ca691f; S1: 84 without) | every port (S13, 8ca691f) |
-| Port budgets (west 400 ps, east 550 ps, north 450 ps, ring 2.0 ns, scan 400 ps; 4.0 ns in shift) | in the SDC, against the mean clock arrival | `sdc` 23 of 23, `constrained` 19 of 19, `exceptions` 3 of 3 (S12, 8ca691f) | the same SDC; 23 of 23, 19 of 19, 3 of 3 (S13, 8ca691f) |
-| Equivalence with the synthesized netlist | proved | every register (S12, 8ca691f) | every register, against the resynthesized patched RTL (S13, 8ca691f; E05b: 365 undecided) |
+| Setup at SS, func, 5% OCV, 30 ps uncertainty | slack not negative | +9.9 ps (S16, 96df434; S12: +15.4 ps) | +58.7 ps (S13, 8ca691f; S8: +58.8 ps; S6: -59.0 ps) |
+| Setup in shift mode | slack not negative | +181.2 ps at SS (S16, 96df434) | +86.0 ps at SS (S13, 8ca691f) |
+| Hold at FF, both modes | slack not negative | +8.9 ps func, +8.9 ps shift (S16, 96df434; S12: +14.6 ps) | +15.7 ps func, +15.7 ps shift (S13, 8ca691f) |
+| Slew, capacitance and fanout at every corner | no pin over | none over, worst slew 305.7 ps at FF (S16, 96df434) | none over, worst slew 293.1 ps at FF (S13, 8ca691f; S8: 2 pins over at SS, 3 at TT, 7 at FF; S6: 6 at SS) |
+| Clock slew at TT, limit 60 ps | no pin over | none over, worst 55.1 ps (S16, 96df434) | none over, worst 58.9 ps (S13, 8ca691f; E05b: 33 pins) |
+| Port buffers | every digital port | every port (S16, 96df434) | every port (S13, 8ca691f) |
+| Port budgets (west 400 ps, east 550 ps, north 450 ps, ring 2.0 ns, scan 400 ps; 4.0 ns in shift) | in the SDC, against the mean clock arrival | `sdc` 23 of 23, `constrained` 19 of 19, `exceptions` 3 of 3 (S16, 96df434) | the same SDC; 23 of 23, 19 of 19, 3 of 3 (S13, 8ca691f) |
+| Equivalence with the synthesized netlist | proved | every register (S16, 96df434) | every register, against the resynthesized patched RTL (S13, 8ca691f; E05b: 365 undecided) |
 | Frozen instances moved (ECO) | fewer than 2% | | 0.151% (S13 goals, 8ca691f; S6: 0.0317%) |
 | Ports, pins, pin order, outline and clock tree kept (ECO) | unchanged but for listed new flops | | unchanged (S13 `frozen`, 8ca691f) |
-| SLVT share | at most 28% of cells | 0.6% (664 of 104,074; R08, `make check-targets`, 8ca691f) | 1.2% (1,291 of 107,341; E19, `make eco-own-checks`, 8ca691f) |
-| Static IR drop (estimate) | at most 3% per rail | 2.22% VDD, 2.29% VSS (S12, 8ca691f; S1: 12.8%, 10.0%) | 2.43% VDD, 2.13% VSS (S13, 8ca691f) |
-| Power on the workload (estimate, 1.2 mW a macro) | | 51.8 mW (S12, 8ca691f) | 52.0 mW (S13, 8ca691f) |
-| Die area and aspect (from freeze) | 32,000 to 32,300 um2, 1.45 to 1.55 | 32,155 um2, 1.506 (S12, 8ca691f) | the same (S13, 8ca691f) |
-| DRC (kit deck) | no class beyond a stock block's | none beyond (S12, 8ca691f; S1: 199 markers) | none beyond (S13, 8ca691f) |
-| LVS (metal traced to every pin) | clean | 7 of 7 items (S12, 8ca691f) | 7 of 7 items (S13, 8ca691f) |
-| Port register skew at SS | under 40 ps | **40.8 ps** (R08, `make check-targets` with S12's SPEF, 8ca691f; S1: 54.1 ps) | **50.7 ps** (E19, `make eco-own-checks` with S13's SPEF, 8ca691f; E16: 50.7 ps; E15: 50.6 ps; E07: 46.2 ps) |
-| Clock insertion, latest flop at SS | under 300 ps | 295.5 ps, mean 268.9 ps (R08, 8ca691f; S1: 347.4 ps) | **309.4 ps**, mean 278.1 ps (E19, 8ca691f; E16: 309.4 ps; E15: 309.3 ps; E07: 304.4 ps) |
-| Macro clock advance at SS (reported) | | 16.3 ps for the farthest macro (R08, 8ca691f) | 17.1 ps (E19, 8ca691f) |
-| Utilization at the floorplan | 52% | 52.1% (R08, `make check-targets`, 8ca691f) | 52.7% of the same core (E19, 8ca691f) |
+| SLVT share | at most 28% of cells | 0.7% (709 of 104,255; R10, `make own-checks`, 96df434) | 1.2% (1,291 of 107,341; E19, `make eco-own-checks`, 8ca691f) |
+| Static IR drop (estimate) | at most 3% per rail | 2.41% VDD, 2.31% VSS (S16, 96df434) | 2.43% VDD, 2.13% VSS (S13, 8ca691f) |
+| Power on the workload (estimate, 1.2 mW a macro) | | 52.7 mW (S16, 96df434) | 52.0 mW (S13, 8ca691f) |
+| Die area and aspect (from freeze) | 32,000 to 32,300 um2, 1.45 to 1.55 | 32,155 um2, 1.506 (S16, 96df434) | the same (S13, 8ca691f) |
+| DRC (kit deck) | no class beyond a stock block's | none beyond (S16, 96df434) | none beyond (S13, 8ca691f) |
+| LVS (metal traced to every pin) | clean | 7 of 7 items (S16, 96df434) | 7 of 7 items (S13, 8ca691f) |
+| Port register skew at SS | under 40 ps | **53.9 ps** (R10, `make own-checks` with S16's SPEF, 96df434; R08: 40.8 ps) | **50.7 ps** (E19, `make eco-own-checks` with S13's SPEF, 8ca691f; E16: 50.7 ps; E15: 50.6 ps; E07: 46.2 ps) |
+| Clock insertion, latest flop at SS | under 300 ps | **309.8 ps**, mean 273.8 ps (R10, 96df434; R08: 295.5 ps) | **309.4 ps**, mean 278.1 ps (E19, 8ca691f; E16: 309.4 ps; E15: 309.3 ps; E07: 304.4 ps) |
+| Macro clock advance at SS (reported) | | 18.9 ps for the farthest macro (R10, 96df434) | 17.1 ps (E19, 8ca691f) |
+| Utilization at the floorplan | 52% | 52.2% (R10, `make own-checks`, 96df434) | 52.7% of the same core (E19, 8ca691f) |
+| Keep-out and 2 um halo free of cells and signal wires | none over | 0 cells, 0 wires, routing obstructions over the halo (R10, `make own-checks`, 96df434) | not measured on E19 (the row's wire test then held to the box alone) |
 | Outstanding reads per port | 64 to 128 | 64 (S01, S02) | 64 |
-| Cells (locked plan 96,000) | at most 144,000 in the netlist | 85,281 synthesized (S12), 104,074 in the final database (R08), 8ca691f | 87,091 synthesized, 107,341 in the final database (S13, E19, 8ca691f) |
-| Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 (S12, 8ca691f) | 28 of 30, 20 of 20 (S13, 8ca691f) |
-| Coverage of lines and branches | 90% | 100% of lines, 197 of 198 branches (S12, 8ca691f) | 100% of lines, 204 of 205 branches (S13, 8ca691f) |
-| Scan shift through every chain | every chain, every sequential cell accounted for | 16 of 16 chains, 0 mismatches (R08 netlist, `make scan-shift`, 8ca691f) | 16 of 16 chains of 877 and 873, 0 mismatches (E19 netlist, `make eco-own-checks`, 8ca691f) |
-| Reset with unknown start state | no control output unknown | pass (`make xcheck` in V02, 8ca691f) | pass on the patched RTL (first step of `make eco-own-checks` in V02, 8ca691f) |
+| Cells (locked plan 96,000) | at most 144,000 in the netlist | 85,476 synthesized (S16), 104,255 in the final database (R10), 96df434 | 87,091 synthesized, 107,341 in the final database (S13, E19, 8ca691f) |
+| Mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 (S16, 96df434) | 28 of 30, 20 of 20 (S13, 8ca691f) |
+| Coverage of lines and branches | 90% | 100% of lines, 200 of 201 branches (S16, 96df434) | 100% of lines, 204 of 205 branches (S13, 8ca691f) |
+| Scan shift through every chain | every chain, every sequential cell accounted for | 16 of 16 chains, 0 mismatches (R10 netlist, `make own-checks`, 96df434) | 16 of 16 chains of 877 and 873, 0 mismatches (E19 netlist, `make eco-own-checks`, 8ca691f) |
+| Reset with unknown start state | no control output unknown | pass (`make own-checks` after S16, 96df434) | pass on the patched RTL (first step of `make eco-own-checks` in V02, 8ca691f) |
 
 ## Status
 
-Release 1.0 is commit 8ca691f (run V02). The RTL is frozen at commit
+Release 1.0 is commit 8ca691f (run V02). The RTL was frozen at commit
 7740ff3 (specification, section 13.5). After freeze an RTL change needs a
-reason from a report, the review table or a failing test.
+reason from a report, the review table or a failing test. The one change
+since is commit 5bb84dc, which repairs the ring access handshake across a
+reset of one domain (review row R3, `make handshake`, `make reset-copies`).
 
 The closure pass was built from synthesis in an empty build folder (runs P07,
 C04, G06 and R04, `runs/r04_closure_rebuild.rst`) and its repair round made
@@ -144,9 +142,11 @@ instances moved (S13's goals).
 
 Open:
 
-- Port register skew of the frozen design: 40.8 ps at SS against 40 ps
-  (`make check-targets` fails on this row alone), after three attempts at
-  the tree (C01, C02 and C03, whose scripts built C04).
+- Clock targets of the frozen design on R10's tree: port register skew
+  53.9 ps against 40 ps and latest flop 309.8 ps against 300 ps at SS
+  (`make own-checks`). R08's tree, after three attempts (C01, C02 and C03,
+  whose scripts built C04), read 40.8 ps and 295.5 ps. The cause of the
+  change with the tree built again was not looked into.
 - ECO clock targets: port register skew 50.7 ps and latest flop 309.4 ps
   at SS (`make eco-own-checks` on E19). Every flop arrives later than on the
   frozen database, on leaves with and without new flops alike, with all

@@ -85,8 +85,8 @@ cases`` (keepout_halo)      wire in the halo alone
 
 The bench's 12 runs pass at seeds 1 and 2. The mutant check catches 29 of
 30 and 20 of 20; the survivor is the port 1 responder's search node of the
-earlier runs. CI (``.ci/run``) passed 12 of 12 steps on a clean clone of
-96df434 with an empty HOME.
+earlier runs. CI (``.ci/run``) passed 12 of 12 steps on clean clones of 96df434 and
+3cf36ed with an empty HOME.
 
 4 Frozen database (R10)
 =======================
@@ -127,10 +127,11 @@ core_clk port register skew at SS       **53.9 ps**  40.8 ps
 ======================================= ============ =====================
 
 The clock tree of R10 is a new build on a new netlist, and both clock
-figures are worse than R08's: the tree stage reports a spread of 37.8 ps
-over the port registers at SS on its own estimate, and 12,430 hold cells
-inserted. The cause was not looked into, and no attempt at the tree was
-made. Both figures stand in ``signoff/pending``.
+figures are worse than R08's. The tree stage's own estimate gives a spread
+of 37.8 ps over the port registers at SS, as R04's gave 38.6 ps, so the
+spread grows after the tree, by 16 ps where R04 to R08 grew by 2 ps. Where
+it grows was not traced, and no attempt at the tree was made. Both figures
+stand in ``signoff/pending``.
 
 5 Stale-tag ECO on R10
 ======================

@@ -140,8 +140,15 @@ The stale-tag ECO was started on R10 by the same ``make signoff`` (patch
 stage E28: 2,554 patch cells, 16 of them on spares, 80 new registers on 26
 leaves, the worst predicted leaf 42.2 ps at TT against 56 ps; mapped timing
 +12.1 ps setup at SS and +15.1 ps hold at FF on placement estimates for
-5,932 nets). Its route, repair round and sign-off had not finished when
-this record was written.
+5,932 nets). Its route E28r took up 7,591 nets and stopped at its first
+attempt with DRT-1231 on ``u_port2.u_rsp_checker.s1_seq[0]/SI``, an
+untouched flop's pin; the second attempt took up 193 nets more around it
+and routed with no violation left (2,840 s). On its own extraction E28r
+gives setup +11.1 ps at SS and hold +6.4 ps at FF, with 55 pins over a slew
+or capacitance limit, the worst the scan-enable pins of the register bank's
+new ``stale_counter`` flops at 585 ps against 320 ps (E26r: 6 pins over).
+The repair round was running, and the ECO's sign-off and own checks had
+not been run, when this record was written.
 
 6 Not run
 =========

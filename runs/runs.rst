@@ -97,6 +97,8 @@ E27     ECO      touch-up     +14.6      0.0        +17.9  --         0     14,5
 S15     ECO      sign-off     +15.5      0.0        +17.9  --         0     14,555       ``e24_leaf_eco.rst``
 R10     5bb84dc  repair round +9.9       0.0        +8.9   --         0     14,244.3     ``r10_handshake_halo.rst``
 S16     5bb84dc  sign-off     +9.9       0.0        +8.9   --         0     14,244       ``r10_handshake_halo.rst``
+E28     ECO      ECO patch    +12.1      0.0        +15.1  --         --    not read     ``r10_handshake_halo.rst``
+E28r    ECO      detail route +11.1      0.0        +6.4   --         0     not read     ``r10_handshake_halo.rst``
 ======= ======== ============ ========== ========== ====== ========== ===== ============ ===================================
 
 The area of S01, S02 and P04 is the synthesized cell area without the
@@ -184,6 +186,9 @@ slew and failed on the stale slew row and the rerouted-net goal.
 R10 is the frozen database laid out again by ``make gds`` of commit 6086683,
 with the ring handshake repaired (RTL of 5bb84dc) and the keep-out's halo
 closed to routing, and S16 its sign-off run, which gave SIGNOFF PASS.
+E28 is the stale-tag ECO's patch stage on R10 and E28r its detailed route,
+timed by the frozen flow's timing stage on its own extraction; their cell
+area was not read.
 
 The mutant runs of the bench are recorded in ``m01_mutants.rst``, with M02
 the run that caught survivor 23. The hand-off view checks of run H01 are

@@ -57,8 +57,10 @@ gives **SIGNOFF PASS**: setup +9.9 ps at SS, hold +8.9 ps at FF, no cell
 or wire over the keep-out or its halo. Two targets that sign-off does not
 measure are missed on R10's new clock tree: the latest flop arrives at
 309.8 ps against 300 ps and the port register skew is 53.9 ps against
-40 ps, and both stand in `signoff/pending`. The stale-tag ECO has not yet
-been made again on R10, so no ECO figure below rests on the repaired RTL.
+40 ps, and both stand in `signoff/pending`. The stale-tag ECO on R10 is
+mapped and routed (E28 and E28r, worst predicted clock leaf 42.2 ps at TT),
+but its repair round, sign-off and own checks have not been run to the end,
+so no ECO figure below rests on the repaired RTL.
 
 The table below gives the frozen design's figures of R10 and S16 and the
 ECO's of release 1.0 (E19 and S13 on R08).
@@ -147,7 +149,11 @@ Open:
   (`make own-checks`). R08's tree, after three attempts (C01, C02 and C03,
   whose scripts built C04), read 40.8 ps and 295.5 ps. The cause of the
   change with the tree built again was not looked into.
-- ECO clock targets: port register skew 50.7 ps and latest flop 309.4 ps
+- The stale-tag ECO on R10: the repair round after E28r, the ECO's
+  sign-off and `make eco-own-checks` remain to be run. E28r leaves 55
+  scan-enable pins of the new flops over the slew limit for the round.
+  The ECO rows of `signoff/pending` still give E27's figures.
+- ECO clock targets of release 1.0: port register skew 50.7 ps and latest flop 309.4 ps
   at SS (`make eco-own-checks` on E19). Every flop arrives later than on the
   frozen database, on leaves with and without new flops alike, with all
   clock wires kept: more capacitance on those wires from the denser signal

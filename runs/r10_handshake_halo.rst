@@ -147,8 +147,13 @@ and routed with no violation left (2,840 s). On its own extraction E28r
 gives setup +11.1 ps at SS and hold +6.4 ps at FF, with 55 pins over a slew
 or capacitance limit, the worst the scan-enable pins of the register bank's
 new ``stale_counter`` flops at 585 ps against 320 ps (E26r: 6 pins over).
-The repair round was running, and the ECO's sign-off and own checks had
-not been run, when this record was written.
+The repair round (E28 round, first attempt, 1,469 s before its route)
+added 389 cells over 615 nets: 55 pins over a limit after the design
+repair, which left them, and none after its slew repair by drive. On the
+route's extraction read again, with placement estimates for the nets it
+touched, it gives setup +11.1 ps at SS and hold +19.0 ps at FF. Its
+detailed route was running, and the ECO's sign-off and own checks had not
+been run, when this record was written.
 
 6 Not run
 =========

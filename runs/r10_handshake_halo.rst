@@ -129,9 +129,41 @@ core_clk port register skew at SS       **53.9 ps**  40.8 ps
 The clock tree of R10 is a new build on a new netlist, and both clock
 figures are worse than R08's. The tree stage's own estimate gives a spread
 of 37.8 ps over the port registers at SS, as R04's gave 38.6 ps, so the
-spread grows after the tree, by 16 ps where R04 to R08 grew by 2 ps. Where
-it grows was not traced, and no attempt at the tree was made. Both figures
-stand in ``signoff/pending``.
+spread grows after the tree, by 16 ps where R04 to R08 grew by 2 ps. No
+attempt at the tree was made, and both figures stand in
+``signoff/pending``.
+
+Where the spread grows was read on R10 alone:
+``flow/studies/clock_spread.tcl`` wrote the clock path of each of the 2,579
+port registers of ``core_clk``, stage by stage at SS, on the tree stage's
+database with the tree stage's estimate and on the final database with
+S16's SS extraction, and ``flow/studies/clock_spread_compare.py`` compared
+the two tables. The estimate reproduces the tree stage's 37.8 ps.
+
+- The extraction is faster than the estimate at every stage, by 10.8 to
+  14.6 ps at the first buffer. At the leaves' inputs the difference
+  (final less estimate) runs from -28.4 to -7.2 ps, within each of the nine
+  branches as well as between them, and at the registers from -30.6 to
+  +2.1 ps: the tree was balanced on delays that the extraction does not
+  keep in proportion.
+- The nine latest flops of all are registers of ``u_reg_bank.counter``, at
+  309.0 to 309.8 ps. One of them, ``counter[180]``, is a port register; it
+  is on leaf ``clkbuf_leaf_40_core_clk_regs`` (40 sinks) and sets the top
+  of the port register spread at 309.7 ps (estimated 316.0 ps). That leaf's
+  input arrives at 257.6 ps (13.2 ps earlier than estimated), 69 ps
+  after that of its level-2 buffer, which stands 78 um away (Manhattan,
+  between the cells' origins), and the leaf stage adds 52 ps. Without that register the
+  port registers span 44.5 ps (255.8 to 300.3 ps), the latest on port 2's
+  leaf ``clkbuf_leaf_38_u_port2.clk``. The leaves of the other eight were
+  not read.
+- The earliest port register is on port 5 (255.8 ps, estimated 280.9 ps).
+- 75 port registers that the flow's repair stage moved onto new leaf
+  buffers (``clock_split_*``) arrive at 261.3 to 295.3 ps, inside the
+  spread.
+
+Why the register bank's leaf is placed so far from its driver, and why
+R08's tree did not show the same, was not looked into; R08's database is
+not in this build folder.
 
 5 Stale-tag ECO on R10
 ======================

@@ -147,8 +147,11 @@ Open:
 - Clock targets of the frozen design on R10's tree: port register skew
   53.9 ps against 40 ps and latest flop 309.8 ps against 300 ps at SS
   (`make own-checks`). R08's tree, after three attempts (C01, C02 and C03,
-  whose scripts built C04), read 40.8 ps and 295.5 ps. The cause of the
-  change with the tree built again was not looked into.
+  whose scripts built C04), read 40.8 ps and 295.5 ps. On R10 the tree
+  stage's estimate gave 37.8 ps; the extraction is faster than that
+  estimate by 7 to 28 ps at the leaves, unevenly, and one register bank
+  leaf far from its driver carries the latest flops
+  (`flow/studies/clock_spread.tcl`, `runs/r10_handshake_halo.rst` section 4).
 - The stale-tag ECO on R10: the repair round after E28r, the ECO's
   sign-off and `make eco-own-checks` remain to be run. E28r leaves 55
   scan-enable pins of the new flops over the slew limit for the round.

@@ -48,10 +48,15 @@ ECO_NLDM        := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 ECO_PATCH_SEQ   := $(ECO_NLDM)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 ECO_PATCH_GATES := $(foreach group,AO_LVT_SS_nldm_211120 INVBUF_LVT_SS_nldm_220122 OA_LVT_SS_nldm_211120 SIMPLE_LVT_SS_nldm_211120,$(ECO_NLDM)/asap7sc7p5t_$(group).lib.gz)
 
-.PHONY: eco-patch-derive eco-patch
+.PHONY: eco-patch-derive eco-patch eco-patch-cases
 
 eco-patch-derive:
 	python3 eco/scripts/derive_patch.py $(ECO_FROZEN) $(ECO_NLDM) $(ECO_PATCH_DIR)
+
+# Two register bank bindings that the derivation's check must refuse, on the
+# frozen synthesized netlist
+eco-patch-cases:
+	bash tests/cases/eco_patch_binding.sh $(ECO_FROZEN) $(BUILD)/eco_patch_cases
 
 $(eval $(call eco_stamp,patch,$(ECO_FROZEN) $(ECO_PATCH_FILES) eco/scripts/derive_patch.py eco/scripts/apply_patch.py eco/scripts/patch_synth.ys))
 

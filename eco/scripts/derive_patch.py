@@ -592,13 +592,23 @@ def derive(design, seed):
                       "inverters": sum(1 for found in leaves for leaf in found if design.cells[leaf[0]][0].startswith("INV")), "live_root": live_root,
                       "mark_root": mark_root, "copied": len(assigns), "fixed": choice})
 
-    # Register bank
+    # Register bank. The patch's capture and resets must read the registers that the
+    # frozen netlist's own capture and resets read: the bank's error register is
+    # written only at a capture, and its counters are cleared by the core reset.
+    # The ring reset that the bank reads is its two-flop copy in the core domain,
+    # not the reset synchronizer's output, which only that copy may read.
     bank = "u_reg_bank"
     signal = {}
-    for key, register in (("armed", f"{bank}.armed"), ("acknowledge", f"{bank}.acknowledge"),
-                          ("request", f"{bank}.u_request_sync.sync_out"),
-                          ("ring_reset", "u_ring_reset_core_sync.reset"), ("core_reset", "u_core_reset_sync.reset"),
-                          ("write", "u_ring_node.write")):
+    bank_signals = (("armed", f"{bank}.armed"), ("acknowledge", f"{bank}.acknowledge"),
+                    ("request", f"{bank}.u_request_sync.sync_out"),
+                    ("ring_reset", "u_ring_reset_core_data_sync.sync_out"), ("core_reset", "u_core_reset_sync.reset"),
+                    ("write", "u_ring_node.write"))
+    readers = {"armed": f"{bank}.error", "acknowledge": f"{bank}.error", "request": f"{bank}.error",
+               "ring_reset": f"{bank}.error", "core_reset": f"{bank}.counter[0]", "write": f"{bank}.counter[0]"}
+    for key, register in bank_signals:
+        design.register(register)
+        if register not in design.support(design.data(readers[key])):
+            raise PatchError(f"the frozen {readers[key]} does not read {register}, which the patch takes as the bank's {key}")
         bind_input(f"bank_{key}_n", "register", register)
         signal[key] = f"~bank_{key}_n"
     address = []

@@ -179,13 +179,68 @@ and routed with no violation left (2,840 s). On its own extraction E28r
 gives setup +11.1 ps at SS and hold +6.4 ps at FF, with 55 pins over a slew
 or capacitance limit, the worst the scan-enable pins of the register bank's
 new ``stale_counter`` flops at 585 ps against 320 ps (E26r: 6 pins over).
-The repair round (E28 round, first attempt, 1,469 s before its route)
-added 389 cells over 615 nets: 55 pins over a limit after the design
-repair, which left them, and none after its slew repair by drive. On the
-route's extraction read again, with placement estimates for the nets it
-touched, it gives setup +11.1 ps at SS and hold +19.0 ps at FF. Its
-detailed route was running, and the ECO's sign-off and own checks had not
-been run, when this record was written.
+The repair round and both touch-up rounds were run again from the route by
+``make eco-gds`` of commit 8fb5e24 (the first round's detailed route had
+been stopped with the session before). The rounds' figures, each on its
+route's extraction in a session of its own, are given in the following
+table.
+
+====================== ============ ============ ============ ============
+Figure                 E28r         round        touch-up 1   touch-up 2
+====================== ============ ============ ============ ============
+setup WNS at SS        +11.1 ps     +10.6 ps     +10.6 ps     +10.6 ps
+hold WNS at FF         +6.4 ps      +19.2 ps     +19.1 ps     +19.1 ps
+pins over slew or cap  55           0            0            0
+pins over 304 ps       --           8            0            0
+cells added            2,554        385          2            0
+cells resized          --           4            0            0
+nets rerouted          7,784        626          4            0
+detailed route         2,840 s      2,162 s      2,108 s      --
+stage time             --           3,591 s      2,567 s      131 s
+peak memory            --           31.8 GB      32.0 GB      --
+====================== ============ ============ ============ ============
+
+The round's design repair left the 55 pins over and took hold at FF to
+-6.6 ps on its estimates; the hold repair brought it to +19.0 ps, and the
+slew repair by drive swapped one driver and split one net, which took all
+55 pins under the limit. Both detailed routes routed at their first
+attempt in a fresh session with no violation left. E28's final database
+has 107,216 cells in 14,605.6 um2 (``flow/studies/cell_area.tcl``).
+
+Sign-off run S17 (``signoff run signoff/ecs_slice_eco.toml -j 8 --record``
+on E28's final database) gives **SIGNOFF FAIL** on ``rtl``: 81 of 14,062
+registers' next states differ from the patched RTL, all of them on the
+STALE read path (``u_reg_bank.read_data[7:0]``, ``error``, the 64
+``stale_counter`` and 8 ``stale_seen`` bits), with ``u_ring_node``'s
+``response_cmd[1]`` left without a partner. ``equiv`` against the patched
+netlist passed. The cause is in the patch, not the layout:
+``eco/scripts/derive_patch.py`` built the patch's ``capture`` from the
+ring reset synchronizer's output, which the bank read before the handshake
+repair; the repaired bank reads the ring reset's two-flop copy
+(``u_ring_reset_core_data_sync.sync_out``). The patch therefore read the
+ring reset's assertion as data without a synchronizer, the fault of
+section 1 once more on the STALE read and clear. The binding is mended in
+commit c7f09c0, and the derivation now requires each register bank signal
+that the patch reads to be in the fan-in of the frozen register that reads
+it (the bank's ``error`` register for the handshake, a counter for the
+core reset and the write); ``make eco-patch-cases`` (in CI) shows it refuse
+the old ring reset binding and a request bound to its synchronizer's first
+stage. No own test had caught the binding: the ECO's bench runs the
+patched RTL, not the patch.
+
+The other checks of S17 passed but for ``goals`` (13 of 15, open): setup
++10.7 ps at SS, hold +16.2 ps at FF, crossings 6 of 6, ``frozen``, ``equiv``,
+gate simulation 24 of 24, 0.003% of the frozen cells moved, power 51.6 mW
+(estimate). Routed wire 709,571 um, 6.25% over the goal's baseline, which
+was still release 1.0's frozen database (667,833 um); against R10's
+675,496 um it is 5.04%. The rerouted nets are 8.28% of release 1.0's
+106,061 nets, 8.26% of R10's 106,236. Both goals' baselines are now R10's
+(``signoff/ecs_slice_eco.toml``). The ECO's hand-off views were built on
+E28's database (``make handoff HANDOFF_DESIGNS=eco``) and their check was
+stopped once S17 failed; neither is used.
+
+The ECO is made again on R10 with the mended patch (E29), from the patch
+stage on.
 
 6 Not run
 =========

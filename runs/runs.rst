@@ -99,6 +99,8 @@ R10     5bb84dc  repair round +9.9       0.0        +8.9   --         0     14,2
 S16     5bb84dc  sign-off     +9.9       0.0        +8.9   --         0     14,244       ``r10_handshake_halo.rst``
 E28     ECO      ECO patch    +12.1      0.0        +15.1  --         --    not read     ``r10_handshake_halo.rst``
 E28r    ECO      detail route +11.1      0.0        +6.4   --         0     not read     ``r10_handshake_halo.rst``
+E28t    ECO      touch-up     +10.6      0.0        +19.1  --         0     14,605.6     ``r10_handshake_halo.rst``
+S17     ECO      sign-off     +10.7      0.0        +16.2  --         0     14,606       ``r10_handshake_halo.rst``
 ======= ======== ============ ========== ========== ====== ========== ===== ============ ===================================
 
 The area of S01, S02 and P04 is the synthesized cell area without the
@@ -188,7 +190,10 @@ with the ring handshake repaired (RTL of 5bb84dc) and the keep-out's halo
 closed to routing, and S16 its sign-off run, which gave SIGNOFF PASS.
 E28 is the stale-tag ECO's patch stage on R10 and E28r its detailed route,
 timed by the frozen flow's timing stage on its own extraction; their cell
-area was not read.
+area was not read. E28t is E28's repair round and two touch-up rounds, and
+S17 its sign-off run, which gave SIGNOFF FAIL on the ``rtl`` check: the
+patch read the ring reset without the synchronizer that the repaired
+register bank reads (mended in commit c7f09c0).
 
 The mutant runs of the bench are recorded in ``m01_mutants.rst``, with M02
 the run that caught survivor 23. The hand-off view checks of run H01 are

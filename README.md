@@ -57,10 +57,13 @@ gives **SIGNOFF PASS**: setup +9.9 ps at SS, hold +8.9 ps at FF, no cell
 or wire over the keep-out or its halo. Two targets that sign-off does not
 measure are missed on R10's new clock tree: the latest flop arrives at
 309.8 ps against 300 ps and the port register skew is 53.9 ps against
-40 ps, and both stand in `signoff/pending`. The stale-tag ECO on R10 is
-mapped and routed (E28 and E28r, worst predicted clock leaf 42.2 ps at TT),
-but its repair round, sign-off and own checks have not been run to the end,
-so no ECO figure below rests on the repaired RTL.
+40 ps, and both stand in `signoff/pending`. The stale-tag ECO on R10 was
+laid out to its final database (E28 to E28t), and its sign-off run S17
+gives **SIGNOFF FAIL** on the `rtl` check: the logic patch read the ring
+reset without the synchronizer that the repaired register bank reads, on
+the STALE read path. The patch derivation is mended and checked (commit
+c7f09c0, `make eco-patch-cases`), and the ECO is being made again (E29);
+no ECO figure below rests on the repaired RTL.
 
 The table below gives the frozen design's figures of R10 and S16 and the
 ECO's of release 1.0 (E19 and S13 on R08).
@@ -152,10 +155,11 @@ Open:
   estimate by 7 to 28 ps at the leaves, unevenly, and one register bank
   leaf far from its driver carries the latest flops
   (`flow/studies/clock_spread.tcl`, `runs/r10_handshake_halo.rst` section 4).
-- The stale-tag ECO on R10: the repair round after E28r, the ECO's
-  sign-off and `make eco-own-checks` remain to be run. E28r leaves 55
-  scan-enable pins of the new flops over the slew limit for the round.
-  The ECO rows of `signoff/pending` still give E27's figures.
+- The stale-tag ECO on R10: E28t failed sign-off on `rtl` (S17, the
+  patch's ring reset binding, mended in c7f09c0); E29, its sign-off and
+  `make eco-own-checks` remain to be run. The ECO's goal rows of
+  `signoff/pending` give S17's figures, its skew and utilization rows
+  E27's.
 - ECO clock targets of release 1.0: port register skew 50.7 ps and latest flop 309.4 ps
   at SS (`make eco-own-checks` on E19). Every flop arrives later than on the
   frozen database, on leaves with and without new flops alike, with all

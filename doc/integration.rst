@@ -101,8 +101,8 @@ must supply them.
 The SDC's ``set_driving_cell`` lines are left out when the model is written,
 because OpenSTA counts a port's driving cell into the model. The clock port's
 buffer then enters every arc, and the die's own driver is counted a second
-time. On the slow views of section 2.3 the drivers moved the clock-to-output
-arcs by 38 ps and the checks by up to 25 ps.
+time. On release 1.0's slow views the drivers moved the clock-to-output arcs
+by 38 ps and the checks by up to 25 ps.
 
 OpenSTA writes the latest arrival at each output and has no option for the
 earliest. The early model is therefore made from the model. In the same
@@ -114,8 +114,8 @@ keeps the model's ports and checks, and its library is named
 model (``read_liberty -min`` in OpenSTA), so that hold at the die is checked
 against the earliest arrival at each output. Against the latest arcs alone
 such a check is optimistic by the spread of the paths to the pin, which was
-up to 243 ps at SS and 157 ps at FF on the release 1.0 views
-(``reroute_mask``, driven from its register and from a reset synchronizer).
+up to 246 ps at SS and 145 ps at FF on R10's views (``reroute_mask``,
+driven from its register and from a reset synchronizer).
 
 The models have the following limits:
 
@@ -187,59 +187,39 @@ model that holds the latest arrivals.
 2.3 Check results
 -----------------
 
-The views with the stand-alone SDCs and the earliest-arrival models were
-built by ``make handoff`` (commit a934464) on the frozen database of run R08
-and on release 1.0's ECO database of run E19, and ``make check-views``
-passed all 259 checks on each (run H01). Every port budget of each SDC, read
-alone, matched the flow's SDC read through the sign-off helper within
-0.00 ps, and every selected arc of the earliest-arrival model lay within
-0.00 ps of the corner's earliest path. The gap between the latest-arrival
-arc and the earliest path at the worst output (``reroute_mask``), which the
-earliest-arrival model now covers, is given in the following table with the
-mean ``core_clk`` arrival at the registers that the budgets count from.
+The views of the frozen design were built by ``make handoff
+HANDOFF_DESIGNS=frozen`` (4 threads, 824 s) on the final database of run
+R10, the database of sign-off run S16, and ``make check-views`` passed all
+259 checks on them (run H02, at commit 6371b86, whose view scripts are
+those of a934464). Every port budget of each SDC, read alone, matched the
+flow's SDC read through the sign-off helper within 0.00 ps, and every
+selected arc of both models lay within 0.00 ps of the corner's timing. The
+figures are given in the following table, with the mean ``core_clk``
+arrival at the registers that the budgets count from.
 
-=========== =================== ================= =================
-Corner      ``core_clk`` mean   Latest arc over   Latest arc over
-            arrival, late and   earliest path,    earliest path,
-            early (frozen)      frozen            ECO (E19)
-=========== =================== ================= =================
-``slow``    288.7 and 249.1 ps  247.0 ps          251.8 ps
-``typical`` 222.4 and 192.0 ps  189.4 ps          198.6 ps
-``fast``    186.4 and 162.3 ps  158.4 ps          171.3 ps
-=========== =================== ================= =================
+=========== =================== ======== ============= ================== ==================
+Corner      ``core_clk`` mean   Arcs     Largest       Earliest output    Output tables at
+            arrival, late and   compared difference    path below its     4 fF, against
+            early                                      latest arc         timing
+=========== =================== ======== ============= ================== ==================
+``slow``    293.7 and 253.9 ps  36 + 12  0.00 ps       246.4 ps           -4.4 to -0.2 ps
+``typical`` 226.0 and 195.3 ps  36 + 12  0.00 ps       179.2 ps           -2.9 to -0.2 ps
+``fast``    189.6 and 164.2 ps  36 + 12  0.00 ps       145.4 ps           -2.2 to -0.2 ps
+=========== =================== ======== ============= ================== ==================
+
+The 36 arcs are the latest model's and the 12 the early model's. The
+earliest output path is that of ``reroute_mask[7]`` from its register,
+which the early model covers. The output tables at the SDC's 4 fF read
+below the timing with that load, as section 2.1 gives. The LEF's 2,757 pins
+with 2,769 shapes, the netlist's 104,271 cells and the 106,236 wired nets of
+each SPEF matched the database. The 200 signal nets without wiring are
+inputs with no load inside the slice.
 
 In shift mode the reference register of ``core_clk`` differs from the one
 that sign-off chooses. With the kit's Liberty, OpenSTA disables the arc
 through each port's clock gate while ``scan_en`` is high, so the mean covers
-the ungated registers only. Against sign-off's choice the reference arrival
-differs by -7.3 (late) and -2.8 ps (early) at SS, -2.4 and +0.3 ps at TT and
-+0.8 and +1.4 ps at FF on the frozen design. The functional SDCs take the
-registers that sign-off takes at every corner of both designs.
-
-The earlier figures of this section are those of release 1.0, whose views
-held one SDC of each mode and the latest-arrival model alone.
-
-The frozen views of release 1.0 were built by ``make handoff
-HANDOFF_DESIGNS=frozen`` on the final database of run R08 (the database of
-sign-off run S12, byte-identical to R06's, on which the views were first
-built and checked to the same figures), and ``make check-views`` passed all
-135 checks on them. The results are given in the following table.
-
-=========== ======== ============== ================== =====================
-Corner      Arcs     Largest        Earliest output    Output tables at
-            compared difference     path below its arc 4 fF, against timing
-=========== ======== ============== ================== =====================
-``slow``    36       0.00 ps        243.4 ps           +4.7 to +11.2 ps
-``typical`` 36       0.00 ps        187.6 ps           +3.3 to +7.2 ps
-``fast``    36       0.00 ps        157.2 ps           +1.5 to +5.0 ps
-=========== ======== ============== ================== =====================
-
-The LEF's 2,757 pins with 2,769 shapes, the netlist's 104,090 cells and the
-106,061 wired nets of each SPEF matched the database. The 200 signal nets
-without wiring are inputs with no load inside the slice. On the first
-pass's database (run F01) the check had found that the earlier views were
-timed on pin loads alone, without the extracted parasitics, and their
-clock-to-output arcs were about 200 ps short.
+the ungated registers only (292.7 and 256.0 ps at SS on R10). The functional
+SDCs take the registers that sign-off takes at every corner.
 
 The following items are not checked:
 
@@ -250,14 +230,12 @@ The following items are not checked:
   tree arcs of the clock ports, the input pin capacitance, and the reset and
   ``scan_en`` ports, which have no register check in functional mode
 
-The ECO's views of release 1.0 were built by ``make handoff
-HANDOFF_DESIGNS=eco`` on the final database of run E19 (the database of
-sign-off run S13, which passes; see section 9), and ``make check-views``
-passed all 135 checks on them: 36 arcs a corner within 0.00 ps of the
-corner's timing and the earliest output path 171.3 ps below its arc at FF,
-with the LEF, GDS, netlist and SPEF against the database. The same items
-are left unchecked. Both designs' views were built in release run V02's
-build folder.
+No views of the stale-tag ECO on R10 have passed: those built on E28's
+database, which failed sign-off (section 9), were not checked. Release
+1.0's views of both designs (run H01, on R08 and E19) passed all 259 checks
+each; on the first pass's database (run F01) the check had found that the
+views of that time were timed on pin loads alone, without the extracted
+parasitics, and their clock-to-output arcs were about 200 ps short.
 
 3 Outline and pins
 ==================
@@ -455,6 +433,12 @@ UNEXPECTED error. The differences that the die sees are the following.
 - Scan: 80 new scan flops join the chains, which become 877 long (chains 0
   to 12) and 873 (chains 13 to 15) in place of 871 and 872. Test patterns
   must be made from the ECO's netlist.
+- Release 1.1: the ECO on R10, the frozen database with the ring
+  handshake repaired, was laid out as run E28t, and its sign-off run S17
+  gives SIGNOFF FAIL on the ``rtl`` check: its logic patch read the ring
+  reset without the synchronizer that the repaired register bank reads.
+  The patch is mended, and no view of the ECO on R10 has passed. The
+  figures of the next item are release 1.0's.
 - Timing and views: the ECO has its own views in ``build/handoff/eco``,
   made from the final database of run E19. Its sign-off run S13 gives
   SIGNOFF PASS: setup +58.7 ps at SS, hold +15.7 ps at FF, no slew or

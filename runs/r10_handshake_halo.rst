@@ -226,10 +226,12 @@ it (the bank's ``error`` register for the handshake, a counter for the
 core reset and the write); ``make eco-patch-cases`` (in CI) shows it refuse
 the old ring reset binding and a request bound to its synchronizer's first
 stage. No own test had caught the binding: the ECO's bench runs the
-patched RTL, not the patch.
+patched RTL, not the patch, and sign-off's gate simulation of E28 (24 of
+24 passed) has no ring reset during a STALE access.
 
 The other checks of S17 passed but for ``goals`` (13 of 15, open): setup
-+10.7 ps at SS, hold +16.2 ps at FF, crossings 6 of 6, ``frozen``, ``equiv``,
++10.7 ps at SS, hold at FF +19.2 ps in functional mode and +16.2 ps in
+shift, crossings 6 of 6, ``frozen``, ``equiv``,
 gate simulation 24 of 24, 0.003% of the frozen cells moved, power 51.6 mW
 (estimate). Routed wire 709,571 um, 6.25% over the goal's baseline, which
 was still release 1.0's frozen database (667,833 um); against R10's

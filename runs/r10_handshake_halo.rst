@@ -241,8 +241,41 @@ was still release 1.0's frozen database (667,833 um); against R10's
 E28's database (``make handoff HANDOFF_DESIGNS=eco``) and their check was
 stopped once S17 failed; neither is used.
 
-The ECO is made again on R10 with the mended patch (E29), from the patch
-stage on.
+The ECO was made again on R10 with the mended patch, from the patch stage
+on (E29, ``make eco-synth eco-map eco-gds`` of commit c7f09c0). Before its
+route, ``signoff run --only rtl`` on E29's mapped database (a copy of the
+ECO's configuration with ``files.odb`` set to ``5_1_eco_map.odb``, in a
+folder of its own, 4 threads) passed ``rtl``: 7 of 7, 755 of 45,526
+compare points on 20,000 random cycles. The patch stage gave E28's
+figures (2,554 cells, 1,561 pins rewired, setup +12.1 ps at SS and hold
++15.1 ps at FF on estimates), and its route met DRT-1231 on the same pin at
+its first attempt. The stages' figures, each on its route's extraction in a
+session of its own, are given in the following table.
+
+====================== ============ ============ ============ ============
+Figure                 E29r         round        touch-up 1   touch-up 2
+====================== ============ ============ ============ ============
+setup WNS at SS        +11.9 ps     +10.9 ps     +10.7 ps     +10.7 ps
+hold WNS at FF         +11.2 ps     +16.9 ps     +16.9 ps     +16.9 ps
+pins over slew or cap  63           0            0            0
+pins over 304 ps       --           6            0            0
+cells added            2,554        376          2            0
+cells resized          --           4            0            0
+nets rerouted          7,783        610          5            0
+router violations left 0            1            1            --
+detailed route         2,659 s      2,935 s      2,767 s      --
+stage time             2,701 s      4,384 s      3,171 s      124 s
+peak memory            --           32.1 GB      32.6 GB      --
+====================== ============ ============ ============ ============
+
+The round's route left one violation: a Metal Spacing on M5 of net
+``net18063`` to the routing obstruction of the keep-out's halo, at its top
+edge (33.55 to 33.58 um, 61.94 to 62.01 um). The first touch-up round
+rerouted that net, and its route left the same violation 0.1 um further
+right. The wire does not enter the halo; the obstruction has no shape in
+the GDS. E29's final database has 107,207 cells in 14,605.0 um2
+(``flow/studies/cell_area.tcl``). Its layout picture is
+``e29_final.png``.
 
 6 Not run
 =========

@@ -230,8 +230,13 @@ The following items are not checked:
   tree arcs of the clock ports, the input pin capacitance, and the reset and
   ``scan_en`` ports, which have no register check in functional mode
 
-No views of the stale-tag ECO on R10 have passed: those built on E28's
-database, which failed sign-off (section 9), were not checked. Release
+The views of the stale-tag ECO were built by ``make handoff
+HANDOFF_DESIGNS=eco`` (4 threads, 756 s) on the final database of run E29,
+and ``make check-views`` passed all 259 checks on them, with every selected
+arc within 0.00 ps and the earliest output path 246.4 ps (SS), 179.2 ps
+(TT) and 148.5 ps (FF) below its latest arc. E29 is not signed off
+(section 9), so these views are not for release. Those built on E28's
+database, which failed sign-off, were not checked. Release
 1.0's views of both designs (run H01, on R08 and E19) passed all 259 checks
 each; on the first pass's database (run F01) the check had found that the
 views of that time were timed on pin loads alone, without the extracted
@@ -430,15 +435,22 @@ UNEXPECTED error. The differences that the die sees are the following.
 - Pins, pin order, outline, power grid and bump pattern are those of the
   frozen design. The ECO's [frozen] sign-off table keeps ports, pins, pin
   order, outline and clock tree.
-- Scan: 80 new scan flops join the chains, which become 877 long (chains 0
-  to 12) and 873 (chains 13 to 15) in place of 871 and 872. Test patterns
-  must be made from the ECO's netlist.
+- Scan: 80 new scan flops join the chains. On E29 they are 877 long
+  (chains 0 to 13), 876 (chain 14) and 873 (chain 15); release 1.0's E19
+  had 877 (chains 0 to 12) and 873 (13 to 15). Test patterns must be made
+  from the ECO's netlist.
 - Release 1.1: the ECO on R10, the frozen database with the ring
-  handshake repaired, was laid out as run E28t, and its sign-off run S17
-  gives SIGNOFF FAIL on the ``rtl`` check: its logic patch read the ring
-  reset without the synchronizer that the repaired register bank reads.
-  The patch is mended, and no view of the ECO on R10 has passed. The
-  figures of the next item are release 1.0's.
+  handshake repaired, is run E29 (the mended patch; its first layout E28t
+  failed sign-off run S17 on the ``rtl`` check, since its patch read the
+  ring reset without the synchronizer that the repaired register bank
+  reads). E29's sign-off run S18 gives SIGNOFF FAIL on the ``routing``
+  check alone: one M5 wire lies within the spacing rule of the routing
+  obstruction over the keep-out's halo, at its top edge, though it does
+  not enter the halo. Setup is +10.6 ps at SS, hold +16.2 ps at FF, IR
+  2.33% VDD and 2.24% VSS (an estimate), power 51.6 mW (an estimate), and
+  its [frozen] table passes. ``make eco-own-checks`` gives a port register
+  skew of 48.9 ps and a latest flop of 317.3 ps at SS (53.9 and 309.8 ps
+  on R10). The figures of the next item are release 1.0's.
 - Timing and views: the ECO has its own views in ``build/handoff/eco``,
   made from the final database of run E19. Its sign-off run S13 gives
   SIGNOFF PASS: setup +58.7 ps at SS, hold +15.7 ps at FF, no slew or

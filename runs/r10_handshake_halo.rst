@@ -277,8 +277,39 @@ the GDS. E29's final database has 107,207 cells in 14,605.0 um2
 (``flow/studies/cell_area.tcl``). Its layout picture is
 ``e29_final.png``.
 
+Sign-off run S18 (``signoff run signoff/ecs_slice_eco.toml -j 8 --record``
+at commit ebfc8e4 on E29's final database) gives **SIGNOFF FAIL** on
+``routing`` alone: ``rules/Metal_Spacing/M5``, one violation, that of
+``net18063`` to the halo's obstruction at (33.660, 61.972) um. ``rtl``
+passes (7 of 7), and so do ``equiv``, ``frozen``, ``crossings`` (6 of 6),
+``drc``, ``lvs``, ``clocks`` (16 of 16, clock slew at TT 56.2 ps),
+``slack`` (setup +10.6 ps at SS, hold at FF +16.9 ps in functional mode
+and +16.2 ps in shift, shift setup +131.8 ps), ``electrical`` (worst slew
+290.7 ps at FF), ``ir`` (2.33% VDD, 2.24% VSS), ``power`` (51.6 mW),
+``gatesim`` (24 of 24), ``mutants`` (29 of 30 and 20 of 20) and
+``coverage`` (397 of 397 lines, 207 of 208 branches). ``goals`` is open
+on 13 of 15: wire growth 5.04% (709,563 um against R10's 675,496 um) and
+rerouted nets 8.35% of R10's 106,236, both in ``signoff/pending``.
+
+``make -k eco-own-checks`` with S18's SS extraction passed the four-state
+reset check of the patched RTL and the scan shift of all 16 chains; its
+layout targets failed 3 of 12 rows: utilization 53.2%, latest
+``core_clk`` flop 317.3 ps (mean 276.8 ps) and port register skew
+48.9 ps, each in ``signoff/pending``. SLVT is 0.7%, and no cell or wire
+lies over the keep-out or its halo. The keep-out section of the
+floorplan check, which the make target did not reach after the target
+check failed, passed when run alone (``make check-floorplan-keepout
+CHECK_ODB=build/eco/flow/6_final.odb``). The ECO's hand-off views on E29
+passed all 259 checks of ``make check-views``.
+
 6 Not run
 =========
+
+- A scripted stage that takes up ``net18063`` again on E29's database,
+  away from the halo's obstruction, and the ECO's sign-off after it. The
+  ECO is therefore not signed off.
+- Which flop of E29 is latest (317.3 ps), and why its spread differs from
+  R10's, was not traced.
 
 - The ECO of the new layout as a metal change of the released databases
   was not tried. Both designs were laid out again.

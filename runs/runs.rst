@@ -101,6 +101,10 @@ E28     ECO      ECO patch    +12.1      0.0        +15.1  --         --    not 
 E28r    ECO      detail route +11.1      0.0        +6.4   --         0     not read     ``r10_handshake_halo.rst``
 E28t    ECO      touch-up     +10.6      0.0        +19.1  --         0     14,605.6     ``r10_handshake_halo.rst``
 S17     ECO      sign-off     +10.7      0.0        +16.2  --         0     14,606       ``r10_handshake_halo.rst``
+E29     ECO      ECO patch    +12.1      0.0        +15.1  --         --    not read     ``r10_handshake_halo.rst``
+E29r    ECO      detail route +11.9      0.0        +11.2  --         0     not read     ``r10_handshake_halo.rst``
+E29t    ECO      touch-up     +10.7      0.0        +16.9  --         1     14,605.0     ``r10_handshake_halo.rst``
+S18     ECO      sign-off     +10.6      0.0        +16.2  --         1     14,605       ``r10_handshake_halo.rst``
 ======= ======== ============ ========== ========== ====== ========== ===== ============ ===================================
 
 The area of S01, S02 and P04 is the synthesized cell area without the
@@ -193,7 +197,10 @@ timed by the frozen flow's timing stage on its own extraction; their cell
 area was not read. E28t is E28's repair round and two touch-up rounds, and
 S17 its sign-off run, which gave SIGNOFF FAIL on the ``rtl`` check: the
 patch read the ring reset without the synchronizer that the repaired
-register bank reads (mended in commit c7f09c0).
+register bank reads (mended in commit c7f09c0). E29, E29r and E29t are the
+ECO made again with the mended patch, and S18 its sign-off run, which
+gave SIGNOFF FAIL on the ``routing`` check alone: one M5 spacing of a wire
+to the routing obstruction over the keep-out's halo (the DRC column).
 
 The mutant runs of the bench are recorded in ``m01_mutants.rst``, with M02
 the run that caught survivor 23. The hand-off view checks of run H01 are

@@ -57,60 +57,65 @@ gives **SIGNOFF PASS**: setup +9.9 ps at SS, hold +8.9 ps at FF, no cell
 or wire over the keep-out or its halo. Two targets that sign-off does not
 measure are missed on R10's new clock tree: the latest flop arrives at
 309.8 ps against 300 ps and the port register skew is 53.9 ps against
-40 ps, and both stand in `signoff/pending`. The stale-tag ECO on R10 was
-laid out to its final database (E28 to E28t), and its sign-off run S17
-gives **SIGNOFF FAIL** on the `rtl` check: the logic patch read the ring
-reset without the synchronizer that the repaired register bank reads, on
-the STALE read path. The patch derivation is mended and checked (commit
-c7f09c0, `make eco-patch-cases`), and the ECO is being made again (E29);
-no ECO figure below rests on the repaired RTL.
+40 ps, and both stand in `signoff/pending`. The stale-tag ECO on R10
+is not signed off. Its first layout (E28 to E28t) failed sign-off run S17
+on the `rtl` check: the logic patch read the ring reset without the
+synchronizer that the repaired register bank reads, on the STALE read
+path. With the patch derivation mended and checked (commit c7f09c0, `make
+eco-patch-cases`), the ECO was laid out again (E29), and its sign-off run
+S18 gives **SIGNOFF FAIL** on the `routing` check alone, `rtl` passing:
+one M5 wire of net `net18063` lies within the spacing rule of the
+routing obstruction over the keep-out's halo, at its top edge, which the
+repair rounds' routes left (the wire does not enter the halo, and the
+kit's DRC deck passes). Its goals of wire growth and rerouted nets stand
+in `signoff/pending`.
 
 The table below gives the frozen design's figures of R10 and S16 and the
-ECO's of release 1.0 (E19 and S13 on R08).
+ECO's of E29 and S18 on R10.
 
 The targets of the specification against the measured results are given in
 the following table. Each figure names its run (`runs/`) and the commit of
 the scripts that made it; figures after a semicolon are earlier runs, given
 for comparison. The RTL is that of commit 5bb84dc, the frozen RTL of
 7740ff3 with the ring handshake repaired, and the ECO's RTL is that RTL with
-`eco/rtl.patch`. Runs R08 and S12 (frozen design) and E17 to E19 and S13
-(ECO) are the stages of release run V02 at 8ca691f. Figures that rest on the
-abstract SRAM model are estimates.
+`eco/rtl.patch`. E29 was made at commit c7f09c0 and S18 run at ebfc8e4;
+runs R08, S12, E19 and S13 are release 1.0's (run V02 at 8ca691f). Figures
+that rest on the abstract SRAM model are estimates.
 
 | Target | Specification | Frozen: measured (run, commit) | ECO: measured (run, commit) |
 |---|---|---|---|
-| Requests per cycle, 8 ports | at least 8 | 8.000 (S16 bench `test=workload`, 96df434) | 8 (S13 bench, 8ca691f) |
-| Responses per cycle, 8 ports | at least 8 | 8.000 (S16 bench, 96df434) | 8 (S13 bench, 8ca691f) |
-| Response latency without contention | at most 6 cycles | 4 cycles (S16 bench, 96df434) | 4 cycles (S13 bench, 8ca691f) |
-| Late responses to stale tags (ECO) | dropped and counted, none east | | 8 sent, dropped and counted on every stale run, no miss (S13 goals, 8ca691f) |
-| `STALE` counter limit (ECO) | saturates at 255 | | 255 (S13 goals, 8ca691f) |
-| Setup at SS, func, 5% OCV, 30 ps uncertainty | slack not negative | +9.9 ps (S16, 96df434; S12: +15.4 ps) | +58.7 ps (S13, 8ca691f; S8: +58.8 ps; S6: -59.0 ps) |
-| Setup in shift mode | slack not negative | +181.2 ps at SS (S16, 96df434) | +86.0 ps at SS (S13, 8ca691f) |
-| Hold at FF, both modes | slack not negative | +8.9 ps func, +8.9 ps shift (S16, 96df434; S12: +14.6 ps) | +15.7 ps func, +15.7 ps shift (S13, 8ca691f) |
-| Slew, capacitance and fanout at every corner | no pin over | none over, worst slew 305.7 ps at FF (S16, 96df434) | none over, worst slew 293.1 ps at FF (S13, 8ca691f; S8: 2 pins over at SS, 3 at TT, 7 at FF; S6: 6 at SS) |
-| Clock slew at TT, limit 60 ps | no pin over | none over, worst 55.1 ps (S16, 96df434) | none over, worst 58.9 ps (S13, 8ca691f; E05b: 33 pins) |
-| Port buffers | every digital port | every port (S16, 96df434) | every port (S13, 8ca691f) |
-| Port budgets (west 400 ps, east 550 ps, north 450 ps, ring 2.0 ns, scan 400 ps; 4.0 ns in shift) | in the SDC, against the mean clock arrival | `sdc` 23 of 23, `constrained` 19 of 19, `exceptions` 3 of 3 (S16, 96df434) | the same SDC; 23 of 23, 19 of 19, 3 of 3 (S13, 8ca691f) |
-| Equivalence with the synthesized netlist | proved | every register (S16, 96df434) | every register, against the resynthesized patched RTL (S13, 8ca691f; E05b: 365 undecided) |
-| Frozen instances moved (ECO) | fewer than 2% | | 0.151% (S13 goals, 8ca691f; S6: 0.0317%) |
-| Ports, pins, pin order, outline and clock tree kept (ECO) | unchanged but for listed new flops | | unchanged (S13 `frozen`, 8ca691f) |
-| SLVT share | at most 28% of cells | 0.7% (709 of 104,255; R10, `make own-checks`, 96df434) | 1.2% (1,291 of 107,341; E19, `make eco-own-checks`, 8ca691f) |
-| Static IR drop (estimate) | at most 3% per rail | 2.41% VDD, 2.31% VSS (S16, 96df434) | 2.43% VDD, 2.13% VSS (S13, 8ca691f) |
-| Power on the workload (estimate, 1.2 mW a macro) | | 52.7 mW (S16, 96df434) | 52.0 mW (S13, 8ca691f) |
-| Die area and aspect (from freeze) | 32,000 to 32,300 um2, 1.45 to 1.55 | 32,155 um2, 1.506 (S16, 96df434) | the same (S13, 8ca691f) |
-| DRC (kit deck) | no class beyond a stock block's | none beyond (S16, 96df434) | none beyond (S13, 8ca691f) |
-| LVS (metal traced to every pin) | clean | 7 of 7 items (S16, 96df434) | 7 of 7 items (S13, 8ca691f) |
-| Port register skew at SS | under 40 ps | **53.9 ps** (R10, `make own-checks` with S16's SPEF, 96df434; R08: 40.8 ps) | **50.7 ps** (E19, `make eco-own-checks` with S13's SPEF, 8ca691f; E16: 50.7 ps; E15: 50.6 ps; E07: 46.2 ps) |
-| Clock insertion, latest flop at SS | under 300 ps | **309.8 ps**, mean 273.8 ps (R10, 96df434; R08: 295.5 ps) | **309.4 ps**, mean 278.1 ps (E19, 8ca691f; E16: 309.4 ps; E15: 309.3 ps; E07: 304.4 ps) |
-| Macro clock advance at SS (reported) | | 18.9 ps for the farthest macro (R10, 96df434) | 17.1 ps (E19, 8ca691f) |
-| Utilization at the floorplan | 52% | 52.2% (R10, `make own-checks`, 96df434) | 52.7% of the same core (E19, 8ca691f) |
-| Keep-out and 2 um halo free of cells and signal wires | none over | 0 cells, 0 wires, routing obstructions over the halo (R10, `make own-checks`, 96df434) | not measured on E19 (the row's wire test then held to the box alone) |
+| Requests per cycle, 8 ports | at least 8 | 8.000 (S16 bench `test=workload`, 96df434) | 8 (S18 bench, ebfc8e4; S13: 8) |
+| Responses per cycle, 8 ports | at least 8 | 8.000 (S16 bench, 96df434) | 8 (S18 bench, ebfc8e4; S13: 8) |
+| Response latency without contention | at most 6 cycles | 4 cycles (S16 bench, 96df434) | 4 cycles (S18 bench, ebfc8e4) |
+| Late responses to stale tags (ECO) | dropped and counted, none east | | 8 sent, dropped and counted on every stale run, no miss (S18 goals, ebfc8e4) |
+| `STALE` counter limit (ECO) | saturates at 255 | | 255 (S18 goals, ebfc8e4) |
+| Setup at SS, func, 5% OCV, 30 ps uncertainty | slack not negative | +9.9 ps (S16, 96df434; S12: +15.4 ps) | +10.6 ps (S18, ebfc8e4; S13 on R08: +58.7 ps) |
+| Setup in shift mode | slack not negative | +181.2 ps at SS (S16, 96df434) | +131.8 ps at SS (S18, ebfc8e4) |
+| Hold at FF, both modes | slack not negative | +8.9 ps func, +8.9 ps shift (S16, 96df434; S12: +14.6 ps) | +16.9 ps func, +16.2 ps shift (S18, ebfc8e4) |
+| Slew, capacitance and fanout at every corner | no pin over | none over, worst slew 305.7 ps at FF (S16, 96df434) | none over, worst slew 290.7 ps at FF (S18, ebfc8e4) |
+| Clock slew at TT, limit 60 ps | no pin over | none over, worst 55.1 ps (S16, 96df434) | none over, worst 56.2 ps (S18, ebfc8e4; S17: 58.8 ps) |
+| Port buffers | every digital port | every port (S16, 96df434) | every port (S18, ebfc8e4) |
+| Port budgets (west 400 ps, east 550 ps, north 450 ps, ring 2.0 ns, scan 400 ps; 4.0 ns in shift) | in the SDC, against the mean clock arrival | `sdc` 23 of 23, `constrained` 19 of 19, `exceptions` 3 of 3 (S16, 96df434) | the same SDC; 23 of 23, 19 of 19, 3 of 3 (S18, ebfc8e4) |
+| Equivalence with the synthesized netlist | proved | every register (S16, 96df434) | every register, against the patched frozen netlist; `rtl` against the patched RTL passes (S18, ebfc8e4; S17 on E28t: 81 registers differ, the patch's ring reset binding) |
+| Frozen instances moved (ECO) | fewer than 2% | | 0.0029% (S18 goals, ebfc8e4) |
+| Ports, pins, pin order, outline and clock tree kept (ECO) | unchanged but for listed new flops | | unchanged (S18 `frozen`, ebfc8e4) |
+| SLVT share | at most 28% of cells | 0.7% (709 of 104,255; R10, `make own-checks`, 96df434) | 0.7% (750 of 107,207; E29, `make eco-own-checks`, 2cdf2e6) |
+| Static IR drop (estimate) | at most 3% per rail | 2.41% VDD, 2.31% VSS (S16, 96df434) | 2.33% VDD, 2.24% VSS (S18, ebfc8e4) |
+| Power on the workload (estimate, 1.2 mW a macro) | | 52.7 mW (S16, 96df434) | 51.6 mW (S18, ebfc8e4) |
+| Die area and aspect (from freeze) | 32,000 to 32,300 um2, 1.45 to 1.55 | 32,155 um2, 1.506 (S16, 96df434) | the same (S18, ebfc8e4) |
+| DRC (kit deck) | no class beyond a stock block's | none beyond (S16, 96df434) | none beyond (S18, ebfc8e4); sign-off's `routing` check fails on one M5 spacing of a wire to the halo's routing obstruction (S18) |
+| LVS (metal traced to every pin) | clean | 7 of 7 items (S16, 96df434) | 7 of 7 items (S18, ebfc8e4) |
+| Port register skew at SS | under 40 ps | **53.9 ps** (R10, `make own-checks` with S16's SPEF, 96df434; R08: 40.8 ps) | **48.9 ps** (E29, `make eco-own-checks` with S18's SPEF, 2cdf2e6; E19 on R08: 50.7 ps) |
+| Clock insertion, latest flop at SS | under 300 ps | **309.8 ps**, mean 273.8 ps (R10, 96df434; R08: 295.5 ps) | **317.3 ps**, mean 276.8 ps (E29, 2cdf2e6; E19 on R08: 309.4 ps) |
+| Macro clock advance at SS (reported) | | 18.9 ps for the farthest macro (R10, 96df434) | 19.4 ps (E29, 2cdf2e6) |
+| Utilization at the floorplan | 52% | 52.2% (R10, `make own-checks`, 96df434) | **53.2%** of the same core (E29, 2cdf2e6) |
+| Keep-out and 2 um halo free of cells and signal wires | none over | 0 cells, 0 wires, routing obstructions over the halo (R10, `make own-checks`, 96df434) | 0 cells, 0 wires (E29, `make eco-own-checks` and `make check-floorplan-keepout`, 2cdf2e6); one wire within the spacing rule of the halo's obstruction (S18 `routing`) |
 | Outstanding reads per port | 64 to 128 | 64 (S01, S02) | 64 |
-| Cells (locked plan 96,000) | at most 144,000 in the netlist | 85,476 synthesized (S16), 104,255 in the final database (R10), 96df434 | 87,091 synthesized, 107,341 in the final database (S13, E19, 8ca691f) |
-| Mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 (S16, 96df434) | 28 of 30, 20 of 20 (S13, 8ca691f) |
-| Coverage of lines and branches | 90% | 100% of lines, 200 of 201 branches (S16, 96df434) | 100% of lines, 204 of 205 branches (S13, 8ca691f) |
-| Scan shift through every chain | every chain, every sequential cell accounted for | 16 of 16 chains, 0 mismatches (R10 netlist, `make own-checks`, 96df434) | 16 of 16 chains of 877 and 873, 0 mismatches (E19 netlist, `make eco-own-checks`, 8ca691f) |
-| Reset with unknown start state | no control output unknown | pass (`make own-checks` after S16, 96df434) | pass on the patched RTL (first step of `make eco-own-checks` in V02, 8ca691f) |
+| Cells (locked plan 96,000) | at most 144,000 in the netlist | 85,476 synthesized (S16), 104,255 in the final database (R10), 96df434 | 88,030 synthesized, 107,207 in the final database (S18, E29, 2cdf2e6) |
+| Mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 (S16, 96df434) | 29 of 30, 20 of 20 (S18, ebfc8e4) |
+| Coverage of lines and branches | 90% | 100% of lines, 200 of 201 branches (S16, 96df434) | 100% of lines, 207 of 208 branches (S18, ebfc8e4) |
+| Scan shift through every chain | every chain, every sequential cell accounted for | 16 of 16 chains, 0 mismatches (R10 netlist, `make own-checks`, 96df434) | 16 of 16 chains of 873 to 877, 0 mismatches (E29 netlist, `make eco-own-checks`, 2cdf2e6) |
+| Reset with unknown start state | no control output unknown | pass (`make own-checks` after S16, 96df434) | pass on the patched RTL (first step of `make eco-own-checks` after S18, 2cdf2e6) |
 
 ## Status
 
@@ -155,21 +160,19 @@ Open:
   estimate by 7 to 28 ps at the leaves, unevenly, and one register bank
   leaf far from its driver carries the latest flops
   (`flow/studies/clock_spread.tcl`, `runs/r10_handshake_halo.rst` section 4).
-- The stale-tag ECO on R10: E28t failed sign-off on `rtl` (S17, the
-  patch's ring reset binding, mended in c7f09c0); E29, its sign-off and
-  `make eco-own-checks` remain to be run. The ECO's goal rows of
-  `signoff/pending` give S17's figures, its skew and utilization rows
-  E27's.
-- ECO clock targets of release 1.0: port register skew 50.7 ps and latest flop 309.4 ps
-  at SS (`make eco-own-checks` on E19). Every flop arrives later than on the
-  frozen database, on leaves with and without new flops alike, with all
-  clock wires kept: more capacitance on those wires from the denser signal
-  routing beside them (traced on E07, not wire by wire).
+- The stale-tag ECO on R10 is not signed off: S18 fails `routing` on one
+  M5 spacing of `net18063` to the halo's routing obstruction, which two
+  rounds' routes left. A scripted stage that takes up that net's wire
+  again on E29's database, and sign-off after it, were not run.
+- ECO targets on E29 (`make eco-own-checks`): port register skew 48.9 ps,
+  latest flop 317.3 ps and utilization 53.2%, all in `signoff/pending`,
+  with the wire growth (5.04%) and rerouted nets (8.35%) of S18's goals.
 - Every incremental detailed route on this block's routed databases meets
   DRT-1231 on an untouched flop's pin; the round routes the nets around it
-  again at its next attempt, which has served in E11, E15, E16 and E19 (the
-  same pin, `u_port2.u_req_tracker.forward_word[8]/SE`, in every ECO route
-  since E15), at about 5 minutes an attempt.
+  again at its next attempt, which has served in E11, E15, E16, E19, E28r
+  and E29r (on R08 `u_port2.u_req_tracker.forward_word[8]/SE` in every ECO
+  route since E15, on R10 `u_port2.u_rsp_checker.s1_seq[0]/SI`), at about
+  5 minutes an attempt.
 
 ## Building
 

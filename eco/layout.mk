@@ -17,7 +17,7 @@ ECO_ENV    := FLOW_HOME=$(FLOW_HOME) FLOW_BUILD=$(CURDIR)/$(ECO_FLOW) ECS_ROOT=$
 ECO_ORFS    = $(ORFS_MAKE) DESIGN_CONFIG=$(CURDIR)/eco/config.mk ECO_SRC=$(CURDIR)/$(ECO_SRC) \
 	WORK_HOME=$(CURDIR)/$(ECO_FLOW)/orfs
 
-.PHONY: eco-synth eco-map eco-map-cases eco-route eco-round eco-round-only eco-gds
+.PHONY: eco-synth eco-map eco-map-cases eco-route eco-round eco-round-only eco-clear-cases eco-gds
 
 # Content stamps of the ECO's inputs, as for the frozen stages
 define eco_stamp
@@ -197,8 +197,8 @@ $(ECO_FLOW)/6_2_eco_round.odb: $(ECO_FLOW)/6_1_eco_route.odb $(ECO_HASHES)/eco_r
 
 # Two touch-up rounds, each on the extraction of the database before it, repair
 # the pins that the route put over the slew limit; one that finds no pin over
-# writes its input again unchanged. The second writes the final database, DEF and
-# netlist.
+# writes its input again unchanged. The second writes its database with a DEF and
+# a netlist.
 ECO_TOUCH = ECO_ROUND_MODE=touch ECO_ROUND_IN=$(1) ECO_ROUND_OUT=$(2) ECO_ROUND_NAME=6_eco_touch_$(3) \
 	ECO_ROUND_DRC_IN=$(4) ECO_ROUND_BUFFER_BASE=$(3)000 ECO_ROUND_VIEWS=$(5)
 
@@ -207,10 +207,20 @@ $(ECO_FLOW)/6_3_eco_touch_1.odb: $(ECO_FLOW)/6_2_eco_round.odb $(ECO_HASHES)/eco
 	$(call eco_route_attempts,eco_round.tcl,$(ECO_FLOW)/reports/6_eco_touch_1_pins.txt,eco_touch_1,4,\
 		$(call ECO_TOUCH,6_2_eco_round,6_3_eco_touch_1,1,6_eco_round_drc.rpt,0))
 
-$(ECO_FLOW)/6_final.odb: $(ECO_FLOW)/6_3_eco_touch_1.odb $(ECO_HASHES)/eco_round.sha
+$(ECO_FLOW)/6_4_eco_touch_2.odb: $(ECO_FLOW)/6_3_eco_touch_1.odb $(ECO_HASHES)/eco_round.sha
 	$(call eco_route_timing,6_3_eco_touch_1)
 	$(call eco_route_attempts,eco_round.tcl,$(ECO_FLOW)/reports/6_eco_touch_2_pins.txt,eco_touch_2,4,\
-		$(call ECO_TOUCH,6_3_eco_touch_1,6_final,2,6_eco_touch_1_drc.rpt,1))
+		$(call ECO_TOUCH,6_3_eco_touch_1,6_4_eco_touch_2,2,6_eco_touch_1_drc.rpt,1))
+
+# The nets that the last route left within the wide spacing of a routing
+# obstruction are routed again with the obstruction's nearest track blocked for
+# the route (eco/scripts/eco_clear.tcl), which writes the final database, DEF and
+# netlist; with no such violation it writes its input again unchanged.
+$(eval $(call eco_stamp,eco_clear,flow/scripts/setup.tcl eco/scripts/eco_clear.tcl))
+
+$(ECO_FLOW)/6_final.odb: $(ECO_FLOW)/6_4_eco_touch_2.odb $(ECO_HASHES)/eco_clear.sha
+	$(call eco_route_attempts,eco_clear.tcl,$(ECO_FLOW)/reports/6_eco_clear_pins.txt,eco_clear,4,\
+		ECO_CLEAR_IN=6_4_eco_touch_2 ECO_CLEAR_OUT=6_final ECO_CLEAR_DRC_IN=6_eco_touch_2_drc.rpt)
 	$(ECO_ENV) klayout -zz -r flow/scripts/layout_image.py \
 		-rd def=$(CURDIR)/$(ECO_FLOW)/6_final.def -rd png=$(CURDIR)/$(ECO_FLOW)/reports/6_final.png
 
@@ -223,6 +233,12 @@ $(ECO_FLOW)/6_final.gds: $(ECO_FLOW)/6_final.odb
 		|| { tail -30 $(ECO_LOGS)/6_gds.log; exit 1; }; \
 	echo "gds $$(( $$(date +%s) - start )) s" | tee -a $(ECO_LOGS)/times.txt
 	cp $(call ORFS_RESULTS,$(ECO_FLOW)/orfs)/6_final.gds $@
+
+# A foreign wire on a track that the clearance stage would block, and a violation
+# report line that it cannot read, which its dry run must refuse
+eco-clear-cases:
+	bash tests/cases/eco_clear_strip.sh $(ECO_FLOW)/6_4_eco_touch_2.odb $(ECO_FLOW)/reports/6_eco_touch_2_drc.rpt \
+		$(ECO_FLOW)/clear_cases
 
 eco-route: $(ECO_FLOW)/6_1_eco_route.odb
 eco-round: $(ECO_FLOW)/6_final.odb

@@ -173,7 +173,7 @@ route-timing: $(FLOW_BUILD)/reports/5_3_route_timing.txt
 # clock_leaf_scan lists the clock nets near the slew limit at TT, which eco.tcl
 # splits. The round's detailed route takes up the whole block, so it runs at the
 # route stage's thread count.
-$(eval $(call stamp,eco,flow/scripts/setup.tcl flow/scripts/corners.tcl flow/scripts/clock_leaf_scan.tcl flow/scripts/eco.tcl flow/sdc/func.sdc))
+$(eval $(call stamp,eco,flow/scripts/setup.tcl flow/scripts/corners.tcl flow/scripts/clock_leaf_scan.tcl flow/scripts/clock_split.tcl flow/scripts/eco.tcl flow/sdc/func.sdc))
 
 # When the detailed route stops on a pin without access point (DRT-1231), the round
 # runs again with that pin added to the list in reports/5_4_reroute_pins.txt, whose

@@ -4,6 +4,7 @@
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/clock_split.tcl
 load_corner_stage $build/5_3_route.odb
 set_flow_rc
 set_clock_rc
@@ -78,93 +79,16 @@ proc estimate_changed_nets {} {
 # and end, so every change below is made inside it.
 global_route -start_incremental
 
-# Clock leaf nets near the slew limit. The sinks of each net that
-# clock_leaf_scan.tcl lists (sink slew above 55 ps at TT) are cut into groups by
-# halving at the median along the longer side of the group's box, until a group's
-# box is at most 20 um wide and high together. A leaf cluster of the tree can be a
-# long row: in run R05 a split by count alone left 20 sinks over 58 um on one new
-# buffer, whose slew at TT rose to 82 ps. The group nearest the driver stays on
-# it, and each other group gets a buffer of the driver's master, fed from the
-# driver's input net and placed at the group's centre. The repairs below then see
+# Clock leaf nets near the slew limit: each net that clock_leaf_scan.tcl lists
+# (sink slew above 55 ps at TT) gets second drivers for groups of its sinks, each
+# beside the first, by flow/scripts/clock_split.tcl. The repairs below then see
 # the new arrivals.
-proc inst_centre {inst} {
-    set box [$inst getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-proc sink_groups {sinks limit} {
-    set xs [lmap s $sinks {lindex $s 1}]
-    set ys [lmap s $sinks {lindex $s 2}]
-    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {$width + $height <= $limit || [llength $sinks] < 4} { return [list $sinks] }
-    set axis [expr {$width >= $height ? 1 : 2}]
-    set sinks [lsort -integer -index $axis $sinks]
-    set half [expr {[llength $sinks] / 2}]
-    concat [sink_groups [lrange $sinks 0 [expr {$half - 1}]] $limit] [sink_groups [lrange $sinks $half end] $limit]
-}
-proc group_centre {group} {
-    list [expr {round([tcl::mathop::+ {*}[lmap s $group {lindex $s 1}]] / double([llength $group]))}] \
-        [expr {round([tcl::mathop::+ {*}[lmap s $group {lindex $s 2}]] / double([llength $group]))}]
-}
-set group_limit [expr {20 * [$block getDbUnitsPerMicron]}]
 set leaf_file $reports/5_4_clock_leaves.txt
 if {![file exists $leaf_file]} { error "$leaf_file is missing: run clock_leaf_scan.tcl first" }
 set leaves [open $leaf_file]
 set leaf_lines [split [read $leaves] \n]
 close $leaves
-set split_nets {}
-set split_buffers 0
-foreach line $leaf_lines {
-    if {$line eq "" || [string index $line 0] eq "#"} continue
-    lassign $line net_name driver_name master_name
-    set net [$block findNet $net_name]
-    set driver [$block findInst $driver_name]
-    if {$net eq "NULL" || $driver eq "NULL"} { error "clock net $net_name or its driver $driver_name not in the database" }
-    set input [[$driver findITerm A] getNet]
-    set sinks {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        lappend sinks [list $iterm {*}[inst_centre [$iterm getInst]]]
-    }
-    if {[llength $sinks] < 4} { error "clock net $net_name has [llength $sinks] sinks, too few to split" }
-    set groups [sink_groups $sinks $group_limit]
-    if {[llength $groups] < 2} { error "clock net $net_name has its sinks within 20 um already" }
-    # The group nearest the driver keeps it
-    lassign [inst_centre $driver] dx dy
-    set nearest 0
-    set best -1
-    for {set index 0} {$index < [llength $groups]} {incr index} {
-        lassign [group_centre [lindex $groups $index]] gx gy
-        set distance [expr {abs($gx - $dx) + abs($gy - $dy)}]
-        if {$best < 0 || $distance < $best} { set best $distance; set nearest $index }
-    }
-    set master [[ord::get_db] findMaster $master_name]
-    set moved_sinks 0
-    set new_buffers {}
-    for {set index 0} {$index < [llength $groups]} {incr index} {
-        if {$index == $nearest} continue
-        set group [lindex $groups $index]
-        lassign [group_centre $group] cx cy
-        set name "clock_split_$split_buffers"
-        incr split_buffers
-        set buffer [odb::dbInst_create $block $master $name]
-        $buffer setLocation [expr {$cx - [$master getWidth] / 2}] [expr {$cy - [$master getHeight] / 2}]
-        $buffer setPlacementStatus PLACED
-        set new_net [odb::dbNet_create $block "${name}_net"]
-        $new_net setSigType CLOCK
-        [$buffer findITerm A] connect $input
-        [$buffer findITerm Y] connect $new_net
-        foreach sink $group {
-            set iterm [lindex $sink 0]
-            $iterm disconnect
-            $iterm connect $new_net
-        }
-        incr moved_sinks [llength $group]
-        lappend new_buffers "$name [llength $group]"
-    }
-    lappend split_nets [format "%s: %d groups, %d of %d sinks to %s" $net_name [llength $groups] $moved_sinks \
-        [llength $sinks] [join $new_buffers ", "]]
-}
+lassign [split_clock_leaves $leaf_lines driver] split_nets split_buffers
 # The repairs need the estimator set up for the nets that they make or change;
 # without it they read such a net with no wire at all (EST-0027), and in trial
 # T01 a hold buffer's 105 um net went unseen. The placement estimate of the whole
@@ -183,6 +107,27 @@ unsuppress_message STA 1650
 unsuppress_message STA 1651
 lappend summary "nets estimated after the split: [estimate_changed_nets]"
 foreach corner $corners { lappend summary [timing_line "clock leaves split" $corner] }
+
+# Late clock branches. A register whose clock arrives later than the branch
+# limit at SS on this extraction, with the split's nets estimated, names the net
+# above its leaf driver; each such net that a buffer drives to four sinks or
+# more is halved once along the longer side of its sinks' box, and the far half
+# gets a second driver of the same master beside the first. On R10 the latest
+# flops, 224 of them over 300 ps, were all on leaves of
+# clknet_2_0__leaf_core_clk_regs, one net of 17 leaf drivers and four split
+# buffers over 50 by 130 um; halving it gave a predicted latest flop of 293.0
+# ps and a port register spread of 34.3 ps (study flow/studies/
+# clock_split_trial.tcl, on R10's route). The limit is 10 ps under the
+# specification's 300 ps, for the gap between the placement estimate of the
+# changed nets and their extraction after the route; that estimate read 7.6 ps
+# later than the extraction at R10's latest flop.
+set branch_limit 290.0
+lassign [split_clock_leaves [late_clock_branches $branch_limit] driver 20 1 $split_buffers] branch_lines branch_buffers
+incr split_buffers $branch_buffers
+lappend summary "late branches over $branch_limit ps at SS, halved: [llength $branch_lines]"
+lappend summary {*}[lmap line $branch_lines {string cat "  " $line}]
+lappend summary "nets estimated after the branch split: [estimate_changed_nets]"
+foreach corner $corners { lappend summary [timing_line "late branches split" $corner] }
 
 repair_design -slew_margin 10 -cap_margin 10
 foreach corner $corners { lappend summary [timing_line "design repair" $corner] }
@@ -353,7 +298,7 @@ puts $report [format "%-34s %d" "cells removed" $removed]
 puts $report [format "%-34s %d" "cells resized or swapped" $resized]
 puts $report [format "%-34s %d" "cells moved" $moved]
 puts $report [format "%-34s %d" "nets rerouted" [llength $reroute]]
-puts $report [format "%-34s %d, %d buffers added" "clock leaf nets split" [llength $split_nets] $split_buffers]
+puts $report [format "%-34s %d, %d buffers added with the late branches" "clock leaf nets split" [llength $split_nets] $split_buffers]
 foreach line $split_nets { puts $report "  $line" }
 puts $report [format "%-34s %d s" "detailed route" $route_time]
 puts $report [format "%-34s %d" "detailed route attempts" $route_attempt]

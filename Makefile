@@ -73,13 +73,17 @@ own-checks: xcheck scan-shift check-targets check-floorplan-keepout
 # The ECO's own checks: the four-state reset check of the patched RTL, the scan
 # shift of its netlist, its layout targets and the floorplan's keep-out section. The patch keeps every frozen
 # register's name, so no register needs its frozen name looked up.
+# Each step runs whatever the one before it gave, and any failure fails the target.
 eco-own-checks:
-	bash scripts/check_reset_x.sh build/eco/src/rtl
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=build/eco/flow/6_final.v SCAN_SHIFT_DIR=$(BUILD)/eco_scan_shift
+	@status=0; \
+	bash scripts/check_reset_x.sh build/eco/src/rtl || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=build/eco/flow/6_final.v \
+		SCAN_SHIFT_DIR=$(BUILD)/eco_scan_shift || status=1; \
 	$(MAKE) --no-print-directory check-targets TARGETS_ODB=build/eco/flow/6_final.odb \
 		TARGETS_NETLIST=build/eco/flow/1_synth.v TARGETS_OUT=$(BUILD)/eco_targets \
-		TARGETS_SPEF=$(BUILD)/signoff/ecs_slice_eco/parasitics/SS.spef
-	$(MAKE) --no-print-directory check-floorplan-keepout CHECK_ODB=build/eco/flow/6_final.odb
+		TARGETS_SPEF=$(BUILD)/signoff/ecs_slice_eco/parasitics/SS.spef || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-keepout CHECK_ODB=build/eco/flow/6_final.odb || status=1; \
+	exit $$status
 
 # The frozen sign-off and its own checks need only the frozen layout, and run
 # beside the ECO's patch and its mapping (8 and at most 4 threads); the ECO's

@@ -8,8 +8,11 @@ ECO_START  ?= build/flow/6_final.odb
 ECO_SPEF   ?= $(dir $(ECO_START))5_4_eco.spef
 ECO_FROZEN ?= build/flow/1_synth.v
 ECO_THREADS ?= 4
-# The detailed routes take up only the nets that the patch and its repairs touch
-ECO_ROUTE_THREADS ?= 8
+# The detailed routes take up only the nets that the patch and its repairs touch,
+# but each of their passes sweeps the whole block: 12 threads, as the frozen
+# route and repair round, from run E30 on (E29's routes ran at 8, each 29 to 49
+# minutes at 32 to 34 GB)
+ECO_ROUTE_THREADS ?= 12
 
 ECO_HASHES := $(ECO_FLOW)/hash
 ECO_LOGS   := $(ECO_FLOW)/logs

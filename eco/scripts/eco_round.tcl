@@ -211,15 +211,29 @@ proc setup_passes {label passes} {
 # The design repair is judged on the extraction read again too: in run E11 two
 # passes at a margin of 10% left 11 slew pins over on those figures (worst 491 ps
 # at SS on eco_cell_201/B), which the resizer's own estimates had taken as
-# repaired. Each further pass raises the margin by 10 points.
+# repaired. Each further pass raises the margin by 10 points, as long as the pass
+# before it took the count of pins over down. A pass that leaves the count as it
+# was ends the passes, and the slew steps by drive below take the pins that are
+# left: in run E29 the passes at 20% and 30% left the same 63 pins over and
+# changed the pins of 433 more nets between them, whose buffers took hold at FF
+# from +11.2 to -6.6 ps and so brought hold buffers of their own (599 nets with
+# changed pins at the end of the round, of the 8,873 rerouted nets that sign-off
+# run S18 counted against a goal of at most 8,498).
 proc design_passes {label passes} {
     global summary
     set margin 10
+    set before [electrical_count]
     for {set pass 1} {$pass <= $passes} {incr pass} {
         repair_design -slew_margin $margin -cap_margin $margin
         extraction_again "$label $pass"
         electrical_line "$label $pass"
-        if {[electrical_count] == 0} return
+        set after [electrical_count]
+        if {$after == 0} return
+        if {$after >= $before} {
+            lappend summary "$label $pass: $after pins over, as many as before it: no further pass"
+            return
+        }
+        set before $after
         incr margin 10
     }
 }

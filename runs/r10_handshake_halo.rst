@@ -302,12 +302,63 @@ check failed, passed when run alone (``make check-floorplan-keepout
 CHECK_ODB=build/eco/flow/6_final.odb``). The ECO's hand-off views on E29
 passed all 259 checks of ``make check-views``.
 
+The violation's cause was read on E29's final database. ``net18063`` ran
+on M6 on the first track above the halo's obstruction (y = 62.032 um, the
+obstruction's top edge at 61.940 um) and came down by a VIA56 at x =
+33.660 um, whose M5 landing reaches 62.005 um: 65 nm from the edge, where
+M5's spacing table asks 72 nm of a wide shape, which the router takes an
+obstruction to be. The M6 wire itself is legal, so a reroute from a new
+guide kept the track and met the same rule again.
+
+A clearance stage now follows the touch-up rounds
+(``eco/scripts/eco_clear.tcl``, make target ``6_final.odb``; the second
+touch-up round writes ``6_4_eco_touch_2``). It reads the violation report
+of the route before it, finds for each violation between one net and an
+obstruction the net's via whose landing stands within the layer's wide
+spacing of the obstruction, and blocks the via's other layer on the via's
+track along the obstruction's edge with a temporary obstruction 8 nm thick,
+less each supply shape on that track and 44 nm around it. A signal net's
+shape on a blocked track stops the stage. The net's wire is destroyed and
+routed again from a new global guide, and the temporary obstructions are
+removed. ``make eco-clear-cases`` runs the stage's dry mode on E29's
+database: it passes on the real inputs, refuses a copy with a foreign M6
+wire on the blocked track, naming the net, and refuses a report line that
+it cannot read.
+
+Run E29c is that stage on E29's touch-up database (``make eco-gds`` of
+commit 2a50d31, 8 threads). It blocked M6 from x = 9.988 to 38.018 um at
+y = 62.028 to 62.036 um in six pieces between five VDD shapes, rerouted
+``net18063`` alone, and its detailed route (1,758 s, 32.9 GB at its peak,
+no stop on DRT-1231) left no violation. The net now runs on M6 at y =
+62.096 um, with its M5 landings 129 nm from the obstruction's edge. The
+stage took 1,804 s.
+
+Sign-off run S19 (``signoff run signoff/ecs_slice_eco.toml -j 8 --record``
+at commit 2a50d31 on E29c's final database) gives **SIGNOFF OPEN**: 28
+checks pass, ``routing`` among them (6 of 6), and ``goals`` is open on
+the two pending rows alone, rerouted nets 8.36% of R10's 106,236 against
+8%, and wire growth 5.04% (709,565 um against R10's 675,496 um) against
+2%. ``rtl`` passes (7 of 7), as do ``equiv``, ``frozen``, ``drc``,
+``lvs``, ``crossings`` (6 of 6), ``clocks`` (16 of 16, clock slew at TT
+56.2 ps), ``slack`` (setup +10.2 ps at SS; hold at FF +16.7 ps in
+functional mode and +16.2 ps in shift; shift setup +131.8 ps),
+``electrical``, ``ir`` (2.33%), ``power`` (51.6 mW), ``gatesim`` (24 of
+24), ``mutants`` and ``coverage``. The run took 1,875 s.
+
+``make eco-own-checks`` with S19's SS extraction, whose recipe now runs
+every step whatever the one before it gave, passed the four-state reset
+check, the scan shift of all 16 chains and the keep-out section of the
+floorplan check, and failed 3 of 12 target rows: utilization 53.2%,
+latest ``core_clk`` flop 317.5 ps (mean 276.9 ps) and port register skew
+49.2 ps (258.8 to 308.0 ps). The picture of E29c's final DEF is
+``e29_final.png`` again, byte for byte: one net's move does not show at
+its scale.
+
 6 Not run
 =========
 
-- A scripted stage that takes up ``net18063`` again on E29's database,
-  away from the halo's obstruction, and the ECO's sign-off after it. The
-  ECO is therefore not signed off.
+- The ECO's open goals and clock figures on R10 were not taken further on
+  E29c; the next layout of both designs takes them up.
 - Which flop of E29 is latest (317.3 ps), and why its spread differs from
   R10's, was not traced.
 

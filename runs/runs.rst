@@ -105,6 +105,8 @@ E29     ECO      ECO patch    +12.1      0.0        +15.1  --         --    not 
 E29r    ECO      detail route +11.9      0.0        +11.2  --         0     not read     ``r10_handshake_halo.rst``
 E29t    ECO      touch-up     +10.7      0.0        +16.9  --         1     14,605.0     ``r10_handshake_halo.rst``
 S18     ECO      sign-off     +10.6      0.0        +16.2  --         1     14,605       ``r10_handshake_halo.rst``
+E29c    ECO      clearance    --         --         --     --         0     14,605       ``r10_handshake_halo.rst``
+S19     ECO      sign-off     +10.2      0.0        +16.2  --         0     14,605       ``r10_handshake_halo.rst``
 ======= ======== ============ ========== ========== ====== ========== ===== ============ ===================================
 
 The area of S01, S02 and P04 is the synthesized cell area without the
@@ -201,6 +203,9 @@ register bank reads (mended in commit c7f09c0). E29, E29r and E29t are the
 ECO made again with the mended patch, and S18 its sign-off run, which
 gave SIGNOFF FAIL on the ``routing`` check alone: one M5 spacing of a wire
 to the routing obstruction over the keep-out's halo (the DRC column).
+E29c is the clearance stage that rerouted that net on E29's database, whose
+timing was not read by the flow, and S19 its sign-off run, which gave
+SIGNOFF OPEN on the ECO's two pending goals alone, ``routing`` passing.
 
 The mutant runs of the bench are recorded in ``m01_mutants.rst``, with M02
 the run that caught survivor 23. The hand-off view checks of run H01 are

@@ -34,13 +34,13 @@ ecs_slice_eco,excepted_endpoints,4226
 ecs_slice_eco,exceptions,14
 ecs_slice_eco,frozen_displaced_pct,0.00287756
 ecs_slice_eco,frozen_moved_pct,0.00287756
-ecs_slice_eco,hold_slack_ns,0.016226
+ecs_slice_eco,hold_slack_ns,0.016227
 ecs_slice_eco,max_delays_ns,1
-ecs_slice_eco,nets_rerouted_pct,8.35216
+ecs_slice_eco,nets_rerouted_pct,8.35592
 ecs_slice_eco,period_ns,1
 ecs_slice_eco,power_mw,51.6308
-ecs_slice_eco,setup_slack_ns,0.010624
+ecs_slice_eco,setup_slack_ns,0.010214
 ecs_slice_eco,synth_cells,88030
 ecs_slice_eco,timed_endpoints,61022
-ecs_slice_eco,wire_growth_pct,5.04333
-ecs_slice_eco,wire_length_um,709563
+ecs_slice_eco,wire_growth_pct,5.04355
+ecs_slice_eco,wire_length_um,709565

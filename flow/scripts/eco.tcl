@@ -97,15 +97,19 @@ lassign [split_clock_leaves $leaf_lines driver] split_nets split_buffers
 # EST-0104). The extraction still names the pins that the split moved, which only
 # the split nets hold, so those warnings are silenced; the nets whose pins changed
 # then get the placement estimate.
-estimate_parasitics -placement
-suppress_message STA 1648
-suppress_message STA 1650
-suppress_message STA 1651
-foreach corner $corners { read_spef -corner $corner $build/5_3_route.spef }
-unsuppress_message STA 1648
-unsuppress_message STA 1650
-unsuppress_message STA 1651
-lappend summary "nets estimated after the split: [estimate_changed_nets]"
+proc parasitics_after_edits {} {
+    global corners build
+    estimate_parasitics -placement
+    suppress_message STA 1648
+    suppress_message STA 1650
+    suppress_message STA 1651
+    foreach corner $corners { read_spef -corner $corner $build/5_3_route.spef }
+    unsuppress_message STA 1648
+    unsuppress_message STA 1650
+    unsuppress_message STA 1651
+    estimate_changed_nets
+}
+lappend summary "nets estimated after the split: [parasitics_after_edits]"
 foreach corner $corners { lappend summary [timing_line "clock leaves split" $corner] }
 
 # Late clock branches. A register whose clock arrives later than the branch
@@ -126,7 +130,10 @@ lassign [split_clock_leaves [late_clock_branches $branch_limit] driver 20 1 $spl
 incr split_buffers $branch_buffers
 lappend summary "late branches over $branch_limit ps at SS, halved: [llength $branch_lines]"
 lappend summary {*}[lmap line $branch_lines {string cat "  " $line}]
-lappend summary "nets estimated after the branch split: [estimate_changed_nets]"
+# The same estimate and extraction again: the repairs refuse nets that an edit
+# left without parasitics (EST-0104), which the estimate of the changed nets
+# alone does not clear
+lappend summary "nets estimated after the branch split: [parasitics_after_edits]"
 foreach corner $corners { lappend summary [timing_line "late branches split" $corner] }
 
 repair_design -slew_margin 10 -cap_margin 10

@@ -187,6 +187,10 @@ model that holds the latest arrivals.
 2.3 Check results
 -----------------
 
+The frozen database is now that of run R11 (sign-off run S20), R10 laid out
+again from its route with a new repair round that changed its clock leaves
+and branches. Its views have not been built; those below are R10's.
+
 The views of the frozen design were built by ``make handoff
 HANDOFF_DESIGNS=frozen`` (4 threads, 824 s) on the final database of run
 R10, the database of sign-off run S16, and ``make check-views`` passed all
@@ -235,7 +239,8 @@ HANDOFF_DESIGNS=eco`` (4 threads, 756 s) on the final database of run E29,
 and ``make check-views`` passed all 259 checks on them, with every selected
 arc within 0.00 ps and the earliest output path 246.4 ps (SS), 179.2 ps
 (TT) and 148.5 ps (FF) below its latest arc. E29 is not signed off
-(section 9), so these views are not for release. Those built on E28's
+(section 9), so these views are not for release; E29c, which differs from
+E29 by one rerouted net, has no views of its own. Those built on E28's
 database, which failed sign-off, were not checked. Release
 1.0's views of both designs (run H01, on R08 and E19) passed all 259 checks
 each; on the first pass's database (run F01) the check had found that the
@@ -443,14 +448,17 @@ UNEXPECTED error. The differences that the die sees are the following.
   handshake repaired, is run E29 (the mended patch; its first layout E28t
   failed sign-off run S17 on the ``rtl`` check, since its patch read the
   ring reset without the synchronizer that the repaired register bank
-  reads). E29's sign-off run S18 gives SIGNOFF FAIL on the ``routing``
-  check alone: one M5 wire lies within the spacing rule of the routing
-  obstruction over the keep-out's halo, at its top edge, though it does
-  not enter the halo. Setup is +10.6 ps at SS, hold +16.2 ps at FF, IR
+  reads). E29's sign-off run S18 failed the ``routing`` check on one M5
+  landing within the spacing rule of the routing obstruction over the
+  keep-out's halo. E29c reroutes that net, and its sign-off run S19 passes
+  ``routing`` and every other check and is SIGNOFF OPEN on two goals of
+  the ECO alone: 8.36% of R10's nets rerouted against 8%, and wire growth
+  5.04% against 2%. Setup is +10.2 ps at SS, hold +16.2 ps at FF, IR
   2.33% VDD and 2.24% VSS (an estimate), power 51.6 mW (an estimate), and
   its [frozen] table passes. ``make eco-own-checks`` gives a port register
-  skew of 48.9 ps and a latest flop of 317.3 ps at SS (53.9 and 309.8 ps
-  on R10). The figures of the next item are release 1.0's.
+  skew of 49.2 ps and a latest flop of 317.5 ps at SS (53.9 and 309.8 ps
+  on R10). The ECO on R11, the frozen database now, has not been laid out
+  to the end. The figures of the next item are release 1.0's.
 - Timing and views: the ECO has its own views in ``build/handoff/eco``,
   made from the final database of run E19. Its sign-off run S13 gives
   SIGNOFF PASS: setup +58.7 ps at SS, hold +15.7 ps at FF, no slew or

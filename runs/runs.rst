@@ -107,6 +107,8 @@ E29t    ECO      touch-up     +10.7      0.0        +16.9  --         1     14,6
 S18     ECO      sign-off     +10.6      0.0        +16.2  --         1     14,605       ``r10_handshake_halo.rst``
 E29c    ECO      clearance    --         --         --     --         0     14,605       ``r10_handshake_halo.rst``
 S19     ECO      sign-off     +10.2      0.0        +16.2  --         0     14,605       ``r10_handshake_halo.rst``
+R11     5bb84dc  repair round +11.8      0.0        +10.6  --         0     14,234.8     ``r11_clock_branches.rst``
+S20     5bb84dc  sign-off     +12.4      0.0        +11.1  --         0     14,235       ``r11_clock_branches.rst``
 ======= ======== ============ ========== ========== ====== ========== ===== ============ ===================================
 
 The area of S01, S02 and P04 is the synthesized cell area without the
@@ -206,6 +208,9 @@ to the routing obstruction over the keep-out's halo (the DRC column).
 E29c is the clearance stage that rerouted that net on E29's database, whose
 timing was not read by the flow, and S19 its sign-off run, which gave
 SIGNOFF OPEN on the ECO's two pending goals alone, ``routing`` passing.
+R11 is R10 laid out again from its route with the repair round of commit
+0fc2cb0 (the clock split's drivers beside the leaf driver, late clock
+branches halved), and S20 its sign-off run, which gave SIGNOFF PASS.
 
 The mutant runs of the bench are recorded in ``m01_mutants.rst``, with M02
 the run that caught survivor 23. The hand-off view checks of run H01 are

@@ -3,20 +3,20 @@ ecs_slice,bench_cycles,5208
 ecs_slice,bench_requests_per_cycle,8
 ecs_slice,bench_response_latency_cycles,4
 ecs_slice,bench_responses_per_cycle,8
-ecs_slice,cell_area_um2,14244.3
+ecs_slice,cell_area_um2,14234.8
 ecs_slice,core_area_um2,31886
 ecs_slice,die_area_um2,32154.6
 ecs_slice,die_aspect,1.50591
 ecs_slice,excepted_endpoints,3938
 ecs_slice,exceptions,14
-ecs_slice,hold_slack_ns,0.008902
+ecs_slice,hold_slack_ns,0.011083
 ecs_slice,max_delays_ns,1
 ecs_slice,period_ns,1
-ecs_slice,power_mw,52.7305
-ecs_slice,setup_slack_ns,0.009879
+ecs_slice,power_mw,52.6692
+ecs_slice,setup_slack_ns,0.012418
 ecs_slice,synth_cells,85476
 ecs_slice,timed_endpoints,60702
-ecs_slice,wire_length_um,675496
+ecs_slice,wire_length_um,676068
 ecs_slice_eco,bench_cycles,5489
 ecs_slice_eco,bench_requests_per_cycle,8
 ecs_slice_eco,bench_response_latency_cycles,4

@@ -1,0 +1,177 @@
+=====================================================================
+R11: the repair round's clock splits, and the late clock branches
+=====================================================================
+
+1 Figures before
+================
+
+The frozen database R10 (sign-off run S16) and the stale-tag ECO on it
+(E29, sign-off run S18) missed the clock targets of the specification,
+section 8.1, and two goals of the ECO by more than the databases before
+them. The figures, each from ``make own-checks`` or ``make eco-own-checks``
+on sign-off's SS extraction and from the ECO's goals, are given in the
+following table.
+
+=================================== =========== ============ ==========
+Figure                              Target      Before       R10 / E29
+=================================== =========== ============ ==========
+frozen port register skew at SS     under 40 ps 40.8 ps R08  53.9 ps
+frozen latest ``core_clk`` flop     under 300   295.5 ps R08 309.8 ps
+ECO port register skew at SS        under 40 ps 40.7 ps E27  48.9 ps
+ECO latest ``core_clk`` flop        under 300   296.6 ps E27 317.3 ps
+ECO nets rerouted                   at most 8%  8.14% E27    8.35%
+ECO netlist utilization             52 +- 1%    53.1% E27    53.2%
+=================================== =========== ============ ==========
+
+2 Cause in the frozen database
+==============================
+
+The latency of every ``core_clk`` register clock pin at SS (midway between
+early and late, as the own target check measures it) was read on R10's
+route with the route's extraction (``5_3_route.odb``, ``5_3_route.spef``)
+and on R10's final database with the extraction of the repair round
+(``6_final.odb``, ``5_4_eco.spef``), each in a session of the script that
+is now ``flow/studies/clock_latency_table.tcl`` (4 threads; run from a
+scratch copy that differed in its source paths alone). The figures are
+given in the following table.
+
+============================ =============== ===============
+Figure                       route (R10)     final (R10)
+============================ =============== ===============
+latest flop                  309.8 ps        309.8 ps
+flops over 300 ps            25              224
+mean                         270.6 ps        273.8 ps
+port registers               255.5-309.7 ps  255.8-309.7 ps
+============================ =============== ===============
+
+At the route the latest flops were those of ``clknet_leaf_34_u_port0.clk``
+(309.8 ps), and the register tree's leaves stood at 288 to 296 ps. After
+the repair round, every flop over 300 ps was on a leaf of one net,
+``clknet_2_0__leaf_core_clk_regs``: the level-2 net of the register tree
+(the flops outside the eight port clock gates) that drives 17 leaf
+drivers over about 50 by 130 um. Its leaves arrived 10 to 14 ps later
+than at the route (``clknet_leaf_40_core_clk_regs`` 295.8 to 309.8 ps,
+``clknet_leaf_39`` 293.2 to 305.9 ps, ``clknet_leaf_1`` 291.4 to
+305.0 ps).
+
+The repair round (``flow/scripts/eco.tcl``) gives each clock leaf net with
+a sink slew over 55 ps at TT second drivers for groups of its sinks. On
+R10 it split 15 leaf nets with 67 buffers, and each new buffer was fed from
+the net above the leaf and placed at its group's centre, so that each added
+a branch of wire to that net as well as its input pin. Four of them
+(``clock_split_0`` to ``clock_split_3``, from ``clknet_leaf_41_core_clk_regs``)
+hung on ``clknet_2_0__leaf_core_clk_regs``, up to 24 um from its other
+sinks. The skew's top, ``u_reg_bank.counter[180]``, is a port register on
+``clknet_leaf_40_core_clk_regs``.
+
+3 Prediction study
+==================
+
+``flow/studies/clock_split_trial.tcl`` loads R10's route and its extraction
+as the repair round does, makes the round's leaf split
+(``flow/scripts/clock_split.tcl``) and the changes of each variant, gives the
+nets whose pins changed the placement estimate as the round does, legalizes
+the new cells, and reads the latencies again. The new and changed nets
+carry an estimate, so the figures are predictions: for the round as R10
+made it (variant ``centre``) the study reads 317.4 ps at the latest flop,
+where R10's final extraction reads 309.8 ps. Each variant ran in a session
+of its own (4 threads, about 4 minutes) beside the ECO's clearance stage.
+
+======================================== ======== ===== ===============
+Variant                                  latest   mean  port registers
+======================================== ======== ===== ===============
+route extraction, no change              309.8    270.6 255.5-309.7 (54.3)
+split buffers at group centres (R10)     317.4    273.3 255.5-317.4 (61.9)
+split buffers beside the leaf driver     310.8    272.0 255.5-310.7 (55.3)
+beside, level-2 driver BUFx16f           304.9    271.8 255.5-304.9 (49.4)
+beside, level-2 driver BUFx24            306.7    271.9 255.5-306.7 (51.2)
+beside, level-2 net halved               293.0    271.5 255.5-289.7 (34.3)
+beside, late branches over 290 ps halved 293.0    270.9 255.5-289.7 (34.3)
+======================================== ======== ===== ===============
+
+All figures in ps at SS. Placing the split buffers beside the leaf driver
+takes 6.6 ps off the latest flop; a stronger level-2 driver takes 5.9 ps
+more (BUFx16f) and a BUFx24, whose input loads the net above, less. Halving
+the level-2 net, with the far half of its sinks on a second driver of its
+master beside the first, takes the latest flop to 293.0 ps and the port
+register spread to 34.3 ps. The last variant is the rule that the repair
+round now applies (``late_clock_branches`` in
+``flow/scripts/clock_split.tcl``, limit 290 ps): it names
+``clknet_2_0__leaf_core_clk_regs`` and port 1's ``clknet_2_2__leaf_u_port1.clk``
+and ``clknet_2_3__leaf_u_port1.clk``, and gives the same figures.
+
+4 Frozen database (R11)
+=======================
+
+R11 is R10 laid out again from its route with the repair round of commit
+0fc2cb0 (``make gds``, in a copy of R10's build folder, so that only the
+stages whose inputs changed ran: the clock leaf scan and the repair round,
+12 threads, then the final stage, the GDS and the round's timing). The
+round's first attempt, at commit 33f8c46, stopped on EST-0104 at its first
+repair, since the late branch split left nets without parasitics; the
+commit after it reads the estimate and the extraction again after that
+split as after the leaf split.
+
+The round split the same 15 leaf nets as R10's, with 67 buffers beside
+their drivers, and halved three late branches:
+``clknet_2_0__leaf_core_clk_regs`` (8 of 17 sinks to ``clock_split_67``),
+``clknet_2_2__leaf_u_port1.clk`` and ``clknet_2_3__leaf_u_port1.clk`` (7 of
+14 each). The figures are given in the following table, each from the
+round's report or from its timing stage on the round's own extraction.
+
+====================== ============ ============
+Figure                 R10          R11
+====================== ============ ============
+setup WNS at SS        +9.9 ps      +11.8 ps
+hold WNS at FF         +8.9 ps      +10.6 ps
+cells added            514          417
+nets rerouted          984          790
+detailed route         1,444 s      1,115 s
+whole stage            1,816 s      1,441 s
+peak memory            35.3 GB      35.1 GB
+cell area              14,244.3 um2 14,234.8 um2
+cells                  104,255      104,158
+====================== ============ ============
+
+The late branches took hold at FF from -5.3 to +2.5 ps before the repairs;
+the hold repair then added 144 buffers (R10's 135), and the round 417 cells
+in all (R10's 514). On the
+round's own extraction (``flow/studies/clock_latency_table.tcl`` on R11's
+final database and ``5_4_eco.spef``), the latest flop arrives at 296.3 ps
+(mean 271.0 ps) and the port registers span 255.6 to 296.3 ps, 40.7 ps.
+The latest flops are now on port 2's leaves (``clknet_leaf_38_u_port2.clk``
+296.3 ps, ``clknet_leaf_1``, ``_2`` and ``_0`` 293.6 to 294.6 ps), 6.6 ps
+later than the prediction read for them; the earliest port register is
+still the one on ``clknet_leaf_37_u_port5.clk``. The layout picture is
+``r11_final.png``.
+
+Sign-off run S20 (``signoff run signoff/ecs_slice.toml -j 8 --record`` at
+commit 0fc2cb0 on R11's final database) gives **SIGNOFF PASS**: 28 checks
+passed. Setup is +12.4 ps at SS, hold +11.1 ps at FF in both modes, shift
+setup +186.4 ps; no pin is over a slew or capacitance limit (worst slew
+305.7 ps at FF), clock slew at TT 56.0 ps, IR 2.42% VDD and 2.29% VSS,
+power 52.7 mW (both estimates), routed wire 676,068 um; mutants 29 of 30
+and 20 of 20, coverage 382 of 382 lines and 200 of 201 branches. Its own
+port skew figure, against its 50 ps limit, is 25.2 ps at SS. The run took
+1,458 s, stopped for about four minutes of it while the ECO's route, which
+had started beside it, was held (SIGSTOP) to keep the two under the
+machine's memory.
+
+``make -k own-checks`` with S20's SS extraction passed the four-state
+reset check, the scan shift of all 16 chains and the keep-out section of
+the floorplan check, and 11 of 12 target rows, the latest ``core_clk``
+flop among them at 296.3 ps (mean 271.0 ps). It failed the port register
+skew: **40.7 ps** (255.5 to 296.3 ps over 2,579 registers), against 40
+ps, back from R10's 53.9 ps to R08's 40.8 ps. It stands in
+``signoff/pending`` with the attempts of C01 to C03 and this round.
+
+5 Not run
+=========
+
+- The stale-tag ECO on R11 has not been laid out to the end; its figures
+  on R10 (E29c, S19) stand in the README and ``signoff/pending``.
+- A post-route delay on the five earliest port registers (one on
+  ``clknet_leaf_37_u_port5.clk``, four on ``clknet_leaf_22_core_clk_regs``)
+  might take the spread under 40 ps; it was not tried, since the ECO is
+  made on R11 as it stands.
+- R11's hand-off views were not built.

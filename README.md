@@ -8,10 +8,10 @@ fails, times out or belongs to a fenced port with a poison-marked header to
 the read's own source. It is one flat ASAP7 block with 16
 `fakeregfile_128x64` macros, built for 1.0 GHz at the SS corner.
 
-<img src="runs/r10_final.png" width="240" alt="Final layout of the slice">
+<img src="runs/r11_final.png" width="240" alt="Final layout of the slice">
 
 The picture is the final layout of the frozen design, drawn by the flow from
-the final DEF of run R10 (`runs/r10_handshake_halo.rst`): each port's
+the final DEF of run R11 (`runs/r11_clock_branches.rst`): each port's
 flip-flops in its own colour, the 16 macros in dark grey, the monitor
 keep-out with its 2 um halo in red and the soft blockages for macro delay
 cells and ECO spare cells in orange.
@@ -51,71 +51,81 @@ synthesized netlist (`eco/README.rst`, specification section 12.8), adds
 stand-alone hand-off SDCs, earliest-arrival models for hold, repairs the
 ring access handshake across a reset of one domain (commit 5bb84dc) and
 closes the monitor keep-out's 2 um halo to signal routing (commit 4105591).
-It has not been released. The frozen design was laid out again with both
-repairs (run R10, `runs/r10_handshake_halo.rst`), and its sign-off run S16
-gives **SIGNOFF PASS**: setup +9.9 ps at SS, hold +8.9 ps at FF, no cell
-or wire over the keep-out or its halo. Two targets that sign-off does not
-measure are missed on R10's new clock tree: the latest flop arrives at
-309.8 ps against 300 ps and the port register skew is 53.9 ps against
-40 ps, and both stand in `signoff/pending`. The stale-tag ECO on R10
-is not signed off. Its first layout (E28 to E28t) failed sign-off run S17
-on the `rtl` check: the logic patch read the ring reset without the
-synchronizer that the repaired register bank reads, on the STALE read
-path. With the patch derivation mended and checked (commit c7f09c0, `make
-eco-patch-cases`), the ECO was laid out again (E29), and its sign-off run
-S18 gives **SIGNOFF FAIL** on the `routing` check alone, `rtl` passing:
-one M5 wire of net `net18063` lies within the spacing rule of the
-routing obstruction over the keep-out's halo, at its top edge, which the
-repair rounds' routes left (the wire does not enter the halo, and the
-kit's DRC deck passes). Its goals of wire growth and rerouted nets stand
-in `signoff/pending`.
+It has not been released.
 
-The table below gives the frozen design's figures of R10 and S16 and the
-ECO's of E29 and S18 on R10.
+The frozen design was laid out again with both repairs (run R10,
+`runs/r10_handshake_halo.rst`), and then from R10's route with a repair
+round that places the clock leaf split's new drivers beside the leaf
+driver and halves the late clock branches (run R11,
+`runs/r11_clock_branches.rst`). Its sign-off run S20 gives **SIGNOFF
+PASS**: setup +12.4 ps at SS, hold +11.1 ps at FF, no cell or wire over
+the keep-out or its halo. The latest flop arrives at 296.3 ps, under the
+300 ps target (R10: 309.8 ps). One target that sign-off does not measure
+is missed: the port register skew is 40.7 ps against 40 ps (R10: 53.9 ps,
+R08: 40.8 ps), and stands in `signoff/pending` with its attempts.
+
+The stale-tag ECO was made on R10 (runs E29 and E29c). Its first layout on
+R10 (E28 to E28t) failed sign-off run S17 on the `rtl` check, from a patch
+that read the ring reset without the synchronizer that the repaired
+register bank reads (mended in commit c7f09c0, `make eco-patch-cases`).
+E29 failed sign-off run S18 on the `routing` check alone: one M5 landing of
+`net18063` lay within the wide spacing of the halo's routing obstruction.
+A clearance stage after the touch-up rounds (`eco/scripts/eco_clear.tcl`,
+`make eco-clear-cases`) rerouted that net with its track blocked (E29c),
+and sign-off run S19 on E29c passes `routing` and every other check and is
+**SIGNOFF OPEN** on the ECO's two goals in `signoff/pending` alone: 8.36%
+of R10's nets rerouted against 8%, and wire growth 5.04% against 2%. Its
+own checks miss the port register skew (49.2 ps), the latest flop
+(317.5 ps) and the utilization (53.2%). The ECO has not been made on R11
+to the end.
+
+The table below gives the frozen design's figures of R11 and S20 and the
+ECO's of E29c and S19 on R10.
 
 The targets of the specification against the measured results are given in
 the following table. Each figure names its run (`runs/`) and the commit of
 the scripts that made it; figures after a semicolon are earlier runs, given
 for comparison. The RTL is that of commit 5bb84dc, the frozen RTL of
 7740ff3 with the ring handshake repaired, and the ECO's RTL is that RTL with
-`eco/rtl.patch`. E29 was made at commit c7f09c0 and S18 run at ebfc8e4;
-runs R08, S12, E19 and S13 are release 1.0's (run V02 at 8ca691f). Figures
-that rest on the abstract SRAM model are estimates.
+`eco/rtl.patch`. R11 was made and S20 run at commit 0fc2cb0; E29c was made
+and S19 run at 2a50d31, and the ECO's own checks ran at 57697de. Runs R08,
+S12, E19 and S13 are release 1.0's (run V02 at 8ca691f). Figures that rest
+on the abstract SRAM model are estimates.
 
 | Target | Specification | Frozen: measured (run, commit) | ECO: measured (run, commit) |
-|---|---|---|---|
-| Requests per cycle, 8 ports | at least 8 | 8.000 (S16 bench `test=workload`, 96df434) | 8 (S18 bench, ebfc8e4; S13: 8) |
-| Responses per cycle, 8 ports | at least 8 | 8.000 (S16 bench, 96df434) | 8 (S18 bench, ebfc8e4; S13: 8) |
-| Response latency without contention | at most 6 cycles | 4 cycles (S16 bench, 96df434) | 4 cycles (S18 bench, ebfc8e4) |
-| Late responses to stale tags (ECO) | dropped and counted, none east | | 8 sent, dropped and counted on every stale run, no miss (S18 goals, ebfc8e4) |
-| `STALE` counter limit (ECO) | saturates at 255 | | 255 (S18 goals, ebfc8e4) |
-| Setup at SS, func, 5% OCV, 30 ps uncertainty | slack not negative | +9.9 ps (S16, 96df434; S12: +15.4 ps) | +10.6 ps (S18, ebfc8e4; S13 on R08: +58.7 ps) |
-| Setup in shift mode | slack not negative | +181.2 ps at SS (S16, 96df434) | +131.8 ps at SS (S18, ebfc8e4) |
-| Hold at FF, both modes | slack not negative | +8.9 ps func, +8.9 ps shift (S16, 96df434; S12: +14.6 ps) | +16.9 ps func, +16.2 ps shift (S18, ebfc8e4) |
-| Slew, capacitance and fanout at every corner | no pin over | none over, worst slew 305.7 ps at FF (S16, 96df434) | none over, worst slew 290.7 ps at FF (S18, ebfc8e4) |
-| Clock slew at TT, limit 60 ps | no pin over | none over, worst 55.1 ps (S16, 96df434) | none over, worst 56.2 ps (S18, ebfc8e4; S17: 58.8 ps) |
-| Port buffers | every digital port | every port (S16, 96df434) | every port (S18, ebfc8e4) |
-| Port budgets (west 400 ps, east 550 ps, north 450 ps, ring 2.0 ns, scan 400 ps; 4.0 ns in shift) | in the SDC, against the mean clock arrival | `sdc` 23 of 23, `constrained` 19 of 19, `exceptions` 3 of 3 (S16, 96df434) | the same SDC; 23 of 23, 19 of 19, 3 of 3 (S18, ebfc8e4) |
-| Equivalence with the synthesized netlist | proved | every register (S16, 96df434) | every register, against the patched frozen netlist; `rtl` against the patched RTL passes (S18, ebfc8e4; S17 on E28t: 81 registers differ, the patch's ring reset binding) |
-| Frozen instances moved (ECO) | fewer than 2% | | 0.0029% (S18 goals, ebfc8e4) |
-| Ports, pins, pin order, outline and clock tree kept (ECO) | unchanged but for listed new flops | | unchanged (S18 `frozen`, ebfc8e4) |
-| SLVT share | at most 28% of cells | 0.7% (709 of 104,255; R10, `make own-checks`, 96df434) | 0.7% (750 of 107,207; E29, `make eco-own-checks`, 2cdf2e6) |
-| Static IR drop (estimate) | at most 3% per rail | 2.41% VDD, 2.31% VSS (S16, 96df434) | 2.33% VDD, 2.24% VSS (S18, ebfc8e4) |
-| Power on the workload (estimate, 1.2 mW a macro) | | 52.7 mW (S16, 96df434) | 51.6 mW (S18, ebfc8e4) |
-| Die area and aspect (from freeze) | 32,000 to 32,300 um2, 1.45 to 1.55 | 32,155 um2, 1.506 (S16, 96df434) | the same (S18, ebfc8e4) |
-| DRC (kit deck) | no class beyond a stock block's | none beyond (S16, 96df434) | none beyond (S18, ebfc8e4); sign-off's `routing` check fails on one M5 spacing of a wire to the halo's routing obstruction (S18) |
-| LVS (metal traced to every pin) | clean | 7 of 7 items (S16, 96df434) | 7 of 7 items (S18, ebfc8e4) |
-| Port register skew at SS | under 40 ps | **53.9 ps** (R10, `make own-checks` with S16's SPEF, 96df434; R08: 40.8 ps) | **48.9 ps** (E29, `make eco-own-checks` with S18's SPEF, 2cdf2e6; E19 on R08: 50.7 ps) |
-| Clock insertion, latest flop at SS | under 300 ps | **309.8 ps**, mean 273.8 ps (R10, 96df434; R08: 295.5 ps) | **317.3 ps**, mean 276.8 ps (E29, 2cdf2e6; E19 on R08: 309.4 ps) |
-| Macro clock advance at SS (reported) | | 18.9 ps for the farthest macro (R10, 96df434) | 19.4 ps (E29, 2cdf2e6) |
-| Utilization at the floorplan | 52% | 52.2% (R10, `make own-checks`, 96df434) | **53.2%** of the same core (E29, 2cdf2e6) |
-| Keep-out and 2 um halo free of cells and signal wires | none over | 0 cells, 0 wires, routing obstructions over the halo (R10, `make own-checks`, 96df434) | 0 cells, 0 wires (E29, `make eco-own-checks` and `make check-floorplan-keepout`, 2cdf2e6); one wire within the spacing rule of the halo's obstruction (S18 `routing`) |
+| --- | --- | --- | --- |
+| Requests per cycle, 8 ports | at least 8 | 8.000 (S20 bench `test=workload`, 0fc2cb0; S16: 8.000) | 8 (S19 bench, 2a50d31; S18: 8) |
+| Responses per cycle, 8 ports | at least 8 | 8.000 (S20 bench, 0fc2cb0) | 8 (S19 bench, 2a50d31) |
+| Response latency without contention | at most 6 cycles | 4 cycles (S20 bench, 0fc2cb0) | 4 cycles (S19 bench, 2a50d31) |
+| Late responses to stale tags (ECO) | dropped and counted, none east |  | 8 sent, dropped and counted on every stale run, no miss (S19 goals, 2a50d31) |
+| `STALE` counter limit (ECO) | saturates at 255 |  | 255 (S19 goals, 2a50d31) |
+| Setup at SS, func, 5% OCV, 30 ps uncertainty | slack not negative | +12.4 ps (S20, 0fc2cb0; S16 on R10: +9.9 ps; S12: +15.4 ps) | +10.2 ps (S19, 2a50d31; S18: +10.6 ps) |
+| Setup in shift mode | slack not negative | +186.4 ps at SS (S20, 0fc2cb0) | +131.8 ps at SS (S19, 2a50d31) |
+| Hold at FF, both modes | slack not negative | +11.1 ps func, +11.1 ps shift (S20, 0fc2cb0; S16: +8.9 ps) | +16.7 ps func, +16.2 ps shift (S19, 2a50d31) |
+| Slew, capacitance and fanout at every corner | no pin over | none over, worst slew 305.7 ps at FF (S20, 0fc2cb0) | none over, worst slew 290.7 ps at FF (S19, 2a50d31) |
+| Clock slew at TT, limit 60 ps | no pin over | none over, worst 56.0 ps (S20, 0fc2cb0; S16: 55.1 ps) | none over, worst 56.2 ps (S19, 2a50d31) |
+| Port buffers | every digital port | every port (S20, 0fc2cb0) | every port (S19, 2a50d31) |
+| Port budgets (west 400 ps, east 550 ps, north 450 ps, ring 2.0 ns, scan 400 ps; 4.0 ns in shift) | in the SDC, against the mean clock arrival | `sdc` 23 of 23, `constrained` 19 of 19, `exceptions` 3 of 3 (S20, 0fc2cb0) | the same (S19, 2a50d31) |
+| Equivalence with the synthesized netlist | proved | every register (S20, 0fc2cb0) | every register, against the patched frozen netlist; `rtl` against the patched RTL passes (S19, 2a50d31; S17 on E28t: 81 registers differed) |
+| Frozen instances moved (ECO) | fewer than 2% |  | 0.0029% (S19 goals, 2a50d31) |
+| Ports, pins, pin order, outline and clock tree kept (ECO) | unchanged but for listed new flops |  | unchanged (S19 `frozen`, 2a50d31) |
+| SLVT share | at most 28% of cells | 0.7% (712 of 104,158; R11, `make own-checks`, 0fc2cb0) | 0.7% (750 of 107,207; E29c, `make eco-own-checks`, 57697de) |
+| Static IR drop (estimate) | at most 3% per rail | 2.42% VDD, 2.29% VSS (S20, 0fc2cb0) | 2.33% VDD, 2.24% VSS (S19, 2a50d31) |
+| Power on the workload (estimate, 1.2 mW a macro) |  | 52.7 mW (S20, 0fc2cb0) | 51.6 mW (S19, 2a50d31) |
+| Die area and aspect (from freeze) | 32,000 to 32,300 um2, 1.45 to 1.55 | 32,155 um2, 1.506 (S20, 0fc2cb0) | the same (S19, 2a50d31) |
+| DRC (kit deck) | no class beyond a stock block's | none beyond (S20, 0fc2cb0) | none beyond, and sign-off's `routing` check passes (S19, 2a50d31; S18 failed it on one M5 spacing of a wire to the halo's routing obstruction) |
+| LVS (metal traced to every pin) | clean | 7 of 7 items (S20, 0fc2cb0) | 7 of 7 items (S19, 2a50d31) |
+| Port register skew at SS | under 40 ps | **40.7 ps** (R11, `make own-checks` with S20's SPEF, 0fc2cb0; R10: 53.9 ps; R08: 40.8 ps) | **49.2 ps** (E29c on R10, `make eco-own-checks` with S19's SPEF, 57697de; E29: 48.9 ps) |
+| Clock insertion, latest flop at SS | under 300 ps | 296.3 ps, mean 271.0 ps (R11, 0fc2cb0; R10: 309.8 ps; R08: 295.5 ps) | **317.5 ps**, mean 276.9 ps (E29c on R10, 57697de; E29: 317.3 ps) |
+| Macro clock advance at SS (reported) |  | 19.0 ps for the farthest macro (R11, 0fc2cb0) | 19.4 ps (E29c, 57697de) |
+| Utilization at the floorplan | 52% | 52.2% (R11, `make own-checks`, 0fc2cb0) | **53.2%** of the same core (E29c, 57697de) |
+| Keep-out and 2 um halo free of cells and signal wires | none over | 0 cells, 0 wires, routing obstructions over the halo (R11, `make own-checks`, 0fc2cb0) | 0 cells, 0 wires (E29c, `make eco-own-checks`, 57697de) |
 | Outstanding reads per port | 64 to 128 | 64 (S01, S02) | 64 |
-| Cells (locked plan 96,000) | at most 144,000 in the netlist | 85,476 synthesized (S16), 104,255 in the final database (R10), 96df434 | 88,030 synthesized, 107,207 in the final database (S18, E29, 2cdf2e6) |
-| Mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 (S16, 96df434) | 29 of 30, 20 of 20 (S18, ebfc8e4) |
-| Coverage of lines and branches | 90% | 100% of lines, 200 of 201 branches (S16, 96df434) | 100% of lines, 207 of 208 branches (S18, ebfc8e4) |
-| Scan shift through every chain | every chain, every sequential cell accounted for | 16 of 16 chains, 0 mismatches (R10 netlist, `make own-checks`, 96df434) | 16 of 16 chains of 873 to 877, 0 mismatches (E29 netlist, `make eco-own-checks`, 2cdf2e6) |
-| Reset with unknown start state | no control output unknown | pass (`make own-checks` after S16, 96df434) | pass on the patched RTL (first step of `make eco-own-checks` after S18, 2cdf2e6) |
+| Cells (locked plan 96,000) | at most 144,000 in the netlist | 85,476 synthesized (S20), 104,158 in the final database (R11), 0fc2cb0 | 88,030 synthesized, 107,207 in the final database (S19, E29c, 2a50d31) |
+| Mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 (S20, 0fc2cb0) | 29 of 30, 20 of 20 (S19, 2a50d31) |
+| Coverage of lines and branches | 90% | 100% of lines, 200 of 201 branches (S20, 0fc2cb0) | 100% of lines, 207 of 208 branches (S19, 2a50d31) |
+| Scan shift through every chain | every chain, every sequential cell accounted for | 16 of 16 chains, 0 mismatches (R11 netlist, `make own-checks`, 0fc2cb0) | 16 of 16 chains of 873 to 877, 0 mismatches (E29c netlist, `make eco-own-checks`, 57697de) |
+| Reset with unknown start state | no control output unknown | pass (`make own-checks` after S20, 0fc2cb0) | pass on the patched RTL (first step of `make eco-own-checks` after S19, 57697de) |
 
 ## Status
 
@@ -152,21 +162,18 @@ instances moved (S13's goals).
 
 Open:
 
-- Clock targets of the frozen design on R10's tree: port register skew
-  53.9 ps against 40 ps and latest flop 309.8 ps against 300 ps at SS
-  (`make own-checks`). R08's tree, after three attempts (C01, C02 and C03,
-  whose scripts built C04), read 40.8 ps and 295.5 ps. On R10 the tree
-  stage's estimate gave 37.8 ps; the extraction is faster than that
-  estimate by 7 to 28 ps at the leaves, unevenly, and one register bank
-  leaf far from its driver carries the latest flops
-  (`flow/studies/clock_spread.tcl`, `runs/r10_handshake_halo.rst` section 4).
-- The stale-tag ECO on R10 is not signed off: S18 fails `routing` on one
-  M5 spacing of `net18063` to the halo's routing obstruction, which two
-  rounds' routes left. A scripted stage that takes up that net's wire
-  again on E29's database, and sign-off after it, were not run.
-- ECO targets on E29 (`make eco-own-checks`): port register skew 48.9 ps,
-  latest flop 317.3 ps and utilization 53.2%, all in `signoff/pending`,
-  with the wire growth (5.04%) and rerouted nets (8.35%) of S18's goals.
+- Port register skew of the frozen design: 40.7 ps against 40 ps on R11
+  (`make own-checks` with S20's SPEF), after the trees of C01 to C03 and
+  R11's repair round; the latest port registers are on port 2's leaves
+  beside the keep-out, whose route came 6.6 ps later than the round
+  predicted (`runs/r11_clock_branches.rst`).
+- The stale-tag ECO on R11 (the next ECO run, with the repair round's
+  design repair passes ending once a pass fixes no pin, commit 57697de) has
+  not been laid out to the end. On R10, S19 is SIGNOFF OPEN on the goals of
+  rerouted nets (8.36%) and wire growth (5.04%), and `make eco-own-checks`
+  misses skew 49.2 ps, latest flop 317.5 ps and utilization 53.2%, all in
+  `signoff/pending`. No other mapping of the patch is smaller
+  (`eco/studies/patch_area.sh`).
 - Every incremental detailed route on this block's routed databases meets
   DRT-1231 on an untouched flop's pin; the round routes the nets around it
   again at its next attempt, which has served in E11, E15, E16, E19, E28r
@@ -197,7 +204,8 @@ model target installs.
 | `make macro-power-view`, `make power-sources` | the run-time macro view without power tables, and the bump feed points from the grid database |
 | `make eco-src`, `make eco-function`, `make eco-cells` | the patched copy of the RTL and bench for the stale-tag ECO (`eco/`), its function checks and its cell count |
 | `make eco-patch-derive` | the stale-tag logic patch (`eco/patch/`) derived again from the frozen synthesized netlist |
-| `make eco-synth`, `make eco-map`, `make eco-route`, `make eco-round`, `make eco-gds` | the layout ECO on the frozen routed database: the logic patch checked against its derivation, mapped and joined to the frozen netlist, applied to the database with an incremental repair, the detailed route of the nets that it touched, a repair round on the route's extraction followed by two touch-up rounds for the slew that its route leaves, and the GDS |
+| `make eco-synth`, `make eco-map`, `make eco-route`, `make eco-round`, `make eco-gds` | the layout ECO on the frozen routed database: the logic patch checked against its derivation, mapped and joined to the frozen netlist, applied to the database with an incremental repair, the detailed route of the nets that it touched, a repair round on the route's extraction followed by two touch-up rounds for the slew that its route leaves, a clearance stage that reroutes a net left within a routing obstruction's wide spacing, and the GDS |
+| `make eco-clear-cases` | the clearance stage's dry run on the ECO's touch-up database, which must pass, and on a copy with a foreign wire on the blocked track and a report with a line that it cannot read, which it must refuse |
 | `make eco-own-checks`, `make check-targets-renamed-cases` | the four-state reset check of the patched RTL, the scan shift and layout targets of the ECO's final database, and two bad copies of its list of renamed registers that the layout check must fail |
 | `make signoff` | the flow to GDS, the whole `signoff run` and the project's own checks, then the same for the stale-tag ECO on that database |
 | `make signoff-function` | `signoff run` of lock, design and bench |

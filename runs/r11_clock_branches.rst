@@ -170,8 +170,12 @@ ps, back from R10's 53.9 ps to R08's 40.8 ps. It stands in
 
 - The stale-tag ECO on R11 has not been laid out to the end; its figures
   on R10 (E29c, S19) stand in the README and ``signoff/pending``.
-- A post-route delay on the five earliest port registers (one on
-  ``clknet_leaf_37_u_port5.clk``, four on ``clknet_leaf_22_core_clk_regs``)
-  might take the spread under 40 ps; it was not tried, since the ECO is
-  made on R11 as it stands.
+- A post-route delay on the earliest port registers was predicted and not
+  made, since the ECO is made on R11 as it stands.
+  ``flow/studies/port_delay_trial.tcl`` on R11's final database and the
+  round's extraction (window 36 ps, 2 threads, beside the ECO's route) put
+  the 17 port registers under 260.3 ps, on 6 leaf nets (the earliest on
+  ``clknet_leaf_37_u_port5.clk`` and ``clknet_leaf_22_core_clk_regs``),
+  behind one buffer a leaf net, and read a spread of 37.1 ps (259.2 to
+  296.3 ps) with any of the four buffer sizes, the new nets estimated.
 - R11's hand-off views were not built.

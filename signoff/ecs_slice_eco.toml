@@ -43,19 +43,19 @@ max    = 1.99
 # The patch alone takes up about 6,000 nets: its own 2,600 and the frozen nets
 # whose pins it changes (the QN nets of the entry flops it reads, the data nets
 # of the registers it rewires and the select pins). The repair rounds add a few
-# hundred. The bound is 8% of the frozen database's 106,236 wired nets (the
-# extraction of run R10 that sign-off run S16 made), against every net in the
+# hundred. The bound is 8% of the frozen database's 106,139 wired nets (the
+# extraction of run R11 that sign-off run S20 made), against every net in the
 # whole-block route of release 1.0.
 [[goal]]
 figure = "nets_rerouted_pct"
-value  = "100 * nets_rerouted / 106236"
+value  = "100 * nets_rerouted / 106139"
 max    = 8
 
-# Routed wire within 2% of the frozen database's 675,496 um (run R10, sign-off
-# run S16)
+# Routed wire within 2% of the frozen database's 676,068 um (run R11, sign-off
+# run S20)
 [[goal]]
 figure = "wire_growth_pct"
-value  = "100 * (wire_length_um - 675495.614) / 675495.614"
+value  = "100 * (wire_length_um - 676068.093) / 676068.093"
 max    = 2
 
 # On every port of every stale run, the drops seen and the STALE count read

@@ -189,7 +189,13 @@ model that holds the latest arrivals.
 
 The frozen database is now that of run R11 (sign-off run S20), R10 laid out
 again from its route with a new repair round that changed its clock leaves
-and branches. Its views have not been built; those below are R10's.
+and branches, and the ECO's that of run E30 on R11 (sign-off run S21). Their
+views were built by ``make handoff`` (4 threads; frozen 775 s, ECO 867 s,
+the three corners each in a session of its own) at commit 0fc2cb0, and
+``make check-views`` passed all 259 checks on each (run H03). The earliest
+output path, that of ``reroute_mask[7]``, lies 246.4 ps (SS), 179.2 ps (TT)
+and 145.4 ps (FF) below its latest arc on the frozen views. The figures
+and the table below are R10's (run H02), whose view scripts are the same.
 
 The views of the frozen design were built by ``make handoff
 HANDOFF_DESIGNS=frozen`` (4 threads, 824 s) on the final database of run
@@ -240,7 +246,8 @@ and ``make check-views`` passed all 259 checks on them, with every selected
 arc within 0.00 ps and the earliest output path 246.4 ps (SS), 179.2 ps
 (TT) and 148.5 ps (FF) below its latest arc. E29 is not signed off
 (section 9), so these views are not for release; E29c, which differs from
-E29 by one rerouted net, has no views of its own. Those built on E28's
+E29 by one rerouted net, has no views of its own. The ECO's views of run
+H03 are E30's. Those built on E28's
 database, which failed sign-off, were not checked. Release
 1.0's views of both designs (run H01, on R08 and E19) passed all 259 checks
 each; on the first pass's database (run F01) the check had found that the
@@ -457,8 +464,15 @@ UNEXPECTED error. The differences that the die sees are the following.
   2.33% VDD and 2.24% VSS (an estimate), power 51.6 mW (an estimate), and
   its [frozen] table passes. ``make eco-own-checks`` gives a port register
   skew of 49.2 ps and a latest flop of 317.5 ps at SS (53.9 and 309.8 ps
-  on R10). The ECO on R11, the frozen database now, has not been laid out
-  to the end. The figures of the next item are release 1.0's.
+  on R10). On R11, the frozen database now, the ECO is run E30, and its
+  sign-off run S21 passes every check and is SIGNOFF OPEN on the same two
+  goals: 8.12% of R11's nets rerouted and wire growth 5.04%. Setup is
+  +12.2 ps at SS, hold +16.1 ps at FF, IR 2.34% VDD and 2.22% VSS (an
+  estimate), power 51.6 mW (an estimate). ``make eco-own-checks`` gives a
+  port register skew of 36.8 ps and a latest flop of 298.2 ps at SS (40.7
+  and 296.3 ps on R11). E30's scan chains are 877 long (chains 0 to 13),
+  876 (chain 14) and 873 (chain 15), as E29's. The figures of the next item
+  are release 1.0's.
 - Timing and views: the ECO has its own views in ``build/handoff/eco``,
   made from the final database of run E19. Its sign-off run S13 gives
   SIGNOFF PASS: setup +58.7 ps at SS, hold +15.7 ps at FF, no slew or

@@ -156,8 +156,14 @@ Target               Function
 ``eco-round``        the repair round on the route's extraction, then two
                      touch-up rounds, each on the extraction of the database
                      before it, for the pins that the route put over the slew
-                     limit; the second writes the final database, DEF,
-                     netlist and picture
+                     limit, then the clearance stage, which reroutes each net
+                     that the last route left within a routing obstruction's
+                     wide spacing with the via's track blocked, and writes
+                     the final database, DEF, netlist and picture
 ``eco-round-only``   the repair round alone, without the touch-up rounds
+``eco-clear-cases``  the clearance stage's dry run on the touch-up database,
+                     and on a copy with a foreign wire on the blocked track
+                     and a report line that it cannot read, which it must
+                     refuse
 ``eco-gds``          the GDS merge of the ECO's final database
 ==================== =========================================================

@@ -165,11 +165,87 @@ skew: **40.7 ps** (255.5 to 296.3 ps over 2,579 registers), against 40
 ps, back from R10's 53.9 ps to R08's 40.8 ps. It stands in
 ``signoff/pending`` with the attempts of C01 to C03 and this round.
 
-5 Not run
+5 Stale-tag ECO on R11 (E30)
+============================
+
+The ECO was made again on R11 from the patch stage on (E30, ``make
+eco-synth eco-map`` beside S20, then ``make eco-gds``, all at commit
+0fc2cb0; the routes at 12 threads). The patch and its derivation are
+E29's, since R11 keeps R10's synthesized netlist. Two changes of the ECO's
+own scripts came with it: the repair round ends its design repair passes
+when one leaves as many pins over as before, and the routes run at 12
+threads.
+
+The route met DRT-1231 twice: on ``u_port2.u_rsp_checker.s1_seq[0]/SI``
+at its first attempt, as on R10, and on
+``u_port0.u_rsp_checker.s1_attr[7]/SI`` in the second optimization
+iteration of its second. Its third attempt routed clean, with 457 nets
+taken up around the two pins. The round's first design repair pass left the
+59 pins over as they were, so the passes ended there, and the hold repair
+changed the pins of 184 nets, where E29's round changed 595. The route of
+the round left no pin over 304 ps and no violation, so both touch-up rounds
+and the clearance stage wrote their input again unchanged. The figures, each
+on its stage's extraction in a session of its own, are given in the
+following table.
+
+====================== ============ ============ ============
+Figure                 E30r         round        E29 round
+====================== ============ ============ ============
+setup WNS at SS        +12.0 ps     +12.0 ps     +10.9 ps
+hold WNS at FF         -4.3 ps      +19.2 ps     +16.9 ps
+pins over slew or cap  59           0            0
+cells added            2,538        94           376
+cells resized          --           1            4
+nets rerouted          8,047        187          610
+detailed route         1,572 s      1,197 s      2,935 s
+stage time             1,601 s      1,927 s      4,384 s
+peak memory            --           33.0 GB      32.1 GB
+====================== ============ ============ ============
+
+E30r's nets are the 7,590 that the patch stage took up and the 457 around
+the two stops; its stage time is that of the third attempt, after 23 and 23
+minutes of the first two. E30's final database has 106,822 cells in
+14,561.9 um2 (E29: 107,207 and 14,605.0 um2). On the round's extraction
+(``flow/studies/clock_latency_table.tcl`` on E30's final database and
+``6_3_eco_touch_1.spef``), the latest flop arrives at 298.2 ps (port 0's
+``clknet_leaf_9_u_port0.clk``; mean 275.0 ps) and the port registers span
+259.7 to 296.5 ps, 36.8 ps. The layout picture is ``e30_final.png``.
+
+The ECO's goals counted rerouted nets and wire growth against R10's
+database; they now count against R11's (106,139 wired nets in S20's
+extraction, 676,068 um), commit 900b5fd. A first start of the ECO's
+sign-off at the commit before was stopped five minutes in for that reason.
+Sign-off run S21 (``signoff run signoff/ecs_slice_eco.toml -j 8 --record``
+at commit 900b5fd on E30's final database) gives **SIGNOFF OPEN**: 28
+checks pass and ``goals`` is open on the two rows in ``signoff/pending``,
+rerouted nets 8.12% of R11's 106,139 (E29c on R10: 8.36%, E27: 8.14%)
+against 8%, and wire growth 5.04% (710,114 um) against 2%. ``rtl``
+passes (7 of 7), as do ``equiv``, ``frozen``, ``routing``, ``drc``,
+``lvs``, ``crossings``, ``clocks`` (clock slew at TT 56.0 ps), ``slack``
+(setup +12.2 ps at SS; hold at FF +19.2 ps in functional mode and +16.1 ps
+in shift; shift setup +142.0 ps), ``electrical`` (worst slew 303.9 ps at
+FF), ``ir`` (2.34% VDD, 2.22% VSS), ``power`` (51.6 mW), ``gatesim``,
+``mutants`` (29 of 30, 20 of 20) and ``coverage`` (397 of 397 lines, 207
+of 208 branches). The run took 1,781 s, beside the hand-off views.
+
+``make eco-own-checks`` with S21's SS extraction passed the four-state
+reset check of the patched RTL, the scan shift of all 16 chains (877 flops
+on chains 0 to 13, 876 and 873) and the keep-out section of the floorplan
+check, and 11 of 12 target rows: the port register skew is **36.8 ps**
+(259.7 to 296.5 ps) and the latest flop **298.2 ps** (mean 275.0 ps), both
+under their targets. It failed the utilization, 53.2%, which the patch
+sets: ``eco/studies/patch_area.sh`` mapped the patch five other ways
+(``abc`` without a delay target, ``abc -D 300``, an area script with
+``dch`` and ``amap``, and ``freduce`` or ``share`` ahead of the mapping),
+at 308.1 to 309.6 um2 against 308.1 um2. It stands in
+``signoff/pending``.
+
+The hand-off views of R11 and E30 (run H03, ``make handoff`` and ``make
+check-views``, 4 threads) passed all 259 checks on each design.
+
+6 Not run
 =========
 
-- The stale-tag ECO on R11 has not been laid out to the end; its figures
-  on R10 (E29c, S19) stand in the README and ``signoff/pending``.
 - A post-route delay on the earliest port registers was predicted and not
   made, since the ECO is made on R11 as it stands.
   ``flow/studies/port_delay_trial.tcl`` on R11's final database and the
@@ -178,4 +254,5 @@ ps, back from R10's 53.9 ps to R08's 40.8 ps. It stands in
   ``clknet_leaf_37_u_port5.clk`` and ``clknet_leaf_22_core_clk_regs``),
   behind one buffer a leaf net, and read a spread of 37.1 ps (259.2 to
   296.3 ps) with any of the four buffer sizes, the new nets estimated.
-- R11's hand-off views were not built.
+- A narrower neighbourhood around a DRT-1231 stop in the ECO's route, which
+  took up 457 nets around two stops in E30r, was not tried.

@@ -109,6 +109,10 @@ E29c    ECO      clearance    --         --         --     --         0     14,6
 S19     ECO      sign-off     +10.2      0.0        +16.2  --         0     14,605       ``r10_handshake_halo.rst``
 R11     5bb84dc  repair round +11.8      0.0        +10.6  --         0     14,234.8     ``r11_clock_branches.rst``
 S20     5bb84dc  sign-off     +12.4      0.0        +11.1  --         0     14,235       ``r11_clock_branches.rst``
+E30     ECO      ECO patch    +14.2      0.0        +15.2  --         --    not read     ``r11_clock_branches.rst``
+E30r    ECO      detail route +12.0      0.0        -4.3   --         0     not read     ``r11_clock_branches.rst``
+E30t    ECO      touch-up     +12.0      0.0        +19.2  --         0     14,561.9     ``r11_clock_branches.rst``
+S21     ECO      sign-off     +12.2      0.0        +16.1  --         0     14,562       ``r11_clock_branches.rst``
 ======= ======== ============ ========== ========== ====== ========== ===== ============ ===================================
 
 The area of S01, S02 and P04 is the synthesized cell area without the
@@ -211,6 +215,10 @@ SIGNOFF OPEN on the ECO's two pending goals alone, ``routing`` passing.
 R11 is R10 laid out again from its route with the repair round of commit
 0fc2cb0 (the clock split's drivers beside the leaf driver, late clock
 branches halved), and S20 its sign-off run, which gave SIGNOFF PASS.
+E30 is the stale-tag ECO made again on R11, E30r its route, E30t its repair
+round, after which the touch-up rounds and the clearance stage found
+nothing to do, and S21 its sign-off run, which gave SIGNOFF OPEN on the
+ECO's two pending goals alone.
 
 The mutant runs of the bench are recorded in ``m01_mutants.rst``, with M02
 the run that caught survivor 23. The hand-off view checks of run H01 are

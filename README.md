@@ -64,68 +64,67 @@ the keep-out or its halo. The latest flop arrives at 296.3 ps, under the
 is missed: the port register skew is 40.7 ps against 40 ps (R10: 53.9 ps,
 R08: 40.8 ps), and stands in `signoff/pending` with its attempts.
 
-The stale-tag ECO was made on R10 (runs E29 and E29c). Its first layout on
-R10 (E28 to E28t) failed sign-off run S17 on the `rtl` check, from a patch
-that read the ring reset without the synchronizer that the repaired
-register bank reads (mended in commit c7f09c0, `make eco-patch-cases`).
-E29 failed sign-off run S18 on the `routing` check alone: one M5 landing of
-`net18063` lay within the wide spacing of the halo's routing obstruction.
-A clearance stage after the touch-up rounds (`eco/scripts/eco_clear.tcl`,
+The stale-tag ECO was made on R10 and then on R11. On R10, E29 failed
+sign-off run S18 on the `routing` check alone: one M5 landing of
+`net18063` lay within the wide spacing of the halo's routing obstruction. A
+clearance stage after the touch-up rounds (`eco/scripts/eco_clear.tcl`,
 `make eco-clear-cases`) rerouted that net with its track blocked (E29c),
-and sign-off run S19 on E29c passes `routing` and every other check and is
-**SIGNOFF OPEN** on the ECO's two goals in `signoff/pending` alone: 8.36%
-of R10's nets rerouted against 8%, and wire growth 5.04% against 2%. Its
-own checks miss the port register skew (49.2 ps), the latest flop
-(317.5 ps) and the utilization (53.2%). The ECO has not been made on R11
-to the end.
+and S19 passed `routing`. On R11, the ECO (run E30) gives sign-off run S21
+with every check passing and **SIGNOFF OPEN** on two goals that stand in
+`signoff/pending`: 8.12% of R11's nets rerouted against 8% (E29c: 8.36%,
+E27: 8.14%), and wire growth 5.04% against 2%. Setup is +12.2 ps at SS and
+hold +16.1 ps at FF. Its own checks meet the clock targets (port register
+skew 36.8 ps, latest flop 298.2 ps) and miss the utilization (53.2%,
+pending, with the patch mappings tried). Neither design is therefore
+signed off against every target.
 
 The table below gives the frozen design's figures of R11 and S20 and the
-ECO's of E29c and S19 on R10.
+ECO's of E30 and S21 on R11.
 
 The targets of the specification against the measured results are given in
 the following table. Each figure names its run (`runs/`) and the commit of
 the scripts that made it; figures after a semicolon are earlier runs, given
 for comparison. The RTL is that of commit 5bb84dc, the frozen RTL of
 7740ff3 with the ring handshake repaired, and the ECO's RTL is that RTL with
-`eco/rtl.patch`. R11 was made and S20 run at commit 0fc2cb0; E29c was made
-and S19 run at 2a50d31, and the ECO's own checks ran at 57697de. Runs R08,
+`eco/rtl.patch`. R11 was made and S20 run at commit 0fc2cb0; E30 was made
+at 0fc2cb0 and S21 run at 900b5fd, whose ECO goals count from R11. Runs R08,
 S12, E19 and S13 are release 1.0's (run V02 at 8ca691f). Figures that rest
 on the abstract SRAM model are estimates.
 
 | Target | Specification | Frozen: measured (run, commit) | ECO: measured (run, commit) |
 | --- | --- | --- | --- |
-| Requests per cycle, 8 ports | at least 8 | 8.000 (S20 bench `test=workload`, 0fc2cb0; S16: 8.000) | 8 (S19 bench, 2a50d31; S18: 8) |
-| Responses per cycle, 8 ports | at least 8 | 8.000 (S20 bench, 0fc2cb0) | 8 (S19 bench, 2a50d31) |
-| Response latency without contention | at most 6 cycles | 4 cycles (S20 bench, 0fc2cb0) | 4 cycles (S19 bench, 2a50d31) |
-| Late responses to stale tags (ECO) | dropped and counted, none east |  | 8 sent, dropped and counted on every stale run, no miss (S19 goals, 2a50d31) |
-| `STALE` counter limit (ECO) | saturates at 255 |  | 255 (S19 goals, 2a50d31) |
-| Setup at SS, func, 5% OCV, 30 ps uncertainty | slack not negative | +12.4 ps (S20, 0fc2cb0; S16 on R10: +9.9 ps; S12: +15.4 ps) | +10.2 ps (S19, 2a50d31; S18: +10.6 ps) |
-| Setup in shift mode | slack not negative | +186.4 ps at SS (S20, 0fc2cb0) | +131.8 ps at SS (S19, 2a50d31) |
-| Hold at FF, both modes | slack not negative | +11.1 ps func, +11.1 ps shift (S20, 0fc2cb0; S16: +8.9 ps) | +16.7 ps func, +16.2 ps shift (S19, 2a50d31) |
-| Slew, capacitance and fanout at every corner | no pin over | none over, worst slew 305.7 ps at FF (S20, 0fc2cb0) | none over, worst slew 290.7 ps at FF (S19, 2a50d31) |
-| Clock slew at TT, limit 60 ps | no pin over | none over, worst 56.0 ps (S20, 0fc2cb0; S16: 55.1 ps) | none over, worst 56.2 ps (S19, 2a50d31) |
-| Port buffers | every digital port | every port (S20, 0fc2cb0) | every port (S19, 2a50d31) |
-| Port budgets (west 400 ps, east 550 ps, north 450 ps, ring 2.0 ns, scan 400 ps; 4.0 ns in shift) | in the SDC, against the mean clock arrival | `sdc` 23 of 23, `constrained` 19 of 19, `exceptions` 3 of 3 (S20, 0fc2cb0) | the same (S19, 2a50d31) |
-| Equivalence with the synthesized netlist | proved | every register (S20, 0fc2cb0) | every register, against the patched frozen netlist; `rtl` against the patched RTL passes (S19, 2a50d31; S17 on E28t: 81 registers differed) |
-| Frozen instances moved (ECO) | fewer than 2% |  | 0.0029% (S19 goals, 2a50d31) |
-| Ports, pins, pin order, outline and clock tree kept (ECO) | unchanged but for listed new flops |  | unchanged (S19 `frozen`, 2a50d31) |
-| SLVT share | at most 28% of cells | 0.7% (712 of 104,158; R11, `make own-checks`, 0fc2cb0) | 0.7% (750 of 107,207; E29c, `make eco-own-checks`, 57697de) |
-| Static IR drop (estimate) | at most 3% per rail | 2.42% VDD, 2.29% VSS (S20, 0fc2cb0) | 2.33% VDD, 2.24% VSS (S19, 2a50d31) |
-| Power on the workload (estimate, 1.2 mW a macro) |  | 52.7 mW (S20, 0fc2cb0) | 51.6 mW (S19, 2a50d31) |
-| Die area and aspect (from freeze) | 32,000 to 32,300 um2, 1.45 to 1.55 | 32,155 um2, 1.506 (S20, 0fc2cb0) | the same (S19, 2a50d31) |
-| DRC (kit deck) | no class beyond a stock block's | none beyond (S20, 0fc2cb0) | none beyond, and sign-off's `routing` check passes (S19, 2a50d31; S18 failed it on one M5 spacing of a wire to the halo's routing obstruction) |
-| LVS (metal traced to every pin) | clean | 7 of 7 items (S20, 0fc2cb0) | 7 of 7 items (S19, 2a50d31) |
-| Port register skew at SS | under 40 ps | **40.7 ps** (R11, `make own-checks` with S20's SPEF, 0fc2cb0; R10: 53.9 ps; R08: 40.8 ps) | **49.2 ps** (E29c on R10, `make eco-own-checks` with S19's SPEF, 57697de; E29: 48.9 ps) |
-| Clock insertion, latest flop at SS | under 300 ps | 296.3 ps, mean 271.0 ps (R11, 0fc2cb0; R10: 309.8 ps; R08: 295.5 ps) | **317.5 ps**, mean 276.9 ps (E29c on R10, 57697de; E29: 317.3 ps) |
-| Macro clock advance at SS (reported) |  | 19.0 ps for the farthest macro (R11, 0fc2cb0) | 19.4 ps (E29c, 57697de) |
-| Utilization at the floorplan | 52% | 52.2% (R11, `make own-checks`, 0fc2cb0) | **53.2%** of the same core (E29c, 57697de) |
-| Keep-out and 2 um halo free of cells and signal wires | none over | 0 cells, 0 wires, routing obstructions over the halo (R11, `make own-checks`, 0fc2cb0) | 0 cells, 0 wires (E29c, `make eco-own-checks`, 57697de) |
+| Requests per cycle, 8 ports | at least 8 | 8.000 (S20 bench `test=workload`, 0fc2cb0; S16: 8.000) | 8 (S21 bench, 900b5fd; S19: 8) |
+| Responses per cycle, 8 ports | at least 8 | 8.000 (S20 bench, 0fc2cb0) | 8 (S21 bench, 900b5fd) |
+| Response latency without contention | at most 6 cycles | 4 cycles (S20 bench, 0fc2cb0) | 4 cycles (S21 bench, 900b5fd) |
+| Late responses to stale tags (ECO) | dropped and counted, none east |  | 8 sent, dropped and counted on every stale run, no miss (S21 goals, 900b5fd) |
+| `STALE` counter limit (ECO) | saturates at 255 |  | 255 (S21 goals, 900b5fd) |
+| Setup at SS, func, 5% OCV, 30 ps uncertainty | slack not negative | +12.4 ps (S20, 0fc2cb0; S16 on R10: +9.9 ps; S12: +15.4 ps) | +12.2 ps (S21, 900b5fd; S19 on R10: +10.2 ps) |
+| Setup in shift mode | slack not negative | +186.4 ps at SS (S20, 0fc2cb0) | +142.0 ps at SS (S21, 900b5fd) |
+| Hold at FF, both modes | slack not negative | +11.1 ps func, +11.1 ps shift (S20, 0fc2cb0; S16: +8.9 ps) | +19.2 ps func, +16.1 ps shift (S21, 900b5fd) |
+| Slew, capacitance and fanout at every corner | no pin over | none over, worst slew 305.7 ps at FF (S20, 0fc2cb0) | none over, worst slew 303.9 ps at FF (S21, 900b5fd) |
+| Clock slew at TT, limit 60 ps | no pin over | none over, worst 56.0 ps (S20, 0fc2cb0; S16: 55.1 ps) | none over, worst 56.0 ps (S21, 900b5fd) |
+| Port buffers | every digital port | every port (S20, 0fc2cb0) | every port (S21, 900b5fd) |
+| Port budgets (west 400 ps, east 550 ps, north 450 ps, ring 2.0 ns, scan 400 ps; 4.0 ns in shift) | in the SDC, against the mean clock arrival | `sdc` 23 of 23, `constrained` 19 of 19, `exceptions` 3 of 3 (S20, 0fc2cb0) | the same (S21, 900b5fd) |
+| Equivalence with the synthesized netlist | proved | every register (S20, 0fc2cb0) | every register, against the patched frozen netlist; `rtl` against the patched RTL passes (S21, 900b5fd; S17 on E28t: 81 registers differed) |
+| Frozen instances moved (ECO) | fewer than 2% |  | 0.0029% (S21 goals, 900b5fd) |
+| Ports, pins, pin order, outline and clock tree kept (ECO) | unchanged but for listed new flops |  | unchanged (S21 `frozen`, 900b5fd) |
+| SLVT share | at most 28% of cells | 0.7% (712 of 104,158; R11, `make own-checks`, 0fc2cb0) | 0.7% (712 of 106,822; E30, `make eco-own-checks`, 900b5fd) |
+| Static IR drop (estimate) | at most 3% per rail | 2.42% VDD, 2.29% VSS (S20, 0fc2cb0) | 2.34% VDD, 2.22% VSS (S21, 900b5fd) |
+| Power on the workload (estimate, 1.2 mW a macro) |  | 52.7 mW (S20, 0fc2cb0) | 51.6 mW (S21, 900b5fd) |
+| Die area and aspect (from freeze) | 32,000 to 32,300 um2, 1.45 to 1.55 | 32,155 um2, 1.506 (S20, 0fc2cb0) | the same (S21, 900b5fd) |
+| DRC (kit deck) | no class beyond a stock block's | none beyond (S20, 0fc2cb0) | none beyond, and sign-off's `routing` check passes (S21, 900b5fd; S18 on R10 failed it on one M5 spacing of a wire to the halo's routing obstruction) |
+| LVS (metal traced to every pin) | clean | 7 of 7 items (S20, 0fc2cb0) | 7 of 7 items (S21, 900b5fd) |
+| Port register skew at SS | under 40 ps | **40.7 ps** (R11, `make own-checks` with S20's SPEF, 0fc2cb0; R10: 53.9 ps; R08: 40.8 ps) | 36.8 ps (E30, `make eco-own-checks` with S21's SPEF, 900b5fd; E29c on R10: 49.2 ps; E27: 40.7 ps) |
+| Clock insertion, latest flop at SS | under 300 ps | 296.3 ps, mean 271.0 ps (R11, 0fc2cb0; R10: 309.8 ps; R08: 295.5 ps) | 298.2 ps, mean 275.0 ps (E30, 900b5fd; E29c on R10: 317.5 ps; E27: 296.6 ps) |
+| Macro clock advance at SS (reported) |  | 19.0 ps for the farthest macro (R11, 0fc2cb0) | 19.3 ps (E30, 900b5fd) |
+| Utilization at the floorplan | 52% | 52.2% (R11, `make own-checks`, 0fc2cb0) | **53.2%** of the same core (E30, 900b5fd) |
+| Keep-out and 2 um halo free of cells and signal wires | none over | 0 cells, 0 wires, routing obstructions over the halo (R11, `make own-checks`, 0fc2cb0) | 0 cells, 0 wires (E30, `make eco-own-checks`, 900b5fd) |
 | Outstanding reads per port | 64 to 128 | 64 (S01, S02) | 64 |
-| Cells (locked plan 96,000) | at most 144,000 in the netlist | 85,476 synthesized (S20), 104,158 in the final database (R11), 0fc2cb0 | 88,030 synthesized, 107,207 in the final database (S19, E29c, 2a50d31) |
-| Mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 (S20, 0fc2cb0) | 29 of 30, 20 of 20 (S19, 2a50d31) |
-| Coverage of lines and branches | 90% | 100% of lines, 200 of 201 branches (S20, 0fc2cb0) | 100% of lines, 207 of 208 branches (S19, 2a50d31) |
-| Scan shift through every chain | every chain, every sequential cell accounted for | 16 of 16 chains, 0 mismatches (R11 netlist, `make own-checks`, 0fc2cb0) | 16 of 16 chains of 873 to 877, 0 mismatches (E29c netlist, `make eco-own-checks`, 57697de) |
-| Reset with unknown start state | no control output unknown | pass (`make own-checks` after S20, 0fc2cb0) | pass on the patched RTL (first step of `make eco-own-checks` after S19, 57697de) |
+| Cells (locked plan 96,000) | at most 144,000 in the netlist | 85,476 synthesized (S20), 104,158 in the final database (R11), 0fc2cb0 | 88,030 synthesized, 106,822 in the final database (S21, E30, 900b5fd) |
+| Mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 (S20, 0fc2cb0) | 29 of 30, 20 of 20 (S21, 900b5fd) |
+| Coverage of lines and branches | 90% | 100% of lines, 200 of 201 branches (S20, 0fc2cb0) | 100% of lines, 207 of 208 branches (S21, 900b5fd) |
+| Scan shift through every chain | every chain, every sequential cell accounted for | 16 of 16 chains, 0 mismatches (R11 netlist, `make own-checks`, 0fc2cb0) | 16 of 16 chains of 873 to 877, 0 mismatches (E30 netlist, `make eco-own-checks`, 900b5fd) |
+| Reset with unknown start state | no control output unknown | pass (`make own-checks` after S20, 0fc2cb0) | pass on the patched RTL (first step of `make eco-own-checks` after S21, 900b5fd) |
 
 ## Status
 
@@ -167,19 +166,18 @@ Open:
   R11's repair round; the latest port registers are on port 2's leaves
   beside the keep-out, whose route came 6.6 ps later than the round
   predicted (`runs/r11_clock_branches.rst`).
-- The stale-tag ECO on R11 (the next ECO run, with the repair round's
-  design repair passes ending once a pass fixes no pin, commit 57697de) has
-  not been laid out to the end. On R10, S19 is SIGNOFF OPEN on the goals of
-  rerouted nets (8.36%) and wire growth (5.04%), and `make eco-own-checks`
-  misses skew 49.2 ps, latest flop 317.5 ps and utilization 53.2%, all in
-  `signoff/pending`. No other mapping of the patch is smaller
-  (`eco/studies/patch_area.sh`).
+- The stale-tag ECO on R11 (E30, S21) is SIGNOFF OPEN on two goals in
+  `signoff/pending`: rerouted nets 8.12% against 8% (back from 8.36% to
+  E27's 8.14%; 457 of them were taken up around two stops on DRT-1231),
+  and wire growth 5.04% against 2%. Its utilization, 53.2%, is missed: no
+  other mapping of the patch is smaller (`eco/studies/patch_area.sh`).
 - Every incremental detailed route on this block's routed databases meets
   DRT-1231 on an untouched flop's pin; the round routes the nets around it
-  again at its next attempt, which has served in E11, E15, E16, E19, E28r
-  and E29r (on R08 `u_port2.u_req_tracker.forward_word[8]/SE` in every ECO
-  route since E15, on R10 `u_port2.u_rsp_checker.s1_seq[0]/SI`), at about
-  5 minutes an attempt.
+  again at its next attempt, which has served in E11, E15, E16, E19, E28r,
+  E29r and E30r (on R08 `u_port2.u_req_tracker.forward_word[8]/SE` in every
+  ECO route since E15, on R10 and R11 `u_port2.u_rsp_checker.s1_seq[0]/SI`,
+  and in E30r's second attempt `u_port0.u_rsp_checker.s1_attr[7]/SI`), at
+  about 20 minutes an attempt.
 
 ## Building
 

@@ -243,7 +243,30 @@ at 308.1 to 309.6 um2 against 308.1 um2. It stands in
 The hand-off views of R11 and E30 (run H03, ``make handoff`` and ``make
 check-views``, 4 threads) passed all 259 checks on each design.
 
-6 Not run
+6 Results
+=========
+
+The six figures of section 1 on R11 and E30, from ``make own-checks`` with
+S20's and ``make eco-own-checks`` with S21's SS extraction and from S21's
+goals, are given in the following table.
+
+=================================== =========== ============ ========== ==========
+Figure                              Target      Before       R10 / E29  R11 / E30
+=================================== =========== ============ ========== ==========
+frozen port register skew at SS     under 40 ps 40.8 ps R08  53.9 ps    **40.7 ps**
+frozen latest ``core_clk`` flop     under 300   295.5 ps R08 309.8 ps   296.3 ps
+ECO port register skew at SS        under 40 ps 40.7 ps E27  48.9 ps    36.8 ps
+ECO latest ``core_clk`` flop        under 300   296.6 ps E27 317.3 ps   298.2 ps
+ECO nets rerouted                   at most 8%  8.14% E27    8.35%      **8.12%**
+ECO netlist utilization             52 +- 1%    53.1% E27    53.2%      **53.2%**
+=================================== =========== ============ ========== ==========
+
+Three figures meet their targets. The frozen skew and the ECO's rerouted
+nets are back at the figures stated before and miss their targets; the
+ECO's utilization is not, since the patch and the frozen netlist set it.
+All three stand in ``signoff/pending`` with their attempts.
+
+7 Not run
 =========
 
 - A post-route delay on the earliest port registers was predicted and not

@@ -153,8 +153,8 @@ setup +186.4 ps; no pin is over a slew or capacitance limit (worst slew
 power 52.7 mW (both estimates), routed wire 676,068 um; mutants 29 of 30
 and 20 of 20, coverage 382 of 382 lines and 200 of 201 branches. Its own
 port skew figure, against its 50 ps limit, is 25.2 ps at SS. The run took
-1,458 s, stopped for about four minutes of it while the ECO's route, which
-had started beside it, was held (SIGSTOP) to keep the two under the
+1,458 s. The ECO's route, started beside its last minutes, was held
+(SIGSTOP) for about four minutes until it ended, to keep the two under the
 machine's memory.
 
 ``make -k own-checks`` with S20's SS extraction passed the four-state
